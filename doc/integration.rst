@@ -1,0 +1,170 @@
+Integration notes
+=================
+
+The slice is a hardened block, one of 32 on the die, with its mesh links on
+the south edge next to its mesh stop, the register port on the north edge,
+and the L3 data bus passing through from west to east. The Makefile builds
+its hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC). This note says
+what the chip around it must provide. The ports, formats and protocols
+themselves are given in the interface description.
+
+Pins and port timing
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay outside the block
+   * - mesh links (``mesh_*``)
+     - south
+     - ``clk``
+     - 364 ps at the inputs, 410 ps at the outputs
+   * - ``pt_in``
+     - west
+     - ``clk``
+     - 320 ps
+   * - ``pt_out``
+     - east
+     - ``clk``
+     - 320 ps
+   * - register port (``csr_*``)
+     - north
+     - ``clk_csr``
+     - 2.5 ns at the inputs and at the outputs
+   * - ``clk``, ``rst_n``
+     - south
+     -
+     - asynchronous reset
+   * - ``clk_csr``, ``rst_csr_n``
+     - north
+     -
+     - asynchronous reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     -
+     -
+
+Each delay is the part of the cycle that your side takes, measured from the
+launching clock edge at the block's pin. Your flits must be valid at the
+slice's pins within 364 ps of the ``clk`` edge, and you have 410 ps after the
+slice's outputs reach its pins. The clock frequencies are in the
+specification (section Clocks and modes).
+
+Clocks and resets
+-----------------
+
+Bring ``clk`` to the south edge and ``clk_csr`` to the north edge. The two are
+asynchronous, and the slice's crossing handles the register port. Keep
+both clocks running through either reset, and hold each reset low for at
+least its minimum length (specification, section Minimum reset lengths). You
+may assert either reset alone at any time. Scan shift runs at the frequency
+given in the specification, with the tester driving both clocks.
+
+Mesh links
+----------
+
+``rst_n`` is also the reset of the four mesh links. Reset the link partners in
+the mesh stop with it, so that on each reset they discard the credits they
+hold for the slice's input links and forget the credits they returned for its
+output links.
+
+After ``rst_n`` rises, send nothing on the request or hint links until the
+slice has returned credits. It returns them only after its banks have cleared
+their sets (interface, section Reset behaviour). Return your initial snoop and
+response credits no earlier than the cycle of the slice's first request
+credit, because the slice counts those pulses from that cycle. Send a flit
+only with a credit in hand.
+
+Per-core ordering
+~~~~~~~~~~~~~~~~~
+
+The mesh must deliver each core's request and hint flits to the slice's pins
+in the order that core sent them. A hint and a request of one core that reach
+the pins in the same cycle are taken as the hint first. The mesh may therefore
+deliver a request in the same cycle as a hint that the core sent earlier, but
+not in the same cycle as one that it sent later. Hint credits return to the mesh stop, not to the core, so the core
+cannot keep this order itself and the mesh must. Without it, a late
+``CleanEvict`` can clear the presence bit of a core that has read the line
+again, and a later ``RdUnique`` then misses a snoop to that core.
+
+This rule needs the agreement of the core and mesh teams, together with the
+revision B rule that a parked hint is applied with the same core's next
+request for its line. Revision B belongs to the B0 stepping.
+
+Back-invalidation acknowledgements
+----------------------------------
+
+Every core must answer each ``BackInvalidate`` whose mask includes it with
+exactly one ``BackInvAck`` hint for that line, whether or not it still holds
+the line. The acknowledgement must not wait for any response or snoop from
+the slice, because the slice holds requests for the line, and the later
+requests in its bank, until the last acknowledgement arrives. The mesh must
+not let requests block the hint link for the same reason.
+
+Keep the round trip from a ``BackInvalidate`` leaving the slice to its last
+acknowledgement arriving within the bound in the specification (section Rate
+and buffer sizes). A longer round trip lowers the rate of a miss-heavy
+workload but causes no error.
+
+Register port
+-------------
+
+Drive ``csr_req``, ``csr_write``, ``csr_addr`` and ``csr_wdata`` from flops on
+``clk_csr`` so that they are valid at the pins within 2.5 ns of the
+``clk_csr`` edge, and sample ``csr_ack`` and ``csr_rdata`` on ``clk_csr``.
+Keep the address, write flag and data stable while ``csr_req`` is high.
+
+Reset the requester with ``rst_csr_n``, or let it keep an interrupted access
+requested until it is acknowledged. An access cut by either reset may be
+performed twice, which all registers in the map tolerate. The slice does
+not acknowledge until its banks have finished clearing after ``rst_n``.
+
+Pass-through
+------------
+
+``pt_out`` follows ``pt_in`` with the delay given in the interface
+description (section Top-level ports). The bus passes through plain flop
+stages in the north strip, without reset or clock gate, so the bus keeps running through ``rst_n`` and ``rst_csr_n``. The data
+is not looked at or changed.
+
+Scan
+----
+
+Scan shift uses ``scan_en`` high with ``test_mode`` high, which bypasses the
+reset synchronizers so that the reset pins act directly. The macros stay
+disabled while ``scan_en`` is high. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and each chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Partition
+     - Clock
+   * - 2b and 2b+1
+     - bank b (``u_bank0`` to ``u_bank3``)
+     - ``clk``
+   * - 8 and 9
+     - front end
+     - ``clk``
+   * - 10
+     - top
+     - ``clk``
+   * - 11
+     - top
+     - ``clk_csr``
+
+The chain lengths are listed in the specification (section Open values).
+
+Power
+-----
+
+The block's M7 straps are fed where they cross the die's M8 straps, and
+sign-off takes those crossings as the power sources. Place the die's M8
+straps at the pitch given in the specification (section Open values), and keep
+the die's drop to the feed points within its share of the rail budget,
+since the slice uses its share inside the block (specification, section
+Power).

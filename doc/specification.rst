@@ -1,0 +1,722 @@
+Snoop filter slice specification
+================================
+
+The slice is the home-node snoop filter of one of the 32 address slices on a
+32-core server die. It records which cores hold each line in their private L2,
+so that a request is snooped only to the cores that may hold the line. It
+tracks 8 ways by 1,024 sets, spread over four banks of 256 sets. Cores also
+send hints, either the estimated LRU position of a line in their L2 or notice
+that they dropped a clean line. The recency estimate steers victim choice, and
+the clean-eviction notice keeps presence vectors tight.
+
+A front end receives requests and hints from the mesh, hashes each line to a
+bank, and merges the banks' snoops and responses back onto the mesh. Each bank
+runs one read-modify-write of one set every two cycles. The slice sustains one
+request per cycle and one hint every two cycles when addresses are spread over
+the banks. What you see at the ports and registers is given in the interface
+description, and what the surrounding chip must do is given in the integration
+notes.
+
+Two revisions come from one floorplan. Revision A drops a hint that overtook
+the fill of its line and finds no entry. Revision B can park such a hint and
+apply it with the fill (see `Revision B`_). Revision B is built as a late
+change on the frozen revision A. Its RTL and testbench changes are a patch that
+the Makefile applies to a copy, and its bank is implemented again inside A's
+outline, pins, macro placement and power grid. Revision B belongs to the B0
+stepping.
+
+The design is in ASAP7 and is implemented with OpenROAD-flow-scripts.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and instances
+     - Planned cells
+     - Routing layers
+   * - ``sf_bank``
+     - ``sf_bank``, placed as ``u_bank0`` to ``u_bank3``
+     - 20,000
+     - M1 to M6
+   * - ``sf_frontend``
+     - ``sf_frontend``, placed as ``u_frontend``
+     - 18,000
+     - M1 to M6
+   * - ``sf_slice``
+     - ``sf_slice`` (top)
+     - 10,000 of its own
+     - M1 to M7
+   * - ``sf_bank_b``
+     - ``sf_bank`` of revision B, four instances
+     - 21,600
+     - M1 to M6
+   * - ``sf_slice_b``
+     - ``sf_slice`` of revision B
+     - 10,000 of its own
+     - M1 to M7
+
+Revision B reuses the ``sf_frontend`` views unchanged. The top contains the
+register-port logic ``sf_csr`` (``u_csr``), the four lane retiming stages
+``sf_lane_retime`` (``u_retime_bank0`` to ``u_retime_bank3``), the reset
+synchronizers and the two pass-through stages ``sf_pipe_stage`` (``u_pt_west``
+and ``u_pt_east``). With 20 SRAM macros, the slice has about 108,000 placed
+cells in revision A and 114,000 in revision B.
+
+Parameters
+----------
+
+The sizes are local parameters of the package ``sf_pkg``. Modules are
+instantiated without parameter overrides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``NUM_CORES``
+     - 32
+     - cores, width of a presence vector and a core mask
+   * - ``NUM_BANKS``
+     - 4
+     -
+   * - ``NUM_WAYS``
+     - 8
+     -
+   * - ``SET_BITS``
+     - 8
+     - 256 sets per bank
+   * - ``LA_BITS``
+     - 39
+     - line address ``la[38:0]``
+   * - ``LTAG_BITS``
+     - 29
+     - line tag ``la[38:10]``
+   * - ``TXN_BITS``
+     - 18
+     - transaction tag
+   * - ``BANK_QUEUE_DEPTH``
+     - see `Open values`_
+     - request queue entries per bank
+   * - ``HINT_QUEUE_DEPTH``
+     - 4
+     - hint queue entries per bank
+   * - ``BACKINV_DEPTH``
+     - 8
+     - back-invalidation table entries per bank
+   * - ``REQ_INGRESS_DEPTH``
+     - 12
+     - front-end request buffer, and the initial request credits
+   * - ``HINT_INGRESS_DEPTH``
+     - 6
+     - front-end hint buffer, and the initial hint credits
+   * - ``RESULT_FIFO_DEPTH``
+     - 6
+     - front-end result FIFO per lane and bank
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period in constraints
+     - Reaches
+   * - core
+     - ``clk``
+     - 1,100 MHz
+     - 909 ps
+     - every level
+   * - register port
+     - ``clk_csr``
+     - 200 MHz, asynchronous to ``clk``
+     - 5,000 ps
+     - top only
+   * - scan shift
+     - ``clk`` and ``clk_csr``
+     - 100 MHz
+     - 10,000 ps
+     - every level, mode ``shift``
+
+The modes are ``func`` and ``shift``. Clock uncertainty is 27 ps for setup and
+8 ps for hold in both. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF, with 5% on-chip variation. In ``shift`` the tester drives both clock
+ports, each scan chain stays inside one clock domain, and the two clocks are
+not timed against each other.
+
+The configuration and status registers are on ``clk``. The only crossing
+between the clocks is the register port, described in `Register-port
+crossing`_.
+
+Resets
+------
+
+``rst_n`` resets the core domain and the four mesh links, whose partners are
+reset with it. ``rst_csr_n`` resets the register-port domain. Both are active
+low. Each is asserted asynchronously and released through a two-stage
+synchronizer on its clock (``sf_reset_sync``). All other flops take the
+synchronized reset synchronously, because the kit's scan flops have no
+asynchronous reset. While a domain's synchronized reset is asserted, the
+clock gates of that domain are forced open, so that gated flops see the reset at
+a clock edge. The 1,152 pass-through flops have no reset and no clock gate and
+keep passing data during any reset. With ``test_mode`` high the synchronizers
+are bypassed and each reset pin acts directly.
+
+After ``rst_n`` releases, each bank clears its 256 sets with one write per
+cycle and then raises ``init_done``. The front end returns its first mesh
+credits, and the register port acknowledges, only when all four banks have
+finished. No port therefore accepts a transfer while the logic behind it is in
+reset.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - the partition and top reset registers, the clock-gate latches and the
+       gated flops behind them, the lane retiming flops, and the core side of
+       the register-port handshake
+   * - ``rst_csr_n``
+     - 4 cycles of ``clk_csr``
+     - the register-port input registers, the acknowledge synchronizer and
+       output registers, and the core side of the handshake through the
+       falling request
+
+The reset reaches the deepest core-domain flop in four ``clk`` edges. The
+synchronizer output asserts at once, the reset register at the partition edge
+takes it at the first edge, the forced clock-gate enable passes the gate latch
+for the second, the gated flop resets at the third, and a lane retiming stage
+on the way adds at most one more. The minimum is twice that count.
+
+In the register-port domain the input, synchronizer and output flops reset at
+the first ``clk_csr`` edge. The registered request then falls, the core side
+sees it through its synchronizer within three ``clk`` cycles and drops its
+acknowledge, which takes less than one ``clk_csr`` cycle. The acknowledge
+synchronizer stays in reset for two ``clk_csr`` edges after release and so
+samples the dropped acknowledge. Two edges suffice and the minimum is twice
+that.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Either reset can be asserted alone at any time, including in mid-traffic and
+in any cycle of a register access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Core domain
+     - Register-port domain
+   * - ``rst_n``
+     - Everything is cleared: the filter contents (by the sweep after
+       release), queues, buffers, the back-invalidation tables, the parking
+       buffers, the configuration registers and the counters. The mesh links
+       restart their credits. The pass-through keeps running.
+     - Keeps its state, except that ``csr_ack`` falls once the core side's
+       dropped acknowledge has crossed. An access in progress is not
+       acknowledged until the
+       banks have finished their sweep. It is then performed, a second time if
+       it had been performed but not yet acknowledged before the reset.
+   * - ``rst_csr_n``
+     - Keeps running with its registers and filter contents unchanged. An
+       access that was under way on the core side may or may not have been
+       performed.
+     - Cleared. ``csr_ack`` falls. If ``csr_req`` is still high when the reset
+       ends, the access is performed, perhaps again, and acknowledged.
+
+The port sequences that follow each reset are given in the interface
+description (section Reset behaviour).
+
+Front end
+---------
+
+The front end (``sf_frontend``) owns the mesh links. It buffers request and
+hint flits in ingress buffers of ``REQ_INGRESS_DEPTH`` and
+``HINT_INGRESS_DEPTH`` entries and returns a credit for each entry it frees.
+Each buffer is written and read in the same cycle when it is empty.
+
+Each line maps to a bank by an XOR fold of the address bits above the set
+index:
+
+* bank = ``la[1:0] ^ la[11:10] ^ la[21:20] ^ la[31:30]``
+* set = ``la[9:2]``
+* line tag = ``la[38:10]``
+
+Because the bank number and the line tag determine ``la[1:0]``, the banks
+store only the tag and the set. The front end rebuilds ``la[1:0]`` of
+each snoop from the number of the lane it came from, since the bank is one
+netlist placed four times.
+
+Each bank has a request lane and a hint lane, and the front end holds credits
+for each bank's request and hint queues. In each cycle it dispatches up to two
+requests, the oldest ones whose banks differ and have credit, and the oldest
+hint whose bank has credit. Dispatch is out of order across banks and in order
+within a bank. Two rules tie a core's requests to its hints:
+
+* A request is held while an older ``CleanEvict`` from the same core for the
+  same line waits in the hint buffer. A hint that arrived in the same cycle
+  counts as older.
+* A hint is marked ``fill_pending`` when an older request from the same core
+  for the same line still waits in the request buffer. A request that arrived
+  in the same cycle counts as younger.
+
+``BackInvAck`` hints are not held and not marked. The request and hint
+lanes have the same latency from dispatch to the bank's queues.
+
+Results return from each bank on a response lane and a snoop lane into result
+FIFOs of ``RESULT_FIFO_DEPTH`` entries, which are bypassed when empty. Two
+round-robin arbiters merge the FIFOs onto the response and snoop links, and a
+flit is sent only with a mesh credit in hand.
+
+Bank
+----
+
+Each bank (``sf_bank``) holds a request queue of ``BANK_QUEUE_DEPTH``
+entries, a hint queue of ``HINT_QUEUE_DEPTH`` entries, the back-invalidation
+table and five single-port macros that share one set address. The request
+queue is bypassed when empty. The pipeline starts one read-modify-write every
+two cycles. The macros capture reads on odd edges and writes on even edges, so
+a read and a write of the single port do not collide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Q
+     -
+     - The arbiter picks the next operation every other cycle. A request
+       issues only with a response credit, a snoop credit and a free
+       back-invalidation table entry in hand, and not ahead of an older
+       queued hint to the same line. Hints issue without credits.
+   * - S0 issue
+     - t
+     - Set address and read enable to the five macros. Same-set compare
+       against the operation ahead, registered.
+   * - S1 read
+     - t+1
+     - Macro data arrives. Row bypass, then per-way tag match, parity check,
+       sharer count (popcount of 32 bits) and the back-invalidation table
+       match, registered.
+   * - S2 update
+     - t+2
+     - Hit, victim choice, new tag, presence and recency of one way, and the
+       outgoing snoop and response, registered as the write data and the
+       bank's output messages. An unused snoop credit is released.
+   * - S3 write
+     - t+3
+     - All five macros are written from the S2 register.
+
+Operation n+1 reads its set one edge before operation n writes it. Operation
+n loads the S2 register on the edge that starts operation n+1's S1, so when
+the sets match, S1 replaces the whole row read from the macros with the row
+held in the S2 register before tag match, parity check and sharer count. The
+per-way results of operation n+1 are then current, and S2 has no path from its
+register back to itself. The loop from read data to write data is split
+over two registered stages: the bypass, tag match and popcount in S1, and the
+hit, victim choice and one-way update in S2.
+
+A hint that arrives in the same cycle as a request counts as older. A hint
+right behind the fill of its line sees the fill's new entry through the
+bypass and applies to it. The outcome of each request and hint is given in
+the interface description (section Operations).
+
+Victim choice
+~~~~~~~~~~~~~
+
+A fill may take only a way that is enabled in the bank's way mask and has good
+parity. Among those it takes an invalid way first, then the way with the
+oldest recency (the largest LRU position) when ``recency_victim_enable`` is
+set, then the way with the fewest sharers, then the lowest way number. A way
+cleared in the way mask still hits on lookups. Because the mask cannot be
+all zeros, a legal victim exists in any set without a bad-parity way. A
+valid victim gets a ``BackInvalidate`` snoop to the cores in its presence
+vector and an entry in the back-invalidation table.
+
+An entry whose presence vector becomes empty is made invalid in the same
+update, so no valid entry has an empty presence vector and no snoop is sent
+with an empty core mask.
+
+Back-invalidation table
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core may still hold a victim's line, possibly modified, until it has
+answered the ``BackInvalidate``. A read of that line answered before then
+could be served stale data. Each bank therefore keeps a table of
+``BACKINV_DEPTH`` entries, each holding a valid bit, the line (tag and set)
+and the number of acknowledgements outstanding.
+
+* Each ``RdShared`` and ``RdUnique`` reserves an entry at issue, as it
+  reserves its credits. At S2 the entry is filled with the victim's line and
+  the popcount of its presence vector when the victim is valid, and released
+  otherwise.
+* A ``BackInvAck`` hint decrements the count of the entry for its line. It
+  takes no pipeline slot and no macro access. The entry is freed when its
+  count reaches zero. A ``BackInvAck`` that matches no entry is dropped and
+  counted.
+* A request of any opcode whose line matches a valid entry is held. It
+  changes nothing and is not answered. It waits in a one-entry held slot and
+  issues again, ahead of the other requests, once the entry is freed. While a
+  request is held, no other request issues in that bank, and hints go on
+  issuing. The match is made in S1, so that a victim chosen by the operation
+  ahead is seen.
+
+A line has at most one entry, because the requests to it are held while the
+entry is valid. The table cannot deadlock, because a ``BackInvAck`` travels on
+the hint lane, which does not wait for requests. Each core must answer each
+``BackInvalidate`` that names it, as the integration notes require.
+
+Parity
+~~~~~~
+
+Each way's tag word carries even parity over its state and tag, so the XOR of
+all 32 bits of a good word is zero. S1 checks the parity of all eight ways. A
+way with bad parity does not match and is not chosen as a victim. Because
+each write rewrites the whole row from the read data, a bad word is written
+back unchanged and stays bad until the next clearing sweep. A request that
+misses in a set with a bad-parity way changes nothing and is answered with
+``Error``. Each pass of an operation through the pipeline that reads such a
+set is counted (``parity_error``), so a request that is held and issued again
+counts twice.
+
+Register-port crossing
+----------------------
+
+The register-port logic (``sf_csr``) keeps the configuration and status
+registers on ``clk``. Each ``csr_*`` input is first registered on ``clk_csr``.
+The registered request is synchronized into ``clk`` with ``sf_sync``, and the
+acknowledge returns to ``clk_csr`` the same way, in a four-phase handshake.
+The registered address, write flag and write data cross as qualified data,
+which the handshake holds stable. The paths from those registers into the
+core domain, and the read-data paths back, are constrained by a maximum delay
+of one ``clk`` period, which is shorter than the least time from a change of
+the registered request to the first ``clk`` edge that can act on it. Read data
+is captured in ``clk_csr`` flops before ``csr_ack`` rises.
+
+A write therefore takes effect with the address and data of its
+access, and the banks see a new configuration value as a whole, in one cycle.
+
+Revision B
+----------
+
+Revision B adds a parking buffer of eight entries to each bank. It is enabled
+by the existing policy bit ``park_enable``, which has no effect in revision A.
+
+With ``park_enable`` set, a ``LruHint`` or ``CleanEvict`` that misses is
+parked only if its own fill is still pending, which means that the hint is
+marked ``fill_pending`` or the bank's request queue holds an older
+``RdShared`` or ``RdUnique`` from the same core for the same line. Any other
+missing hint is dropped and counted as in revision A. A hint that missed
+because its entry was evicted while the hint was in flight is therefore not
+parked.
+
+In revision B the bank holds a request behind any queued hint that carries
+the ``fill_pending`` mark and comes from the same core for the same line,
+including a hint that reaches the bank in the same cycle as the request. The
+hint then issues before the fill it waits for, so that it cannot be parked
+after that fill has finished and then be applied to a later fill.
+
+The buffer is compared with each request's line and core at S0, and the match
+vector is registered. S2 applies the matched hints in the order they were
+parked, after the request's update, corrected for entries parked or freed
+since S0, and frees them. A full buffer replaces its oldest entry, and the
+replacement is counted. Clearing ``park_enable`` empties the buffer.
+
+The parking match lands on the bank's loop from read data to write data. The
+revision B bank is implemented again inside revision A's bank outline at a
+higher utilization (see `Floorplan`_).
+
+Ordering rules
+--------------
+
+These rules keep a stale clean eviction from clearing the presence bit of a
+newer fill.
+
+1. Each link delivers its flits in order.
+2. The mesh delivers each core's request and hint flits to the slice's pins in
+   the order that core sent them. The hint credit returns to the adjacent mesh
+   stop, not to the core, so only the mesh can keep this order. It is an
+   obligation on the link partner, stated in the integration notes.
+3. The front end holds a request behind an older ``CleanEvict`` from the same
+   core for the same line, and the two lanes to a bank have equal latency.
+4. Inside a bank, a request does not issue ahead of an older hint to the same
+   line.
+
+A ``LruHint`` applied late only misjudges recency. A hint that reaches its
+bank before its fill and is dropped leaves a presence bit set for a core that
+no longer holds the line, which costs an extra snoop but not a missed one.
+The ordering that you see at the ports is listed case by case in the interface
+description (section Ordering).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content per set
+     - Macro
+     - Per bank
+   * - 8 ways of tag (29 bits), state (2 bits) and parity
+     - ``fakeram_256x128``, 16.72 by 84 um
+     - 2 (ways 0 to 3, ways 4 to 7)
+   * - 8 presence vectors of 32 bits
+     - ``fakeram_256x128``
+     - 2 (ways 0 to 3, ways 4 to 7)
+   * - 8 recency estimates of 4 bits
+     - ``fakeram7_256x32``, 8.36 by 42 um
+     - 1
+
+Way w sits in macro w/4 of its pair, at bits ``[32*(w%4) +: 32]``. A tag word
+is ``{parity, state[1:0], tag[28:0]}``, with state 0 invalid, 1 shared and 2
+exclusive (3 is never written). The recency of way w is at bits
+``[4*w +: 4]`` of the recency macro. The macros have no bit mask, so each
+write rewrites the whole row. They sit behind the wrappers
+``sf_sram_256x128`` and ``sf_sram_256x32``, which hold the macro enable off
+while ``scan_en`` is high. The kit's Verilog model of ``fakeram_256x128`` ORs
+writes into the array, so simulation uses the project's own models, which
+write plainly and return the old row when a written address is read on the
+same edge. The macros' Liberty is typical only, so any figure that depends
+on the macros is an estimate, and the macros carry a 10% derate.
+
+Floorplan
+---------
+
+The outline is a rectangle with its long axis east-west. Its size is fixed at
+RTL freeze from the measured cell area (see `Open values`_). The sizes below
+are first estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Size
+   * - north strip (top)
+     - full width along the north edge
+     - 400 by 36 um
+   * - banks 0 to 3
+     - one row under the north strip, west to east, with plain channels of
+       8 um between them
+     - 92 by 126 um each
+   * - front end
+     - south edge, centred under banks 1 and 2
+     - 175 by 30 um
+   * - south row (top)
+     - beside the front end, and the 8 um band above it
+     -
+
+Four banks and three channels take 392 um of the width, and the strip, the
+banks, the band and the front end take 200 um of the height. Plain channels
+between partitions are at most 12 um wide.
+
+In this kit M7 runs north-south, so the top crosses a partition only
+north-south. East-west top-level nets run on M4 and M6 in a region that
+the top owns. The pass-through bus enters at the west end of the north
+strip, runs east on M4 and M6 and leaves at its east end. Its first flop stage
+sits about 120 um from the west edge and its second about 120 um from the east
+edge. If the pins do not fit the strip's edge at every other track, they
+spread down the west and east edges and climb over banks 0 and 3 on M7.
+``sf_csr`` sits in the middle of the north strip under the register pins,
+next to the north edges of the banks, which take their configuration there.
+
+Each bank places its four tall macros in one row against its north edge as two
+facing pairs. The tag macros of ways 0 to 3 (MY) and ways 4 to 7 (R0) face
+each other across a 10 um pin channel, and the presence pair is placed alike.
+The recency macro sits against the bank's west edge below the tag pair, pins
+facing east. The pipeline logic fills the 40 um band below the macros,
+closest to the bank's south-edge ports. The S1 and S2 data registers and the
+macros' hold buffers go in the two pin channels, so that the band stays below
+about 70%. Macro clock pins take their clock from an earlier tap of the tree,
+which saves about 50 ps of hold buffering on each macro input at each
+corner.
+
+The front end has its link ports on its south edge and its bank lanes on its
+north, west and east edges. Each front-end-to-bank lane has one top-level
+retiming stage, placed in the south row for banks 0 and 3 and in the band
+above the front end for banks 1 and 2. Configuration and status run between
+``sf_csr`` and the partitions as single-cycle paths, registered at both ends.
+Each partition port is registered inside the partition next to its edge,
+except the clock and the scan chain ends.
+
+Utilization is standard-cell area (no fill, decap or taps) over the core area
+less the macro footprints. The targets are 54% for the bank in revision B
+(about 50% in revision A, in the same outline) and 56% for the front end. A
+bank of the first-estimate size has about 5,620 um2 for cells after its
+macros, so 54% allows about 3,040 um2 of cells, and the front end's 5,250 um2
+at 56% allows about 2,940 um2.
+
+Clock tree
+----------
+
+The top builds one tree from ``clk`` at the south edge to the partitions'
+clock pins and its flops. Each partition builds its tree to a stated
+insertion delay, and the top delivers ``clk`` to each partition pin earlier by
+that delay, so that all registers see the same mean arrival within the skew
+budget. Macro clock pins hang on the register tree, not on a separate tree.
+Clock gates (``sf_clock_gate``, an ICG cell) gate queue entries, pipeline
+registers and idle banks, with their test enable on ``scan_en``. The clearing
+sweep and the idle control run on the ungated clock.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps and supply pins on M6. The
+macros' M4 supply pins are joined by M5 straps over them. The top has M7
+straps over the whole block, joining the partitions' M6 pins and its M5
+and M6 grid in the strips. The top is fed where its M7 straps cross the die's
+M8 straps, and sign-off takes those points as the power sources.
+
+Static IR drop is held to 1.5% in each partition and 1.5% in the top, because
+the drops of the levels add and the sum must stay within 3% per rail. The
+analysis draws 2.5 mW for each ``fakeram_256x128`` and 1.0 mW for each
+``fakeram7_256x32``, which is 11 mW per bank and 44 mW for the slice.
+
+Test
+----
+
+The design has full scan with SDFH flops, which the project's scripts swap
+in and stitch after synthesis. Each bank and the front end carry two chains,
+and the top two more, one per clock domain. No chain ends on a synchronizer's first stage. The reset
+synchronizers' first stages and the macros stay off the chains, and macro
+enables are held off while ``scan_en`` is high. The chain numbering at the
+pins is given in the integration notes.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+On an idle slice, a request reaches its first snoop or response at the output
+pins within 14 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (registers in series)
+     - Level
+     - Cycles
+   * - link input register, dispatch
+     - front end
+     - 2
+   * - retiming
+     - top
+     - 1
+   * - bank input register, issue (plus up to one cycle waiting for the read
+       slot)
+     - bank
+     - 2 to 3
+   * - macro read, S1, S2 (the output register)
+     - bank
+     - 3
+   * - retiming
+     - top
+     - 1
+   * - result FIFO, link output register
+     - front end
+     - 2
+   * - total
+     -
+     - 11 to 12
+
+The table holds only because the ingress buffer, the bank's request queue and
+the result FIFO are each written and read in the same cycle when empty.
+Without those bypasses the path is 15 cycles. The pass-through is two flop
+stages with no logic between them.
+
+Rate and buffer sizes
+~~~~~~~~~~~~~~~~~~~~~
+
+One request per cycle and one hint every two cycles need 1.5 operations per
+cycle, and four banks take 2.0. The sustained rate is measured with addresses
+spread evenly over the banks (each group of four requests covers all four)
+and with uniformly random addresses, at queue depths 4, 8 and 12.
+
+* The request ingress buffer needs 8 entries to keep one flit per cycle over a
+  credit loop of up to 8 cycles, and 4 more hold a backlog while one bank
+  stalls. The hint buffer needs 4 at one hint every two cycles and holds 2
+  more.
+* A bank's request credits are away for about 7 cycles, so at a depth of 4 one
+  bank alone can stall in-order dispatch. Dispatch out of order across banks,
+  with the deeper ingress buffer, keeps the other banks fed.
+* A result lane's credit loop is about 10 cycles at one operation every two
+  cycles, which needs 5 entries, and the sixth absorbs the merge.
+* Each bank operation holds a credit for each message it may send, so that a
+  full link cannot stop a pipeline half way.
+* A bank receives on average one request in four cycles. If each request
+  evicts a valid victim, each table entry is busy for about 2 cycles plus the
+  round trip of the ``BackInvalidate`` and its acknowledgements, so 8 entries
+  keep the rate while that round trip stays within about 30 cycles.
+
+Timing
+~~~~~~
+
+At SS, a register-to-register path in one period of 909 ps loses 27 ps of
+uncertainty and about 90 ps of clock-to-output and setup, leaving 792 ps. The
+5% derate on the data path and on the launch and capture clocks takes about
+70 ps more, which leaves about 720 ps. A macro read arrives about 240 ps after
+the edge, about 265 ps with its 10% derate, which leaves about 450 ps for the
+S1 bypass, tag match, parity check and popcount. The macro figures are
+estimates. The timing budgets at the top-level pins are given in the
+integration notes.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol ahead of the RTL, and ``make model``
+runs them. The message model holds the links, the front end's holds and
+marks, the bank operations, the back-invalidation table and the cores, and
+treats a message that a state does not expect as an error. The pipeline model
+steps one bank cycle by cycle with its queues, the row bypass, the
+back-invalidation table and the parking buffer, and only the stalls and
+bypasses stated here. Both check that each core holding a line has its
+presence bit set, that no read is answered while a core may still hold the
+line from a back-invalidation, that the ordering rules hold, and that no
+state deadlocks. A run of the message model that breaks ordering rule 2 shows
+the missed snoop that the rule prevents. Each counterexample that the models
+give is a directed testbench case.
+
+Open values
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Plan
+     - Fixed
+     - Value
+   * - ``BANK_QUEUE_DEPTH``
+     - 8, allowed from 4 to 12
+     - after the first synthesis, to bring the bank nearest its planned cell
+       count
+     - to be fixed
+   * - Outline
+     - about 400 by 200 um
+     - at RTL freeze, from the measured cell area
+     - to be fixed
+   * - Pitch of the die's M8 straps, which sets the power feed points
+     -
+     - with the die's power grid
+     - to be fixed
+   * - Scan chain lengths
+     -
+     - after scan stitching
+     - to be fixed
