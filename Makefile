@@ -1,0 +1,44 @@
+# Snoop filter slice
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+JOBS ?= 8
+LEVELS := sf_bank sf_frontend sf_slice
+
+.PHONY: ci bench mutants early model signoff clean
+
+# Continuous integration (the README's test command)
+ci:
+	python3 scripts/ci.py
+
+# Function checks of every level
+bench: $(LEVELS:%=bench-%)
+bench-%:
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_$*
+
+mutants: $(LEVELS:%=mutants-%)
+mutants-%:
+	signoff run signoff/$*.toml -j $(JOBS) --only mutants --out build/signoff/mutants_$*
+
+# Constraints and taps of every level before routing
+early: $(LEVELS:%=early-%)
+early-sf_bank early-sf_frontend: early-%: place-%
+	signoff run signoff/$*.toml -j $(JOBS) --early build/flow/$*/results/asap7/$*/base/3_place.odb \
+	  --out build/signoff/early_$*
+early-sf_slice: synth-sf_slice
+	signoff run signoff/sf_slice.toml -j $(JOBS) --early build/flow_top/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v \
+	  --out build/signoff/early_sf_slice
+
+# Queue depth study of the sustained rate
+depths:
+	python3 scripts/bench_depth.py 4 8 12
+
+# Full sign-off of every level, partitions first
+signoff:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) || exit 1; done
+
+clean:
+	rm -rf build/*
+
+include model/model.mk
+include flow/flow.mk

@@ -1,0 +1,69 @@
+{
+  "top": "sf_frontend",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/sf_clock_gate.sv",
+    "rtl/sf_fe_*.sv",
+    "rtl/sf_frontend.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sf_slice_tb",
+    "files": [
+      "rtl/sf_sync.sv",
+      "rtl/sf_reset_sync.sv",
+      "rtl/sf_sram_256x128.sv",
+      "rtl/sf_sram_256x32.sv",
+      "rtl/sf_bank*.sv",
+      "rtl/sf_event_counter.sv",
+      "rtl/sf_lane_retime.sv",
+      "rtl/sf_pipe_stage.sv",
+      "rtl/sf_csr.sv",
+      "rtl/sf_slice.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_frontend",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=latency",
+      "+test=directed",
+      "+test=resets",
+      "+test=csr",
+      "+test=stress +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/sf_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/sf_frontend_func.sdc",
+      "constraints/sf_frontend_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

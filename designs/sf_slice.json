@@ -1,0 +1,82 @@
+{
+  "top": "sf_slice",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/sf_clock_gate.sv",
+    "rtl/sf_sync.sv",
+    "rtl/sf_reset_sync.sv",
+    "rtl/sf_sram_256x128.sv",
+    "rtl/sf_sram_256x32.sv",
+    "rtl/sf_bank*.sv",
+    "rtl/sf_fe_*.sv",
+    "rtl/sf_frontend.sv",
+    "rtl/sf_event_counter.sv",
+    "rtl/sf_lane_retime.sv",
+    "rtl/sf_pipe_stage.sv",
+    "rtl/sf_csr.sv",
+    "rtl/sf_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_csr",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sf_slice_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=latency",
+      "+test=directed",
+      "+test=resets",
+      "+test=csr",
+      "+test=stress +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/sf_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "sf_bank",
+    "sf_frontend"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": []
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

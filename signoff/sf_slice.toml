@@ -1,0 +1,35 @@
+include = "signoff/sf_slice.limits.toml"
+design = "designs/sf_slice.json"
+
+[files]
+synth = "build/flow_top/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
+odb = "build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.odb"
+gds = "build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "sf_bank"
+lef = "build/flow_top/views/sf_bank.lef"
+gds = "build/flow/sf_bank/results/asap7/sf_bank/base/6_final.gds"
+lib = { slow = "build/flow_top/views/sf_bank_slow.lib", typical = "build/flow_top/views/sf_bank_typ.lib", fast = "build/flow_top/views/sf_bank_fast.lib" }
+
+[[macro]]
+name = "sf_frontend"
+lef = "build/flow_top/views/sf_frontend.lef"
+gds = "build/flow/sf_frontend/results/asap7/sf_frontend/base/6_final.gds"
+lib = { slow = "build/flow_top/views/sf_frontend_slow.lib", typical = "build/flow_top/views/sf_frontend_typ.lib", fast = "build/flow_top/views/sf_frontend_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_slice_shift.sdc"]
