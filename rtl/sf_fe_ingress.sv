@@ -346,6 +346,7 @@ module sf_fe_ingress
   logic [REQ_DEPTH-1:0] req_candidate [NUM_BANKS];
   logic [REQ_DEPTH-1:0] req_head [NUM_BANKS];
   logic [REQ_DEPTH-1:0] req_eligible;
+  logic [REQ_DEPTH-1:0] req_followed;
   logic [REQ_DEPTH-1:0] req_select;
   logic [NUM_BANKS-1:0] req_dispatch;
   logic                 req_bypass;
@@ -360,10 +361,20 @@ module sf_fe_ingress
       end
     end
 
+    // Hold a request while a hint that it marked fill_pending still waits, so that the bank
+    // receives the hint no later than its fill and revision B never parks a hint whose fill is over.
+    for (int i = 0; i < REQ_DEPTH; i++) begin
+      req_followed[i] = 1'b0;
+      for (int h = 0; h < HINT_DEPTH; h++) begin
+        req_followed[i] = req_followed[i] | (hint_valid[h] & hint_follows[h][i]);
+      end
+    end
+
     // Keep heads that are free to go
     for (int i = 0; i < REQ_DEPTH; i++) begin
       req_eligible[i] = (req_head[0][i] | req_head[1][i] | req_head[2][i] | req_head[3][i])
                       & ~|(req_hold[i] & hint_valid)
+                      & ~req_followed[i]
                       & |(req_bank[i] & req_credit_ok);
     end
 
