@@ -132,14 +132,17 @@ Mesh links
 
 A flit moves in a cycle in which its link's valid is high. Each link carries
 its flits in order. A credit is a one-cycle pulse that returns one buffer
-entry, and pulses in consecutive cycles each count.
+entry, and pulses in consecutive cycles each count. While the slice's valid
+on an output link is low, it drives the flit as zeros.
 
 The slice returns one request credit for each entry of its request ingress
 buffer (``REQ_INGRESS_DEPTH``) and one hint credit for each entry of its hint
 buffer (``HINT_INGRESS_DEPTH``), as one pulse per cycle after reset (see
-`Reset behaviour`_), and then one pulse for each entry it frees. You send a
-flit only with a credit in hand. A flit that arrives while its buffer is full
-is dropped and counted in ``FE_OVERFLOW``.
+`Reset behaviour`_). It then returns one pulse for each flit, one cycle after
+the flit is dispatched to its bank. You send a flit only with a credit in
+hand. A flit that arrives while its buffer is full is dropped, returns no
+credit and is counted in ``FE_OVERFLOW``. Two such flits in one cycle, one on
+each input link, are counted once.
 
 On the snoop and response links the slice starts from zero credits after
 ``rst_n`` and counts your pulses. It sends a flit only with a credit in hand.
@@ -306,7 +309,7 @@ Requests
      - 0
      - 0
      - unchanged
-   * - any
+   * - any, ``Evict`` included
      - miss in a set with a bad-parity way
      - none
      - ``Error``
@@ -320,15 +323,16 @@ Requests
      - 0
      - 0
      - unchanged
-   * - any
-     - line awaiting back-invalidation acknowledgements
+   * - any, opcode 3 included
+     - line awaiting back-invalidation acknowledgements, or the victim line of
+       the operation just ahead in the bank
      - held, then as above once every snooped core has acknowledged
      -
      -
      -
      -
 
-A hit of any request sets that way's recency to 0. Victim choice is given in
+A hit of any request, an ``Evict`` included, sets that way's recency to 0. Victim choice is given in
 the specification (section Victim choice). A held request is described in the
 specification (section Back-invalidation table).
 
@@ -354,7 +358,7 @@ Hints are not answered and cause no snoop.
        remains
      -
    * - ``LruHint`` or ``CleanEvict``
-     - its enable bit clear
+     - its enable bit clear when the hint reaches the bank
      - dropped
      -
    * - ``LruHint`` or ``CleanEvict``
@@ -367,7 +371,7 @@ Hints are not answered and cause no snoop.
      - ``hint_parked``, then ``park_applied`` or ``park_replaced``
    * - ``BackInvAck``
      - a back-invalidation of the line awaits acknowledgements
-     - one acknowledgement counted
+     - one acknowledgement counted in the cycle the hint reaches the bank
      -
    * - ``BackInvAck``
      - no back-invalidation of the line awaits acknowledgements
@@ -387,8 +391,9 @@ Ordering
 
 Each link delivers its flits in order, and nothing is ordered between links
 except as listed here. A hint and a request that reach the pins in the same
-cycle count as the hint first. Your obligation to keep each core's request and
-hint flits in order is in the integration notes.
+cycle count as the hint first. Your obligations to keep each core's request
+and hint flits in order, and to deliver each core's snoops and responses in
+the order the slice sent them, are in the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -396,32 +401,42 @@ hint flits in order is in the integration notes.
    * - Where requests meet
      - Outcome
    * - Two requests to one line, from any cores
-     - They take effect in the order they reached the request pins. Their
-       snoops leave in that order, and so do their responses.
+     - They take effect in the order they reached the request pins.
    * - Two requests to different lines of one bank
      - They take effect in arrival order, and the second sees each change
-       that the first made to a shared set. Snoops and responses of one bank
-       leave in that order.
+       that the first made to a shared set.
+   * - Snoops and responses of one bank, on both output links
+     - They leave in the order the bank produced them, which is the order in
+       which their requests took effect. A ``SnpShared`` or
+       ``SnpInvalidate`` and the response of the same request are produced
+       together and leave in either order. A ``BackInvalidate`` is produced
+       one cycle after the response of the request whose fill evicted its
+       line, and leaves after that response.
    * - Requests to different banks
      - Order free. Their snoops and their responses can leave in any order.
-   * - The snoop and the response of one request
-     - Order free.
    * - ``CleanEvict`` then a request, same core and line
-     - The request takes effect after the hint.
-   * - A request then ``CleanEvict``, same core and line
-     - Order free. If the hint takes effect first, it removes a holder that
-       the request then adds back, or misses and is dropped, so the presence
-       bit stays set (an extra snoop later, not a missed one). In revision B
-       with ``park_enable`` set, a missing hint is parked and applied after
-       the request.
-   * - ``LruHint`` and a request, same line, either order
+     - The request takes effect after the hint. It reaches the bank after the
+       hint, even when both reach the pins in the same cycle.
+   * - A request then ``LruHint`` or ``CleanEvict``, same core and line
+     - If the request still waits in the front end when the hint arrives,
+       the hint is marked ``fill_pending``, the request waits for it, and
+       the hint takes effect first. Otherwise the order is free. A
+       ``CleanEvict`` that takes effect first removes a holder that the
+       request then adds back, or misses and is dropped, so the presence bit
+       stays set (an extra snoop later, not a missed one). In revision B with
+       ``park_enable`` set, a missing hint whose fill is pending is parked
+       and applied after the request. An ``LruHint`` leaves the way's recency
+       at 0 if it takes effect first, and at the hint's position otherwise.
+   * - ``LruHint`` then a request, same core and line
      - Order free. The way's recency ends either at 0 or at the hint's
        position.
    * - A hint and a request from different cores, same line
      - Order free. The result is that of the order in which they issue in the
        bank.
    * - Two hints to one bank
-     - They take effect in the order they reached the hint pins.
+     - They take effect in the order they reached the hint pins, except that
+       a ``BackInvAck`` acts as it reaches the bank, ahead of older hints
+       still queued there.
    * - A request to a line whose back-invalidation awaits acknowledgements
      - The request is held until the last ``BackInvAck`` for the line, and
        the later requests to that bank wait behind it. Hints go on.
@@ -450,7 +465,7 @@ An access is a four-phase handshake on ``clk_csr``:
    and hold them stable while ``csr_req`` is high.
 2. The slice performs the access and raises ``csr_ack``. After a read,
    ``csr_rdata`` is valid and held while ``csr_ack`` is high. After a write it
-   has no meaning.
+   is zero.
 3. You drop ``csr_req``.
 4. The slice drops ``csr_ack``, and you may then start the next access.
 
@@ -462,9 +477,11 @@ integration notes.
 Register map
 ~~~~~~~~~~~~
 
-Addresses are byte addresses of 32-bit registers. An unmapped address reads as
-zero, ignores a write, and acknowledges. Bits not listed read as zero and
-ignore writes. A write to a read-only register is ignored.
+Addresses are byte addresses of 32-bit registers. An unmapped address,
+including the counter slot k = 7 of each bank, reads as zero, ignores a
+write, and acknowledges. Bits not listed read as zero and ignore writes, and
+only the listed bits of a write are stored. A write to a read-only register
+is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +591,8 @@ you see the following.
      - ``csr_ack`` is low by the end of the minimum length. ``csr_req`` is
        ignored.
      - An access that you request, or keep requesting, after ``rst_csr_n``
-       rises is performed and acknowledged.
+       rises is performed and acknowledged once the core side has closed the
+       access that the reset cut.
 
 No reset affects ``pt_out``. The mesh ports do not react to ``rst_csr_n``,
 and ``rst_n`` reaches the register port only through the core side of its
@@ -637,8 +655,8 @@ bank-number input.
    * - ``hint_credit``
      - out
      - 1
-     - one pulse for each freed hint-queue entry, and ``HINT_QUEUE_DEPTH``
-       pulses after the sweep
+     - one pulse for each freed hint-queue entry and for each hint dropped at
+       the lane input, and ``HINT_QUEUE_DEPTH`` pulses after the sweep
    * - ``rsp_valid``, ``rsp_data``
      - out
      - 1, 32
@@ -772,7 +790,8 @@ Front end
    * - ``bank_rsp_credit``
      - out
      - 4
-     - ``RESULT_FIFO_DEPTH`` pulses after reset, then one for each freed entry
+     - ``RESULT_FIFO_DEPTH`` pulses right after reset, without waiting for
+       ``banks_ready``, then one for each freed entry
    * - ``bank_snp_valid``, ``bank_snp_data``
      - in
      - 4, 4 x 94

@@ -169,10 +169,12 @@ keep passing data during any reset. With ``test_mode`` high the synchronizers
 are bypassed and each reset pin acts directly.
 
 After ``rst_n`` releases, each bank clears its 256 sets with one write per
-cycle and then raises ``init_done``. The front end returns its first mesh
-credits, and the register port acknowledges, only when all four banks have
-finished. No port therefore accepts a transfer while the logic behind it is in
-reset.
+cycle. Its ``init_done`` rises 257 cycles after the bank's own reset ends, and
+the bank then returns its initial lane credits (``BANK_QUEUE_DEPTH`` request
+and ``HINT_QUEUE_DEPTH`` hint credits) as one pulse per cycle. The front end
+returns its first mesh credits, and the register port acknowledges, only when
+all four banks have finished. No port therefore accepts a transfer while the
+logic behind it is in reset.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -229,15 +231,18 @@ in any cycle of a register access.
        restart their credits. The pass-through keeps running.
      - Keeps its state, except that ``csr_ack`` falls once the core side's
        dropped acknowledge has crossed. An access in progress is not
-       acknowledged until the
-       banks have finished their sweep. It is then performed, a second time if
-       it had been performed but not yet acknowledged before the reset.
+       acknowledged until the banks have finished their sweep. It is then
+       performed, a second time if it had been performed but not yet
+       acknowledged before the reset, so a write may take effect twice and a
+       read returns either the value from before the reset or the reset value.
    * - ``rst_csr_n``
-     - Keeps running with its registers and filter contents unchanged. An
-       access that was under way on the core side may or may not have been
-       performed.
-     - Cleared. ``csr_ack`` falls. If ``csr_req`` is still high when the reset
-       ends, the access is performed, perhaps again, and acknowledged.
+     - Keeps running with its registers and filter contents unchanged. The
+       access that was under way is abandoned, and a write lands either
+       completely or not at all.
+     - Cleared. ``csr_ack`` falls. The next access waits until the core side
+       has closed the abandoned one. If ``csr_req`` is still high when the
+       reset ends, the access is then performed, perhaps again, and
+       acknowledged.
 
 The port sequences that follow each reset are given in the interface
 description (section Reset behaviour).
@@ -247,8 +252,9 @@ Front end
 
 The front end (``sf_frontend``) owns the mesh links. It buffers request and
 hint flits in ingress buffers of ``REQ_INGRESS_DEPTH`` and
-``HINT_INGRESS_DEPTH`` entries and returns a credit for each entry it frees.
-Each buffer is written and read in the same cycle when it is empty.
+``HINT_INGRESS_DEPTH`` entries and returns a credit for each entry it
+dispatches. An arriving flit skips its buffer, and can be dispatched in the
+cycle it arrives, only when that whole buffer is empty.
 
 Each line maps to a bank by an XOR fold of the address bits above the set
 index:
@@ -266,30 +272,47 @@ Each bank has a request lane and a hint lane, and the front end holds credits
 for each bank's request and hint queues. In each cycle it dispatches up to two
 requests, the oldest ones whose banks differ and have credit, and the oldest
 hint whose bank has credit. Dispatch is out of order across banks and in order
-within a bank. Two rules tie a core's requests to its hints:
+within a bank. Three rules tie a core's requests to its hints:
 
 * A request is held while an older ``CleanEvict`` from the same core for the
-  same line waits in the hint buffer. A hint that arrived in the same cycle
-  counts as older.
-* A hint is marked ``fill_pending`` when an older request from the same core
-  for the same line still waits in the request buffer. A request that arrived
-  in the same cycle counts as younger.
+  same line waits in the hint buffer. The hold clears one cycle after the
+  ``CleanEvict`` leaves, so the request always reaches the bank after the
+  hint. A ``CleanEvict`` that arrived in the same cycle counts as older and
+  holds the request even when the hint goes straight through.
+* An ``LruHint`` or ``CleanEvict`` is marked ``fill_pending`` when an older
+  request from the same core for the same line still waits in the request
+  buffer. A request that arrived in the same cycle counts as younger.
+* A request is also held while a hint that was marked ``fill_pending``
+  because of it waits in the hint buffer. The bank therefore receives a
+  ``fill_pending`` hint no later than its fill. Revision A drops such a hint
+  if it misses (an extra snoop later, never a missed one), and revision B
+  parks it and applies it with the fill.
 
-``BackInvAck`` hints are not held and not marked. The request and hint
-lanes have the same latency from dispatch to the bank's queues.
+``BackInvAck`` hints are never held or marked. The request and hint lanes
+have the same latency from dispatch to the bank's queues.
 
 Results return from each bank on a response lane and a snoop lane into result
 FIFOs of ``RESULT_FIFO_DEPTH`` entries, which are bypassed when empty. Two
 round-robin arbiters merge the FIFOs onto the response and snoop links, and a
 flit is sent only with a mesh credit in hand.
 
+Each bank's snoops and responses leave the slice in the order the bank
+produced them. The head of one of a bank's FIFOs waits while an older result
+of the same bank waits in the other. A sharing snoop (``SnpShared`` or
+``SnpInvalidate``) and the response of the same request are produced together
+and leave in either order. The rule keeps a ``BackInvalidate`` from
+overtaking the grant of the same line to the same core, which would answer
+it holding nothing and then install the line untracked. The mesh must keep
+the order as well, as the integration notes require.
+
 Bank
 ----
 
 Each bank (``sf_bank``) holds a request queue of ``BANK_QUEUE_DEPTH``
 entries, a hint queue of ``HINT_QUEUE_DEPTH`` entries, the back-invalidation
-table and five single-port macros that share one set address. The request
-queue is bypassed when empty. The pipeline starts one read-modify-write every
+table and five single-port macros that share one set address. A request that
+reaches an idle bank is written into the queue and issued in the same cycle.
+The pipeline starts one read-modify-write every
 two cycles. The macros capture reads on odd edges and writes on even edges, so
 a read and a write of the single port do not collide.
 
@@ -301,10 +324,11 @@ a read and a write of the single port do not collide.
      - Work
    * - Q
      -
-     - The arbiter picks the next operation every other cycle. A request
-       issues only with a response credit, a snoop credit and a free
-       back-invalidation table entry in hand, and not ahead of an older
-       queued hint to the same line. Hints issue without credits.
+     - The arbiter picks the next operation every other cycle, taking hints
+       and requests in turn when both are ready. A request issues only with
+       a response credit, a snoop credit and a free back-invalidation table
+       entry in hand, and not ahead of an older queued hint to the same
+       line. Hints issue without credits.
    * - S0 issue
      - t
      - Set address and read enable to the five macros. Same-set compare
@@ -312,38 +336,56 @@ a read and a write of the single port do not collide.
    * - S1 read
      - t+1
      - Macro data arrives. Row bypass, then per-way tag match, parity check,
-       sharer count (popcount of 32 bits) and the back-invalidation table
-       match, registered.
+       the sharer count of each byte of each presence vector, and the
+       back-invalidation table match, registered.
    * - S2 update
      - t+2
-     - Hit, victim choice, new tag, presence and recency of one way, and the
-       outgoing snoop and response, registered as the write data and the
-       bank's output messages. An unused snoop credit is released.
+     - Byte counts added, hit, victim choice (registered as one-hot), the
+       new tag, presence and recency of the changed way, the sharing snoop
+       and the response, registered as the bank's output messages.
    * - S3 write
      - t+3
-     - All five macros are written from the S2 register.
+     - The victim's line, presence vector and acknowledgement count are
+       selected, its back-invalidation table entry is filled and its
+       ``BackInvalidate`` is registered. The changed way is merged into the
+       row, and all five macros are written. Unused snoop credits and table
+       reservations are returned.
 
 Operation n+1 reads its set one edge before operation n writes it. Operation
 n loads the S2 register on the edge that starts operation n+1's S1, so when
 the sets match, S1 replaces the whole row read from the macros with the row
-held in the S2 register before tag match, parity check and sharer count. The
-per-way results of operation n+1 are then current, and S2 has no path from its
-register back to itself. The loop from read data to write data is split
-over two registered stages: the bypass, tag match and popcount in S1, and the
-hit, victim choice and one-way update in S2.
+that operation n is about to write (the S2 register with the changed way
+merged in) before tag match, parity check and sharer counts. The per-way
+results of operation n+1 are then current, and S2 has no path from its
+register back to itself. The loop from read data to write data is split over
+registered stages: the bypass, tag match and byte counts in S1, the hit,
+victim choice and one-way update in S2, and the victim's selection and the
+merge in S3. The ``BackInvalidate`` of a request therefore leaves the bank
+one cycle after its response.
 
 A hint that arrives in the same cycle as a request counts as older. A hint
 right behind the fill of its line sees the fill's new entry through the
 bypass and applies to it. The outcome of each request and hint is given in
 the interface description (section Operations).
 
+Some hints never enter the hint queue. They are dropped at the bank's lane
+input register, and their credit is returned at once:
+
+* an ``LruHint`` or ``CleanEvict`` whose enable bit is clear, by the policy
+  as the hint arrives (not counted),
+* a hint of the reserved kind (counted as ``hint_dropped``),
+* a ``BackInvAck`` that matches no back-invalidation table entry (counted as
+  ``hint_dropped``).
+
 Victim choice
 ~~~~~~~~~~~~~
 
 A fill may take only a way that is enabled in the bank's way mask and has good
-parity. Among those it takes an invalid way first, then the way with the
-oldest recency (the largest LRU position) when ``recency_victim_enable`` is
-set, then the way with the fewest sharers, then the lowest way number. A way
+parity. Among those it takes a free way first, which is a way in the
+invalid state or in state 3, the lowest-numbered free way winning. Without a
+free way it takes the way with the oldest recency (the largest LRU position)
+when ``recency_victim_enable`` is set, then the way with the fewest sharers,
+then the lowest way number. A way
 cleared in the way mask still hits on lookups. Because the mask cannot be
 all zeros, a legal victim exists in any set without a bad-parity way. A
 valid victim gets a ``BackInvalidate`` snoop to the cores in its presence
@@ -363,19 +405,22 @@ could be served stale data. Each bank therefore keeps a table of
 and the number of acknowledgements outstanding.
 
 * Each ``RdShared`` and ``RdUnique`` reserves an entry at issue, as it
-  reserves its credits. At S2 the entry is filled with the victim's line and
-  the popcount of its presence vector when the victim is valid, and released
-  otherwise.
-* A ``BackInvAck`` hint decrements the count of the entry for its line. It
-  takes no pipeline slot and no macro access. The entry is freed when its
-  count reaches zero. A ``BackInvAck`` that matches no entry is dropped and
-  counted.
-* A request of any opcode whose line matches a valid entry is held. It
-  changes nothing and is not answered. It waits in a one-entry held slot and
-  issues again, ahead of the other requests, once the entry is freed. While a
-  request is held, no other request issues in that bank, and hints go on
-  issuing. The match is made in S1, so that a victim chosen by the operation
-  ahead is seen.
+  reserves its credits. At S3 the entry is filled with the victim's line and
+  the number of cores in its presence vector when the victim is valid, and
+  released otherwise.
+* A ``BackInvAck`` hint decrements the count of the entry for its line in the
+  cycle it reaches the bank. It takes no hint-queue entry, no pipeline slot
+  and no macro access. The entry is freed when its count reaches zero.
+* A request of any opcode, the reserved one included, whose line matches a
+  valid entry is held. The S1 lookup also compares with the victim that the
+  operation ahead is about to enter in S3, so a request for that line is held
+  too. A held request changes nothing and is not answered. It returns its
+  response credit, snoop credit and table reservation, waits in a one-entry
+  held slot, and issues again, ahead of the other requests and with new
+  credits, once the entry is freed. While a request is held, no other request
+  issues in that bank, and hints go on issuing.
+* The hold is decided in S1, and the issue slot of that cycle issues no
+  request, so a second request cannot be issued over a held one.
 
 A line has at most one entry, because the requests to it are held while the
 entry is valid. The table cannot deadlock, because a ``BackInvAck`` travels on
@@ -389,9 +434,9 @@ Each way's tag word carries even parity over its state and tag, so the XOR of
 all 32 bits of a good word is zero. S1 checks the parity of all eight ways. A
 way with bad parity does not match and is not chosen as a victim. Because
 each write rewrites the whole row from the read data, a bad word is written
-back unchanged and stays bad until the next clearing sweep. A request that
-misses in a set with a bad-parity way changes nothing and is answered with
-``Error``. Each pass of an operation through the pipeline that reads such a
+back unchanged and stays bad until the next clearing sweep. Any request, an
+``Evict`` included, that misses in a set with a bad-parity way changes
+nothing and is answered with ``Error``. Each pass of an operation through the pipeline that reads such a
 set is counted (``parity_error``), so a request that is held and issued again
 counts twice.
 
@@ -400,14 +445,17 @@ Register-port crossing
 
 The register-port logic (``sf_csr``) keeps the configuration and status
 registers on ``clk``. Each ``csr_*`` input is first registered on ``clk_csr``.
-The registered request is synchronized into ``clk`` with ``sf_sync``, and the
+One ``clk_csr`` edge after the registered request rises, a transfer starts
+and the address, write flag and write data are loaded, so an address or data
+that settles late within its input delay is still taken correctly. The
+transfer flag is synchronized into ``clk`` with ``sf_sync``, and the
 acknowledge returns to ``clk_csr`` the same way, in a four-phase handshake.
-The registered address, write flag and write data cross as qualified data,
-which the handshake holds stable. The paths from those registers into the
-core domain, and the read-data paths back, are constrained by a maximum delay
-of one ``clk`` period, which is shorter than the least time from a change of
-the registered request to the first ``clk`` edge that can act on it. Read data
-is captured in ``clk_csr`` flops before ``csr_ack`` rises.
+The loaded address, write flag and write data cross as qualified data, which
+the handshake holds stable. The paths from those registers into the core
+domain, and the read-data paths back, are constrained by a maximum delay of
+one ``clk`` period, which is shorter than the least time from the start of a
+transfer to the first ``clk`` edge that can act on it. Read data is captured
+in ``clk_csr`` flops one ``clk_csr`` edge before ``csr_ack`` rises.
 
 A write therefore takes effect with the address and data of its
 access, and the banks see a new configuration value as a whole, in one cycle.
@@ -420,22 +468,27 @@ by the existing policy bit ``park_enable``, which has no effect in revision A.
 
 With ``park_enable`` set, a ``LruHint`` or ``CleanEvict`` that misses is
 parked only if its own fill is still pending, which means that the hint is
-marked ``fill_pending`` or the bank's request queue holds an older
-``RdShared`` or ``RdUnique`` from the same core for the same line. Any other
-missing hint is dropped and counted as in revision A. A hint that missed
-because its entry was evicted while the hint was in flight is therefore not
-parked.
+marked ``fill_pending`` or the bank's request queue or held slot holds an
+older ``RdShared`` or ``RdUnique`` from the same core for the same line. Any
+other missing hint is dropped and counted as in revision A. A hint that
+missed because its entry was evicted while the hint was in flight is
+therefore not parked.
 
-In revision B the bank holds a request behind any queued hint that carries
-the ``fill_pending`` mark and comes from the same core for the same line,
-including a hint that reaches the bank in the same cycle as the request. The
-hint then issues before the fill it waits for, so that it cannot be parked
-after that fill has finished and then be applied to a later fill.
+A ``fill_pending`` hint must not be parked after its fill has finished,
+because it would then be applied to a later fill. The front end's
+``fill_pending`` hold (see `Front end`_) already delivers the hint to the
+bank no later than its fill, so the hint issues first, and the front end of
+revision B is that of revision A. A rule in the bank alone would not be
+enough, because it would also need the ``BackInvAck`` hints to act on the
+table in hint-queue order, whereas they act as they arrive. As a second
+guard, the revision B bank may still hold a request behind a queued
+``fill_pending`` hint from the same core for the same line.
 
 The buffer is compared with each request's line and core at S0, and the match
 vector is registered. S2 applies the matched hints in the order they were
 parked, after the request's update, corrected for entries parked or freed
-since S0, and frees them. A full buffer replaces its oldest entry, and the
+since S0, and frees them. A request that is held neither applies nor frees
+the hints it matched. A full buffer replaces its oldest entry, and the
 replacement is counted. Clearing ``park_enable`` empties the buffer.
 
 The parking match lands on the bank's loop from read data to write data. The
@@ -445,8 +498,9 @@ higher utilization (see `Floorplan`_).
 Ordering rules
 --------------
 
-These rules keep a stale clean eviction from clearing the presence bit of a
-newer fill.
+Rules 1 to 4 keep a stale clean eviction from clearing the presence bit of a
+newer fill. Rule 5 keeps a core from answering a ``BackInvalidate`` before it
+has the grant of the same line.
 
 1. Each link delivers its flits in order.
 2. The mesh delivers each core's request and hint flits to the slice's pins in
@@ -454,9 +508,14 @@ newer fill.
    stop, not to the core, so only the mesh can keep this order. It is an
    obligation on the link partner, stated in the integration notes.
 3. The front end holds a request behind an older ``CleanEvict`` from the same
-   core for the same line, and the two lanes to a bank have equal latency.
+   core for the same line and behind a hint that it marked ``fill_pending``
+   because of that request, and the two lanes to a bank have equal latency.
 4. Inside a bank, a request does not issue ahead of an older hint to the same
    line.
+5. Each bank's snoops and responses leave the slice in the order the bank
+   produced them, and the mesh delivers each core's snoops and responses in
+   the order the slice sent them. The second half is an obligation on the
+   link partner, stated in the integration notes.
 
 A ``LruHint`` applied late only misjudges recency. A hint that reaches its
 bank before its fill and is dropped leaves a presence bit set for a core that
@@ -571,8 +630,10 @@ insertion delay, and the top delivers ``clk`` to each partition pin earlier by
 that delay, so that all registers see the same mean arrival within the skew
 budget. Macro clock pins hang on the register tree, not on a separate tree.
 Clock gates (``sf_clock_gate``, an ICG cell) gate queue entries, pipeline
-registers and idle banks, with their test enable on ``scan_en``. The clearing
-sweep and the idle control run on the ungated clock.
+registers and idle banks, with their test enable on ``scan_en``. Each lane
+retiming stage gates its data flops with the lane's valid bit, and each event
+counter has a gate of its own. The clearing sweep and the idle control run on
+the ungated clock.
 
 Power
 -----
@@ -636,7 +697,9 @@ pins within 14 core cycles.
      -
      - 11 to 12
 
-The table holds only because the ingress buffer, the bank's request queue and
+Inside the bank, a request takes 5 or 6 edges from its input register to
+its output register, depending on the phase of the read slot. The table
+holds only because the ingress buffer, the bank's request queue and
 the result FIFO are each written and read in the same cycle when empty.
 Without those bypasses the path is 15 cycles. The pass-through is two flop
 stages with no logic between them.
@@ -661,9 +724,9 @@ and with uniformly random addresses, at queue depths 4, 8 and 12.
 * Each bank operation holds a credit for each message it may send, so that a
   full link cannot stop a pipeline half way.
 * A bank receives on average one request in four cycles. If each request
-  evicts a valid victim, each table entry is busy for about 2 cycles plus the
+  evicts a valid victim, each table entry is busy for about 3 cycles plus the
   round trip of the ``BackInvalidate`` and its acknowledgements, so 8 entries
-  keep the rate while that round trip stays within about 30 cycles.
+  keep the rate while that round trip stays within about 29 cycles.
 
 Timing
 ~~~~~~
@@ -673,8 +736,9 @@ uncertainty and about 90 ps of clock-to-output and setup, leaving 792 ps. The
 5% derate on the data path and on the launch and capture clocks takes about
 70 ps more, which leaves about 720 ps. A macro read arrives about 240 ps after
 the edge, about 265 ps with its 10% derate, which leaves about 450 ps for the
-S1 bypass, tag match, parity check and popcount. The macro figures are
-estimates. The timing budgets at the top-level pins are given in the
+S1 bypass, tag match, parity check and byte counts. A full count of 32 bits
+after the bypass does not fit in that time, so S2 adds the byte counts. The
+macro figures are estimates. The timing budgets at the top-level pins are given in the
 integration notes.
 
 Protocol models
@@ -691,7 +755,12 @@ presence bit set, that no read is answered while a core may still hold the
 line from a back-invalidation, that the ordering rules hold, and that no
 state deadlocks. A run of the message model that breaks ordering rule 2 shows
 the missed snoop that the rule prevents. Each counterexample that the models
-give is a directed testbench case.
+give is a directed testbench case. The models rest on the core behaviour
+stated in the integration notes.
+
+Three rules of this specification come from the models: the front end's
+``fill_pending`` hold (rule 3), the per-bank order of snoops and responses
+(rule 5), and the issue slot left without a request when a request is held.
 
 Open values
 -----------

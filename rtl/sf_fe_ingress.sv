@@ -69,8 +69,10 @@ module sf_fe_ingress
   endfunction
 
   // Link input registers
+  logic                    req_in_arrived;
   logic                    req_in_valid;
   logic [REQ_IN_BITS-1:0]  req_in_flit;
+  logic                    hint_in_arrived;
   logic                    hint_in_valid;
   logic [HINT_IN_BITS-1:0] hint_in_flit;
   logic [NUM_BANKS-1:0]    req_credit_in;
@@ -78,13 +80,13 @@ module sf_fe_ingress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      req_in_valid   <= 1'b0;
-      hint_in_valid  <= 1'b0;
-      req_credit_in  <= '0;
-      hint_credit_in <= '0;
+      req_in_arrived  <= 1'b0;
+      hint_in_arrived <= 1'b0;
+      req_credit_in   <= '0;
+      hint_credit_in  <= '0;
     end else begin
-      req_in_valid   <= mesh_req_valid;
-      hint_in_valid  <= mesh_hint_valid;
+      req_in_arrived  <= mesh_req_valid;
+      hint_in_arrived <= mesh_hint_valid;
       req_credit_in  <= bank_req_credit;
       hint_credit_in <= bank_hint_credit;
     end
@@ -94,6 +96,25 @@ module sf_fe_ingress
   always_ff @(posedge clk) begin
     req_in_flit  <= mesh_req_flit[REQ_FLIT_BITS-1:8];
     hint_in_flit <= mesh_hint_flit[HINT_FLIT_BITS-1:6];
+  end
+
+  // Count the credits the partner holds, so that a flit sent without one is dropped
+  logic [REQ_RETURN_BITS-1:0]  req_partner_credits;
+  logic [HINT_RETURN_BITS-1:0] hint_partner_credits;
+
+  assign req_in_valid  = req_in_arrived & (req_partner_credits != '0);
+  assign hint_in_valid = hint_in_arrived & (hint_partner_credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_partner_credits  <= '0;
+      hint_partner_credits <= '0;
+    end else begin
+      req_partner_credits  <= req_partner_credits + REQ_RETURN_BITS'(mesh_req_credit)
+                              - REQ_RETURN_BITS'(req_in_valid);
+      hint_partner_credits <= hint_partner_credits + HINT_RETURN_BITS'(mesh_hint_credit)
+                              - HINT_RETURN_BITS'(hint_in_valid);
+    end
   end
 
   // Decode the arrivals
@@ -155,8 +176,8 @@ module sf_fe_ingress
   assign req_write  = req_in_valid ? req_free_slot : '0;
   assign hint_write = hint_in_valid ? hint_free_slot : '0;
 
-  // Flag a flit sent without credit
-  assign overflow = (req_in_valid & req_full) | (hint_in_valid & hint_full);
+  // Flag and drop a flit sent without credit
+  assign overflow = (req_in_arrived & ~req_in_valid) | (hint_in_arrived & ~hint_in_valid);
 
   // Compare each arrival once with the other buffer
   logic [HINT_DEPTH-1:0] req_in_matches_hint;
@@ -501,6 +522,10 @@ module sf_fe_ingress
       assert ($countones(req_lane_valid_next) <= 2);
       assert ((hint_lane_valid_next & (hint_lane_valid_next - 1'b1)) == '0);
       assert (req_return <= REQ_RETURN_BITS'(REQ_DEPTH));
+      assert (!(req_in_valid && req_full));
+      assert (!(hint_in_valid && hint_full));
+      assert (req_partner_credits <= REQ_RETURN_BITS'(REQ_DEPTH));
+      assert (hint_partner_credits <= HINT_RETURN_BITS'(HINT_DEPTH));
       assert (hint_return <= HINT_RETURN_BITS'(HINT_DEPTH));
       for (int b = 0; b < NUM_BANKS; b++) begin
         assert ((req_head[b] & (req_head[b] - 1'b1)) == '0);
