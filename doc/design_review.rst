@@ -5,9 +5,10 @@ The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it. Each finding below comes with
 the case that fails, and the plan was changed as the fix says. The design as
 changed was then reviewed again in the same way, and those cases follow in
-`Second review`_. The runs named are the testbench runs (``+test=...``), the
-protocol models (``make model``), the placed timing runs and the four-state
-reset simulation.
+`Second review`_. The protocol models then found three more cases, listed in
+`Protocol model findings`_. The runs named are the testbench runs
+(``+test=...``), the runs of ``make model`` (named as in the protocol model
+description), placed timing and the four-state reset simulation.
 
 First review
 ------------
@@ -29,7 +30,7 @@ First review
      - Park only while the hint's own fill is pending, apply it only with
        that request, drop any other missing hint, and empty the buffer when
        ``park_enable`` is cleared.
-     - ``+test=directed`` (revision B), ``make model``
+     - ``+test=directed`` (revision B), ``make model`` (``pipeline``)
    * - R2
      - Hint credits return to the mesh stop, so a core cannot keep its
        ``CleanEvict`` ahead of its re-read, and the late hint clears the bit
@@ -38,14 +39,15 @@ First review
      - The mesh keeps each core's order, the front end holds the request
        behind the hint, both lanes have equal latency, and the bank keeps a
        request behind an older hint to its line.
-     - ``+test=random``, ``make model`` with a run that breaks the rule
+     - ``+test=random``, ``make model`` (``messages``,
+       ``messages_core_order``)
    * - R3
      - An operation reads its set before the operation ahead writes it and
        acts on a stale tag, sharer count or victim.
      - serious
      - S1 replaces the whole row with the row held in the S2 register when
        the sets match.
-     - ``+test=directed``, ``make model``
+     - ``+test=directed``, ``make model`` (``pipeline_bypass``)
    * - R4
      - At queue depth 4, one busy bank stalls in-order dispatch, and random
        addresses fall well short of one request per cycle.
@@ -58,7 +60,7 @@ First review
        the 0.25 it must average.
      - serious
      - Deepen the FIFOs to cover the credit loop and release an unused snoop
-       credit at S2.
+       credit right after S2.
      - ``+test=stress``
    * - R6
      - ``rst_n`` alone while the mesh holds credits lets flits reach logic in
@@ -117,12 +119,12 @@ First review
      - minor
      - Put the data registers and hold buffers in the pin channels and give
        the macros an earlier clock tap.
-     - placed timing runs of ``sf_bank_b``
+     - placed timing of ``sf_bank_b``
    * - R15
      - The register-to-register budget left out part of the derate.
      - minor
      - Budget about 720 ps.
-     - placed timing runs
+     - placed timing
 
 Second review
 -------------
@@ -142,42 +144,101 @@ Second review
        ``RdShared`` V then allocates V without snooping Y, so X reads stale
        data.
      - serious
-     - Cores acknowledge each ``BackInvalidate`` on the hint link. A
-       back-invalidation table holds a request to the line until every
-       snooped core has acknowledged.
-     - fixed in the design
-     - ``+test=directed``, ``make model``
+     - Cores acknowledge each ``BackInvalidate`` with a ``BackInvAck`` on
+       the hint link. A back-invalidation table holds a request to the line
+       until every snooped core has acknowledged.
+     - fixed
+     - ``+test=directed``, ``+test=stress``, ``make model``
+       (``messages_backinv_hold``)
    * - 2
      - The age of a ``CleanEvict`` and a re-read from the same core that
        arrive in the same cycle is undefined.
      - serious
      - The hint counts as older, for the hold and for the ``fill_pending``
        mark.
-     - fixed in the design
-     - ``+test=directed``, ``make model``
+     - fixed
+     - ``+test=directed``, ``make model`` (``messages``, ``pipeline``)
    * - 3
      - Revision B can park a ``CleanEvict`` whose fill has finished and apply
        it to a later fill.
      - serious
-     - The bank holds a request behind any queued ``fill_pending`` hint from
-       the same core for the same line, including one that arrives in the
-       same cycle.
-     - not built yet (revision B), rule in the specification, case in the
-       test plan
+     - The front end holds a request while a hint that it marked
+       ``fill_pending`` waits, so the hint reaches the bank no later than its
+       fill (row M3). Revision B parks a missing ``fill_pending`` hint and
+       applies it with that fill, with the bank's hold behind a queued
+       ``fill_pending`` hint kept as a second guard.
+     - fixed at the cause in the front end, parking rule specified for the
+       revision B patch
      - ``+test=directed`` (revision B), ``make model``
+       (``pipeline_front_end_hold``, ``pipeline_fill_pending_holds``)
    * - 4
      - A register write can take the old address or data, because the
        request can cross before them.
      - serious
-     - Register each ``csr_*`` input on ``clk_csr`` before the crossing, and
-       constrain the address and data paths below the request synchronizer's
-       least latency.
-     - fixed in the design
-     - ``+test=csr``, placed timing runs
+     - Register each ``csr_*`` input on ``clk_csr``, load the address and
+       data one ``clk_csr`` edge after the registered request, and constrain
+       their paths into ``clk`` by a maximum delay below the request
+       synchronizer's least latency.
+     - fixed
+     - ``+test=csr``, placed timing
    * - 5
      - The outcome of a tag parity error is undefined.
      - minor
-     - A bad-parity way does not match and is not a victim, and a request
+     - A bad-parity way does not match and is not a victim, and any request
        that misses in its set changes nothing and gets a counted ``Error``.
-     - specified
+     - fixed
      - ``+test=directed``
+
+Protocol model findings
+-----------------------
+
+Each case below is the counterexample of a ``make model`` run with one rule
+switched off. M1 and M3 led to new rules of the design, and M2 was already
+met by the bank's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 12 15
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - M1
+     - Core A's ``RdShared`` L is granted and B's miss then evicts L. The
+       ``BackInvalidate`` L reaches A ahead of its grant, A answers holding
+       nothing, and then installs L with no presence bit.
+     - serious
+     - Each bank's snoops and responses leave in the order the bank
+       produced them, and the mesh delivers each core's snoops and
+       responses in the order the slice sent them (an obligation in the
+       integration notes).
+     - fixed in the front end, the mesh obligation needs the agreement of
+       the core and mesh teams
+     - ``+test=random``, ``+test=stress``, ``make model``
+       (``messages_output_order``)
+   * - M2
+     - A request is held at S1 in the cycle in which another request to the
+       same line issues. The second is held as well and overwrites the held
+       slot, so the first is never answered.
+     - serious
+     - No request issues in the slot in which a request is held.
+     - met, because the hold is decided in S1 and that issue slot issues no
+       request
+     - ``+test=stress``, ``make model`` (``pipeline_hold_stall``)
+   * - M3
+     - The front end marks A's ``CleanEvict`` L ``fill_pending``, but A's
+       fill leaves first and finishes. L is evicted, the hint misses and is
+       parked on its mark, and A's next fill of L applies it and clears A's
+       bit while A holds L. The bank's hold behind a queued
+       ``fill_pending`` hint cannot act, because the hint is still in the
+       front end.
+     - serious
+     - The front end holds a request while a hint that it marked
+       ``fill_pending`` waits in the hint buffer. This closes case 3 without
+       a change to the front end in revision B.
+     - fixed
+     - ``+test=directed`` (revision B), ``make model``
+       (``pipeline_front_end_hold``, ``pipeline_fill_pending_holds``)

@@ -75,34 +75,60 @@ After ``rst_n`` rises, send nothing on the request or hint links until the
 slice has returned credits. It returns them only after its banks have cleared
 their sets (interface, section Reset behaviour). Return your initial snoop and
 response credits no earlier than the cycle of the slice's first request
-credit, because the slice counts those pulses from that cycle. Send a flit
-only with a credit in hand.
+credit, because the slice counts those pulses from that cycle. Return at
+most 31 credits on each of the snoop and response links, because the slice's
+counters hold no more. Send a flit only with a credit in hand.
 
 Per-core ordering
 ~~~~~~~~~~~~~~~~~
 
-The mesh must deliver each core's request and hint flits to the slice's pins
-in the order that core sent them. A hint and a request of one core that reach
-the pins in the same cycle are taken as the hint first. The mesh may therefore
-deliver a request in the same cycle as a hint that the core sent earlier, but
-not in the same cycle as one that it sent later. Hint credits return to the mesh stop, not to the core, so the core
-cannot keep this order itself and the mesh must. Without it, a late
-``CleanEvict`` can clear the presence bit of a core that has read the line
-again, and a later ``RdUnique`` then misses a snoop to that core.
+The mesh must keep each core's order in both directions.
 
-This rule needs the agreement of the core and mesh teams, together with the
-revision B rule that a parked hint is applied with the same core's next
-request for its line. Revision B belongs to the B0 stepping.
+* On the input side, it delivers each core's request and hint flits to the
+  slice's pins in the order that core sent them. A hint and a request of one
+  core that reach the pins in the same cycle are taken as the hint first. The
+  mesh may therefore deliver a request in the same cycle as a hint that the
+  core sent earlier, but not in the same cycle as one that it sent later.
+  Hint credits return to the mesh stop, not to the core, so the core cannot
+  keep this order itself and the mesh must. Without it, a late
+  ``CleanEvict`` can clear the presence bit of a core that has read the line
+  again, and a later ``RdUnique`` then misses a snoop to that core.
+* On the output side, it delivers each core's snoops and responses to the
+  core in the order the slice sent them, across the snoop and response
+  links. The slice sends each bank's snoops and responses in the order the
+  bank produced them. Without this, a ``BackInvalidate`` can overtake the
+  grant of the same line. The core answers it holding nothing, then
+  installs the line, which the slice no longer tracks.
 
-Back-invalidation acknowledgements
-----------------------------------
+Both rules need the agreement of the core and mesh teams, the input-side
+rule together with the revision B rule that a parked hint is applied with
+the same core's next request for its line. Revision B belongs to the B0
+stepping.
 
-Every core must answer each ``BackInvalidate`` whose mask includes it with
-exactly one ``BackInvAck`` hint for that line, whether or not it still holds
-the line. The acknowledgement must not wait for any response or snoop from
-the slice, because the slice holds requests for the line, and the later
-requests in its bank, until the last acknowledgement arrives. The mesh must
-not let requests block the hint link for the same reason.
+Core behaviour
+--------------
+
+The slice's ordering rules, and the protocol models that check them, rest on
+the following behaviour of every core, which needs the agreement of the core
+team.
+
+* A core holds a line once it has the grant and every snoop answer that the
+  grant's snoop count promises. A snoop that arrives after the grant but
+  before those answers waits until the fill completes. A snoop that arrives
+  before the grant is answered from the core's current state.
+* A core may drop a fill that the slice has not answered yet, because its
+  data came first. It then sends a ``CleanEvict`` after the request and
+  ignores the grant. This is the only case in which a core sends a
+  ``CleanEvict`` for a line while its request for that line is outstanding,
+  and so the only source of a ``CleanEvict`` marked ``fill_pending``.
+* Every core answers each ``BackInvalidate`` whose mask includes it with
+  exactly one ``BackInvAck`` hint for that line, whether or not it still
+  holds the line.
+
+The acknowledgement must not wait for any response or snoop from the slice,
+because the slice holds requests for the line, and the later requests in its
+bank, until the last acknowledgement arrives. The mesh must not let requests
+block the hint link for the same reason.
 
 Keep the round trip from a ``BackInvalidate`` leaving the slice to its last
 acknowledgement arriving within the bound in the specification (section Rate

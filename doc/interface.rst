@@ -140,9 +140,11 @@ buffer (``REQ_INGRESS_DEPTH``) and one hint credit for each entry of its hint
 buffer (``HINT_INGRESS_DEPTH``), as one pulse per cycle after reset (see
 `Reset behaviour`_). It then returns one pulse for each flit, one cycle after
 the flit is dispatched to its bank. You send a flit only with a credit in
-hand. A flit that arrives while its buffer is full is dropped, returns no
-credit and is counted in ``FE_OVERFLOW``. Two such flits in one cycle, one on
-each input link, are counted once.
+hand. The slice counts the credits that you hold on each input link. A flit
+that arrives while you hold none is dropped, returns no credit and is counted
+in ``FE_OVERFLOW``, even when a buffer entry is free because its credit is
+still on the way back to you. Two such flits in one cycle, one on each input
+link, are counted once.
 
 On the snoop and response links the slice starts from zero credits after
 ``rst_n`` and counts your pulses. It sends a flit only with a credit in hand.
@@ -527,7 +529,7 @@ is ignored.
      - ``FE_OVERFLOW``
      - read, write clears
      - 0
-     - [15:0] flits dropped because they arrived at a full ingress buffer
+     - [15:0] flits dropped because they arrived without a credit
 
 A write to ``WAY_MASK`` whose bits [7:0] are all zero is refused. The
 register keeps its value and ``MASK_REFUSED`` counts the write. Each count is
@@ -803,7 +805,7 @@ Front end
    * - ``event_pulse``
      - out
      - 1
-     - a flit arrived at a full ingress buffer and was dropped
+     - a flit arrived without a credit and was dropped
 
 The front end returns mesh credits only once ``banks_ready`` is high. It
 fills in ``la[1:0]`` of each snoop from the lane's bank number.

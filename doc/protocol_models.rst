@@ -9,6 +9,14 @@ cores and the slice, with the slice at transaction level. The pipeline model
 (``model/sf_pipeline.m``) steps one bank cycle by cycle, with its queues,
 stages, macro row and tables. Both are checked exhaustively by rumur.
 
+The design now includes the rules that the models led to: the front end's
+hold of a request behind a hint that it marked ``fill_pending``, and the
+output order, in which each bank's snoops and responses leave in the order
+the bank produced them and the mesh keeps each core's order. The full
+configuration of the pipeline model (run ``pipeline``) matches revision A
+with the revision B parking added, and run ``pipeline_rev_a`` matches
+revision A alone.
+
 Running the models
 ------------------
 
@@ -149,7 +157,10 @@ answered.
 The model leaves out ``LruHint`` and recency, because they only steer victim
 choice, which one way does not exercise. It leaves out parity errors, the
 ``Error`` response, the way mask, link credits, the L3 data path, more than
-one bank, and a third core.
+one bank, and a third core. It also leaves out the front end's hold behind a
+``fill_pending`` hint. Without parking that hold only removes orders that the
+model already allows, and it cannot deadlock, because hints never wait for
+requests. The pipeline model checks it.
 
 Pipeline model
 --------------
@@ -190,9 +201,15 @@ request, not in the cycle in which S2 moves a request to the held slot, and
 (revision B) with no queued ``fill_pending`` hint from its core for its line.
 The front end holds a request while a hint that it marked ``fill_pending``,
 from the same core for the same line, waits in its hint buffer. A
-``BackInvAck`` acts on the table in the cycle it arrives. The policy bit ``park_enable`` can be cleared, which empties the buffer, and set
-again at any cycle. The cores see grants and snoops in the cycle S2 sends
-them.
+``BackInvAck`` acts on the table in the cycle it arrives. The policy bit
+``park_enable`` can be cleared, which empties the buffer, and set again at
+any cycle. The cores see grants and snoops in the cycle S2 sends them.
+
+The bank sends a ``BackInvalidate`` and fills its table entry at S3, one
+cycle later than the model. Its S1 lookup also compares with that pending
+victim, so the operation behind sees the same table as in the model, and the
+output order keeps the ``BackInvalidate`` behind the response of its
+request.
 
 The model checks the ownership properties of the message model against the
 row that the next operation will see (the S2 register while it waits for its
@@ -215,8 +232,11 @@ true), output credits as such, the clearing sweep and the register port.
 Decisions taken in the models
 -----------------------------
 
-The specification was silent on these points, and the models take the
-following choices. The specification must state them.
+The specification was silent on these points when the models were written,
+and the models take the following choices. Those about the slice are now
+rules of the specification, and those about the cores and the mesh are
+stated in the integration notes. The write-back of modified data and its
+version bit belong to the model's data check alone.
 
 * A core holds a line from the moment it has the grant and every snoop
   answer counted in it. A snoop for a line whose grant has arrived but whose
@@ -233,7 +253,9 @@ following choices. The specification must state them.
   the copy is the latest, since a copy is only ever compared with the
   latest version.
 * No request issues in the issue cycle in which the operation in S2 moves to
-  the held slot (run ``pipeline_hold_stall``).
+  the held slot (run ``pipeline_hold_stall``). The bank meets this without a
+  further stall, because it decides the hold in S1 and that issue slot issues
+  no request.
 * The front end holds a request while a hint that it marked ``fill_pending``,
   from the same core for the same line, waits in its hint buffer (run
   ``pipeline_front_end_hold``). The model checks this for ``CleanEvict``.

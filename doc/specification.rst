@@ -300,10 +300,10 @@ Each bank's snoops and responses leave the slice in the order the bank
 produced them. The head of one of a bank's FIFOs waits while an older result
 of the same bank waits in the other. A sharing snoop (``SnpShared`` or
 ``SnpInvalidate``) and the response of the same request are produced together
-and leave in either order. The rule keeps a ``BackInvalidate`` from
-overtaking the grant of the same line to the same core, which would answer
-it holding nothing and then install the line untracked. The mesh must keep
-the order as well, as the integration notes require.
+and leave in either order. Without this rule a ``BackInvalidate`` could
+overtake the grant of the same line, and the core would answer it holding
+nothing and then install the line untracked. The mesh must keep the order as
+well, as the integration notes require.
 
 Bank
 ----
@@ -312,9 +312,9 @@ Each bank (``sf_bank``) holds a request queue of ``BANK_QUEUE_DEPTH``
 entries, a hint queue of ``HINT_QUEUE_DEPTH`` entries, the back-invalidation
 table and five single-port macros that share one set address. A request that
 reaches an idle bank is written into the queue and issued in the same cycle.
-The pipeline starts one read-modify-write every
-two cycles. The macros capture reads on odd edges and writes on even edges, so
-a read and a write of the single port do not collide.
+The pipeline starts one read-modify-write every two cycles. The macros
+capture reads on odd edges and writes on even edges, so a read and a write
+of the single port do not collide.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +368,8 @@ right behind the fill of its line sees the fill's new entry through the
 bypass and applies to it. The outcome of each request and hint is given in
 the interface description (section Operations).
 
-Some hints never enter the hint queue. They are dropped at the bank's lane
-input register, and their credit is returned at once:
+Some hints are dropped at the bank's lane input register, before the hint
+queue, and their credit is returned at once:
 
 * an ``LruHint`` or ``CleanEvict`` whose enable bit is clear, by the policy
   as the hint arrives (not counted),
@@ -385,10 +385,9 @@ parity. Among those it takes a free way first, which is a way in the
 invalid state or in state 3, the lowest-numbered free way winning. Without a
 free way it takes the way with the oldest recency (the largest LRU position)
 when ``recency_victim_enable`` is set, then the way with the fewest sharers,
-then the lowest way number. A way
-cleared in the way mask still hits on lookups. Because the mask cannot be
-all zeros, a legal victim exists in any set without a bad-parity way. A
-valid victim gets a ``BackInvalidate`` snoop to the cores in its presence
+then the lowest way number. A way cleared in the way mask still hits on
+lookups. Because the mask cannot be all zeros, a legal victim exists in any
+set without a bad-parity way. A valid victim gets a ``BackInvalidate`` snoop to the cores in its presence
 vector and an entry in the back-invalidation table.
 
 An entry whose presence vector becomes empty is made invalid in the same
@@ -436,9 +435,9 @@ way with bad parity does not match and is not chosen as a victim. Because
 each write rewrites the whole row from the read data, a bad word is written
 back unchanged and stays bad until the next clearing sweep. Any request, an
 ``Evict`` included, that misses in a set with a bad-parity way changes
-nothing and is answered with ``Error``. Each pass of an operation through the pipeline that reads such a
-set is counted (``parity_error``), so a request that is held and issued again
-counts twice.
+nothing and is answered with ``Error``. Each pass of an operation through
+the pipeline that reads such a set is counted (``parity_error``), so a
+request that is held and issued again counts twice.
 
 Register-port crossing
 ----------------------

@@ -193,9 +193,10 @@ module sf_fe_ingress
       req_in_matches_hint[h] = (req_in_key == hint_entry[h][45:4]) && |(req_in_bank & hint_bank[h]);
       req_in_hold_entry[h]   = req_in_matches_hint[h] && hint_entry[h][47:46] == HINT_CLEAN_EVICT;
     end
+    // Only a RdShared or RdUnique is a fill that a hint can follow
     for (int i = 0; i < REQ_DEPTH; i++) begin
       hint_in_matches_req[i] = (hint_in_key == {req_lane[i][59:55], req_lane[i][36:0]})
-                             && |(hint_in_bank & req_bank[i]);
+                             && |(hint_in_bank & req_bank[i]) && !req_lane[i][61];
     end
   end
 

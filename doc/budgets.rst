@@ -1,0 +1,85 @@
+Partition port budgets
+======================
+
+Every port of the bank and the front end is registered inside the partition, next to its
+edge. A path that crosses a partition edge is therefore a single-cycle path between two
+flops: one in the partition, the other in the top (a lane retiming flop, a register of
+``sf_csr`` or the top's own pin budget). The cycle of that path is shared between the two
+levels, and the partition's share is what its SDC leaves free after the input or output
+delay. Delays count from the mean clock arrival at the partition's registers
+(``at_mean_arrival``), so the top must deliver ``clk`` to each partition pin earlier by that
+partition's insertion delay.
+
+Core clock paths
+----------------
+
+The core clock period is 909 ps, with 27 ps of setup uncertainty and 5% derate on cells and
+nets. A flop-to-flop path keeps about 720 ps of logic and wire after clock-to-output, setup,
+uncertainty and derate.
+
+Lane, status and reset ports
+   A front-end-to-bank lane passes one top retiming flop, so each half of the lane is a
+   top-level path from a partition flop to a retiming flop, or back. The top's half carries the
+   longest wires of the slice: from a retiming flop in the south row or in the band above the
+   front end to a bank's south edge, with repeaters, plus the retiming flop's own
+   clock-to-output or setup. The top takes 60% of the cycle (545 ps) and the partition 40%
+   (364 ps, of which 337 ps remain after uncertainty). The partition's share covers its port
+   flop, its port buffer and the wire to its pin, and the S2 output registers of the bank,
+   which sit in the macros' pin channels, far from the south edge. The
+   configuration, status and synchronous reset ports to and from ``sf_csr`` and the top's
+   reset synchronizer take the same split.
+
+Mesh ports
+   The front end's mesh ports sit on the slice's south edge, under the top's mesh pins. The
+   top adds only its port buffer and a few microns of wire, for which it keeps 10% of the
+   cycle (91 ps). The front end's input delay is the top's 364 ps plus 91 ps, and its output
+   delay the top's 410 ps plus 91 ps.
+
+Pass-through and register port
+   ``pt_in``, ``pt_out`` and the ``csr_*`` ports end in the top's own flops and do not
+   reach a partition.
+
+.. list-table:: Port delays in the functional mode (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay (max / min)
+     - Output delay (max / min)
+     - Left inside the partition
+   * - ``sf_bank``
+     - request and hint lanes, response and snoop lanes, credits
+     - 545 / 0
+     - 545 / 0
+     - 337
+   * - ``sf_bank``
+     - ``cfg_way_mask``, ``cfg_policy``, ``init_done``, ``event_pulse``, ``rst_n``
+     - 545 / 0
+     - 545 / 0
+     - 337
+   * - ``sf_frontend``
+     - mesh inputs, mesh outputs
+     - 455 / 0
+     - 501 / 0
+     - 427 in, 381 out
+   * - ``sf_frontend``
+     - bank lanes and credits, ``banks_ready``, ``event_pulse``, ``rst_n``
+     - 545 / 0
+     - 545 / 0
+     - 337
+   * - both
+     - ``scan_in``, ``scan_out``
+     - 545 / 0
+     - 545 / 0
+     - 337
+
+The minimum delays are zero. A partition's input flop must then hold against data that
+changes right at the mean clock arrival, which covers a top flop with no clock-to-output and
+no wire, and an output path holds by its own clock-to-output.
+
+Scan shift
+----------
+
+In the shift mode every clock runs at 10 ns and ``scan_en`` is held high. The scan chain
+ends get 2 ns for the tester's skew and the top's wiring, and the functional ports keep the
+60% share of the functional mode (6 ns), so that every port stays constrained.
