@@ -93,6 +93,12 @@ The mesh must keep each core's order in both directions.
   keep this order itself and the mesh must. Without it, a late
   ``CleanEvict`` can clear the presence bit of a core that has read the line
   again, and a later ``RdUnique`` then misses a snoop to that core.
+  ``BackInvAck`` is the exception. It answers a snoop, not the core's own
+  request stream, so the mesh must let it pass the core's earlier requests.
+  Kept behind them, it deadlocks: the held requests of its bank fill the
+  request buffer, the partner runs out of request credits, and the
+  acknowledgement that would release them waits behind a request. Send a
+  ``BackInvAck`` only after any write-back of the line has reached the home.
 * On the output side, it delivers each core's snoops and responses to the
   core in the order the slice sent them, across the snoop and response
   links. The slice sends each bank's snoops and responses in the order the
