@@ -55,10 +55,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/sf_bank/config.mk",
     "sdc": [
-      "constraints/sf_bank_func.sdc",
-      "constraints/sf_bank_shift.sdc"
+      "constraints/sf_bank_func.sdc"
     ]
   },
   "goal": {

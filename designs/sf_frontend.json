@@ -52,10 +52,9 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/sf_frontend/config.mk",
     "sdc": [
-      "constraints/sf_frontend_func.sdc",
-      "constraints/sf_frontend_shift.sdc"
+      "constraints/sf_frontend_func.sdc"
     ]
   },
   "goal": {

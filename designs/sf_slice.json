@@ -68,8 +68,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/sf_slice/config.mk",
+    "sdc": [
+      "constraints/sf_slice_func.sdc"
+    ]
   },
   "goal": {
     "figure": "area",

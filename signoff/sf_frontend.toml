@@ -6,6 +6,36 @@ synth = "build/flow/sf_frontend/results/asap7/sf_frontend/base/1_2_yosys.v"
 odb = "build/flow/sf_frontend/results/asap7/sf_frontend/base/6_final.odb"
 gds = "build/flow/sf_frontend/results/asap7/sf_frontend/base/6_final.gds"
 
+# Port budgets derived in doc/budgets.rst
+[[timing.port]]
+name = ["mesh_*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.501]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sf_frontend_func.sdc"]
