@@ -44,7 +44,9 @@
       "+test=directed",
       "+test=resets",
       "+test=csr",
-      "+test=stress +seed=1"
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=stress +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

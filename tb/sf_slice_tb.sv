@@ -1,0 +1,2583 @@
+// Snoop filter slice testbench
+
+`timescale 1ns/1ps
+
+// Test plan
+//
+// | case | run | checked |
+// |---|---|---|
+// | every request answered once, right core and tag | all | scoreboard, drain at the end of each run |
+// | presence: holders snooped on RdUnique and on a RdShared that downgrades an owner | all | bank-order checker |
+// | snoop mask never empty, never a core that cannot hold the line | all | bank-order checker |
+// | credit conservation on the four links | all | partner models, drain check |
+// | pass-through equals pt_in two cycles earlier, through every reset | all | pass-through checker |
+// | throughput, spread addresses (R4) | workload | FIGURE req_per_kcycle, hint_per_kcycle |
+// | throughput, random addresses (R4) | random | FIGURE req_per_kcycle_random |
+// | latency at both read-slot phases in every bank (R13) | latency | FIGURE latency_cycles, pt_latency_cycles |
+// | R2 hint path stalled, per-core order kept | stress, random | presence checker |
+// | R3 back-to-back fill, hint and request in one set | directed | exact model |
+// | R4 burst of fourteen requests to one bank | directed | other banks answered within 16 cycles |
+// | R5 ten misses with victims, forty hits without snoops | directed | one operation every two cycles |
+// | R6 rst_n at each cycle offset of traffic | resets | credits and answers after each reset |
+// | R7 no response without a request | all | scoreboard |
+// | R8 way mask of zero refused, masked ways still hit | directed, csr | exact model, MASK_REFUSED |
+// | R9 last sharer leaves, then a miss | directed | exact model (no victim) |
+// | R10 victim snoop address in every bank | directed | exact model, bank-order checker |
+// | R12 rst_n alone while pt_in toggles | resets | pass-through checker |
+// | second review 1, read held behind a back-invalidation | directed, stress | answer after the last BackInvAck |
+// | second review 2, CleanEvict and re-read in one cycle, hint credits gone | directed | exact model, same-cycle check |
+// | second review 4, address and data later than csr_req | every register access | register values |
+// | resets alone, together, at minimum length, in each cycle of a transfer | resets | no credit or ack in reset |
+// | register map, write-clear counters, front-end overflow | csr | register values |
+// | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
+//
+// BackInvAck answers leave the partner in a queue of their own and are not ordered behind the core's
+// requests. Ordering them behind requests deadlocks: the requests held for that ack fill the slice, so the
+// request link, and with it the ack, never moves.
+//
+// Not run here. R1 and second review case 3 belong to revision B. A tag parity error (second review
+// case 5) cannot be made from the pins in RTL simulation, so the parity counter is only checked to
+// stay at zero.
+
+module sf_slice_tb;
+
+  import sf_pkg::*;
+  import sf_ref_model::*;
+
+  // Bench sizes
+  localparam int SNP_BUFFER      = 16;
+  localparam int RSP_BUFFER      = 16;
+  localparam int PARTNER_DELAY   = 8;
+  localparam int SWEEP_CYCLES    = 256;
+  localparam int SNOOP_WAIT      = 2000;
+  localparam int REQUEST_TIMEOUT = 6000;
+  localparam int MAX_ERRORS      = 20;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic clk_csr = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_csr_n = 1'b0;
+  real period_ns = 0.909;
+
+  // Mesh links
+  logic        mesh_req_valid = 1'b0;
+  logic [71:0] mesh_req_flit = '0;
+  logic        mesh_req_credit;
+  logic        mesh_hint_valid = 1'b0;
+  logic [55:0] mesh_hint_flit = '0;
+  logic        mesh_hint_credit;
+  logic        mesh_snp_valid;
+  logic [95:0] mesh_snp_flit;
+  logic        mesh_snp_credit = 1'b0;
+  logic        mesh_rsp_valid;
+  logic [31:0] mesh_rsp_flit;
+  logic        mesh_rsp_credit = 1'b0;
+
+  // Pass-through and register port
+  logic [575:0] pt_in = '0;
+  logic [575:0] pt_out;
+  logic        csr_req = 1'b0;
+  logic        csr_write = 1'b0;
+  logic [11:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic        csr_ack;
+  logic [31:0] csr_rdata;
+
+  // Test pins
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  sf_slice dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clk_csr          (clk_csr),
+    .rst_csr_n        (rst_csr_n),
+    .mesh_req_valid   (mesh_req_valid),
+    .mesh_req_flit    (mesh_req_flit),
+    .mesh_req_credit  (mesh_req_credit),
+    .mesh_hint_valid  (mesh_hint_valid),
+    .mesh_hint_flit   (mesh_hint_flit),
+    .mesh_hint_credit (mesh_hint_credit),
+    .mesh_snp_valid   (mesh_snp_valid),
+    .mesh_snp_flit    (mesh_snp_flit),
+    .mesh_snp_credit  (mesh_snp_credit),
+    .mesh_rsp_valid   (mesh_rsp_valid),
+    .mesh_rsp_flit    (mesh_rsp_flit),
+    .mesh_rsp_credit  (mesh_rsp_credit),
+    .pt_in            (pt_in),
+    .pt_out           (pt_out),
+    .csr_req          (csr_req),
+    .csr_write        (csr_write),
+    .csr_addr         (csr_addr),
+    .csr_wdata        (csr_wdata),
+    .csr_ack          (csr_ack),
+    .csr_rdata        (csr_rdata),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Common state
+
+  typedef struct packed {
+    logic        is_hint;
+    logic [1:0]  kind;
+    logic [4:0]  core;
+    logic [17:0] tag;
+    logic [38:0] la;
+    logic [3:0]  lru;
+    logic [31:0] record;
+    logic        exact;
+    logic        no_credit;
+    logic [31:0] seq;
+  } message_t;
+
+  typedef struct packed {
+    logic [1:0]  op;
+    logic [38:0] la;
+    logic        exact;
+    logic        no_hold;
+    logic [63:0] sent;
+  } request_t;
+
+  typedef struct packed {
+    logic [22:0] key;
+    request_t    request;
+    logic [1:0]  kind;
+    logic [5:0]  count;
+    logic        victim;
+    logic [63:0] arrived;
+  } answer_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [38:0] la;
+    logic [31:0] mask;
+    logic [63:0] arrived;
+  } snoop_t;
+
+  typedef struct packed {
+    logic [38:0] la;
+    logic [31:0] waiting;
+    logic [63:0] last_ack;
+  } backinv_t;
+
+  typedef struct packed {
+    logic [31:0] holders;
+    logic [31:0] possible;
+    logic        owner_valid;
+    logic [4:0]  owner;
+  } line_t;
+
+  typedef struct packed {
+    logic [22:0] key;
+    outcome_t    outcome;
+  } prediction_t;
+
+  typedef struct packed {
+    logic [63:0] due;
+    logic [4:0]  core;
+    logic [38:0] la;
+    logic [31:0] record;
+  } pending_ack_t;
+
+  string test_name;
+  int    seed = 1;
+  int    errors = 0;
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+  longint cycle = 0;
+  longint csr_cycle = 0;
+  bit    bench_done = 1'b0;
+
+  // Partner state
+  bit     partner_active = 1'b0;
+  longint release_cycle = 0;
+  longint assert_cycle = 0;
+  int     reset_low_cycles = 0;
+  int     partner_delay = PARTNER_DELAY;
+  int     req_returned = 0;
+  int     req_sent = 0;
+  int     hint_returned = 0;
+  int     hint_sent = 0;
+  longint first_credit_cycle = -1;
+  int     snp_given = 0;
+  int     snp_received = 0;
+  int     rsp_given = 0;
+  int     rsp_received = 0;
+  int     snp_initial_left = 0;
+  int     rsp_initial_left = 0;
+  int     snp_return_due [256];
+  int     rsp_return_due [256];
+  int     snp_return_backlog = 0;
+  int     rsp_return_backlog = 0;
+  int     snp_buffer = SNP_BUFFER;
+  int     rsp_buffer = RSP_BUFFER;
+  bit     hold_snp_credits = 1'b0;
+  bit     hold_rsp_credits = 1'b0;
+  int     credit_delay_max = 1;
+  int     req_idle_percent = 0;
+  int     hint_idle_percent = 0;
+  bit     schedule_oldest = 1'b1;
+
+  // Traffic state
+  message_t     core_queue [32][$];
+  logic [17:0]  next_tag [32];
+  int           sequence_number = 0;
+  int           queued_requests = 0;
+  int           queued_hints = 0;
+  request_t     outstanding [int];
+  int           pending_line [longint];
+  int           fill_key [longint];
+  answer_t      bank_answers [4][$];
+  int           answered [int];
+  snoop_t       snoops [int];
+  backinv_t     backinv [int];
+  int           backinv_latest [longint];
+  line_t        lines [longint];
+  int           possible_lines [int];
+  bit           mask_changed [4];
+  pending_ack_t pending_acks [$];
+  message_t     ack_queue [$];
+  prediction_t  predictions [4][$];
+  int           ack_delay_min = 1;
+  int           ack_delay_max = 4;
+  int           slow_ack_core = -1;
+  int           slow_ack_delay = 0;
+
+  // Counts and shadow registers
+  int         req_window = 0;
+  int         hint_window = 0;
+  bit         window_open = 1'b0;
+  int         expected_count [4][7];
+  int         errors_seen [4];
+  logic [3:0] policy = 4'hB;
+  logic [7:0] way_mask [4];
+  bit         exact_mode = 1'b0;
+  longint     last_req_cycle [int];
+  longint     last_hint_cycle [int];
+  bit         record_latency = 1'b0;
+  longint     sent_cycle [int];
+  longint     first_output [int];
+  longint     response_at [int];
+  bit         hint_credit_ran_out = 1'b0;
+  logic [11:0] unmapped_addresses [6] = '{12'h020, 12'h040, 12'h0FC, 12'h11C, 12'h184, 12'hFFC};
+
+  // Pass-through history
+  logic [575:0] pt_history [8];
+  int           pt_mismatch [1:4];
+  int           pt_checked = 0;
+
+  // ------------------------------------------------------------------
+  // Helpers
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[31:0] ^ rng_state[63:32];
+  endfunction
+
+  function automatic int urange(input int low, input int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic int key_of(input logic [4:0] core, input logic [17:0] tag);
+    return int'({core, tag});
+  endfunction
+
+  function automatic longint line_key(input logic [38:0] la);
+    return longint'({25'd0, la});
+  endfunction
+
+  function automatic longint core_line_key(input logic [4:0] core, input logic [38:0] la);
+    return longint'({20'd0, core, la});
+  endfunction
+
+  function automatic line_t get_line(input logic [38:0] la);
+    line_t empty_line;
+    empty_line = '0;
+    if (lines.exists(line_key(la))) begin
+      return lines[line_key(la)];
+    end
+    return empty_line;
+  endfunction
+
+  // Store a line and keep the count of possibly tracked lines per set
+  function automatic void put_line(input logic [38:0] la, input line_t value);
+    line_t old_value;
+    int key;
+    old_value = get_line(la);
+    key = set_key(la);
+    if (old_value.possible == 0 && value.possible != 0) begin
+      if (!possible_lines.exists(key)) begin
+        possible_lines[key] = 0;
+      end
+      possible_lines[key] = possible_lines[key] + 1;
+    end
+    if (old_value.possible != 0 && value.possible == 0) begin
+      possible_lines[key] = possible_lines[key] - 1;
+    end
+    if (value == 0) begin
+      lines.delete(line_key(la));
+    end else begin
+      lines[line_key(la)] = value;
+    end
+  endfunction
+
+  function automatic int possible_count(input int key);
+    if (possible_lines.exists(key)) begin
+      return possible_lines[key];
+    end
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The register clock starts at an odd offset so that its edges drift against clk
+  initial begin
+    #1.337;
+    forever begin
+      #2.5;
+      clk_csr = ~clk_csr;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Traffic generation
+
+  function automatic void push_message(input message_t message);
+    message.seq = sequence_number;
+    sequence_number++;
+    core_queue[message.core].push_back(message);
+    if (message.is_hint) begin
+      queued_hints++;
+    end else begin
+      queued_requests++;
+    end
+  endfunction
+
+  // Build a request message with a new tag
+  function automatic message_t new_request(input logic [4:0] core, input logic [1:0] op, input logic [38:0] la);
+    message_t message;
+    message = '0;
+    message.core = core;
+    message.kind = op;
+    message.la = la;
+    message.tag = next_tag[core];
+    message.exact = exact_mode;
+    next_tag[core] = next_tag[core] + 18'd1;
+    return message;
+  endfunction
+
+  function automatic message_t new_hint(input logic [4:0] core, input logic [1:0] kind, input logic [38:0] la,
+                                        input logic [3:0] lru);
+    message_t message;
+    message = '0;
+    message.is_hint = 1'b1;
+    message.core = core;
+    message.kind = kind;
+    message.la = la;
+    message.lru = lru;
+    message.record = '1;
+    message.exact = exact_mode;
+    return message;
+  endfunction
+
+  // Commands from the test code, taken over by the cycle process
+  typedef struct packed {
+    message_t message;
+    logic     defer;
+    logic     predict_only;
+  } command_t;
+
+  command_t commands [$];
+
+  function automatic int send_request(input logic [4:0] core, input logic [1:0] op, input logic [38:0] la,
+                                      input bit defer = 1'b0);
+    command_t command;
+    command = '0;
+    command.message = new_request(core, op, la);
+    command.defer = defer;
+    commands.push_back(command);
+    return key_of(core, command.message.tag);
+  endfunction
+
+  function automatic void send_hint(input logic [4:0] core, input logic [1:0] kind, input logic [38:0] la,
+                                    input logic [3:0] lru = 4'd0);
+    command_t command;
+    command = '0;
+    command.message = new_hint(core, kind, la, lru);
+    commands.push_back(command);
+  endfunction
+
+  function automatic void predict_later(input int key);
+    command_t command;
+    command = '0;
+    command.predict_only = 1'b1;
+    command.message.core = key[22:18];
+    command.message.tag = key[17:0];
+    commands.push_back(command);
+  endfunction
+
+  // Record a request and queue it at its core
+  function automatic int accept_request(input message_t message, input bit defer);
+    request_t request;
+    logic [4:0] core;
+    logic [1:0] op;
+    logic [38:0] la;
+    int key;
+    longint cl;
+    core = message.core;
+    op = message.kind;
+    la = message.la;
+    key = key_of(core, message.tag);
+    request = '0;
+    request.op = op;
+    request.la = la;
+    request.exact = message.exact;
+    outstanding[key] = request;
+    cl = core_line_key(core, la);
+    if (!pending_line.exists(cl)) begin
+      pending_line[cl] = 0;
+    end
+    pending_line[cl] = pending_line[cl] + 1;
+    if (op != OP_EVICT) begin
+      fill_key[cl] = key;
+    end
+    if (op == OP_EVICT) begin
+      line_t ln;
+      ln = get_line(la);
+      ln.holders[core] = 1'b0;
+      put_line(la, ln);
+    end
+    if (message.exact && !defer) begin
+      predict(key);
+    end
+    push_message(message);
+    return key;
+  endfunction
+
+  // Run the exact model for a queued request
+  function automatic void predict(input int key);
+    prediction_t prediction;
+    request_t request;
+    int bank;
+    request = outstanding[key];
+    bank = int'(bank_of(request.la));
+    prediction.key = key[22:0];
+    prediction.outcome = model_request(request.op, key[22:18], request.la, way_mask[bank], policy);
+    if (prediction.outcome.rsp_kind == RSP_ERROR) begin
+      expected_count[bank][EVENT_ERROR_RESPONSE]++;
+    end
+    predictions[bank].push_back(prediction);
+  endfunction
+
+  // Queue a hint at its core
+  function automatic void accept_hint(input message_t message);
+    longint cl;
+    logic [4:0] core;
+    logic [1:0] kind;
+    logic [38:0] la;
+    core = message.core;
+    kind = message.kind;
+    la = message.la;
+    if (kind == HINT_CLEAN_EVICT) begin
+      line_t ln;
+      ln = get_line(la);
+      ln.holders[core] = 1'b0;
+      put_line(la, ln);
+      cl = core_line_key(core, la);
+      if (pending_line.exists(cl) && fill_key.exists(cl) && outstanding.exists(fill_key[cl])) begin
+        request_t request;
+        request = outstanding[fill_key[cl]];
+        request.no_hold = 1'b1;
+        outstanding[fill_key[cl]] = request;
+      end
+    end
+    if (message.exact) begin
+      int bank;
+      bank = int'(bank_of(la));
+      if (model_hint(kind, core, la, message.lru, policy)) begin
+        expected_count[bank][EVENT_HINT_DROPPED]++;
+      end
+    end
+    push_message(message);
+  endfunction
+
+  function automatic void absorb_commands();
+    while (commands.size() > 0) begin
+      command_t command;
+      command = commands.pop_front();
+      if (command.predict_only) begin
+        predict(key_of(command.message.core, command.message.tag));
+      end else if (command.message.is_hint) begin
+        accept_hint(command.message);
+      end else begin
+        void'(accept_request(command.message, command.defer));
+      end
+    end
+  endfunction
+
+  function automatic bit core_busy(input logic [4:0] core, input logic [38:0] la);
+    return pending_line.exists(core_line_key(core, la));
+  endfunction
+
+  // Address pools
+  logic [38:0] pool [$];
+
+  function automatic void build_pool(input int lines_per_set, input int sets_per_bank, input int first_set,
+                                     input int set_stride);
+    pool.delete();
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < sets_per_bank; s++) begin
+        for (int t = 0; t < lines_per_set; t++) begin
+          logic [28:0] tag;
+          tag = {5'(b), 8'(s), 16'(t)} ^ 29'h0A5_3C96;
+          pool.push_back(make_la(b, (first_set + s * set_stride) % 256, tag));
+        end
+      end
+    end
+  endfunction
+
+  // Pick a line of one bank from the pool (pool is ordered by bank)
+  function automatic logic [38:0] pool_line(input int bank);
+    int per_bank;
+    per_bank = pool.size() / 4;
+    return pool[bank * per_bank + urange(0, per_bank - 1)];
+  endfunction
+
+  // Random address anywhere, optionally limited to a range of tags
+  function automatic logic [38:0] random_line(input int tag_bits);
+    logic [28:0] tag;
+    logic [7:0] set;
+    tag = 29'(rand32()) & ((29'd1 << tag_bits) - 29'd1);
+    set = 8'(rand32());
+    return make_la(urange(0, 3), int'(set), tag);
+  endfunction
+
+  // One random request or hint for a line
+  int reserved_percent = 1;
+  int evict_percent = 12;
+  int unique_percent = 25;
+  int clean_percent = 40;
+
+  function automatic bit make_request(input logic [38:0] la);
+    logic [4:0] core;
+    logic [1:0] op;
+    line_t ln;
+    bit found;
+    ln = get_line(la);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      core = 5'(rand32());
+      if (core_busy(core, la)) begin
+        continue;
+      end
+      found = 1'b1;
+      if (chance(reserved_percent)) begin
+        op = OP_RESERVED;
+      end else if (ln.holders[core]) begin
+        if (chance(evict_percent * 3)) begin
+          op = OP_EVICT;
+        end else if (!(ln.owner_valid && ln.owner == core)) begin
+          op = OP_RD_UNIQUE;
+        end else begin
+          found = 1'b0;
+        end
+      end else if (chance(unique_percent)) begin
+        op = OP_RD_UNIQUE;
+      end else if (chance(evict_percent / 4)) begin
+        op = OP_EVICT;
+      end else begin
+        op = OP_RD_SHARED;
+      end
+    end
+    if (found) begin
+      void'(accept_request(new_request(core, op, la), 1'b0));
+    end
+    return found;
+  endfunction
+
+  function automatic void make_hint(input logic [38:0] la);
+    line_t ln;
+    logic [4:0] core;
+    logic [1:0] kind;
+    int start;
+    bit chosen;
+    ln = get_line(la);
+    chosen = 1'b0;
+    kind = HINT_LRU;
+    core = 5'(rand32());
+    if (chance(reserved_percent)) begin
+      kind = HINT_RESERVED;
+      chosen = 1'b1;
+    end else if (ln.holders != 0) begin
+      start = urange(0, 31);
+      for (int i = 0; i < 32 && !chosen; i++) begin
+        if (ln.holders[(start + i) % 32]) begin
+          core = 5'((start + i) % 32);
+          chosen = 1'b1;
+          if (!core_busy(core, la) && chance(clean_percent)) begin
+            kind = HINT_CLEAN_EVICT;
+          end
+        end
+      end
+    end
+
+    // Hint crossing its own fill, or for a line that the core no longer holds
+    if (!chosen && core_busy(core, la) && chance(30)) begin
+      kind = HINT_CLEAN_EVICT;
+    end
+    accept_hint(new_hint(core, kind, la, 4'(rand32())));
+  endfunction
+
+  // Pick a request for one bank from the pool, or for any bank when bank is negative
+  function automatic void request_line(input int bank);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      if (make_request(bank < 0 ? pool[urange(0, pool.size() - 1)] : pool_line(bank))) begin
+        return;
+      end
+    end
+  endfunction
+
+  // Traffic generator run by the cycle process: 1 random by percent, 2 spread over banks, 3 random lines
+  int generator_mode = 0;
+  int request_percent = 0;
+  int hint_percent = 0;
+  int burst_size = 0;
+  int bank_turn = 0;
+  int hint_turn = 0;
+  longint generator_cycle = 0;
+  longint hints_generated = 0;
+
+  function automatic void generate_traffic();
+    int requests;
+    int hints;
+    bit spread;
+    requests = burst_size;
+    hints = burst_size;
+    burst_size = 0;
+    spread = generator_mode == 2;
+    if (generator_mode == 1) begin
+      requests += (queued_requests < 8 && chance(request_percent)) ? 1 : 0;
+      hints += (queued_hints < 8 && chance(hint_percent)) ? 1 : 0;
+    end else if (generator_mode >= 2) begin
+      requests += 6 - queued_requests;
+      if (hints_generated < generator_cycle * 501 / 1000 + 1) begin
+        hints += 1;
+      end
+    end
+    for (int i = 0; i < requests; i++) begin
+      request_line(spread ? bank_turn : -1);
+      bank_turn = (bank_turn + 1) % 4;
+    end
+    hints_generated += hints;
+    for (int i = 0; i < hints; i++) begin
+      make_hint(spread ? pool_line(hint_turn) : pool[urange(0, pool.size() - 1)]);
+      hint_turn = (hint_turn + 1) % 4;
+    end
+    generator_cycle++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Partner reset
+
+  function automatic void partner_reset();
+    partner_active = 1'b0;
+    req_returned = 0;
+    req_sent = 0;
+    hint_returned = 0;
+    hint_sent = 0;
+    first_credit_cycle = -1;
+    snp_given = 0;
+    snp_received = 0;
+    rsp_given = 0;
+    rsp_received = 0;
+    snp_initial_left = 0;
+    rsp_initial_left = 0;
+    snp_return_backlog = 0;
+    rsp_return_backlog = 0;
+    for (int i = 0; i < 256; i++) begin
+      snp_return_due[i] = 0;
+      rsp_return_due[i] = 0;
+    end
+    for (int c = 0; c < 32; c++) begin
+      core_queue[c].delete();
+    end
+    ack_queue.delete();
+    queued_requests = 0;
+    queued_hints = 0;
+    outstanding.delete();
+    pending_line.delete();
+    fill_key.delete();
+    for (int b = 0; b < 4; b++) begin
+      bank_answers[b].delete();
+      predictions[b].delete();
+      mask_changed[b] = 1'b0;
+      way_mask[b] = 8'hFF;
+      errors_seen[b] = 0;
+      for (int k = 0; k < 7; k++) begin
+        expected_count[b][k] = 0;
+      end
+    end
+    answered.delete();
+    snoops.delete();
+    backinv.delete();
+    backinv_latest.delete();
+    lines.delete();
+    possible_lines.delete();
+    pending_acks.delete();
+    clear_model();
+    policy = 4'hB;
+    mesh_req_valid = 1'b0;
+    mesh_hint_valid = 1'b0;
+    mesh_snp_credit = 1'b0;
+    mesh_rsp_credit = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Scoreboard
+
+  function automatic bit known_request(input int key);
+    return outstanding.exists(key) || answered.exists(key);
+  endfunction
+
+  function automatic void receive_response(input logic [31:0] flit);
+    int key;
+    answer_t answer;
+    int bank;
+    key = key_of(flit[29:25], flit[24:7]);
+    if (!outstanding.exists(key)) begin
+      fail($sformatf("response %0d for core %0d tag %h without an outstanding request", flit[31:30],
+                     flit[29:25], flit[24:7]));
+      return;
+    end
+    answer.key = key[22:0];
+    answer.request = outstanding[key];
+    answer.kind = flit[31:30];
+    answer.count = flit[6:1];
+    answer.victim = flit[0];
+    answer.arrived = 64'(cycle);
+    outstanding.delete(key);
+    bank = int'(bank_of(answer.request.la));
+    bank_answers[bank].push_back(answer);
+    answered[key] = 1;
+    if (record_latency) begin
+      response_at[key] = cycle;
+    end
+    if (record_latency && !first_output.exists(key)) begin
+      first_output[key] = cycle;
+    end
+  endfunction
+
+  function automatic void receive_snoop(input logic [95:0] flit);
+    int key;
+    snoop_t snoop;
+    key = key_of(flit[22:18], flit[17:0]);
+    snoop.kind = flit[95:94];
+    snoop.la = flit[93:55];
+    snoop.mask = flit[54:23];
+    snoop.arrived = 64'(cycle);
+    if (record_latency && !first_output.exists(key)) begin
+      first_output[key] = cycle;
+    end
+    if (snoop.mask == 0) begin
+      fail($sformatf("snoop kind %0d for line %h with an empty core mask", snoop.kind, snoop.la));
+    end
+    if (snoop.kind == 2'd3) begin
+      fail("snoop of kind 3");
+    end
+    if (!known_request(key)) begin
+      fail($sformatf("snoop kind %0d line %h for core %0d tag %h without a request", snoop.kind, snoop.la,
+                     flit[22:18], flit[17:0]));
+      return;
+    end
+    if (snoops.exists(key)) begin
+      fail($sformatf("second snoop for core %0d tag %h", flit[22:18], flit[17:0]));
+      return;
+    end
+    if (answered.exists(key) && !outstanding.exists(key)) begin
+      bit waiting;
+      waiting = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        foreach (bank_answers[b][i]) begin
+          if (int'(bank_answers[b][i].key) == key) begin
+            waiting = 1'b1;
+          end
+        end
+      end
+      if (!waiting) begin
+        fail($sformatf("snoop for core %0d tag %h after its request was closed", flit[22:18], flit[17:0]));
+        return;
+      end
+    end
+    snoops[key] = snoop;
+    if (snoop.kind == SNP_BACKINV) begin
+      backinv_t record;
+      record.la = snoop.la;
+      record.waiting = snoop.mask;
+      record.last_ack = 0;
+      backinv[key] = record;
+      for (int c = 0; c < 32; c++) begin
+        if (snoop.mask[c]) begin
+          pending_ack_t ack;
+          int delay;
+          delay = urange(ack_delay_min, ack_delay_max);
+          if (c == slow_ack_core) begin
+            delay = slow_ack_delay;
+          end
+          ack.due = 64'(cycle + delay);
+          ack.core = 5'(c);
+          ack.la = snoop.la;
+          ack.record = 32'(key);
+          pending_acks.push_back(ack);
+        end
+      end
+    end
+  endfunction
+
+  // Check one answered request in bank order
+  function automatic void check_answer(input int bank, input answer_t answer);
+    request_t request;
+    snoop_t snoop;
+    bit has_snoop;
+    bit sharing;
+    line_t ln;
+    logic [4:0] core;
+    logic [31:0] self_bit;
+    logic [31:0] others;
+    int key;
+    string name;
+
+    key = int'(answer.key);
+    request = answer.request;
+    core = answer.key[22:18];
+    self_bit = 32'd1 << core;
+    has_snoop = snoops.exists(key);
+    snoop = '0;
+    if (has_snoop) begin
+      snoop = snoops[key];
+    end
+    sharing = has_snoop && snoop.kind != SNP_BACKINV;
+    ln = get_line(request.la);
+    others = ln.holders & ~self_bit;
+    name = $sformatf("bank %0d core %0d tag %h op %0d line %h", bank, core, answer.key[17:0], request.op,
+                     request.la);
+    if (has_snoop) begin
+      snoops.delete(key);
+    end
+    answered.delete(key);
+    pending_line[core_line_key(core, request.la)]--;
+    if (pending_line[core_line_key(core, request.la)] == 0) begin
+      pending_line.delete(core_line_key(core, request.la));
+    end
+
+    // A request on a line with an open back-invalidation must wait for its last BackInvAck
+    if (backinv_latest.exists(line_key(request.la))) begin
+      backinv_t record;
+      record = backinv[backinv_latest[line_key(request.la)]];
+      if (record.waiting != 0 || record.last_ack >= answer.arrived) begin
+        fail({name, ": answered while the line's back-invalidation was in flight"});
+      end
+    end
+
+    // Exact model
+    if (request.exact) begin
+      prediction_t prediction;
+      if (predictions[bank].size() == 0) begin
+        fail({name, ": no prediction"});
+      end else begin
+        prediction = predictions[bank].pop_front();
+        if (int'(prediction.key) != key) begin
+          fail($sformatf("%s: answered out of bank order (expected core %0d tag %h)", name,
+                         prediction.key[22:18], prediction.key[17:0]));
+        end else begin
+          outcome_t expected;
+          expected = prediction.outcome;
+          if (answer.kind != expected.rsp_kind || answer.count != expected.count
+              || answer.victim != expected.victim || has_snoop != expected.snoop) begin
+            fail($sformatf("%s: response %0d count %0d victim %0d snoop %0d, expected %0d %0d %0d %0d", name,
+                           answer.kind, answer.count, answer.victim, has_snoop, expected.rsp_kind,
+                           expected.count, expected.victim, expected.snoop));
+          end else if (has_snoop && (snoop.kind != expected.snp_kind || snoop.la != expected.snp_la
+                                     || snoop.mask != expected.snp_mask)) begin
+            fail($sformatf("%s: snoop %0d line %h mask %h, expected %0d %h %h", name, snoop.kind, snoop.la,
+                           snoop.mask, expected.snp_kind, expected.snp_la, expected.snp_mask));
+          end
+        end
+      end
+    end
+
+    // Response fields against the snoop
+    if (sharing && answer.count != 6'(popcount(snoop.mask))) begin
+      fail($sformatf("%s: count %0d but the snoop mask has %0d cores", name, answer.count,
+                     popcount(snoop.mask)));
+    end
+    if (!sharing && answer.count != 0) begin
+      fail($sformatf("%s: count %0d without a sharing snoop", name, answer.count));
+    end
+    if (answer.victim != (has_snoop && snoop.kind == SNP_BACKINV)) begin
+      fail($sformatf("%s: victim bit %0d does not match the snoops", name, answer.victim));
+    end
+    if (has_snoop && snoop.kind != SNP_BACKINV && snoop.la != request.la) begin
+      fail($sformatf("%s: sharing snoop for line %h", name, snoop.la));
+    end
+    if (answer.kind == RSP_ERROR) begin
+      errors_seen[bank]++;
+    end
+
+    case (request.op)
+      OP_RESERVED: begin
+        if (answer.kind != RSP_ERROR || has_snoop || answer.victim) begin
+          fail({name, ": reserved opcode not answered with a plain Error"});
+        end
+      end
+
+      OP_EVICT: begin
+        if (answer.kind != RSP_EVICT_ACK || has_snoop || answer.victim) begin
+          fail({name, ": Evict not answered with a plain EvictAck"});
+        end
+        ln.possible &= ~self_bit;
+        ln.holders &= ~self_bit;
+        if (ln.owner_valid && ln.owner == core) begin
+          ln.owner_valid = 1'b0;
+        end
+        put_line(request.la, ln);
+      end
+
+      OP_RD_SHARED: begin
+        bit owner_other;
+        owner_other = ln.owner_valid && ln.owner != core;
+        if (answer.kind == RSP_ERROR || answer.kind == RSP_EVICT_ACK) begin
+          fail({name, ": RdShared answered with Error or EvictAck"});
+        end else if (sharing) begin
+          if (snoop.kind != SNP_SHARED || !owner_other || snoop.mask != (32'd1 << ln.owner)
+              || answer.kind != RSP_GRANT_SHARED) begin
+            fail($sformatf("%s: SnpShared mask %h kind %0d without an exclusive owner (owner %0d valid %0d)",
+                           name, snoop.mask, snoop.kind, ln.owner, ln.owner_valid));
+          end
+        end else if (answer.kind == RSP_GRANT_SHARED) begin
+          if (owner_other) begin
+            fail($sformatf("%s: GrantShared without the SnpShared to owner core %0d", name, ln.owner));
+          end
+          if (ln.possible == 0) begin
+            fail({name, ": GrantShared for a line that cannot be tracked"});
+          end
+        end else begin
+          if (others != 0) begin
+            fail($sformatf("%s: GrantExclusive while cores %h hold the line", name, others));
+          end
+        end
+        if (answer.kind == RSP_GRANT_SHARED) begin
+          if (!request.no_hold) begin
+            ln.holders |= self_bit;
+          end
+          ln.possible |= self_bit;
+          ln.owner_valid = 1'b0;
+        end else begin
+          ln.holders = request.no_hold ? 32'd0 : self_bit;
+          ln.possible = self_bit;
+          ln.owner_valid = 1'b1;
+          ln.owner = core;
+        end
+        put_line(request.la, ln);
+      end
+
+      OP_RD_UNIQUE: begin
+        if (answer.kind != RSP_GRANT_EXCLUSIVE) begin
+          fail({name, ": RdUnique not answered with GrantExclusive"});
+        end
+        if (sharing) begin
+          if (snoop.kind != SNP_INVALIDATE || (snoop.mask & others) != others
+              || (snoop.mask & ~(ln.possible & ~self_bit)) != 0) begin
+            fail($sformatf("%s: SnpInvalidate mask %h kind %0d, holders %h, possible %h", name, snoop.mask,
+                           snoop.kind, ln.holders, ln.possible));
+          end
+        end else if (others != 0) begin
+          fail($sformatf("%s: RdUnique granted without snooping holders %h", name, others));
+        end
+        ln.holders = request.no_hold ? 32'd0 : self_bit;
+        ln.possible = self_bit;
+        ln.owner_valid = 1'b1;
+        ln.owner = core;
+        put_line(request.la, ln);
+      end
+
+      default: begin
+      end
+    endcase
+
+    // Victim of a fill
+    if (has_snoop && snoop.kind == SNP_BACKINV) begin
+      line_t victim;
+      victim = get_line(snoop.la);
+      if (request.op == OP_EVICT || request.op == OP_RESERVED || answer.kind != RSP_GRANT_EXCLUSIVE) begin
+        fail({name, ": BackInvalidate from a request that cannot fill"});
+      end
+      if (int'(bank_of(snoop.la)) != bank || snoop.la[9:2] != request.la[9:2] || snoop.la == request.la) begin
+        fail($sformatf("%s: victim line %h is not another line of the same set", name, snoop.la));
+      end
+      if (victim.possible == 0) begin
+        fail($sformatf("%s: victim line %h cannot be tracked", name, snoop.la));
+      end
+      if ((snoop.mask & victim.holders) != victim.holders || (snoop.mask & ~victim.possible) != 0) begin
+        fail($sformatf("%s: BackInvalidate mask %h for line %h, holders %h, possible %h", name, snoop.mask,
+                       snoop.la, victim.holders, victim.possible));
+      end
+      if (!mask_changed[bank] && possible_count(set_key(request.la)) < NUM_WAYS) begin
+        fail($sformatf("%s: valid victim %h chosen while the set had an invalid way", name, snoop.la));
+      end
+      put_line(snoop.la, '0);
+      backinv_latest[line_key(snoop.la)] = key;
+    end
+  endfunction
+
+  function automatic void process_answers();
+    for (int b = 0; b < 4; b++) begin
+      while (bank_answers[b].size() > 0) begin
+        answer_t head;
+        head = bank_answers[b][0];
+        if ((head.count != 0 || head.victim) && !snoops.exists(int'(head.key))) begin
+          if (cycle - longint'(head.arrived) > SNOOP_WAIT) begin
+            fail($sformatf("bank %0d core %0d tag %h: snoop announced by the response never came", b,
+                           head.key[22:18], head.key[17:0]));
+            void'(bank_answers[b].pop_front());
+            continue;
+          end
+          break;
+        end
+        void'(bank_answers[b].pop_front());
+        check_answer(b, head);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Cycle process
+
+  function automatic void check_pass_through();
+    for (int d = 1; d <= 4; d++) begin
+      if (pt_out != pt_history[(cycle - d) % 8]) begin
+        pt_mismatch[d]++;
+      end
+    end
+    if (pt_out != pt_history[(cycle - 2) % 8]) begin
+      fail("pt_out differs from pt_in two cycles earlier");
+    end
+    pt_checked++;
+  endfunction
+
+  function automatic void drive_pass_through();
+    logic [575:0] value;
+    for (int i = 0; i < 18; i++) begin
+      value[i*32 +: 32] = rand32();
+    end
+    pt_in = value;
+    pt_history[cycle % 8] = value;
+  endfunction
+
+  function automatic void sample_outputs();
+    if (!rst_n) begin
+      reset_low_cycles++;
+      if (reset_low_cycles >= 3 && (mesh_req_credit || mesh_hint_credit || mesh_snp_valid || mesh_rsp_valid)) begin
+        fail("mesh output active while rst_n is low");
+      end
+      return;
+    end
+    if (mesh_req_credit || mesh_hint_credit) begin
+      if (first_credit_cycle < 0) begin
+        first_credit_cycle = cycle;
+        if (cycle - release_cycle < SWEEP_CYCLES) begin
+          fail($sformatf("input credit %0d cycles after rst_n release, before the clearing sweep",
+                         cycle - release_cycle));
+        end
+      end
+      if (mesh_req_credit) begin
+        req_returned++;
+      end
+      if (mesh_hint_credit) begin
+        hint_returned++;
+      end
+      if (req_returned - req_sent > REQ_INGRESS_DEPTH) begin
+        fail("request credits exceed the slice's buffer");
+      end
+      if (hint_returned - hint_sent > HINT_INGRESS_DEPTH) begin
+        fail("hint credits exceed the slice's buffer");
+      end
+    end
+    if (mesh_snp_valid) begin
+      if (!partner_active) begin
+        fail("snoop sent before the partner returned credits");
+      end else begin
+        snp_received++;
+        if (snp_received > snp_given) begin
+          fail("snoop sent without a credit");
+        end
+        snp_return_due[(cycle + urange(1, credit_delay_max)) % 256]++;
+        receive_snoop(mesh_snp_flit);
+      end
+    end
+    if (mesh_rsp_valid) begin
+      if (!partner_active) begin
+        fail("response sent before the partner returned credits");
+      end else begin
+        rsp_received++;
+        if (rsp_received > rsp_given) begin
+          fail("response sent without a credit");
+        end
+        rsp_return_due[(cycle + urange(1, credit_delay_max)) % 256]++;
+        receive_response(mesh_rsp_flit);
+      end
+    end
+  endfunction
+
+  function automatic void drive_credits();
+    mesh_snp_credit = 1'b0;
+    mesh_rsp_credit = 1'b0;
+    if (!partner_active) begin
+      return;
+    end
+    snp_return_backlog += snp_return_due[cycle % 256];
+    snp_return_due[cycle % 256] = 0;
+    rsp_return_backlog += rsp_return_due[cycle % 256];
+    rsp_return_due[cycle % 256] = 0;
+    if (!hold_snp_credits) begin
+      if (snp_initial_left > 0) begin
+        mesh_snp_credit = 1'b1;
+        snp_initial_left--;
+        snp_given++;
+      end else if (snp_return_backlog > 0) begin
+        mesh_snp_credit = 1'b1;
+        snp_return_backlog--;
+        snp_given++;
+      end
+    end
+    if (!hold_rsp_credits) begin
+      if (rsp_initial_left > 0) begin
+        mesh_rsp_credit = 1'b1;
+        rsp_initial_left--;
+        rsp_given++;
+      end else if (rsp_return_backlog > 0) begin
+        mesh_rsp_credit = 1'b1;
+        rsp_return_backlog--;
+        rsp_given++;
+      end
+    end
+  endfunction
+
+  // Pick the core whose next message goes on a link
+  function automatic int pick_core(input bit want_hint);
+    int best;
+    int start;
+    best = -1;
+    start = urange(0, 31);
+    for (int i = 0; i < 32; i++) begin
+      int c;
+      c = schedule_oldest ? i : (start + i) % 32;
+      if (core_queue[c].size() > 0 && core_queue[c][0].is_hint == want_hint) begin
+        if (!schedule_oldest) begin
+          return c;
+        end
+        if (best < 0 || core_queue[c][0].seq < core_queue[best][0].seq) begin
+          best = c;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void drive_links();
+    int c;
+    bit from_ack;
+    message_t message;
+    message_t ack_message;
+    mesh_hint_valid = 1'b0;
+    mesh_req_valid = 1'b0;
+    if (!partner_active) begin
+      return;
+    end
+
+    // Hint link first: a hint and a request of one core in the same cycle keep that order
+    // BackInvAck answers are not ordered behind their core's requests, so they take a queue of their own
+    // Each pop writes its own variable, because Verilator turns an if/else of two pops into one select
+    from_ack = ack_queue.size() > 0;
+    c = from_ack ? 0 : pick_core(1'b1);
+    if (c >= 0 && hint_returned - hint_sent == 0) begin
+      hint_credit_ran_out = 1'b1;
+    end
+    if (c >= 0 && !chance(hint_idle_percent) && hint_returned - hint_sent > 0) begin
+      if (from_ack) begin
+        ack_message = ack_queue.pop_front();
+      end else begin
+        message = core_queue[c].pop_front();
+      end
+      if (from_ack) begin
+        message = ack_message;
+      end
+      queued_hints--;
+      mesh_hint_valid = 1'b1;
+      mesh_hint_flit = hint_flit(message.kind, message.core, message.la, message.lru);
+      if (!message.no_credit) begin
+        hint_sent++;
+      end
+      if (window_open) begin
+        hint_window++;
+      end
+      last_hint_cycle[int'(message.core)] = cycle;
+      if (message.kind == HINT_BACKINV_ACK && backinv.exists(int'(message.record))) begin
+        backinv_t record;
+        record = backinv[int'(message.record)];
+        record.waiting[message.core] = 1'b0;
+        record.last_ack = 64'(cycle);
+        backinv[int'(message.record)] = record;
+      end
+    end
+
+    c = pick_core(1'b0);
+    if (c >= 0 && !chance(req_idle_percent)
+        && (req_returned - req_sent > 0 || core_queue[c][0].no_credit)) begin
+      message = core_queue[c].pop_front();
+      queued_requests--;
+      mesh_req_valid = 1'b1;
+      mesh_req_flit = req_flit(message.kind, message.core, message.tag, message.la);
+      if (!message.no_credit) begin
+        req_sent++;
+      end
+      if (window_open) begin
+        req_window++;
+      end
+      last_req_cycle[int'(message.core)] = cycle;
+      if (outstanding.exists(key_of(message.core, message.tag))) begin
+        request_t request;
+        request = outstanding[key_of(message.core, message.tag)];
+        request.sent = 64'(cycle);
+        outstanding[key_of(message.core, message.tag)] = request;
+      end
+      if (record_latency) begin
+        sent_cycle[key_of(message.core, message.tag)] = cycle;
+      end
+    end
+  endfunction
+
+  // Move due BackInvAck answers into their cores' queues
+  function automatic void release_acks();
+    int i;
+    i = 0;
+    while (i < pending_acks.size()) begin
+      if (longint'(pending_acks[i].due) <= cycle) begin
+        message_t message;
+        message = '0;
+        message.is_hint = 1'b1;
+        message.kind = HINT_BACKINV_ACK;
+        message.core = pending_acks[i].core;
+        message.la = pending_acks[i].la;
+        message.record = pending_acks[i].record;
+        message.seq = sequence_number;
+        sequence_number++;
+        ack_queue.push_back(message);
+        queued_hints++;
+        pending_acks.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endfunction
+
+  function automatic void check_timeouts();
+    foreach (outstanding[key]) begin
+      if (outstanding[key].sent != 0 && cycle - longint'(outstanding[key].sent) > REQUEST_TIMEOUT) begin
+        fail($sformatf("core %0d tag %h op %0d line %h not answered after %0d cycles", key[22:18], key[17:0],
+                       outstanding[key].op, outstanding[key].la, REQUEST_TIMEOUT));
+        $display("bench: %0d outstanding, credits in hand: request %0d hint %0d, partner snoop %0d response %0d",
+                 outstanding.num(), req_returned - req_sent, hint_returned - hint_sent, snp_given - snp_received,
+                 rsp_given - rsp_received);
+        $display("bench: queued requests %0d hints %0d, acks waiting %0d, sent at %0d", queued_requests,
+                 queued_hints, pending_acks.size(), outstanding[key].sent);
+        if (backinv_latest.exists(line_key(outstanding[key].la))) begin
+          $display("bench: line back-invalidated, acks still expected from %h",
+                   backinv[backinv_latest[line_key(outstanding[key].la)]].waiting);
+        end
+        outstanding.delete(key);
+        break;
+      end
+    end
+  endfunction
+
+  task automatic tick();
+    cycle++;
+    absorb_commands();
+    if (partner_active) begin
+      generate_traffic();
+    end
+    if (cycle > 4) begin
+      check_pass_through();
+    end
+    drive_pass_through();
+    sample_outputs();
+    if (rst_n) begin
+      if (!partner_active && cycle - release_cycle >= partner_delay) begin
+        partner_active = 1'b1;
+        snp_initial_left = snp_buffer;
+        rsp_initial_left = rsp_buffer;
+      end
+      process_answers();
+      release_acks();
+      if (cycle % 512 == 0) begin
+        check_timeouts();
+      end
+    end
+    drive_credits();
+    drive_links();
+  endtask
+
+  always @(posedge clk) begin
+    #0.2;
+    if (!bench_done) begin
+      tick();
+    end
+  end
+
+  always @(posedge clk_csr) begin
+    csr_cycle++;
+  end
+
+  // ------------------------------------------------------------------
+  // Reset control
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+    #0.1;
+  endtask
+
+  // Assert rst_n for a number of clk cycles
+  task automatic core_reset_body(input int length);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    assert_cycle = cycle;
+    reset_low_cycles = 0;
+    partner_reset();
+    repeat (length) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  // Assert rst_csr_n for a number of clk_csr cycles; the requester is reset with it
+  task automatic csr_reset_body(input int length);
+    @(posedge clk_csr);
+    #0.7;
+    rst_csr_n = 1'b0;
+    csr_reset_abort = 1'b1;
+    csr_req = 1'b0;
+    repeat (length) @(posedge clk_csr);
+    #0.7;
+    rst_csr_n = 1'b1;
+  endtask
+
+  // Reset agent: 0 rst_n, 1 rst_csr_n, 2 both together, each at its minimum length unless given
+  int reset_kinds [$];
+  int reset_lengths [$];
+  int reset_pending = 0;
+
+  initial begin
+    forever begin
+      int kind;
+      int length;
+      wait (reset_kinds.size() > 0);
+      kind = reset_kinds.pop_front();
+      length = reset_lengths.pop_front();
+      if (kind == 2) begin
+        fork
+          core_reset_body(8);
+          csr_reset_body(4);
+        join
+      end else if (kind == 1) begin
+        csr_reset_body(length);
+      end else begin
+        core_reset_body(length);
+      end
+      reset_pending--;
+    end
+  end
+
+  function automatic void post_reset(input int kind, input int length);
+    reset_kinds.push_back(kind);
+    reset_lengths.push_back(length);
+    reset_pending++;
+  endfunction
+
+  task automatic do_reset(input int kind, input int length = 8);
+    post_reset(kind, length);
+    wait (reset_pending == 0);
+    #0.01;
+  endtask
+
+  // Wait until the slice has returned all its input credits
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (req_returned - req_sent < REQ_INGRESS_DEPTH || hint_returned - hint_sent < HINT_INGRESS_DEPTH) begin
+      wait_cycles(1);
+      if (cycle - start > 4000) begin
+        fail("slice never returned its initial input credits");
+        return;
+      end
+    end
+  endtask
+
+  // Wait until all traffic is answered and the hints have settled
+  task automatic wait_quiet(input int settle = 40);
+    longint start;
+    start = cycle;
+    while (commands.size() > 0 || burst_size > 0 || queued_requests > 0 || queued_hints > 0 || outstanding.num() > 0 || pending_acks.size() > 0
+           || bank_answers[0].size() + bank_answers[1].size() + bank_answers[2].size()
+              + bank_answers[3].size() > 0) begin
+      wait_cycles(1);
+      if (cycle - start > 20000) begin
+        fail($sformatf("traffic did not drain: %0d outstanding, %0d queued requests, %0d queued hints",
+                       outstanding.num(), queued_requests, queued_hints));
+        for (int c = 0; c < 32; c++) begin
+          if (core_queue[c].size() > 0) begin
+            $display("bench: core %0d holds %0d messages, head hint %0d kind %0d", c, core_queue[c].size(),
+                     core_queue[c][0].is_hint, core_queue[c][0].kind);
+          end
+        end
+        $display("bench: acks queued %0d, credits request %0d hint %0d, idle %0d %0d, partner %0d",
+                 ack_queue.size(), req_returned - req_sent, hint_returned - hint_sent, req_idle_percent,
+                 hint_idle_percent, partner_active);
+        outstanding.delete();
+        return;
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  // Drain and check every credit came back
+  task automatic check_drained();
+    wait_quiet(60);
+    if (req_returned - req_sent != REQ_INGRESS_DEPTH) begin
+      fail($sformatf("request credits in hand %0d after drain", req_returned - req_sent));
+    end
+    if (hint_returned - hint_sent != HINT_INGRESS_DEPTH) begin
+      fail($sformatf("hint credits in hand %0d after drain", hint_returned - hint_sent));
+    end
+    if (snoops.num() != 0) begin
+      foreach (snoops[key]) begin
+        $display("bench: snoop kind %0d line %h mask %h for core %0d tag %h at cycle %0d left over",
+                 snoops[key].kind, snoops[key].la, snoops[key].mask, key[22:18], key[17:0], snoops[key].arrived);
+        break;
+      end
+      fail($sformatf("%0d snoops left without their request", snoops.num()));
+      snoops.delete();
+    end
+    foreach (backinv[key]) begin
+      if (backinv[key].waiting != 0) begin
+        fail($sformatf("back-invalidation of %h still waits for acks", backinv[key].la));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port requester
+
+  bit csr_busy = 1'b0;
+  bit csr_reset_abort = 1'b0;
+
+  // One four-phase transfer; address and data arrive later than csr_req within the 2.5 ns window
+  task automatic csr_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit done);
+    longint start;
+    logic [31:0] held;
+    done = 1'b0;
+    read_data = '0;
+    csr_busy = 1'b1;
+    csr_reset_abort = 1'b0;
+    @(posedge clk_csr);
+    #0.3;
+    csr_req = 1'b1;
+    csr_write = 1'(rand32());
+    csr_addr = 12'(rand32());
+    csr_wdata = rand32();
+    #2.1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    start = csr_cycle;
+    forever begin
+      @(posedge clk_csr);
+      #0.1;
+      if (csr_reset_abort) begin
+        break;
+      end
+      if (csr_ack) begin
+        break;
+      end
+      if (csr_cycle - start > 2000) begin
+        fail($sformatf("register access to %h never acknowledged", address));
+        break;
+      end
+    end
+    if (csr_ack && !csr_reset_abort) begin
+      read_data = csr_rdata;
+      held = csr_rdata;
+      done = 1'b1;
+      @(posedge clk_csr);
+      #0.1;
+      if (csr_ack && csr_rdata != held) begin
+        fail("csr_rdata changed while csr_ack was high");
+      end
+    end
+    #0.2;
+    csr_req = 1'b0;
+    #2.0;
+    csr_addr = 12'(rand32());
+    csr_wdata = rand32();
+    csr_write = 1'(rand32());
+    if (done) begin
+      start = csr_cycle;
+      forever begin
+        @(posedge clk_csr);
+        #0.1;
+        if (!csr_ack || csr_reset_abort) begin
+          break;
+        end
+        if (csr_cycle - start > 2000) begin
+          fail("csr_ack never dropped after csr_req");
+          break;
+        end
+      end
+    end
+    csr_busy = 1'b0;
+  endtask
+
+  // Register agent: one transfer at a time from a command queue
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic        check;
+    logic [31:0] expected;
+    logic [31:0] care;
+  } csr_command_t;
+
+  csr_command_t csr_commands [$];
+  int          csr_pending = 0;
+  logic [31:0] csr_last_value;
+  bit          csr_last_done;
+
+  initial begin
+    forever begin
+      csr_command_t command;
+      logic [31:0] value;
+      bit done;
+      wait (csr_commands.size() > 0);
+      command = csr_commands.pop_front();
+      csr_transfer(command.write, command.address, command.data, value, done);
+      csr_last_value = value;
+      csr_last_done = done;
+      if (done && command.write) begin
+        if (command.address[11:2] == 10'd1) begin
+          policy = command.data[3:0];
+        end
+        for (int b = 0; b < 4; b++) begin
+          if (command.address[11:2] == 10'(4 + b) && command.data[7:0] != 0) begin
+            way_mask[b] = command.data[7:0];
+            if (command.data[7:0] != 8'hFF) begin
+              mask_changed[b] = 1'b1;
+            end
+          end
+        end
+      end
+      if (done && command.check && (value & command.care) != (command.expected & command.care)) begin
+        fail($sformatf("register %h reads %h, expected %h", command.address, value & command.care,
+                       command.expected & command.care));
+      end
+      csr_pending--;
+    end
+  end
+
+  function automatic void csr_post(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input bit check = 1'b0, input logic [31:0] expected = '0,
+                                   input logic [31:0] care = '1);
+    csr_command_t command;
+    command.write = write;
+    command.address = address;
+    command.data = data;
+    command.check = check;
+    command.expected = expected;
+    command.care = care;
+    csr_commands.push_back(command);
+    csr_pending++;
+  endfunction
+
+  task automatic csr_sync();
+    wait (csr_pending == 0);
+    #0.01;
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] value);
+    csr_post(1'b0, address, 32'd0);
+    csr_sync();
+    value = csr_last_value;
+  endtask
+
+  task automatic csr_write_reg(input logic [11:0] address, input logic [31:0] value);
+    csr_post(1'b1, address, value);
+    csr_sync();
+  endtask
+
+  task automatic csr_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] care = 32'hFFFF_FFFF);
+    csr_post(1'b0, address, 32'd0, 1'b1, expected, care);
+    csr_sync();
+  endtask
+
+  // Check every bank counter against the expected counts, then clear them
+  task automatic check_counters(input bit check_held);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 7; k++) begin
+        logic [11:0] address;
+        address = 12'(256 + 32 * b + 4 * k);
+        if (k != EVENT_REQUEST_HELD || check_held) begin
+          csr_post(1'b0, address, 32'd0, 1'b1, 32'(expected_count[b][k]), 32'hFFFF_FFFF);
+        end
+        csr_post(1'b1, address, 32'd0);
+        expected_count[b][k] = 0;
+      end
+    end
+    csr_sync();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Random traffic over the pool for a number of cycles
+  task automatic run_traffic(input int cycles, input int requests, input int hints);
+    request_percent = requests;
+    hint_percent = hints;
+    generator_mode = 1;
+    wait_cycles(cycles);
+    generator_mode = 0;
+  endtask
+
+  // Sustained rate over a window, with the request stream either spread over the banks or random
+  task automatic measure_rate(input bit spread, output int req_rate, output int hint_rate);
+    int window;
+    window = 20000;
+    generator_cycle = 0;
+    hints_generated = 0;
+    generator_mode = spread ? 2 : 3;
+    wait_cycles(3000);
+    window_open = 1'b1;
+    req_window = 0;
+    hint_window = 0;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(window / 4);
+      $display("bench: cycle %0d, %0d requests and %0d hints in the window so far", cycle, req_window,
+               hint_window);
+    end
+    window_open = 1'b0;
+    generator_mode = 0;
+    req_rate = req_window * 1000 / window;
+    hint_rate = hint_window * 1000 / window;
+  endtask
+
+  // Working set of 4 lines in every set, half the filter, so that no fill needs a victim
+  task automatic test_workload();
+    int req_rate;
+    int hint_rate;
+    build_pool(4, 256, 0, 1);
+    reserved_percent = 0;
+    evict_percent = 8;
+    unique_percent = 15;
+    clean_percent = 30;
+    measure_rate(1'b1, req_rate, hint_rate);
+    $display("FIGURE req_per_kcycle %0d", req_rate);
+    $display("FIGURE hint_per_kcycle %0d", hint_rate);
+    $display("FIGURE cycles %0d", cycle);
+    if (req_rate < 1000) begin
+      fail($sformatf("sustained request rate %0d per 1000 cycles is below one per cycle", req_rate));
+    end
+    if (hint_rate < 500) begin
+      fail($sformatf("sustained hint rate %0d per 1000 cycles is below one per two cycles", hint_rate));
+    end
+  endtask
+
+  // Same working set, each request to a uniformly random line
+  task automatic test_random();
+    int req_rate;
+    int hint_rate;
+    build_pool(4, 256, 0, 1);
+    reserved_percent = 1;
+    schedule_oldest = 1'b1;
+    measure_rate(1'b0, req_rate, hint_rate);
+    $display("FIGURE req_per_kcycle_random %0d", req_rate);
+    $display("bench: random hints %0d per 1000 cycles", hint_rate);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Latency
+
+  function automatic logic [38:0] line_of(input int bank, input int set, input int index);
+    logic [28:0] tag;
+    tag = 29'h0AB_0000 ^ 29'(index * 29'h0040_1403) ^ 29'(set * 29'h0000_0111);
+    return make_la(bank, set, tag);
+  endfunction
+
+  task automatic probe(input int parity, input logic [4:0] core, input logic [1:0] op, input logic [38:0] la,
+                       inout int worst);
+    int key;
+    int latency;
+    wait_quiet(16);
+    if ((cycle + 1) % 2 != parity) begin
+      wait_cycles(1);
+    end
+    key = send_request(core, op, la);
+    wait_quiet(4);
+    if (!sent_cycle.exists(key) || !first_output.exists(key)) begin
+      fail($sformatf("latency probe of line %h not seen", la));
+      return;
+    end
+    latency = int'(first_output[key] - sent_cycle[key]);
+    if (latency > worst) begin
+      worst = latency;
+    end
+    $display("bench: latency bank %0d op %0d phase %0d: %0d cycles", bank_of(la), op, sent_cycle[key] % 2,
+             latency);
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    int pt_latency;
+    worst = 0;
+    exact_mode = 1'b1;
+    record_latency = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        logic [38:0] line;
+        line = line_of(b, 3 + parity, 0);
+        probe(parity, 5'd0, OP_RD_SHARED, line, worst);
+        probe(parity, 5'd1, OP_RD_SHARED, line, worst);
+        probe(parity, 5'd2, OP_RD_UNIQUE, line, worst);
+        probe(parity, 5'd2, OP_EVICT, line, worst);
+        for (int i = 0; i < NUM_WAYS; i++) begin
+          void'(send_request(5'(i), OP_RD_SHARED, line_of(b, 9 + parity, i)));
+        end
+        probe(parity, 5'd9, OP_RD_SHARED, line_of(b, 9 + parity, 8), worst);
+      end
+    end
+    pt_latency = 0;
+    for (int d = 1; d <= 4; d++) begin
+      if (pt_mismatch[d] == 0) begin
+        pt_latency = (pt_latency == 0) ? d : -1;
+      end
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE pt_latency_cycles %0d", pt_latency);
+    if (worst > 14) begin
+      fail($sformatf("latency %0d cycles exceeds 14", worst));
+    end
+    if (pt_latency != 2) begin
+      fail("pass-through latency is not two cycles");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed cases
+
+  task automatic fill_set(input int bank, input int set, input int first_core, input int count);
+    for (int i = 0; i < count; i++) begin
+      void'(send_request(5'(first_core + i), OP_RD_SHARED, line_of(bank, set, i)));
+    end
+    wait_quiet(20);
+  endtask
+
+  function automatic int response_spread(input int keys [$]);
+    longint first;
+    longint last;
+    first = -1;
+    last = -1;
+    foreach (keys[i]) begin
+      if (!response_at.exists(keys[i])) begin
+        return 100000;
+      end
+      if (first < 0 || response_at[keys[i]] < first) begin
+        first = response_at[keys[i]];
+      end
+      if (response_at[keys[i]] > last) begin
+        last = response_at[keys[i]];
+      end
+    end
+    return int'(last - first);
+  endfunction
+
+  task automatic directed_basic(input int b);
+    logic [38:0] line;
+    line = line_of(b, 1, 0);
+    void'(send_request(5'd0, OP_RD_SHARED, line));
+    wait_quiet(10);
+    void'(send_request(5'd1, OP_RD_SHARED, line));
+    wait_quiet(10);
+    void'(send_request(5'd6, OP_RD_SHARED, line));
+    wait_quiet(10);
+    void'(send_request(5'd2, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+    void'(send_request(5'd2, OP_RD_SHARED, line));
+    wait_quiet(10);
+    void'(send_request(5'd2, OP_EVICT, line));
+    wait_quiet(10);
+    void'(send_request(5'd3, OP_EVICT, line));
+    void'(send_request(5'd4, OP_RESERVED, line));
+    void'(send_request(5'd31, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+  endtask
+
+  // Victim order: recency, then sharers, then way; bank bits of the victim address
+  task automatic directed_victims(input int b);
+    fill_set(b, 2, 0, 8);
+    send_hint(5'd3, HINT_LRU, line_of(b, 2, 3), 4'd9);
+    send_hint(5'd5, HINT_LRU, line_of(b, 2, 5), 4'd12);
+    wait_quiet(20);
+    void'(send_request(5'd8, OP_RD_SHARED, line_of(b, 2, 8)));
+    wait_quiet(10);
+    void'(send_request(5'd9, OP_RD_SHARED, line_of(b, 2, 9)));
+    wait_quiet(10);
+    void'(send_request(5'd10, OP_RD_SHARED, line_of(b, 2, 0)));
+    wait_quiet(10);
+    void'(send_request(5'd11, OP_RD_SHARED, line_of(b, 2, 10)));
+    wait_quiet(10);
+    csr_write_reg(12'h004, 32'h3);
+    send_hint(5'd2, HINT_LRU, line_of(b, 2, 2), 4'd15);
+    wait_quiet(20);
+    void'(send_request(5'd12, OP_RD_UNIQUE, line_of(b, 2, 11)));
+    wait_quiet(10);
+    csr_write_reg(12'h004, 32'hB);
+    void'(send_request(5'd13, OP_RD_SHARED, line_of(b, 2, 12)));
+    wait_quiet(10);
+  endtask
+
+  // R9: the last sharer leaves, then a miss takes the freed way
+  task automatic directed_last_sharer(input int b);
+    fill_set(b, 12, 0, 8);
+    send_hint(5'd4, HINT_CLEAN_EVICT, line_of(b, 12, 4));
+    wait_quiet(20);
+    void'(send_request(5'd8, OP_RD_SHARED, line_of(b, 12, 8)));
+    wait_quiet(10);
+    void'(send_request(5'd6, OP_EVICT, line_of(b, 12, 6)));
+    wait_quiet(10);
+    void'(send_request(5'd9, OP_RD_SHARED, line_of(b, 12, 9)));
+    wait_quiet(10);
+  endtask
+
+  // R3: operations one slot apart in one set
+  task automatic directed_back_to_back(input int b);
+    fill_set(b, 20, 0, 8);
+
+    // Fill over a line, then a request for that line, held until the BackInvAck
+    slow_ack_core = 0;
+    slow_ack_delay = 100;
+    void'(send_request(5'd8, OP_RD_SHARED, line_of(b, 20, 8)));
+    wait_cycles(1);
+    void'(send_request(5'd9, OP_RD_SHARED, line_of(b, 20, 0)));
+    expected_count[b][EVENT_REQUEST_HELD]++;
+    wait_quiet(10);
+    slow_ack_core = -1;
+
+    // Fill, then a second request for the same line
+    void'(send_request(5'd10, OP_RD_SHARED, line_of(b, 21, 0)));
+    wait_cycles(1);
+    void'(send_request(5'd11, OP_RD_SHARED, line_of(b, 21, 0)));
+    wait_quiet(10);
+
+    // Fill over a line, then a CleanEvict of that line
+    void'(send_request(5'd12, OP_RD_SHARED, line_of(b, 20, 12)));
+    wait_cycles(2);
+    send_hint(5'd9, HINT_CLEAN_EVICT, line_of(b, 20, 0));
+    wait_quiet(20);
+    void'(send_request(5'd13, OP_RD_UNIQUE, line_of(b, 20, 12)));
+    wait_quiet(10);
+
+    // CleanEvict of a sole sharer, then a miss with a recency tie
+    send_hint(5'd4, HINT_CLEAN_EVICT, line_of(b, 20, 4));
+    wait_cycles(2);
+    void'(send_request(5'd14, OP_RD_SHARED, line_of(b, 20, 14)));
+    wait_quiet(10);
+
+    // LruHint right behind the fill of its line
+    void'(send_request(5'd17, OP_RD_SHARED, line_of(b, 20, 12)));
+    wait_quiet(10);
+    void'(send_request(5'd15, OP_RD_SHARED, line_of(b, 20, 15)));
+    wait_cycles(2);
+    send_hint(5'd15, HINT_LRU, line_of(b, 20, 15), 4'd15);
+    wait_quiet(20);
+    void'(send_request(5'd16, OP_RD_SHARED, line_of(b, 20, 16)));
+    wait_quiet(10);
+  endtask
+
+  // R5: ten misses with victims, then forty hits without snoops, one operation every two cycles
+  task automatic directed_issue_rate(input int b);
+    int keys [$];
+    int spread;
+    fill_set(b, 30, 0, 8);
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    for (int i = 0; i < 10; i++) begin
+      keys.push_back(send_request(5'(8 + i), OP_RD_SHARED, line_of(b, 30, 8 + i)));
+    end
+    wait_quiet(10);
+    spread = response_spread(keys);
+    $display("bench: ten misses with victims in bank %0d answered over %0d cycles", b, spread);
+    if (spread > 18) begin
+      fail($sformatf("ten misses with victims in bank %0d took %0d cycles, not one every two cycles", b,
+                     spread));
+    end
+
+    for (int i = 0; i < 10; i++) begin
+      void'(send_request(5'd0, OP_RD_SHARED, line_of(b, 31 + i / 5, i)));
+    end
+    wait_quiet(10);
+    for (int i = 0; i < 10; i++) begin
+      void'(send_request(5'd1, OP_RD_SHARED, line_of(b, 31 + i / 5, i)));
+    end
+    wait_quiet(10);
+    keys.delete();
+    for (int c = 2; c < 6; c++) begin
+      for (int i = 0; i < 10; i++) begin
+        keys.push_back(send_request(5'(c), OP_RD_SHARED, line_of(b, 31 + i / 5, i)));
+      end
+    end
+    wait_quiet(10);
+    spread = response_spread(keys);
+    $display("bench: forty hits in bank %0d answered over %0d cycles, sent over %0d", b, spread,
+             sent_cycle[keys[39]] - sent_cycle[keys[0]]);
+    if (spread > 78) begin
+      fail($sformatf("forty hits without snoops in bank %0d took %0d cycles, not one every two cycles", b,
+                     spread));
+    end
+    ack_delay_max = 4;
+  endtask
+
+  // R8: way mask limits fills, masked ways still hit, zero is refused
+  task automatic directed_way_mask(input int b);
+    logic [11:0] address;
+    address = 12'(16 + 4 * b);
+    csr_write_reg(address, 32'h01);
+    void'(send_request(5'd0, OP_RD_SHARED, line_of(b, 40, 0)));
+    wait_quiet(10);
+    void'(send_request(5'd1, OP_RD_SHARED, line_of(b, 40, 1)));
+    wait_quiet(10);
+    csr_write_reg(address, 32'h02);
+    void'(send_request(5'd2, OP_RD_SHARED, line_of(b, 40, 2)));
+    wait_quiet(10);
+    csr_write_reg(address, 32'h01);
+    void'(send_request(5'd3, OP_RD_SHARED, line_of(b, 40, 2)));
+    wait_quiet(10);
+    csr_write_reg(address, 32'h00);
+    csr_expect(address, 32'h01, 32'hFF);
+    csr_expect(12'h00C, 32'd1, 32'hFFFF);
+    void'(send_request(5'd4, OP_RD_SHARED, line_of(b, 40, 3)));
+    wait_quiet(10);
+    csr_write_reg(12'h00C, 32'd0);
+    csr_expect(12'h00C, 32'd0, 32'hFFFF);
+    csr_write_reg(address, 32'hFF);
+  endtask
+
+  // Second review case 1: a read of a line whose back-invalidation is in flight waits for the last ack
+  task automatic directed_held_read(input int b);
+    int held_key;
+    void'(send_request(5'd20, OP_RD_UNIQUE, line_of(b, 7, 0)));
+    wait_quiet(10);
+    for (int i = 1; i < 8; i++) begin
+      void'(send_request(5'(20 + i), OP_RD_SHARED, line_of(b, 7, i)));
+    end
+    wait_quiet(10);
+    slow_ack_core = 20;
+    slow_ack_delay = 150;
+    void'(send_request(5'd28, OP_RD_SHARED, line_of(b, 7, 8)));
+    wait_cycles(1);
+    held_key = send_request(5'd29, OP_RD_SHARED, line_of(b, 7, 0), 1'b1);
+    expected_count[b][EVENT_REQUEST_HELD]++;
+
+    // Hints go on while the read is held
+    wait_cycles(30);
+    send_hint(5'd23, HINT_LRU, line_of(b, 7, 3), 4'd7);
+    predict_later(held_key);
+    wait_quiet(10);
+    slow_ack_core = -1;
+  endtask
+
+  // Second review case 2: CleanEvict and re-read of one core in one cycle, hint credits exhausted
+  task automatic directed_clean_and_reread(input int b);
+    logic [38:0] line;
+    longint start;
+    line = line_of(b, 9, 0);
+    void'(send_request(5'd3, OP_RD_SHARED, line));
+    wait_quiet(10);
+    void'(send_request(5'd4, OP_RD_SHARED, line));
+    wait_quiet(10);
+    hint_credit_ran_out = 1'b0;
+    for (int i = 0; i < 30; i++) begin
+      send_hint(5'(10 + i % 6), HINT_LRU, line_of(b, 100 + i, 0), 4'd1);
+    end
+    send_hint(5'd3, HINT_CLEAN_EVICT, line);
+    void'(send_request(5'd3, OP_RD_SHARED, line));
+    wait_quiet(20);
+    if (!hint_credit_ran_out) begin
+      fail("hint credits never ran out in the CleanEvict and re-read case");
+    end
+    if (last_hint_cycle[3] != last_req_cycle[3]) begin
+      fail("CleanEvict and re-read did not reach the pins in one cycle");
+    end
+    void'(send_request(5'd5, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+  endtask
+
+  // R4: a burst to one bank does not hold back the other banks
+  task automatic directed_burst(input int b);
+    int keys [$];
+    for (int i = 0; i < 14; i++) begin
+      void'(send_request(5'(i), OP_RD_SHARED, line_of(b, 50 + i, 0)));
+    end
+    for (int other = 1; other < 4; other++) begin
+      keys.push_back(send_request(5'(20 + other), OP_RD_SHARED, line_of((b + other) % 4, 50, 0)));
+    end
+    wait_quiet(10);
+    foreach (keys[i]) begin
+      int latency;
+      latency = 1000;
+      if (first_output.exists(keys[i])) begin
+        latency = int'(first_output[keys[i]] - sent_cycle[keys[i]]);
+      end
+      if (latency > 16) begin
+        fail($sformatf("request to another bank behind a burst took %0d cycles", latency));
+      end
+    end
+  endtask
+
+  // Hint kinds that are dropped, counted or not
+  task automatic directed_hint_kinds(input int b);
+    logic [38:0] line;
+    line = line_of(b, 60, 0);
+    send_hint(5'd1, HINT_RESERVED, line);
+    send_hint(5'd2, HINT_BACKINV_ACK, line);
+    expected_count[b][EVENT_HINT_DROPPED]++;
+    send_hint(5'd3, HINT_LRU, line, 4'd3);
+    send_hint(5'd4, HINT_CLEAN_EVICT, line);
+    wait_quiet(20);
+    void'(send_request(5'd5, OP_RD_SHARED, line));
+    void'(send_request(5'd6, OP_RD_SHARED, line));
+    wait_quiet(10);
+    csr_write_reg(12'h004, 32'h8);
+    send_hint(5'd3, HINT_LRU, line_of(b, 60, 1), 4'd3);
+    send_hint(5'd4, HINT_CLEAN_EVICT, line_of(b, 60, 1));
+    send_hint(5'd5, HINT_CLEAN_EVICT, line);
+    wait_quiet(20);
+    void'(send_request(5'd7, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+    csr_write_reg(12'h004, 32'hB);
+    send_hint(5'd7, HINT_CLEAN_EVICT, line);
+    wait_quiet(20);
+    void'(send_request(5'd8, OP_RD_SHARED, line));
+    wait_quiet(10);
+  endtask
+
+  task automatic test_directed();
+    exact_mode = 1'b1;
+    record_latency = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      $display("bench: bank %0d basic operations, victim order, last sharer", b);
+      directed_basic(b);
+      directed_victims(b);
+      directed_last_sharer(b);
+    end
+    for (int b = 0; b < 4; b++) begin
+      $display("bench: bank %0d back-to-back operations, issue rate", b);
+      directed_back_to_back(b);
+      directed_issue_rate(b);
+    end
+    $display("bench: way masks");
+    directed_way_mask(3);
+    directed_way_mask(0);
+    $display("bench: read held behind a back-invalidation");
+    directed_held_read(0);
+    directed_held_read(2);
+    $display("bench: CleanEvict and re-read in one cycle");
+    directed_clean_and_reread(1);
+    directed_clean_and_reread(3);
+    $display("bench: burst to one bank");
+    directed_burst(0);
+    directed_burst(2);
+    $display("bench: hint kinds");
+    for (int b = 0; b < 4; b++) begin
+      directed_hint_kinds(b);
+    end
+    wait_quiet(20);
+    check_counters(1'b1);
+    for (int b = 0; b < 4; b++) begin
+      if (predictions[b].size() != 0) begin
+        fail($sformatf("bank %0d has %0d predictions left", b, predictions[b].size()));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port
+
+  int zero_mask_writes = 0;
+  bit traffic_running = 1'b0;
+
+  // Random mask and policy writes while traffic runs
+  task automatic csr_churn(input bit with_policy);
+    while (traffic_running) begin
+      int b;
+      logic [7:0] value;
+      b = urange(0, 3);
+      value = chance(15) ? 8'h00 : 8'(rand32());
+      if (value == 0) begin
+        zero_mask_writes++;
+      end
+      csr_write_reg(12'(16 + 4 * b), {24'd0, value});
+      if (with_policy && chance(30)) begin
+        csr_write_reg(12'h004, {28'd0, 4'(rand32())});
+      end
+      repeat (urange(10, 60)) @(posedge clk_csr);
+    end
+  endtask
+
+  task automatic test_csr();
+    logic [31:0] value;
+    int forced_tag;
+    message_t message;
+
+    // Reset values and read-only registers
+    $display("bench: register reset values");
+    csr_expect(12'h000, BLOCK_ID);
+    csr_expect(12'h004, 32'hB, 32'hF);
+    csr_expect(12'h008, 32'hF1, 32'hF1);
+    csr_expect(12'h00C, 32'd0, 32'hFFFF);
+    for (int b = 0; b < 4; b++) begin
+      csr_expect(12'(16 + 4 * b), 32'hFF, 32'hFF);
+      for (int k = 0; k < 7; k++) begin
+        csr_expect(12'(256 + 32 * b + 4 * k), 32'd0);
+      end
+    end
+    csr_expect(12'h180, 32'd0);
+    foreach (unmapped_addresses[i]) begin
+      csr_expect(unmapped_addresses[i], 32'd0);
+      csr_write_reg(unmapped_addresses[i], 32'hFFFF_FFFF);
+      csr_expect(unmapped_addresses[i], 32'd0);
+    end
+    csr_write_reg(12'h000, 32'd0);
+    csr_expect(12'h000, BLOCK_ID);
+    csr_write_reg(12'h008, 32'd0);
+    csr_expect(12'h008, 32'hF1, 32'hF1);
+    csr_expect(12'h003, BLOCK_ID);
+    csr_expect(12'h006, 32'hB, 32'hF);
+
+    // Writable registers
+    $display("bench: register writes");
+    csr_write_reg(12'h004, 32'h5);
+    csr_expect(12'h004, 32'h5, 32'hF);
+    csr_write_reg(12'h004, 32'hFFFF_FFFA);
+    csr_expect(12'h004, 32'hA, 32'hF);
+    csr_write_reg(12'h004, 32'hB);
+    for (int b = 0; b < 4; b++) begin
+      csr_write_reg(12'(16 + 4 * b), 32'h3C ^ 32'(b));
+    end
+    for (int b = 0; b < 4; b++) begin
+      csr_expect(12'(16 + 4 * b), 32'h3C ^ 32'(b), 32'hFF);
+      csr_write_reg(12'(16 + 4 * b), 32'h0);
+      csr_expect(12'(16 + 4 * b), 32'h3C ^ 32'(b), 32'hFF);
+      csr_expect(12'h00C, 32'(b + 1), 32'hFFFF);
+    end
+    csr_write_reg(12'h00C, 32'h0);
+    csr_expect(12'h00C, 32'd0, 32'hFFFF);
+    for (int b = 0; b < 4; b++) begin
+      csr_write_reg(12'(16 + 4 * b), 32'hFF);
+    end
+
+    // Counters count events and clear on write
+    $display("bench: event counters");
+    exact_mode = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i <= b; i++) begin
+        send_hint(5'(i), HINT_RESERVED, line_of(b, 70, i));
+        void'(send_request(5'(i), OP_RESERVED, line_of(b, 70, i)));
+      end
+      void'(send_request(5'd9, OP_RESERVED, line_of(b, 71, 0)));
+    end
+    wait_quiet(20);
+    check_counters(1'b1);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 7; k++) begin
+        csr_expect(12'(256 + 32 * b + 4 * k), 32'd0);
+      end
+    end
+
+    // Mask and policy writes in mid-traffic
+    $display("bench: mask writes in mid-traffic");
+    exact_mode = 1'b0;
+    build_pool(6, 64, 0, 2);
+    zero_mask_writes = 0;
+    traffic_running = 1'b1;
+    fork
+      csr_churn(1'b1);
+    join_none
+    run_traffic(6000, 80, 40);
+    traffic_running = 1'b0;
+    csr_sync();
+    wait_quiet(20);
+    csr_expect(12'h00C, 32'(zero_mask_writes), 32'hFFFF);
+    for (int b = 0; b < 4; b++) begin
+      csr_expect(12'(16 + 4 * b), {24'd0, way_mask[b]}, 32'hFF);
+    end
+    csr_expect(12'h004, {28'd0, policy}, 32'hF);
+
+    // Misses right after a mask change, in sets the traffic did not use
+    $display("bench: misses after a mask change");
+    exact_mode = 1'b1;
+    csr_write_reg(12'h004, 32'hB);
+    for (int b = 0; b < 4; b++) begin
+      csr_write_reg(12'(16 + 4 * b), 32'(8'h04 << b));
+      void'(send_request(5'd1, OP_RD_SHARED, line_of(b, 201, 0)));
+      void'(send_request(5'd2, OP_RD_SHARED, line_of(b, 201, 1)));
+      void'(send_request(5'd3, OP_RD_SHARED, line_of(b, 201, 2)));
+      wait_quiet(10);
+      csr_write_reg(12'(16 + 4 * b), 32'hFF);
+      void'(send_request(5'd4, OP_RD_SHARED, line_of(b, 201, 3)));
+      wait_quiet(10);
+    end
+
+    // Front-end overflow: fill the request buffer with the response link stopped, then one flit more
+    $display("bench: front-end overflow");
+    hold_rsp_credits = 1'b1;
+    exact_mode = 1'b0;
+    for (int i = 0; i < 160; i++) begin
+      void'(send_request(5'(i % 32), OP_RD_SHARED, line_of(i % 4, 80 + i / 4, i)));
+    end
+    begin
+      longint quiet_since;
+      quiet_since = cycle;
+      while (cycle - quiet_since < 100) begin
+        if (req_returned - req_sent != 0) begin
+          quiet_since = cycle;
+        end
+        wait_cycles(1);
+      end
+    end
+    message = '0;
+    message.core = 5'd31;
+    message.kind = OP_RD_SHARED;
+    message.la = line_of(1, 90, 99);
+    message.tag = next_tag[31];
+    message.no_credit = 1'b1;
+    next_tag[31] = next_tag[31] + 18'd1;
+    push_message(message);
+    wait_cycles(20);
+    csr_expect(12'h180, 32'd1, 32'hFFFF);
+    hold_rsp_credits = 1'b0;
+    wait_quiet(20);
+    csr_expect(12'h180, 32'd1, 32'hFFFF);
+    csr_write_reg(12'h180, 32'd0);
+    csr_expect(12'h180, 32'd0, 32'hFFFF);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic check_defaults();
+    csr_expect(12'h004, 32'hB, 32'hF);
+    for (int b = 0; b < 4; b++) begin
+      csr_expect(12'(16 + 4 * b), 32'hFF, 32'hFF);
+    end
+    csr_expect(12'h008, 32'hF1, 32'hF1);
+  endtask
+
+  // Time one register transfer in clk cycles
+  task automatic transfer_length(output int clk_cycles, output int csr_cycles);
+    longint start_clk;
+    longint start_csr;
+    logic [31:0] value;
+    start_clk = cycle;
+    start_csr = csr_cycle;
+    csr_read(12'h004, value);
+    clk_cycles = int'(cycle - start_clk);
+    csr_cycles = int'(csr_cycle - start_csr);
+  endtask
+
+  task automatic test_resets();
+    int clk_length;
+    int csr_length;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    build_pool(10, 4, 0, 1);
+    ack_delay_max = 20;
+    schedule_oldest = 1'b0;
+
+    $display("bench: rst_n alone in mid-traffic");
+    csr_write_reg(12'h004, 32'h3);
+    csr_write_reg(12'h014, 32'h0F);
+    run_traffic(urange(200, 800), 90, 50);
+    do_reset(0);
+    wait_ready();
+    check_defaults();
+    run_traffic(300, 90, 50);
+    check_drained();
+
+    $display("bench: rst_csr_n alone in mid-traffic");
+    csr_write_reg(12'h004, 32'h3);
+    csr_write_reg(12'h014, 32'h0F);
+    run_traffic(urange(20, 300), 90, 50);
+    post_reset(1, 4);
+    while (reset_pending > 0) begin
+      run_traffic(1, 90, 50);
+    end
+    run_traffic(200, 90, 50);
+    csr_expect(12'h004, 32'h3, 32'hF);
+    csr_expect(12'h014, 32'h0F, 32'hFF);
+    check_drained();
+
+    $display("bench: both resets together in mid-traffic");
+    run_traffic(urange(100, 600), 90, 50);
+    do_reset(2);
+    wait_ready();
+    check_defaults();
+    run_traffic(300, 90, 50);
+    check_drained();
+
+    $display("bench: rst_n at each cycle offset of a traffic burst");
+    for (int offset = 0; offset < 16; offset++) begin
+      burst_size = 24;
+      wait_cycles(offset);
+      do_reset(0);
+      wait_ready();
+      run_traffic(60, 90, 50);
+      check_drained();
+    end
+
+    $display("bench: rst_csr_n in each cycle of a register write");
+    transfer_length(clk_length, csr_length);
+    $display("bench: one register transfer takes %0d clk and %0d clk_csr cycles", clk_length, csr_length);
+    for (int offset = 0; offset <= csr_length + 1; offset++) begin
+      csr_read(12'h004, old_value);
+      new_value = {28'd0, old_value[3:0] ^ 4'h5};
+      csr_post(1'b1, 12'h004, new_value);
+      repeat (offset + 1) @(posedge clk_csr);
+      do_reset(1, 4);
+      csr_sync();
+
+      // Access in the first cycle after the reset ends
+      csr_read(12'h004, value);
+      if (value[3:0] != old_value[3:0] && value[3:0] != new_value[3:0]) begin
+        fail($sformatf("POLICY %h after a register reset in transfer cycle %0d, expected %h or %h", value,
+                       offset, old_value, new_value));
+      end
+      csr_write_reg(12'h004, 32'hB);
+      csr_expect(12'h004, 32'hB, 32'hF);
+    end
+
+    $display("bench: rst_n in each cycle of a register write");
+    for (int offset = 0; offset <= clk_length + 2; offset++) begin
+      csr_post(1'b1, 12'h014, 32'h5A);
+      wait_cycles(offset);
+      do_reset(0);
+      csr_sync();
+      if (!csr_last_done) begin
+        fail($sformatf("register write with rst_n in cycle %0d never completed", offset));
+      end
+      csr_read(12'h014, value);
+      if (value[7:0] != 8'hFF && value[7:0] != 8'h5A) begin
+        fail($sformatf("WAY_MASK1 %h after rst_n in transfer cycle %0d", value, offset));
+      end
+      wait_ready();
+      csr_write_reg(12'h014, 32'hFF);
+    end
+
+    $display("bench: access in the first cycle after each reset");
+    post_reset(0, 8);
+    wait (!rst_n);
+    wait (rst_n);
+    csr_read(12'h008, value);
+    if (value[0] != 1'b1 || value[7:4] != 4'hF) begin
+      fail($sformatf("STATUS %h read right after rst_n", value));
+    end
+    wait_ready();
+    csr_write_reg(12'h004, 32'h6);
+    do_reset(1, 4);
+    csr_expect(12'h004, 32'h6, 32'hF);
+    do_reset(2);
+    csr_expect(12'h004, 32'hB, 32'hF);
+    wait_ready();
+    run_traffic(300, 90, 50);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stress: few sets, many victims and holds, stalls on every link
+
+  task automatic credit_stalls();
+    while (traffic_running) begin
+      repeat (urange(200, 900)) @(posedge clk);
+      case (urange(0, 2))
+        0: hold_snp_credits = 1'b1;
+        1: hold_rsp_credits = 1'b1;
+        default: hint_idle_percent = 95;
+      endcase
+      repeat (urange(20, 80)) @(posedge clk);
+      hold_snp_credits = 1'b0;
+      hold_rsp_credits = 1'b0;
+      hint_idle_percent = 30;
+    end
+  endtask
+
+  task automatic test_stress();
+    snp_buffer = urange(2, 16);
+    rsp_buffer = urange(2, 16);
+    partner_delay = urange(8, 40);
+    do_reset(0);
+    wait_ready();
+    $display("bench: stress partner buffers snoop %0d response %0d", snp_buffer, rsp_buffer);
+    ack_delay_min = 1;
+    ack_delay_max = 60;
+    credit_delay_max = 6;
+    req_idle_percent = 15;
+    hint_idle_percent = 30;
+    schedule_oldest = 1'b0;
+    reserved_percent = 2;
+
+    build_pool(12, 2, urange(0, 255), 37);
+    traffic_running = 1'b1;
+    zero_mask_writes = 0;
+    fork
+      csr_churn(1'b1);
+      credit_stalls();
+    join_none
+    run_traffic(6000, 85, 60);
+    $display("bench: stress phase 2 at cycle %0d", cycle);
+    build_pool(4, 32, urange(0, 255), 5);
+    run_traffic(5000, 90, 50);
+    traffic_running = 1'b0;
+    csr_sync();
+    hold_snp_credits = 1'b0;
+    hold_rsp_credits = 1'b0;
+    hint_idle_percent = 0;
+    wait_quiet(40);
+    csr_expect(12'h00C, 32'(zero_mask_writes), 32'hFFFF);
+    for (int b = 0; b < 4; b++) begin
+      csr_expect(12'(256 + 32 * b + 4 * EVENT_ERROR_RESPONSE), 32'(errors_seen[b]), 32'hFFFF);
+      for (int k = 1; k < 6; k++) begin
+        if (k != EVENT_ERROR_RESPONSE) begin
+          csr_expect(12'(256 + 32 * b + 4 * k), 32'd0);
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "directed";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    for (int c = 0; c < 32; c++) begin
+      next_tag[c] = 18'(rand32());
+    end
+    for (int b = 0; b < 4; b++) begin
+      way_mask[b] = 8'hFF;
+    end
+    $display("bench: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Power-up reset of both domains
+    partner_reset();
+    #30;
+    rst_csr_n = 1'b1;
+    do_reset(0, 12);
+    wait_ready();
+    $display("bench: slice ready at cycle %0d", cycle);
+
+    case (test_name)
+      "workload": test_workload();
+      "random":   test_random();
+      "latency":  test_latency();
+      "directed": test_directed();
+      "resets":   test_resets();
+      "csr":      test_csr();
+      "stress":   test_stress();
+      default:    fail({"unknown test ", test_name});
+    endcase
+
+    check_drained();
+    bench_done = 1'b1;
+    if (errors == 0) begin
+      $display("bench: %s finished at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog on simulated time
+  initial begin
+    #100_000;
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+  // Register port never acknowledges while its logic is in reset
+  logic   csr_ack_before = 1'b0;
+  int     csr_reset_edges = 0;
+  always @(posedge clk_csr) begin
+    #0.1;
+    if (!rst_csr_n) begin
+      csr_reset_edges++;
+      if (csr_reset_edges >= 2 && csr_ack) begin
+        fail("csr_ack high while rst_csr_n is low");
+      end
+    end else begin
+      csr_reset_edges = 0;
+    end
+    if (csr_ack && !csr_ack_before) begin
+      if (!csr_req) begin
+        fail("csr_ack rose without csr_req");
+      end
+      if (cycle - assert_cycle > 24 && (!rst_n || cycle - release_cycle < SWEEP_CYCLES)) begin
+        fail($sformatf("csr_ack rose %0d clk cycles after rst_n release, before the clearing sweep",
+                       cycle - release_cycle));
+      end
+    end
+    csr_ack_before = csr_ack;
+  end
+
+endmodule
