@@ -31,7 +31,7 @@ early-sf_slice: synth-sf_slice
 
 # Queue depth study of the sustained rate
 depths:
-	python3 scripts/bench_depth.py 4 8 12
+	python3 scripts/bench_depth.py --depths 4 8 12 --jobs 3
 
 # Full sign-off of every level, partitions first
 signoff:
@@ -42,3 +42,5 @@ clean:
 
 include model/model.mk
 include flow/flow.mk
+include flow/gate.mk
+include tests/unit/unit.mk

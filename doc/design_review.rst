@@ -187,7 +187,8 @@ Second review
      - A bad-parity way does not match and is not a victim, and any request
        that misses in its set changes nothing and gets a counted ``Error``.
      - fixed
-     - ``+test=directed``
+     - ``make unit`` (bank-level test that corrupts a stored tag, since the
+       pins cannot reach a parity error)
 
 Protocol model findings
 -----------------------

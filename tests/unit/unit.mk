@@ -1,0 +1,5 @@
+# Bank unit tests
+
+.PHONY: unit
+unit:
+	tests/unit/run.sh
