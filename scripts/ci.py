@@ -1,44 +1,70 @@
 #!/usr/bin/env python3
 # Continuous integration steps
 
+import pathlib
 import subprocess
 import sys
+import threading
 import time
 
+LOGS = pathlib.Path("build/ci")
 LEVELS = ["sf_bank", "sf_frontend", "sf_slice"]
-JOBS = "8"
 
-steps = []
+# Function checks of every level, on six cores
+function_steps = [
+    (f"function {level}",
+     ["signoff", "run", f"signoff/{level}.toml", "-j", "6",
+      "--only", "lock,design,bench,mutants", "--out", f"build/signoff/ci_{level}"])
+    for level in LEVELS
+]
+function_steps.append(("bank parity unit test", ["make", "unit"]))
 
-# Check function on every revision A level
-for level in LEVELS:
-    steps.append((f"function {level}",
-                  ["signoff", "run", f"signoff/{level}.toml", "-j", JOBS,
-                   "--only", "lock,design,bench,mutants", "--out", f"build/signoff/ci_{level}"]))
+# Flow of the main partition through placement, its gates, and early sign-off of every level
+flow_steps = [
+    ("sf_bank through placement", ["make", "place-sf_bank"]),
+    ("sf_bank placement gate", ["make", "gate-sf_bank"]),
+    ("placement gate fails on planted faults", ["make", "gate-sf_bank-bad"]),
+    ("sf_bank floorplan and scan targets", ["make", "check-sf_bank"]),
+    ("floorplan check fails on planted faults", ["make", "check-sf_bank-bad"]),
+    ("early sf_bank", ["make", "early-sf_bank"]),
+    ("early sf_frontend", ["make", "early-sf_frontend"]),
+    ("early sf_slice", ["make", "early-sf_slice"]),
+]
 
-# Place the main partition and hold it to the floorplan
-steps.append(("flow sf_bank to global placement", ["make", "place-sf_bank"]))
-steps.append(("floorplan sf_bank", ["make", "check-floorplan-sf_bank"]))
+results = []
+lock = threading.Lock()
 
-# Hold every level's constraints to the specification
-for level in LEVELS:
-    steps.append((f"early {level}", ["make", f"early-{level}"]))
 
-passed = 0
-failed = []
-for name, command in steps:
-    start = time.time()
-    print(f"ci: {name}: {' '.join(command)}", flush=True)
-    result = subprocess.run(command)
-    minutes = (time.time() - start) / 60
-    if result.returncode == 0:
-        passed += 1
-        print(f"ci: {name}: passed in {minutes:.1f} min", flush=True)
-    else:
-        failed.append(name)
-        print(f"ci: {name}: FAILED (exit {result.returncode}) in {minutes:.1f} min", flush=True)
+def run_lane(steps):
+    for name, command in steps:
+        log = LOGS / (name.replace(" ", "_") + ".log")
+        start = time.time()
+        with lock:
+            print(f"ci: start {name}: {' '.join(command)}", flush=True)
+        with open(log, "w") as output:
+            code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
+        minutes = (time.time() - start) / 60
+        with lock:
+            results.append((name, code, log))
+            verdict = "passed" if code == 0 else f"FAILED (exit {code})"
+            print(f"ci: {name}: {verdict} in {minutes:.1f} min", flush=True)
+            if code != 0:
+                lines = log.read_text(errors="replace").splitlines()
+                print("\n".join(f"    {line}" for line in lines[-40:]), flush=True)
 
+
+LOGS.mkdir(parents=True, exist_ok=True)
+lanes = [threading.Thread(target=run_lane, args=(steps,)) for steps in (function_steps, flow_steps)]
+for lane in lanes:
+    lane.start()
+for lane in lanes:
+    lane.join()
+
+failed = [name for name, code, _ in results if code != 0]
+expected = len(function_steps) + len(flow_steps)
+if len(results) != expected:
+    failed.append(f"{expected - len(results)} steps did not run")
 for name in failed:
-    print(f"ci: failed step: {name}")
-print(f"{passed} passed, {len(failed)} failed")
+    print(f"ci: failed: {name}")
+print(f"{len(results) - len([1 for _, code, _ in results if code != 0])} passed, {len(failed)} failed")
 sys.exit(1 if failed else 0)
