@@ -25,7 +25,9 @@ early: $(LEVELS:%=early-%)
 early-sf_bank early-sf_frontend: early-%: place-%
 	signoff run signoff/$*.toml -j $(JOBS) --early build/flow/$*/results/asap7/$*/base/3_place.odb \
 	  --out build/signoff/early_$*
-early-sf_slice: synth-sf_slice
+early-sf_slice: place-sf_bank place-sf_frontend
+	$(MAKE) views
+	$(MAKE) synth-sf_slice
 	signoff run signoff/sf_slice.toml -j $(JOBS) --early build/flow_top/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v \
 	  --out build/signoff/early_sf_slice
 
@@ -43,4 +45,5 @@ clean:
 include model/model.mk
 include flow/flow.mk
 include flow/gate.mk
+include flow/top.mk
 include tests/unit/unit.mk

@@ -26,6 +26,26 @@ lef = "build/flow_top/views/sf_frontend.lef"
 gds = "build/flow/sf_frontend/results/asap7/sf_frontend/base/6_final.gds"
 lib = { slow = "build/flow_top/views/sf_frontend_slow.lib", typical = "build/flow_top/views/sf_frontend_typ.lib", fast = "build/flow_top/views/sf_frontend_fast.lib" }
 
+# Scan ports, which the specification's limits leave to the project: the mesh budget in the
+# functional mode, and the tester's 2 ns (chain ends) and 6 ns (every other port) in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sf_slice_func.sdc"]

@@ -1,0 +1,53 @@
+# Partition views for the top level
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Read one corner's cells and macros. With several corners in one session, every view gets the slow clock-to-output.
+set corner $::env(SF_VIEW_CORNER)
+set cell_libraries [dict get {slow WC_NLDM_LIB_FILES typ TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach library [concat $::env($cell_libraries) $::env(SF_MACRO_LIBS)] {
+  read_liberty $library
+}
+
+# Load the partition at the chosen stage
+set database $::env(SF_VIEW_DB)
+set design $::env(DESIGN_NAME)
+puts "Writing the $corner views of $design from $database"
+read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the functional constraints without the port drivers, because write_timing_model would count the clock
+# port's driving cell into every arc. Scan enable stays free, so that the view also serves the shift mode.
+set ::env(SF_SCAN_FREE) 1
+set source_sdc [open $::env(SF_SDC)]
+file mkdir $::env(OBJECTS_DIR)
+set view_sdc_name $::env(OBJECTS_DIR)/views_$corner.sdc
+set view_sdc [open $view_sdc_name w]
+foreach line [split [read $source_sdc] "\n"] {
+  if {[string match "set_driving_cell *" [string trim $line]]} continue
+  puts $view_sdc $line
+}
+close $source_sdc
+close $view_sdc
+read_sdc $view_sdc_name
+
+# Time the database as it stands: the routed parasitics if there are any, else placement estimates
+set stage [file rootname [file tail $database]]
+set parasitics [file rootname $database].spef
+if {[file exists $parasitics]} {
+  read_spef $parasitics
+} else {
+  estimate_parasitics -placement
+}
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# Write the timing model, and the abstract once with the slow corner
+file mkdir $::env(SF_VIEWS_DIR)
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(SF_VIEWS_DIR)/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(SF_VIEWS_DIR)/$design.lef
+}
+puts "Wrote $::env(SF_VIEWS_DIR)/${design}_$corner.lib"

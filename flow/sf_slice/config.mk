@@ -1,0 +1,45 @@
+# Slice top level
+
+export DESIGN_NAME = sf_slice
+export DESIGN_NICKNAME = sf_slice
+include $(dir $(DESIGN_CONFIG))../asap7.mk
+
+# Sources; the partitions are black boxes, read as port-only stubs and timed by their models
+export SF_STUBS_DIR ?= $(SF_ROOT)/build/flow_top/stubs
+export VERILOG_FILES ?= $(SF_ROOT)/rtl/sf_pkg.sv \
+                        $(filter-out %/sf_pkg.sv %/sf_bank.sv %/sf_frontend.sv,$(wildcard $(SF_ROOT)/rtl/*.sv)) \
+                        $(SF_STUBS_DIR)/sf_bank.sv $(SF_STUBS_DIR)/sf_frontend.sv
+export SDC_FILE = $(SF_ROOT)/constraints/sf_slice_func.sdc
+export SF_SDC = $(SDC_FILE)
+
+# Partition views
+export SF_VIEWS_DIR ?= $(SF_ROOT)/build/flow_top/views
+export SF_PARTITIONS = sf_bank sf_frontend
+export ADDITIONAL_LEFS = $(SF_MACRO_LEFS) $(foreach level,$(SF_PARTITIONS),$(SF_VIEWS_DIR)/$(level).lef)
+export ADDITIONAL_LIBS = $(SF_MACRO_LIBS) $(foreach level,$(SF_PARTITIONS),$(SF_VIEWS_DIR)/$(level)_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SF_MACRO_LIBS) \
+                        $(foreach level,$(SF_PARTITIONS),$(SF_VIEWS_DIR)/$(level)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SF_MACRO_LIBS) \
+                        $(foreach level,$(SF_PARTITIONS),$(SF_VIEWS_DIR)/$(level)_fast.lib)
+
+# Outline: banks in a row under the north strip, the front end at the south edge under banks 1 and 2
+export DIE_AREA = 0 0 400.464 214.11
+export CORE_AREA = 0.54 0.54 399.924 213.57
+export SF_NORTH_STRIP = 36.18
+export SF_CHANNEL = 8.208
+export SF_SOUTH_BAND = 8.1
+export SF_PIN_PLAN = $(SF_ROOT)/flow/sf_slice/pins.tcl
+export FOOTPRINT_TCL = $(SF_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SF_SCRIPTS)/top_scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_MACRO_PLACE_TCL = $(SF_SCRIPTS)/top_regions.tcl
+export SF_PT_DISTANCE = 120
+export SF_PT_WIDTH = 24
+export PDN_TCL = $(SF_SCRIPTS)/top_pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(SF_SCRIPTS)/top_scan_stitch.tcl
+export SF_SCAN_CHAIN_OF_CLOCK = clk 10 clk_csr 11
+export PLACE_DENSITY = 0.60
