@@ -47,3 +47,14 @@ include flow/flow.mk
 include flow/gate.mk
 include flow/top.mk
 include tests/unit/unit.mk
+
+# Layout picture of the placed top with the partitions' own cells drawn in
+PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/base/3_place.odb
+picture:
+	for level in sf_bank sf_frontend; do \
+	  SF_PICTURE_ODB=build/flow/$$level/results/asap7/$$level/base/3_place.odb SF_PICTURE_BOXES=build/$$level.boxes \
+	    openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null || exit 1; \
+	done
+	SF_PICTURE_ODB=$(PICTURE_ODB) SF_PICTURE_BOXES=build/sf_slice.boxes openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --boxes build/sf_slice.boxes \
+	  --inlay sf_bank=build/sf_bank.boxes sf_frontend=build/sf_frontend.boxes --png doc/images/sf_slice_placed.png
