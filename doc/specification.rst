@@ -99,8 +99,8 @@ instantiated without parameter overrides.
      - 18
      - transaction tag
    * - ``BANK_QUEUE_DEPTH``
-     - see `Open values`_
-     - request queue entries per bank
+     - 8
+     - request queue entries per bank (see `Open values`_)
    * - ``HINT_QUEUE_DEPTH``
      - 4
      - hint queue entries per bank
@@ -584,6 +584,26 @@ Four banks and three channels take 392 um of the width, and the strip, the
 banks, the band and the front end take 200 um of the height. Plain channels
 between partitions are at most 12 um wide.
 
+The placed partitions came out larger than these first estimates, and the
+top's floorplan takes their measured sizes (runs 002 and 008).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed size
+     - Reason
+   * - bank
+     - 92.0 by 129.3 um
+     - four macros and two 10 um pin channels set the width, and the macro
+       column (84 um, a 1.08 um gap and 42 um) sets the height
+   * - front end
+     - 186.3 by 36.2 um
+     - 3,640 um2 of placed cells at 56%
+   * - top
+     - 400.5 by 214.1 um, channels 8.2 um, north strip 36.2 um
+     - the partitions above, the strips and the channels
+
 In this kit M7 runs north-south, so the top crosses a partition only
 north-south. East-west top-level nets run on M4 and M6 in a region that
 the top owns. The pass-through bus enters at the west end of the north
@@ -775,7 +795,8 @@ Open values
      - 8, allowed from 4 to 12
      - after the first synthesis, to bring the bank nearest its planned cell
        count
-     - to be fixed
+     - 8: the bank synthesized to 18,441, 19,953 and 21,212 cells at depths
+       4, 8 and 12 (run 001)
    * - Outline
      - about 400 by 200 um
      - at RTL freeze, from the measured cell area
@@ -787,4 +808,5 @@ Open values
    * - Scan chain lengths
      -
      - after scan stitching
-     - to be fixed
+     - placed partitions: bank 1,548 and 1,548 flops, front end 3,020 and
+       3,019 (the top's two chains follow its clock tree)

@@ -28,11 +28,27 @@ Yosys without ABC (``flow/asap7.mk``). The bank was built with
      - 3,204
      - 16.2%
 
-The bank is 47 cells short of its planned 20,000. One request-queue entry
-holds a 62-bit lane word, so moving the depth by four entries moves the
-bank by several hundred cells, and depth 8 stays nearest the plan. The
-depth is therefore kept at 8. The testbench's depth study
-(``make depths``) gives the sustained rate at depths 4 and 12 as well.
+The bank is 47 cells short of its planned 20,000. The same synthesis on
+copies of the RTL at the other ends of the allowed range gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANK_QUEUE_DEPTH``
+     - Bank cells
+     - Off the plan
+   * - 4
+     - 18,441
+     - -1,559
+   * - 8
+     - 19,953
+     - -47
+   * - 12
+     - 21,212
+     - +1,212
+
+Depth 8 is nearest the plan and is kept. The testbench's depth study
+(``make depths``) gives the same sustained rate at all three depths.
 
 The front end is 1,523 cells above its planned 18,000. Its flop count is
 set by the 12 and 6 ingress entries, the 48 result FIFO entries and the
