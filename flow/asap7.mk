@@ -46,4 +46,8 @@ export SF_SCAN_CHAINS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SF_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(SF_SCRIPTS)/post_cts.tcl
+export SF_CLOCK_LAYER = M5
+# Clock the macros this far ahead of the mean register arrival at SS
+export SF_MACRO_CLOCK_LEAD = 50
+export SF_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export SKIP_REPORT_METRICS = 1

@@ -19,7 +19,7 @@ flow_make = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) redo-floorplan-$(1) redo-place-$(1) redo-cts-$(1) timing-$(1) check-$(1) check-$(1)-bad clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) redo-floorplan-$(1) redo-place-$(1) redo-cts-$(1) timing-$(1) timing-cts-$(1) check-$(1) check-$(1)-bad clean-$(1)
 synth-$(1):
 	$$(call flow_make,$(1)) synth
 floorplan-$(1):
@@ -40,6 +40,11 @@ timing-$(1):
 	  RUN_LOG_NAME_STEM=3_place_timing_func SF_REPORT_STAGE=3_place SF_REPORT_MODE=func
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=3_place_timing_shift SF_REPORT_STAGE=3_place SF_REPORT_MODE=shift
+timing-cts-$(1):
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=4_cts_timing_func SF_REPORT_STAGE=4_cts SF_REPORT_MODE=func
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=4_cts_timing_shift SF_REPORT_STAGE=4_cts SF_REPORT_MODE=shift
 check-$(1):
 	python3 $(SF_ROOT)/scripts/check_floorplan.py --level $(1) \
 	  --odb $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb

@@ -9,3 +9,8 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 008,sf_slice,place,122.4,0.0,15.5,,,1614,pass-through pins on every M4 track of the north strip and 24 um fences: probe overflow 2294; shift hold -10.1 before the tree
 009,sf_bank,synth,,,,,,,depth 4 on a copy of the RTL: 18441 cells
 010,sf_bank,synth,,,,,,,depth 12 on a copy of the RTL: 21212 cells
+011,sf_bank,cts,-284.9,-25510.4,-380.9,,,,stock tree at the tree report: skew 104.7 ps; ports timed from the ideal clock; macros 75 to 170 ps after the registers
+012,sf_bank,cts,-12.8,-24.6,14.3,,,,M5 clock wire estimate; own macro clock buffers 50 ps ahead; SDC read again after the tree; skew 50.7 ps; 2977 hold buffers
+013,sf_frontend,cts,,,,,,,skew 33.8 ps; hold repair stopped at RSZ-0060 after 4340 buffers
+014,sf_frontend,cts,-6.1,-14.4,11.0,,,4544,HB delay cells for the hold pass only; skew 33.9 ps; insertion 262.2 ps; hold cells +13.3% area
+015,sf_bank,cts,-2.8,-5.3,14.3,,,3170,HB delay cells for the hold pass only; skew 50.6 ps; insertion 324.0 ps; 1789 hold cells

@@ -1,6 +1,12 @@
-# Macro clock pins off the tree
+# Clock tree preparation
 
-# Take each macro's clock pin off its net, keeping the flops that shared the net
+# Estimate clock wires on M5. The platform's clock estimate (51 ohm/um) is more than twice the
+# resistance of M5 (19 ohm/um), and the builder then balanced the tree for wires that the
+# router does not make.
+set_wire_rc -clock -layer $::env(SF_CLOCK_LAYER)
+
+# Take each macro's clock pin off its net, keeping the flops that shared the net, so that the
+# builder makes no separate macro tree
 set block [ord::get_db_block]
 set ::macro_clocks {}
 foreach inst [$block getInsts] {

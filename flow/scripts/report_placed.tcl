@@ -5,6 +5,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SF_REPORT_STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Time a built tree with its clock wires estimated as the tree builder saw them
+if {$::env(SF_REPORT_STAGE) ne "3_place"} {
+  set ::clock_tree_built 1
+  set_wire_rc -clock -layer $::env(SF_CLOCK_LAYER)
+}
+
 # Time one mode from its own constraints, scan enable held by case analysis
 set mode [expr {[info exists ::env(SF_REPORT_MODE)] ? $::env(SF_REPORT_MODE) : "func"}]
 unset -nocomplain ::env(SF_SCAN_FREE)
@@ -24,6 +30,12 @@ say $report [format "setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd 
 say $report [format "setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 say $report [format "hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 say $report [format "hold TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach corner {slow fast} {
+  set path [lindex [find_timing_paths -path_delay min -scenes $corner] 0]
+  if {$path ne ""} {
+    say $report [format "hold WNS at %s %.1f ps" $corner [get_property $path slack]]
+  }
+}
 say $report "setup violations: [sta::endpoint_violation_count max]"
 say $report "hold violations: [sta::endpoint_violation_count min]"
 

@@ -93,4 +93,4 @@ Trials at the clock tree report
      - -55.3
 
 Smaller clusters made the leaf level worse and were dropped, and two clustering levels
-changed nothing. The first three changes went into the flow (run 002).
+changed nothing. The first three changes went into the flow (run 012).
