@@ -47,9 +47,9 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Static IR drop | within 3% per rail (1.5% per level) | not run | open |
 | Clock tree, routing, DRC, LVS, GDS | clean | not run; the stock tree does not close on the bank (run 005) | open |
 
-The partitions' placement figures were taken on the RTL before the last
-front-end changes (commits `8d95111` and `f6ac516`); the CI run on the
-landed commit places the bank again.
+The partitions' placement figures were measured again on a clean checkout
+of commit `a62fbb6` (the CI steps, then `make timing-<level>`), with the
+same result.
 
 ## What is closed and what is open
 
