@@ -24,6 +24,8 @@
     "files": [
       "rtl/sf_sync.sv",
       "rtl/sf_reset_sync.sv",
+      "tb/macros/fakeram_256x128.v",
+      "tb/macros/fakeram7_256x32.v",
       "rtl/sf_sram_256x128.sv",
       "rtl/sf_sram_256x32.sv",
       "rtl/sf_bank*.sv",

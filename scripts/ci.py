@@ -14,7 +14,7 @@ LEVELS = ["sf_bank", "sf_frontend", "sf_slice"]
 function_steps = [
     (f"function {level}",
      ["signoff", "run", f"signoff/{level}.toml", "-j", "6",
-      "--only", "lock,design,bench,mutants", "--out", f"build/signoff/ci_{level}"])
+      "--only", "lock,design,bench,coverage,mutants", "--out", f"build/signoff/ci_{level}"])
     for level in LEVELS
 ]
 function_steps.append(("bank parity unit test", ["make", "unit"]))

@@ -53,3 +53,18 @@ sdc = ["constraints/sf_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sf_slice_shift.sdc"]
+
+[[coverage.exclude]]
+module = "sf_bank"
+text = ["end else if (bad_parity) begin", "end else if (!victim_found) begin"]
+reason = "tags are written with good parity and a way mask of zero is refused, so no set read from the pins has a bad-parity way or lacks a legal victim; the bank-level test (make unit) corrupts a tag to reach both"
+
+[[coverage.exclude]]
+module = "sf_bank"
+text = ["drop_pending_q <= drop_sum[3]"]
+reason = "a bank takes one hint a cycle and finishes one operation every two cycles, so at most five dropped hints are ever pending and the sum never reaches eight"
+
+[[coverage.exclude]]
+module = "sf_bank"
+text = ["if (s2_way_valid_q[i] && s2_way_valid_q[j] &&"]
+reason = "feeds only the duplicate-tag assertion"

@@ -28,7 +28,21 @@
 // | second review 2, CleanEvict and re-read in one cycle, hint credits gone | directed | exact model, same-cycle check |
 // | second review 4, address and data later than csr_req | every register access | register values |
 // | resets alone, together, at minimum length, in each cycle of a transfer | resets | no credit or ack in reset |
-// | register map, write-clear counters, front-end overflow | csr | register values |
+// | register map, write-clear counters | csr | register values |
+// | flit without a credit, request link, hint link, both in one cycle | csr | FE_OVERFLOW, no answer, core still snooped |
+// | each bank's snoops and responses leave in the order produced (rule 5) | all | output-order checker |
+// | answer for a line left behind its BackInvalidate | all | output-order checker, acks still due |
+// | model: BackInvalidate behind the grant of its line, links stopped in turn | directed | output-order checker |
+// | model: second request right behind one held on a back-invalidation | directed | both answered, one hold |
+// | model: CleanEvict marked fill_pending, request waits in the front end | directed | dropped, RdUnique snoops the core |
+// | rule 4 at every request and hint queue slot pair | directed | exact model |
+// | eight back-invalidations in flight per bank, ninth fill waits | directed | answer times |
+// | snoop link stopped with more snoops than the result buffer holds | directed | exact model, order checker |
+// | one hint kind enabled at a time | directed | exact model, hint_dropped |
+// | twelve CleanEvicts of one line in a burst, hint buffer full | directed | exact model |
+// | read between two CleanEvicts, the second marked fill_pending, every buffer slot | directed | exact model, send-time guard |
+// | both resets with test_mode high | resets | credits, register defaults |
+// | scan_en high on an idle slice | csr | counters and filter contents unchanged |
 // | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
 //
 // BackInvAck answers leave the partner in a queue of their own and are not ordered behind the core's
@@ -133,7 +147,6 @@ module sf_slice_tb;
     logic [3:0]  lru;
     logic [31:0] record;
     logic        exact;
-    logic        no_credit;
     logic [31:0] seq;
   } message_t;
 
@@ -178,6 +191,15 @@ module sf_slice_tb;
     logic [22:0] key;
     outcome_t    outcome;
   } prediction_t;
+
+  // One response at the pins, with the time its announced snoop left
+  typedef struct packed {
+    logic [22:0] key;
+    logic        announced;
+    logic        reported;
+    logic [63:0] response_cycle;
+    logic [63:0] snoop_cycle;
+  } departure_t;
 
   typedef struct packed {
     logic [63:0] due;
@@ -243,6 +265,9 @@ module sf_slice_tb;
   bit           mask_changed [4];
   pending_ack_t pending_acks [$];
   message_t     ack_queue [$];
+  departure_t   departures [4][$];
+  longint       early_snoop [int];
+  int           backinv_at_pins [longint];
   prediction_t  predictions [4][$];
   int           ack_delay_min = 1;
   int           ack_delay_max = 4;
@@ -265,6 +290,16 @@ module sf_slice_tb;
   longint     first_output [int];
   longint     response_at [int];
   bit         hint_credit_ran_out = 1'b0;
+
+  // Flits sent without a credit, each in a cycle in which the partner holds none on its link
+  message_t   overflow_requests [$];
+  message_t   overflow_hints [$];
+  bit         overflow_together = 1'b0;
+
+  // Hints of one core as they leave the partner: the count sent including each, and the credits returned
+  int         watch_core = -1;
+  int         watch_sent [$];
+  int         watch_returned [$];
   logic [11:0] unmapped_addresses [6] = '{12'h020, 12'h040, 12'h0FC, 12'h11C, 12'h184, 12'hFFC};
 
   // Pass-through history
@@ -735,12 +770,17 @@ module sf_slice_tb;
       core_queue[c].delete();
     end
     ack_queue.delete();
+    overflow_requests.delete();
+    overflow_hints.delete();
     queued_requests = 0;
     queued_hints = 0;
     outstanding.delete();
     pending_line.delete();
     fill_key.delete();
+    early_snoop.delete();
+    backinv_at_pins.delete();
     for (int b = 0; b < 4; b++) begin
+      departures[b].delete();
       bank_answers[b].delete();
       predictions[b].delete();
       mask_changed[b] = 1'b0;
@@ -772,6 +812,78 @@ module sf_slice_tb;
     return outstanding.exists(key) || answered.exists(key);
   endfunction
 
+  // Output order of one bank: a response leaves after every snoop that the bank produced before it
+  localparam logic [63:0] NOT_SEEN = '1;
+
+  function automatic string request_name(input int key);
+    return $sformatf("core %0d tag %h", key[22:18], key[17:0]);
+  endfunction
+
+  function automatic void order_response(input int bank, input int key, input logic [31:0] flit);
+    departure_t record;
+    for (int i = 0; i < departures[bank].size(); i++) begin
+      if (departures[bank][i].announced && departures[bank][i].snoop_cycle == NOT_SEEN
+          && !departures[bank][i].reported) begin
+        departures[bank][i].reported = 1'b1;
+        fail($sformatf("bank %0d: response of %s left before the snoop of %s, which the bank produced earlier",
+                       bank, request_name(key), request_name(int'(departures[bank][i].key))));
+      end
+    end
+
+    // A snoop that left ahead of its own response must not pass older responses or snoops
+    record = '0;
+    record.key = key[22:0];
+    record.announced = flit[6:1] != 0 || flit[0];
+    record.response_cycle = 64'(cycle);
+    record.snoop_cycle = NOT_SEEN;
+    if (early_snoop.exists(key)) begin
+      record.snoop_cycle = 64'(early_snoop[key]);
+      early_snoop.delete(key);
+      foreach (departures[bank][i]) begin
+        if (departures[bank][i].response_cycle > record.snoop_cycle
+            || (departures[bank][i].snoop_cycle != NOT_SEEN
+                && departures[bank][i].snoop_cycle > record.snoop_cycle)) begin
+          fail($sformatf("bank %0d: snoop of %s left before the response or snoop of %s, produced earlier", bank,
+                         request_name(key), request_name(int'(departures[bank][i].key))));
+        end
+      end
+    end
+    departures[bank].push_back(record);
+
+    // Drop old records that are complete
+    while (departures[bank].size() > 48
+           && (!departures[bank][0].announced || departures[bank][0].snoop_cycle != NOT_SEEN)) begin
+      void'(departures[bank].pop_front());
+    end
+  endfunction
+
+  function automatic void order_snoop(input int bank, input int key, input logic [1:0] kind);
+    int index;
+    index = -1;
+    for (int i = departures[bank].size() - 1; i >= 0 && index < 0; i--) begin
+      if (int'(departures[bank][i].key) == key && departures[bank][i].snoop_cycle == NOT_SEEN) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      if (kind == SNP_BACKINV) begin
+        fail($sformatf("bank %0d: BackInvalidate of %s left before the response of its request", bank,
+                       request_name(key)));
+      end else begin
+        early_snoop[key] = cycle;
+      end
+      return;
+    end
+    departures[bank][index].snoop_cycle = 64'(cycle);
+    for (int i = index + 1; i < departures[bank].size(); i++) begin
+      if (departures[bank][i].response_cycle < 64'(cycle)
+          || (departures[bank][i].snoop_cycle != NOT_SEEN && departures[bank][i].snoop_cycle < 64'(cycle))) begin
+        fail($sformatf("bank %0d: snoop kind %0d of %s left after the response or snoop of %s, produced later",
+                       bank, kind, request_name(key), request_name(int'(departures[bank][i].key))));
+      end
+    end
+  endfunction
+
   function automatic void receive_response(input logic [31:0] flit);
     int key;
     answer_t answer;
@@ -790,6 +902,15 @@ module sf_slice_tb;
     answer.arrived = 64'(cycle);
     outstanding.delete(key);
     bank = int'(bank_of(answer.request.la));
+    order_response(bank, key, flit);
+
+    // A request to a line is held from its BackInvalidate until the last BackInvAck, so an answer that
+    // leaves while acks are still due was produced before the BackInvalidate and overtaken by it
+    if (backinv_at_pins.exists(line_key(answer.request.la))
+        && backinv[backinv_at_pins[line_key(answer.request.la)]].waiting != 0) begin
+      fail($sformatf("response of %s for line %h left after the line's BackInvalidate, before its acks",
+                     request_name(key), answer.request.la));
+    end
     bank_answers[bank].push_back(answer);
     answered[key] = 1;
     if (record_latency) begin
@@ -826,6 +947,7 @@ module sf_slice_tb;
       fail($sformatf("second snoop for core %0d tag %h", flit[22:18], flit[17:0]));
       return;
     end
+    order_snoop(int'(bank_of(snoop.la)), key, snoop.kind);
     if (answered.exists(key) && !outstanding.exists(key)) begin
       bit waiting;
       waiting = 1'b0;
@@ -848,6 +970,7 @@ module sf_slice_tb;
       record.waiting = snoop.mask;
       record.last_ack = 0;
       backinv[key] = record;
+      backinv_at_pins[line_key(snoop.la)] = key;
       for (int c = 0; c < 32; c++) begin
         if (snoop.mask[c]) begin
           pending_ack_t ack;
@@ -1227,6 +1350,30 @@ module sf_slice_tb;
       return;
     end
 
+    // Send the overflow flits, alone or one on each link in one cycle
+    if (overflow_hints.size() > 0 && hint_returned - hint_sent == 0
+        && (!overflow_together || (overflow_requests.size() > 0 && req_returned - req_sent == 0))) begin
+      message = overflow_hints.pop_front();
+      mesh_hint_valid = 1'b1;
+      mesh_hint_flit = hint_flit(message.kind, message.core, message.la, message.lru);
+      $display("bench: hint kind %0d core %0d sent without a credit at cycle %0d", message.kind, message.core,
+               cycle);
+      if (overflow_together) begin
+        ack_message = overflow_requests.pop_front();
+        mesh_req_valid = 1'b1;
+        mesh_req_flit = req_flit(ack_message.kind, ack_message.core, ack_message.tag, ack_message.la);
+        $display("bench: request core %0d sent without a credit in the same cycle", ack_message.core);
+      end
+      return;
+    end
+    if (!overflow_together && overflow_requests.size() > 0 && req_returned - req_sent == 0) begin
+      message = overflow_requests.pop_front();
+      mesh_req_valid = 1'b1;
+      mesh_req_flit = req_flit(message.kind, message.core, message.tag, message.la);
+      $display("bench: request core %0d sent without a credit at cycle %0d", message.core, cycle);
+      return;
+    end
+
     // Hint link first: a hint and a request of one core in the same cycle keep that order
     // BackInvAck answers are not ordered behind their core's requests, so they take a queue of their own
     // Each pop writes its own variable, because Verilator turns an if/else of two pops into one select
@@ -1247,8 +1394,10 @@ module sf_slice_tb;
       queued_hints--;
       mesh_hint_valid = 1'b1;
       mesh_hint_flit = hint_flit(message.kind, message.core, message.la, message.lru);
-      if (!message.no_credit) begin
-        hint_sent++;
+      hint_sent++;
+      if (int'(message.core) == watch_core && !from_ack) begin
+        watch_sent.push_back(hint_sent);
+        watch_returned.push_back(hint_returned);
       end
       if (window_open) begin
         hint_window++;
@@ -1264,15 +1413,12 @@ module sf_slice_tb;
     end
 
     c = pick_core(1'b0);
-    if (c >= 0 && !chance(req_idle_percent)
-        && (req_returned - req_sent > 0 || core_queue[c][0].no_credit)) begin
+    if (c >= 0 && !chance(req_idle_percent) && req_returned - req_sent > 0) begin
       message = core_queue[c].pop_front();
       queued_requests--;
       mesh_req_valid = 1'b1;
       mesh_req_flit = req_flit(message.kind, message.core, message.tag, message.la);
-      if (!message.no_credit) begin
-        req_sent++;
-      end
+      req_sent++;
       if (window_open) begin
         req_window++;
       end
@@ -2109,6 +2255,283 @@ module sf_slice_tb;
     send_hint(5'd7, HINT_CLEAN_EVICT, line);
     wait_quiet(20);
     void'(send_request(5'd8, OP_RD_SHARED, line));
+    void'(send_request(5'd9, OP_RD_SHARED, line));
+    wait_quiet(10);
+
+    // One hint kind enabled at a time
+    csr_write_reg(12'h004, 32'hA);
+    send_hint(5'd8, HINT_CLEAN_EVICT, line);
+    send_hint(5'd9, HINT_LRU, line, 4'd5);
+    wait_quiet(20);
+    void'(send_request(5'd10, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+    csr_write_reg(12'h004, 32'h9);
+    send_hint(5'd10, HINT_CLEAN_EVICT, line);
+    send_hint(5'd10, HINT_LRU, line, 4'd6);
+    wait_quiet(20);
+    void'(send_request(5'd11, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+    csr_write_reg(12'h004, 32'hB);
+  endtask
+
+  // Output order: the grant of L to core 0 and the BackInvalidate of L that the next fill sends
+  task automatic directed_output_order(input int b);
+    logic [38:0] line;
+    line = line_of(b, 140, 0);
+    csr_write_reg(12'(16 + 4 * b), 32'h80);
+
+    // Response link stopped: the BackInvalidate must wait behind both grants
+    hold_rsp_credits = 1'b1;
+    void'(send_request(5'd0, OP_RD_SHARED, line));
+    void'(send_request(5'd1, OP_RD_SHARED, line_of(b, 140, 1)));
+    wait_cycles(60);
+    hold_rsp_credits = 1'b0;
+    wait_quiet(10);
+
+    // Snoop link stopped: a later grant must wait behind the SnpInvalidate
+    void'(send_request(5'd3, OP_RD_SHARED, line_of(b, 141, 0)));
+    wait_quiet(10);
+    hold_snp_credits = 1'b1;
+    void'(send_request(5'd2, OP_RD_UNIQUE, line_of(b, 141, 0)));
+    void'(send_request(5'd4, OP_RD_SHARED, line_of(b, 142, 0)));
+    wait_cycles(60);
+    hold_snp_credits = 1'b0;
+    wait_quiet(10);
+
+    // Both links free, fill right behind the grant of its victim
+    void'(send_request(5'd5, OP_RD_SHARED, line_of(b, 143, 0)));
+    void'(send_request(5'd6, OP_RD_SHARED, line_of(b, 143, 1)));
+    void'(send_request(5'd7, OP_RD_SHARED, line_of(b, 143, 0)));
+    expected_count[b][EVENT_REQUEST_HELD]++;
+    wait_quiet(10);
+    csr_write_reg(12'(16 + 4 * b), 32'hFF);
+  endtask
+
+  // Two requests for a line under back-invalidation, the second right behind the first
+  task automatic directed_second_held(input int b);
+    logic [38:0] line;
+    line = line_of(b, 144, 0);
+    csr_write_reg(12'(16 + 4 * b), 32'h80);
+    void'(send_request(5'd0, OP_RD_SHARED, line));
+    wait_quiet(10);
+    slow_ack_core = 0;
+    slow_ack_delay = 80;
+    void'(send_request(5'd1, OP_RD_SHARED, line_of(b, 144, 1)));
+    if (b >= 2) begin
+      wait_cycles(30);
+    end
+    void'(send_request(5'd2, OP_RD_SHARED, line));
+    if (b % 2 == 1) begin
+      wait_cycles(1);
+    end
+    void'(send_request(5'd3, OP_RD_SHARED, line));
+    expected_count[b][EVENT_REQUEST_HELD]++;
+    wait_quiet(10);
+    slow_ack_core = -1;
+    csr_write_reg(12'(16 + 4 * b), 32'hFF);
+  endtask
+
+  // Requests to one bank that fill fresh sets, enough to back up into the front end
+  function automatic void filler_requests(input int b, input int count, input int first_set);
+    for (int i = 0; i < count; i++) begin
+      void'(send_request(5'(8 + i % 20), OP_RD_SHARED, line_of(b, first_set + i % 24, 10 + i / 24)));
+    end
+  endfunction
+
+  // A CleanEvict that the front end marks fill_pending reaches the bank first, misses and is dropped, so
+  // the core keeps its bit and a later RdUnique from another core snoops it
+  task automatic directed_fill_pending(input int b, input bit hints_backed_up);
+    logic [38:0] line;
+    int key;
+    int extra;
+    line = line_of(b, 146 + int'(hints_backed_up), 0);
+
+    // Stop the response link and fill the bank's queue and result buffer
+    hold_rsp_credits = 1'b1;
+    extra = rsp_given - rsp_received;
+    filler_requests(b, extra + 16, hints_backed_up ? 200 : 170);
+    if (hints_backed_up) begin
+      for (int i = 0; i < 24; i++) begin
+        send_hint(5'd31, HINT_LRU, line_of(b, 230 + i % 20, 0), 4'd2);
+      end
+    end
+    wait_cycles(60);
+    key = send_request(5'd0, OP_RD_SHARED, line, 1'b1);
+    wait_cycles(20);
+    if (req_returned - req_sent >= REQ_INGRESS_DEPTH) begin
+      fail($sformatf("bank %0d: the request did not wait in the front end", b));
+    end
+    send_hint(5'd0, HINT_CLEAN_EVICT, line);
+    predict_later(key);
+    if (hints_backed_up) begin
+      while (last_hint_cycle[0] < last_req_cycle[0]) begin
+        wait_cycles(1);
+      end
+    end else begin
+      wait_cycles(30);
+    end
+    hold_rsp_credits = 1'b0;
+    wait_quiet(10);
+    void'(send_request(5'd1, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+  endtask
+
+  // Eight back-invalidations in flight fill the bank's table, and a ninth fill waits for an ack
+  task automatic directed_table_depth(input int b);
+    int keys [$];
+    int late_key;
+    csr_write_reg(12'(16 + 4 * b), 32'h01);
+    for (int i = 0; i < 9; i++) begin
+      void'(send_request(5'd0, OP_RD_SHARED, line_of(b, 64 + i, 0)));
+    end
+    wait_quiet(10);
+    slow_ack_core = 0;
+    slow_ack_delay = 200;
+    for (int i = 0; i < 8; i++) begin
+      keys.push_back(send_request(5'(1 + i), OP_RD_SHARED, line_of(b, 64 + i, 1)));
+    end
+    late_key = send_request(5'd9, OP_RD_SHARED, line_of(b, 72, 1));
+    wait_quiet(10);
+    slow_ack_core = -1;
+    foreach (keys[i]) begin
+      if (!response_at.exists(keys[i]) || response_at[keys[i]] - sent_cycle[keys[i]] > 40) begin
+        fail($sformatf("bank %0d: fill %0d of eight with a victim waited for a back-invalidation entry", b, i));
+      end
+    end
+    if (response_at.exists(late_key) && response_at[late_key] - sent_cycle[late_key] < 150) begin
+      fail($sformatf("bank %0d: a ninth fill with a victim issued while eight awaited their acks", b));
+    end
+    csr_write_reg(12'(16 + 4 * b), 32'hFF);
+  endtask
+
+  // Snoop link stopped while a bank has more snoops to send than its result buffer holds
+  task automatic directed_snoop_backlog(input int b);
+    int count;
+    for (int i = 0; i < 27; i++) begin
+      void'(send_request(5'd0, OP_RD_SHARED, line_of(b, 73 + i, 1)));
+    end
+    wait_quiet(10);
+    hold_snp_credits = 1'b1;
+    count = snp_given - snp_received + RESULT_FIFO_DEPTH + 4;
+    for (int i = 0; i < count && i < 27; i++) begin
+      void'(send_request(5'd1, OP_RD_UNIQUE, line_of(b, 73 + i, 1)));
+    end
+    wait_cycles(80);
+    hold_snp_credits = 1'b0;
+    wait_quiet(10);
+  endtask
+
+  // Rule 4 at every pair of request and hint queue slots: CleanEvict then a read again by one core, with
+  // hints queued ahead of the CleanEvict in the bank
+  task automatic directed_hint_order(input int b);
+    for (int i = 0; i < 32; i++) begin
+      void'(send_request(5'd3, OP_RD_SHARED, line_of(b, 100 + i, 20)));
+      void'(send_request(5'd4, OP_RD_SHARED, line_of(b, 100 + i, 20)));
+    end
+    wait_quiet(10);
+
+    // Three requests and five or six hints a round move both queues through all their slot pairs
+    for (int i = 0; i < 32; i++) begin
+      logic [38:0] line;
+      line = line_of(b, 100 + i, 20);
+      void'(send_request(5'd6, OP_EVICT, line_of(b, 100 + i, 21)));
+      wait_quiet(4);
+      for (int f = 0; f < 4 + int'(i % 8 == 7); f++) begin
+        send_hint(5'd31, HINT_LRU, line_of(b, 132 + f, 0), 4'd1);
+      end
+      send_hint(5'd3, HINT_CLEAN_EVICT, line);
+      void'(send_request(5'd3, OP_RD_SHARED, line));
+      wait_quiet(4);
+      void'(send_request(5'd5, OP_RD_UNIQUE, line));
+      wait_quiet(4);
+    end
+  endtask
+
+  // Twelve CleanEvicts of one line back to back behind a full bank hint queue, so that the front end's
+  // hint buffer fills in every slot
+  task automatic directed_hint_burst(input int b);
+    logic [38:0] line;
+    line = line_of(b, 133, 0);
+    for (int c = 0; c < 12; c++) begin
+      void'(send_request(5'(c), OP_RD_SHARED, line));
+    end
+    wait_quiet(10);
+    for (int f = 0; f < 6; f++) begin
+      send_hint(5'd31, HINT_LRU, line_of(b, 134 + f, 0), 4'd3);
+    end
+    for (int c = 0; c < 12; c++) begin
+      send_hint(5'(c), HINT_CLEAN_EVICT, line);
+    end
+    wait_quiet(20);
+    void'(send_request(5'd20, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+  endtask
+
+  // A read again between two CleanEvicts of one core. The first holds the request in the front end, and
+  // the second arrives while it waits and is marked fill_pending. Three hints between them keep the second
+  // in the front end until the bank has issued the first, so only the front end's hold keeps the read
+  // behind it. Requests stalled in another bank put the read in request buffer slot "slot", and the
+  // number of hints ahead moves the second CleanEvict through the hint buffer slots.
+  task automatic directed_fill_pending_between(input int b, input int slot);
+    logic [38:0] lines [6];
+    int keys [6];
+    int other;
+    int stalled;
+    other = (b + 1) % 4;
+    for (int k = 0; k < 6; k++) begin
+      lines[k] = line_of(b, 148, 6 * slot + k);
+      void'(send_request(5'd0, OP_RD_SHARED, lines[k]));
+      void'(send_request(5'd1, OP_RD_SHARED, lines[k]));
+    end
+    wait_quiet(10);
+
+    // Stall the other bank with the response link stopped, leaving "slot" requests in the front end
+    hold_rsp_credits = 1'b1;
+    stalled = rsp_given - rsp_received + RESULT_FIFO_DEPTH + BANK_QUEUE_DEPTH;
+    for (int i = 0; i < stalled; i++) begin
+      void'(send_request(5'(8 + i % 20), OP_RD_SHARED, line_of(other, 164 + i % 30, 10 + i / 30)));
+    end
+    wait_cycles(stalled + 20);
+    while (req_returned - req_sent > REQ_INGRESS_DEPTH - slot) begin
+      void'(send_request(5'(8 + stalled % 20), OP_RD_SHARED, line_of(other, 164 + stalled % 30, 10 + stalled / 30)));
+      stalled++;
+      wait_cycles(12);
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      // Fill the hint buffer, then CleanEvict, read, three hints, CleanEvict
+      watch_core = 0;
+      watch_sent.delete();
+      watch_returned.delete();
+      for (int f = 0; f < 12 + k; f++) begin
+        send_hint(5'd31, HINT_LRU, line_of(b, 150 + f % 12, 0), 4'd3);
+      end
+      send_hint(5'd0, HINT_CLEAN_EVICT, lines[k]);
+      keys[k] = send_request(5'd0, OP_RD_SHARED, lines[k], 1'b1);
+      for (int f = 0; f < 3; f++) begin
+        send_hint(5'd31, HINT_LRU, line_of(b, 162 + f, 0), 4'd3);
+      end
+      send_hint(5'd0, HINT_CLEAN_EVICT, lines[k]);
+      predict_later(keys[k]);
+      wait_cycles(1);
+      while (queued_hints > 0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(30);
+      watch_core = -1;
+
+      // The second CleanEvict must leave the partner before the first has left the front end
+      if (watch_sent.size() != 2) begin
+        fail($sformatf("bank %0d: %0d CleanEvicts seen leaving the partner", b, watch_sent.size()));
+      end else if (watch_returned[1] + 1 >= watch_sent[0] + HINT_INGRESS_DEPTH) begin
+        fail($sformatf("bank %0d: the second CleanEvict was sent after the read could leave the front end", b));
+      end
+    end
+    hold_rsp_credits = 1'b0;
+    wait_quiet(10);
+    for (int k = 0; k < 6; k++) begin
+      void'(send_request(5'd2, OP_RD_UNIQUE, lines[k]));
+    end
     wait_quiet(10);
   endtask
 
@@ -2142,6 +2565,26 @@ module sf_slice_tb;
     for (int b = 0; b < 4; b++) begin
       directed_hint_kinds(b);
     end
+    for (int b = 0; b < 4; b++) begin
+      $display("bench: bank %0d output order, second request under back-invalidation, fill_pending", b);
+      directed_output_order(b);
+      directed_second_held(b);
+      directed_fill_pending(b, 1'b0);
+      directed_fill_pending(b, 1'b1);
+    end
+    $display("bench: read between two CleanEvicts at every request and hint buffer slot");
+    for (int slot = 0; slot < REQ_INGRESS_DEPTH; slot++) begin
+      directed_fill_pending_between(slot % 4, slot);
+    end
+    for (int b = 0; b < 4; b++) begin
+      $display("bench: bank %0d back-invalidation table depth, snoop backlog", b);
+      directed_table_depth(b);
+      directed_snoop_backlog(b);
+    end
+    $display("bench: CleanEvict and read again at every queue slot pair");
+    directed_hint_order(2);
+    $display("bench: CleanEvicts of twelve holders in one burst");
+    directed_hint_burst(1);
     wait_quiet(20);
     check_counters(1'b1);
     for (int b = 0; b < 4; b++) begin
@@ -2175,10 +2618,57 @@ module sf_slice_tb;
     end
   endtask
 
+  // Build a flit that is sent without a credit and never recorded
+  function automatic message_t overflow_flit(input bit is_hint, input logic [4:0] core, input logic [1:0] kind,
+                                             input logic [38:0] la);
+    message_t message;
+    message = '0;
+    message.is_hint = is_hint;
+    message.core = core;
+    message.kind = kind;
+    message.la = la;
+    if (!is_hint) begin
+      message.tag = next_tag[core];
+      next_tag[core] = next_tag[core] + 18'd1;
+    end
+    return message;
+  endfunction
+
+  task automatic wait_overflow_sent();
+    longint start;
+    start = cycle;
+    while (overflow_requests.size() > 0 || overflow_hints.size() > 0) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) begin
+        fail("the partner never ran out of credits for the overflow flit");
+        overflow_requests.delete();
+        overflow_hints.delete();
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // Thirty hints to one bank, faster than it takes them, so that the hint credits run out
+  task automatic flood_hints(input int b);
+    for (int i = 0; i < 30; i++) begin
+      send_hint(5'd31, HINT_LRU, line_of(b, 160 + i, 0), 4'd1);
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 7; k++) begin
+        csr_post(1'b1, 12'(256 + 32 * b + 4 * k), 32'd0);
+        expected_count[b][k] = 0;
+      end
+    end
+    csr_sync();
+  endtask
+
   task automatic test_csr();
     logic [31:0] value;
-    int forced_tag;
-    message_t message;
+    logic [38:0] overflow_line;
 
     // Reset values and read-only registers
     $display("bench: register reset values");
@@ -2279,12 +2769,18 @@ module sf_slice_tb;
       wait_quiet(10);
     end
 
-    // Front-end overflow: fill the request buffer with the response link stopped, then one flit more
+    // Front-end overflow: core 5 holds a line that a flit without a credit tries to clean-evict
     $display("bench: front-end overflow");
+    overflow_line = line_of(2, 150, 0);
+    clear_counters();
+    void'(send_request(5'd5, OP_RD_SHARED, overflow_line));
+    wait_quiet(10);
+
+    // Run the request credits out with the response link stopped, then send a request without one
     hold_rsp_credits = 1'b1;
     exact_mode = 1'b0;
     for (int i = 0; i < 160; i++) begin
-      void'(send_request(5'(i % 32), OP_RD_SHARED, line_of(i % 4, 80 + i / 4, i)));
+      void'(send_request(5'(i % 31), OP_RD_SHARED, line_of(i % 4, 80 + i / 4, i)));
     end
     begin
       longint quiet_since;
@@ -2296,19 +2792,44 @@ module sf_slice_tb;
         wait_cycles(1);
       end
     end
-    message = '0;
-    message.core = 5'd31;
-    message.kind = OP_RD_SHARED;
-    message.la = line_of(1, 90, 99);
-    message.tag = next_tag[31];
-    message.no_credit = 1'b1;
-    next_tag[31] = next_tag[31] + 18'd1;
-    push_message(message);
-    wait_cycles(20);
+    overflow_requests.push_back(overflow_flit(1'b0, 5'd31, OP_RD_SHARED, line_of(1, 90, 99)));
+    wait_overflow_sent();
     csr_expect(12'h180, 32'd1, 32'hFFFF);
+
+    // Run the hint credits out as well, then send one flit without a credit on each link
+    exact_mode = 1'b1;
+    flood_hints(2);
+    overflow_together = 1'b1;
+    overflow_hints.push_back(overflow_flit(1'b1, 5'd5, HINT_CLEAN_EVICT, overflow_line));
+    overflow_requests.push_back(overflow_flit(1'b0, 5'd31, OP_RD_UNIQUE, overflow_line));
+    wait_overflow_sent();
+    overflow_together = 1'b0;
+    csr_expect(12'h180, 32'd2, 32'hFFFF);
     hold_rsp_credits = 1'b0;
     wait_quiet(20);
-    csr_expect(12'h180, 32'd1, 32'hFFFF);
+
+    // Hint link alone, with requests flowing
+    flood_hints(3);
+    overflow_hints.push_back(overflow_flit(1'b1, 5'd5, HINT_CLEAN_EVICT, overflow_line));
+    wait_overflow_sent();
+    wait_quiet(20);
+    csr_expect(12'h180, 32'd3, 32'hFFFF);
+
+    // The dropped CleanEvicts left core 5 tracked
+    void'(send_request(5'd6, OP_RD_UNIQUE, overflow_line));
+    wait_quiet(20);
+    check_counters(1'b1);
+
+    // Open every clock gate with scan_en on the idle slice, which must change nothing
+    $display("bench: scan_en high on an idle slice");
+    scan_en = 1'b1;
+    wait_cycles(20);
+    scan_en = 1'b0;
+    wait_cycles(4);
+    csr_expect(12'h180, 32'd3, 32'hFFFF);
+    check_counters(1'b1);
+    void'(send_request(5'd7, OP_RD_SHARED, overflow_line));
+    wait_quiet(20);
     csr_write_reg(12'h180, 32'd0);
     csr_expect(12'h180, 32'd0, 32'hFFFF);
   endtask
@@ -2441,6 +2962,18 @@ module sf_slice_tb;
     csr_expect(12'h004, 32'hB, 32'hF);
     wait_ready();
     run_traffic(300, 90, 50);
+
+    // Both resets with the synchronizers bypassed
+    $display("bench: resets with test_mode high");
+    check_drained();
+    test_mode = 1'b1;
+    csr_write_reg(12'h004, 32'h6);
+    do_reset(2);
+    wait_ready();
+    check_defaults();
+    run_traffic(200, 90, 50);
+    check_drained();
+    test_mode = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
