@@ -47,7 +47,7 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Layers | partitions M1 to M6, top to M7 | set in the flow; routing not run | open |
 | Static IR drop | within 3% per rail (1.5% per level) | not run | open |
 | Top clock tree, routing, DRC, LVS, GDS | clean | not run | open |
-| Coverage (lines, branches) | at least 90% | 100% and 100% at every level (two exclusions with reasons) | signoff coverage run, commit `ae292be` |
+| Coverage (lines, branches) | at least 90% | 100% and 100% at every level (three exclusions with reasons) | signoff coverage run, commit `ae292be` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | bank 26 and 20, front end 28 and 19, top 28 and 17 | signoff mutants run, commit `ae292be` |
 
 The partitions' placement figures were measured again on a clean checkout
@@ -69,13 +69,17 @@ Closed:
 - Early sign-off (constraints, exceptions, taps) passes on every level.
 - Coverage and mutants meet their bars at every level.
 
-Open (each miss that a check reports stands in `signoff/pending`):
+Open (each known miss stands in `signoff/pending` with its figure; the
+full `signoff run` has not been run yet, so that list is not complete):
 - The top's clock tree, routing at every level, GDS, hand-off views and the
   full `signoff run`. The partitions' trees close on the flow's estimates
   (runs 012 to 015); the front end's hold repair added 13% of area.
 - Routing congestion of the pass-through in the north strip (run 008).
 - Revision B (patch, parking buffer) is specified but not built.
 - The outline is fixed at RTL freeze.
+- The specification's limits set `cells` to twice the requirements'
+  planned sizes (for example 40,000 for the bank's 20,000). This is listed
+  in `signoff/pending` and left as it is.
 
 ## Tools
 
