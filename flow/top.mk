@@ -67,3 +67,11 @@ timing-$(TOP_LEVEL):
 
 clean-$(TOP_LEVEL):
 	rm -rf $(TOP_BUILD)/$(TOP_LEVEL)
+
+# Global route of the placed top, with its congestion report and map
+.PHONY: route-$(TOP_LEVEL)
+route-$(TOP_LEVEL):
+	$(call top_make) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/top_global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt
+	@! grep -q "GRT-0115" $(TOP_BUILD)/$(TOP_LEVEL)/logs/asap7/$(TOP_LEVEL)/base/5_1_grt.log || \
+	  { echo "route-$(TOP_LEVEL): global route ended with overflow"; exit 1; }

@@ -14,3 +14,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 013,sf_frontend,cts,,,,,,,skew 33.8 ps; hold repair stopped at RSZ-0060 after 4340 buffers
 014,sf_frontend,cts,-6.1,-14.4,11.0,,,4544,HB delay cells for the hold pass only; skew 33.9 ps; insertion 262.2 ps; hold cells +13.3% area
 015,sf_bank,cts,-2.8,-5.3,14.3,,,3170,HB delay cells for the hold pass only; skew 50.6 ps; insertion 324.0 ps; 1789 hold cells
+016,sf_slice,grt,78.7,0.0,15.9,191,,1634,fresh partition views (front end 186.3 um wide); first global route in the flow: 121 at the west pass-through fence (output inverters outside it) and 63 on scan_en crossing the front end
+017,sf_slice,grt,53.5,0.0,14.2,0,,1595,pass-through output inverters fenced with their flops; clk rst_n scan_en scan_*[9:8] under the front end's pins: overflow 0; placed func setup 136.5 ps

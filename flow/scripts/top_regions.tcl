@@ -33,15 +33,34 @@ foreach {stage centre} [list u_pt_west $distance u_pt_east [expr {$die_width - $
     [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_top]
   set group [odb::dbGroup_create $region $stage]
   set count 0
+  set flops {}
   foreach inst [$block getInsts] {
     if {[string match "$stage.*" [$inst getName]]} {
       $group addInst $inst
+      lappend flops $inst
       incr count
     }
   }
+
+  # Fence each flop's output inverter with it. The flops have only QN, so synthesis inverts every bit after the
+  # stage, and an inverter left outside the fence sends its bit back across the fence's edge.
+  set inverters 0
+  foreach flop $flops {
+    set output [$flop findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isOutputSignal] || [$cell getGroup] ne "NULL"} continue
+      if {[string match {INV*} [[$cell getMaster] getName]]} {
+        $group addInst $cell
+        incr inverters
+      }
+    }
+  }
+  set count [expr {$count + $inverters}]
   if {$count == 0} {
     error "no flops of $stage to fence"
   }
-  puts [format "Fenced %d cells of %s in x %.3f to %.3f um, y %.3f to %.3f um" $count $stage \
+  puts [format "Fenced %d cells of %s (%d output inverters) in x %.3f to %.3f um, y %.3f to %.3f um" $count $stage $inverters \
     $left $right $strip_floor $core_top]
 }

@@ -33,12 +33,13 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Rate at queue depths 4, 8 and 12 | holds at every depth | 1,000, 1,000, 1,000 requests; 501 hints | `make depths`, `611c3da` |
 | Latency, idle slice, request pin to first snoop or response | at most 14 cycles | 12 | `+test=latency`, `611c3da` |
 | Pass-through latency | exactly 2 cycles | 2 | `+test=latency`, `611c3da` |
-| Core clock, placed, SS with 5% OCV and 27 ps uncertainty | 909 ps | bank WNS +12.7 ps, front end +13.4 ps, top +122.4 ps | runs 002 and 008 (`runs/`), `2bb8542` |
+| Core clock, placed, SS with 5% OCV and 27 ps uncertainty | 909 ps | bank WNS +12.7 ps, front end +13.4 ps, top +136.5 ps (+53.5 ps at global route) | runs 002 and 017 (`runs/`), top at the commit of this README |
 | Partition clock trees, after repair, flow estimates at SS | setup within about 45 ps, hold met | bank -2.8 ps, skew 50.6 ps, insertion 324 ps; front end -6.1 ps, skew 33.9 ps, insertion 262 ps; hold met at SS and FF | runs 012 to 015, commit `3fea708` |
 | Hold at the top | met at SS and FF | not judged before the top's clock tree | open |
 | Bank cells (`BANK_QUEUE_DEPTH` = 8) | about 20,000 | 19,953 synthesized | run 001, `47ae181` |
 | Front-end cells | about 18,000 | 19,523 synthesized | run 001, `47ae181` |
 | Top's own cells | about 10,000 | 7,988 synthesized, 10,419 placed | run 008, `2bb8542` |
+| Top global route | no overflow | 0 (M2 to M7) | run 017 |
 | SLVT share | at most 35% | bank 15.0%, front end 9.8%, top 9.2% (placed) | runs 002 and 008 |
 | Utilization, bank (revision A) | about 50% | 49.1% | run 002 |
 | Utilization, front end | 56% | 57.0% | run 002 |
@@ -74,12 +75,13 @@ full `signoff run` has not been run yet, so that list is not complete):
 - The top's clock tree, routing at every level, GDS, hand-off views and the
   full `signoff run`. The partitions' trees close on the flow's estimates
   (runs 012 to 015); the front end's hold repair added 13% of area.
-- Routing congestion of the pass-through in the north strip (run 008).
 - Revision B (patch, parking buffer) is specified but not built.
 - The outline is fixed at RTL freeze.
 - The specification's limits set `cells` to twice the requirements'
   planned sizes (for example 40,000 for the bank's 20,000). This is listed
   in `signoff/pending` and left as it is.
+- The front end's `rst_n` pin should move to its north edge, where the top
+  distributes the reset (run 017).
 
 ## Tools
 
