@@ -611,6 +611,12 @@ strip, runs east on M4 and M6 and leaves at its east end. Its first flop stage
 sits about 120 um from the west edge and its second about 120 um from the east
 edge. If the pins do not fit the strip's edge at every other track, they
 spread down the west and east edges and climb over banks 0 and 3 on M7.
+That fallback overflowed at global route in the 3.9 um margins beside banks 0
+and 3, where M6 and below are blocked and no horizontal layer runs above the
+banks (run 007). The pins therefore take every M4 track of the strip's west
+and east edges, and each stage's fence holds its flops together with their
+output inverters, since the scan flops have only an inverted output (run
+017, no overflow at global route).
 ``sf_csr`` sits in the middle of the north strip under the register pins,
 next to the north edges of the banks, which take their configuration there.
 
