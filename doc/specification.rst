@@ -660,6 +660,32 @@ retiming stage gates its data flops with the lane's valid bit, and each event
 counter has a gate of its own. The clearing sweep and the idle control run on
 the ungated clock.
 
+Each macro's clock pin is driven by a buffer of its own next to the pin, fed
+from the tap of the register tree that reaches it about 50 ps before the mean
+register arrival, so that the macro's read data leaves early and its inputs
+need fewer hold buffers. The partition's constraints are read again once its
+tree is built, so that its port budgets count from the mean register arrival.
+Clock wires are estimated on M5 and routed on M4 to M6.
+
+.. list-table:: Partition clock trees at SS, on the flow's wire estimates
+   :header-rows: 1
+
+   * - Level
+     - Insertion delay
+     - Skew
+     - Run
+   * - ``sf_bank``
+     - 324 ps
+     - 51 ps
+     - 015
+   * - ``sf_frontend``
+     - 262 ps
+     - 34 ps
+     - 014
+
+The top delivers ``clk`` to each partition pin earlier by these delays. They
+are estimates until the partitions are routed and extracted.
+
 Power
 -----
 
