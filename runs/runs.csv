@@ -16,3 +16,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 015,sf_bank,cts,-2.8,-5.3,14.3,,,3170,HB delay cells for the hold pass only; skew 50.6 ps; insertion 324.0 ps; 1789 hold cells
 016,sf_slice,grt,78.7,0.0,15.9,191,,1634,fresh partition views (front end 186.3 um wide); first global route in the flow: 121 at the west pass-through fence (output inverters outside it) and 63 on scan_en crossing the front end
 017,sf_slice,grt,53.5,0.0,14.2,0,,1595,pass-through output inverters fenced with their flops; clk rst_n scan_en scan_*[9:8] under the front end's pins: overflow 0; placed func setup 136.5 ps
+018,sf_bank,final,-28.7,-80.2,7.8,0,0,3194,routed M2 to M6 (clocks M4 to M6) with fill ahead of detailed route; sign-off FAIL: setup -28.7 ps on the S1 overlay; 7 slew pins; 3 clock pins over 60 ps; gatesim fails on the synthesized netlist too
