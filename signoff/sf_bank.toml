@@ -60,3 +60,21 @@ reason = "a bank takes one hint a cycle and finishes one operation every two cyc
 module = "sf_bank"
 text = ["if (s2_way_valid_q[i] && s2_way_valid_q[j] &&"]
 reason = "feeds only the duplicate-tag assertion"
+
+# Revision A keeps revision B's pins: the parking counters read zero and the
+# park_enable bit and the fill_pending lane bit are stored but not used
+[[allow]]
+what = "constant_output"
+names = ["event_pulse[3]", "event_pulse[4]", "event_pulse[5]"]
+reason = "revision B's parking counters, driven low in revision A so that revision B changes no pin"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_policy[2]", "hint_data[0]"]
+reason = "park_enable and fill_pending, used only by revision B's parking buffer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and their chains stitched after synthesis by the flow's own scripts"
