@@ -75,13 +75,15 @@ Closed:
 - Coverage and mutants meet their bars at every level.
 
 Open (each known miss stands in `signoff/pending` with its figure; the
-full `signoff run` has not been run yet, so that list is not complete):
+full `signoff run` has been made on the bank only, so that list is not
+complete):
 - The bank's first full `signoff run` fails on setup slack (-28.7 ps), slew
   (7 pins), clock-pin slew (3 pins), gate simulation (every netlist run fails
   on the output-order check while the RTL passes; cause not found) and the
   record (run 018). The top's clock tree, routing of the front end and the
-  top, GDS of those levels, hand-off views and their `signoff run` are open. The partitions' trees close on the flow's estimates
-  (runs 012 to 015); the front end's hold repair added 13% of area.
+  top, GDS of those levels, hand-off views and their `signoff run` are open.
+- The front end's hold repair after its clock tree added 13% of area
+  (run 014).
 - Revision B (patch, parking buffer) is specified but not built.
 - The outline is fixed at RTL freeze.
 - The specification's limits set `cells` to twice the requirements'
