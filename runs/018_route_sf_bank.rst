@@ -112,3 +112,9 @@ into each corner. The flow counts 15 failing endpoints (-80.2 ps) where sign-off
 netlist, so it is not a routing fault. It was not diagnosed further here, and the equivalence
 proofs cannot point at it until the scan insertion is listed. The macro figures rest on
 typical-only views and are estimates.
+
+After this run, the revision B pins that revision A leaves idle were listed
+under ``[[allow]]`` and the scan ports under ``[[inserted]]`` in
+``signoff/sf_bank.toml``. On the same routed bank, ``--only structure,equiv``
+and ``--only rtl`` then passed (rtl rests 5 of 10,036 compare points on
+20,000 random cycles).
