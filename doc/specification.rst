@@ -556,9 +556,9 @@ on the macros is an estimate, and the macros carry a 10% derate.
 Floorplan
 ---------
 
-The outline is a rectangle with its long axis east-west. Its size is fixed at
-RTL freeze from the measured cell area (see `Open values`_). The sizes below
-are first estimates.
+The outline is a rectangle with its long axis east-west. Its size was fixed at
+RTL freeze from the measured cell area (`Outline at RTL freeze`_). The sizes
+below are the plan's first estimates.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +638,49 @@ above the front end for banks 1 and 2. Configuration and status run between
 ``sf_csr`` and the partitions as single-cycle paths, registered at both ends.
 Each partition port is registered inside the partition next to its edge,
 except the clock and the scan chain ends.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline below is fixed at RTL freeze and joins the limits as
+``die_area_um2`` with each partition's size. It comes from the placed cell
+areas of runs 002 and 004 at the specification's utilizations, with every edge
+on the 0.054 um grid and every height a whole number of 0.27 um rows plus the
+0.54 um core margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width by height
+     - Derivation
+   * - bank
+     - 92.016 by 129.330 um
+     - The macros set both sides. The width holds the two facing macro pairs
+       and their two 10 um pin channels, and the height the macro column
+       (84 um, 1.08 um and 42 um) and the pipeline band under it. The core
+       less the macros is 5,694 um2. The placed cells of revision A take
+       2,793 um2 (49.1%). Revision B adds about 8% (21,600 against 20,000
+       cells), about 3,016 um2, which is 53.0% of the same area and within
+       the 54% target.
+   * - front end
+     - 186.300 by 36.180 um
+     - The width is that of banks 1 and 2 and their channel, under which the
+       front end sits. At 56%, 3,707 um2 of placed cells need 6,620 um2 of
+       core. The core of 185.22 by 35.10 um gives 6,501 um2 (57.0%); the next
+       height of two more rows would give 6,601 um2 (56.2%). The smaller one
+       is kept, which is within one point of the target and is the routed
+       outline.
+   * - top
+     - 400.464 by 214.110 um
+     - Width: 3.888 + 4 x 92.016 + 3 x 8.208 + 3.888 um, that is four banks,
+       three plain channels of 8.208 um and a margin of 3.888 um at each end.
+       Height: 4.320 um under the front end, the front end's 36.180 um, the
+       8.100 um band, the bank's 129.330 um and the north strip's 36.180 um.
+
+The die area is 400.464 x 214.110 = 85,743 um2, with a ratio of 1.87 to 1.
+The plain channels are 8.208 um between banks and 8.100 um between the
+front end and banks 1 and 2, under the 12 um limit.
 
 Utilization is standard-cell area (no fill, decap or taps) over the core area
 less the macro footprints. The targets are 54% for the bank in revision B
@@ -832,11 +875,12 @@ Open values
    * - Outline
      - about 400 by 200 um
      - at RTL freeze, from the measured cell area
-     - to be fixed
+     - 400.464 by 214.110 um, 85,743 um2 (`Outline at RTL freeze`_)
    * - Pitch of the die's M8 straps, which sets the power feed points
      -
      - with the die's power grid
-     - to be fixed
+     - 43.2 um for each rail (four M7 pitches), VDD and VSS alternating
+       21.6 um apart, the first VDD strap 10.8 um above the south edge
    * - Scan chain lengths
      -
      - after scan stitching

@@ -42,7 +42,7 @@
 // | twelve CleanEvicts of one line in a burst, hint buffer full | directed | exact model |
 // | read between two CleanEvicts, the second marked fill_pending, every buffer slot | directed | exact model, send-time guard |
 // | both resets with test_mode high | resets | credits, register defaults |
-// | scan_en high on an idle slice | csr | counters and filter contents unchanged |
+// | scan shift on an idle slice, then both resets | csr | register defaults, a request answered |
 // | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
 //
 // BackInvAck answers leave the partner in a queue of their own and are not ordered behind the core's
@@ -100,6 +100,8 @@ module sf_slice_tb;
 
   // Test pins
   logic        scan_en = 1'b0;
+  bit          scan_session = 1'b0;
+  longint      scan_end_cycle = -8;
   logic        test_mode = 1'b0;
   logic [11:0] scan_in = '0;
   logic [11:0] scan_out;
@@ -552,11 +554,15 @@ module sf_slice_tb;
       ln.holders[core] = 1'b0;
       put_line(la, ln);
       cl = core_line_key(core, la);
-      if (pending_line.exists(cl) && fill_key.exists(cl) && outstanding.exists(fill_key[cl])) begin
-        request_t request;
-        request = outstanding[fill_key[cl]];
-        request.no_hold = 1'b1;
-        outstanding[fill_key[cl]] = request;
+      if (pending_line.exists(cl) && fill_key.exists(cl)) begin
+        int fill;
+        fill = fill_key[cl];
+        if (outstanding.exists(fill)) begin
+          request_t request;
+          request = outstanding[fill];
+          request.no_hold = 1'b1;
+          outstanding[fill] = request;
+        end
       end
     end
     if (message.exact) begin
@@ -906,10 +912,19 @@ module sf_slice_tb;
 
     // A request to a line is held from its BackInvalidate until the last BackInvAck, so an answer that
     // leaves while acks are still due was produced before the BackInvalidate and overtaken by it
-    if (backinv_at_pins.exists(line_key(answer.request.la))
-        && backinv[backinv_at_pins[line_key(answer.request.la)]].waiting != 0) begin
-      fail($sformatf("response of %s for line %h left after the line's BackInvalidate, before its acks",
-                     request_name(key), answer.request.la));
+    // Read an associative array only under its own exists() test. Verilator may evaluate both sides of
+    // an && and inserts the key that it reads, which from a random start gives a record of random acks.
+    if (backinv_at_pins.exists(line_key(answer.request.la))) begin
+      int record_key;
+      record_key = backinv_at_pins[line_key(answer.request.la)];
+      if (backinv.exists(record_key)) begin
+        backinv_t record;
+        record = backinv[record_key];
+        if (record.waiting != 0) begin
+          fail($sformatf("response of %s for line %h left after the line's BackInvalidate, before its acks",
+                         request_name(key), answer.request.la));
+        end
+      end
     end
     bank_answers[bank].push_back(answer);
     answered[key] = 1;
@@ -1481,14 +1496,22 @@ module sf_slice_tb;
 
   task automatic tick();
     cycle++;
+    if (scan_session) begin
+      scan_end_cycle = cycle;
+    end
     absorb_commands();
     if (partner_active) begin
       generate_traffic();
     end
-    if (cycle > 4) begin
+    if (cycle > 4 && cycle > scan_end_cycle + 2) begin
       check_pass_through();
     end
     drive_pass_through();
+
+    // Shifting scrambles every register, so outputs mean nothing until both resets have acted
+    if (scan_session) begin
+      return;
+    end
     sample_outputs();
     if (rst_n) begin
       if (!partner_active && cycle - release_cycle >= partner_delay) begin
@@ -2394,12 +2417,16 @@ module sf_slice_tb;
     wait_quiet(10);
     slow_ack_core = -1;
     foreach (keys[i]) begin
-      if (!response_at.exists(keys[i]) || response_at[keys[i]] - sent_cycle[keys[i]] > 40) begin
+      if (!response_at.exists(keys[i])) begin
+        fail($sformatf("bank %0d: fill %0d of eight with a victim was not answered", b, i));
+      end else if (response_at[keys[i]] - sent_cycle[keys[i]] > 40) begin
         fail($sformatf("bank %0d: fill %0d of eight with a victim waited for a back-invalidation entry", b, i));
       end
     end
-    if (response_at.exists(late_key) && response_at[late_key] - sent_cycle[late_key] < 150) begin
-      fail($sformatf("bank %0d: a ninth fill with a victim issued while eight awaited their acks", b));
+    if (response_at.exists(late_key)) begin
+      if (response_at[late_key] - sent_cycle[late_key] < 150) begin
+        fail($sformatf("bank %0d: a ninth fill with a victim issued while eight awaited their acks", b));
+      end
     end
     csr_write_reg(12'(16 + 4 * b), 32'hFF);
   endtask
@@ -2820,18 +2847,27 @@ module sf_slice_tb;
     wait_quiet(20);
     check_counters(1'b1);
 
-    // Open every clock gate with scan_en on the idle slice, which must change nothing
-    $display("bench: scan_en high on an idle slice");
-    scan_en = 1'b1;
-    wait_cycles(20);
-    scan_en = 1'b0;
-    wait_cycles(4);
-    csr_expect(12'h180, 32'd3, 32'hFFFF);
-    check_counters(1'b1);
     void'(send_request(5'd7, OP_RD_SHARED, overflow_line));
     wait_quiet(20);
     csr_write_reg(12'h180, 32'd0);
     csr_expect(12'h180, 32'd0, 32'hFFFF);
+
+    // Shift the chains on the idle slice, then reset both domains as a tester does after scan
+    $display("bench: scan shift on an idle slice, then both resets");
+    scan_session = 1'b1;
+    $assertoff;
+    mesh_snp_credit = 1'b0;
+    mesh_rsp_credit = 1'b0;
+    scan_en = 1'b1;
+    wait_cycles(20);
+    scan_en = 1'b0;
+    do_reset(2);
+    $asserton;
+    scan_session = 1'b0;
+    wait_ready();
+    check_defaults();
+    void'(send_request(5'd7, OP_RD_SHARED, overflow_line));
+    wait_quiet(20);
   endtask
 
   // ------------------------------------------------------------------
@@ -3051,11 +3087,14 @@ module sf_slice_tb;
     end
     $display("bench: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
-    // Power-up reset of both domains
+    // Power-up reset of both domains. The design's own assertions wait for it, because from a random
+    // start their registers hold any value until the reset has acted.
+    $assertoff;
     partner_reset();
     #30;
     rst_csr_n = 1'b1;
     do_reset(0, 12);
+    $asserton;
     wait_ready();
     $display("bench: slice ready at cycle %0d", cycle);
 
@@ -3089,19 +3128,25 @@ module sf_slice_tb;
   end
 
   // Register port never acknowledges while its logic is in reset
+  // The port's output is judged only once the power-up reset has reached it, since from a random start
+  // csr_ack holds its start value until the first clk_csr edge inside the reset.
   logic   csr_ack_before = 1'b0;
   int     csr_reset_edges = 0;
+  bit     csr_powered_up = 1'b0;
   always @(posedge clk_csr) begin
     #0.1;
     if (!rst_csr_n) begin
       csr_reset_edges++;
-      if (csr_reset_edges >= 2 && csr_ack) begin
+      if (csr_reset_edges >= 2) begin
+        csr_powered_up = 1'b1;
+      end
+      if (csr_reset_edges >= 2 && csr_ack && !scan_session) begin
         fail("csr_ack high while rst_csr_n is low");
       end
     end else begin
       csr_reset_edges = 0;
     end
-    if (csr_ack && !csr_ack_before) begin
+    if (csr_powered_up && !scan_session && csr_ack && !csr_ack_before) begin
       if (!csr_req) begin
         fail("csr_ack rose without csr_req");
       end
