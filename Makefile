@@ -47,6 +47,9 @@ include flow/flow.mk
 include flow/gate.mk
 include flow/top.mk
 include tests/unit/unit.mk
+include tests/own/own_sta.mk
+include tests/own/own_targets.mk
+include tests/own/own_sim.mk
 
 # Layout picture of the placed top with the partitions' own cells drawn in
 PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/base/3_place.odb

@@ -83,3 +83,24 @@ Scan shift
 In the shift mode every clock runs at 10 ns and ``scan_en`` is held high. The scan chain
 ends get 2 ns for the tester's skew and the top's wiring, and the functional ports keep the
 60% share of the functional mode (6 ns), so that every port stays constrained.
+
+Power and IR drop
+-----------------
+
+Static IR drop is shared out between the levels, because a partition's drop adds to the top's
+at the partition's supply pins. Each partition and the top get 1.5% of the supply on each
+rail, so that the sum stays within the 3% target. The sign-off limits of every level hold
+1.5%, and ``scripts/check_targets.py`` adds each partition's figure to the top's.
+
+The analysis draws 2.5 mW for each ``fakeram_256x128`` and 1.0 mW for each
+``fakeram7_256x32``. Sign-off adds ``power.macro_mw`` to the power that the macro's Liberty
+gives, which is 3.106 mW for either macro at 1.1 GHz at the typical corner: 2.977 mW of
+internal power from the clock pin, clocked every cycle, and 0.129 mW of leakage. The bank's
+sign-off configuration therefore sets ``macro_mw`` to 2.5 - 3.106 = -0.606 mW for the
+256x128 macro and 1.0 - 3.106 = -2.106 mW for the 256x32. The top takes each partition's
+power from the partition's own sign-off run.
+
+The top is fed where its M7 supply straps cross the die's M8 straps. These run east-west,
+43.2 um apart for each rail (four M7 pitches), with VDD and VSS alternating 21.6 um apart and
+the first VDD strap 10.8 um above the south edge. ``make power-sources-sf_slice`` writes the
+crossings of the routed top into ``signoff/sf_slice_power.toml`` for sign-off.

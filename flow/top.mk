@@ -4,8 +4,10 @@ TOP_BUILD ?= $(SF_ROOT)/build/flow_top
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_LEVEL = sf_slice
 
-# Partition stage that the views are written from, and their corners
+# Partition stage that the views are written from (final: the routed database after its ECO), and their corners
 VIEW_SOURCE ?= 3_place
+FINAL_VARIANT ?= eco
+view_db = $(if $(filter final,$(VIEW_SOURCE)),$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT)/6_final.odb,$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(VIEW_SOURCE).odb)
 VIEW_CORNERS = slow typ fast
 
 top_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -23,7 +25,7 @@ view_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   SF_ROOT=$(SF_ROOT) \
   WORK_HOME=$(TOP_BUILD)/views_work/$(1) \
   NUM_CORES=$(FLOW_CORES) \
-  SF_VIEW_DB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(VIEW_SOURCE).odb \
+  SF_VIEW_DB=$(call view_db,$(1)) \
   SF_VIEWS_DIR=$(TOP_VIEWS)
 
 define view_level
@@ -68,10 +70,38 @@ timing-$(TOP_LEVEL):
 clean-$(TOP_LEVEL):
 	rm -rf $(TOP_BUILD)/$(TOP_LEVEL)
 
-# Global route of the placed top, with its congestion report and map
-.PHONY: route-$(TOP_LEVEL)
+# Clock tree, routing and finishing of the top, each from the saved database of the stage before
+.PHONY: cts-$(TOP_LEVEL) route-$(TOP_LEVEL) finish-$(TOP_LEVEL) timing-cts-$(TOP_LEVEL) timing-route-$(TOP_LEVEL)
+cts-$(TOP_LEVEL):
+	$(call top_make) do-cts
 route-$(TOP_LEVEL):
+	$(call top_make) do-route
+finish-$(TOP_LEVEL):
+	$(call top_make) do-finish
+	$(call top_make) do-gds
+timing-cts-$(TOP_LEVEL):
+	$(call top_make) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=4_cts_timing_func SF_REPORT_STAGE=4_cts SF_REPORT_MODE=func
+	$(call top_make) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=4_cts_timing_shift SF_REPORT_STAGE=4_cts SF_REPORT_MODE=shift
+timing-route-$(TOP_LEVEL):
+	$(call top_make) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing_func SF_REPORT_MODE=func
+	$(call top_make) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing_shift SF_REPORT_MODE=shift
+
+# Global-route probe of the placed top, with its congestion report and map
+.PHONY: grt-probe-$(TOP_LEVEL)
+grt-probe-$(TOP_LEVEL):
 	$(call top_make) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/top_global_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
 	@! grep -q "GRT-0115" $(TOP_BUILD)/$(TOP_LEVEL)/logs/asap7/$(TOP_LEVEL)/base/5_1_grt.log || \
 	  { echo "route-$(TOP_LEVEL): global route ended with overflow"; exit 1; }
+
+# Power feed points of the routed top for sign-off. The die's M8 straps are 43.2 um apart for each
+# rail (four M7 pitches), the first VDD strap 10.8 um above the die's south edge.
+.PHONY: power-sources-$(TOP_LEVEL)
+power-sources-$(TOP_LEVEL):
+	SF_POWER_DB=$(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/6_final.odb \
+	  SF_POWER_TOML=$(SF_ROOT)/signoff/$(TOP_LEVEL)_power.toml SF_M8_PITCH=43.2 SF_M8_FIRST=10.8 \
+	  openroad -no_init -exit $(SF_ROOT)/flow/scripts/top_power_sources.tcl

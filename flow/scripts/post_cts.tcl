@@ -1,6 +1,6 @@
 # Macro clock pins and timing repair after the tree
 
-source $::env(SF_SCRIPTS)/cts_macro_clocks.tcl
+source $::env(SF_SCRIPTS)/[expr {[info exists ::env(SF_MACRO_CLOCK_SCRIPT)] ? $::env(SF_MACRO_CLOCK_SCRIPT) : "cts_macro_clocks.tcl"}]
 
 # Read the constraints again, so that port delays count from the registers' mean clock arrival
 set ::clock_tree_built 1

@@ -9,8 +9,9 @@ set_wire_rc -clock -layer $::env(SF_CLOCK_LAYER)
 # builder makes no separate macro tree
 set block [ord::get_db_block]
 set ::macro_clocks {}
+set detach [expr {[info exists ::env(SF_CTS_DETACH_MACROS)] ? $::env(SF_CTS_DETACH_MACROS) : 1}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {!$detach || ![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   if {$net eq "NULL"} {

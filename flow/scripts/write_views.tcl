@@ -44,6 +44,26 @@ if {[string index $stage 0] >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Record the mean register clock arrival from the clock pin, which the top's tree delivers the pin early by
+set total 0.0
+set count 0
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} continue
+  set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+  incr count
+}
+if {$count == 0} {
+  error "no register clock pin of $design has a clock arrival"
+}
+file mkdir $::env(SF_VIEWS_DIR)
+set insertion [open $::env(SF_VIEWS_DIR)/${design}_${corner}_insertion.txt w]
+puts $insertion [format "%.1f" [expr {$total / $count}]]
+close $insertion
+puts [format "Mean register clock arrival of %s at the %s corner: %.1f ps over %d registers" $design $corner \
+  [expr {$total / $count}] $count]
+
 # Write the timing model, and the abstract once with the slow corner
 file mkdir $::env(SF_VIEWS_DIR)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(SF_VIEWS_DIR)/${design}_$corner.lib

@@ -43,3 +43,13 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(SF_SCRIPTS)/top_scan_stitch.tcl
 export SF_SCAN_CHAIN_OF_CLOCK = clk 10 clk_csr 11
 export PLACE_DENSITY = 0.60
+
+# Clock tree: the partitions' clock pins stay on the tree, and their own insertion delay is
+# taken off the top's register arrival afterwards
+export SF_CTS_DETACH_MACROS = 0
+export SF_MACRO_CLOCK_SCRIPT = top_partition_clocks.tcl
+
+# Finishing: the partitions' layouts go into the top's GDS
+export SF_FLOW_BUILD ?= $(SF_ROOT)/build/flow
+export SF_FINAL_VARIANT ?= eco
+export ADDITIONAL_GDS = $(foreach level,$(SF_PARTITIONS),$(SF_FLOW_BUILD)/$(level)/results/asap7/$(level)/$(SF_FINAL_VARIANT)/6_final.gds)

@@ -1,0 +1,230 @@
+# Timing and slew ECO on a routed partition
+#
+# Reads the routed database and its extracted parasitics, repairs what the routed timing shows
+# (clock leaf slew, data slew, setup, hold), legalizes only the cells that changed, reroutes the
+# nets whose pins changed or moved, and writes 6_1_fill.odb of the ECO variant. The flow's final
+# report and GDS steps then run on that variant (make eco-LEVEL).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source_dir $::env(SF_ECO_SOURCE)
+read_db $source_dir/6_final.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Constraints as the flow uses them: scan enable free, so that shift paths get hold repair
+set ::clock_tree_built 1
+read_sdc $::env(SF_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+set report_name $::env(REPORTS_DIR)/6_eco.txt
+set report [open $report_name w]
+proc say {text} {
+  global report
+  puts $text
+  puts $report $text
+  flush $report
+}
+
+proc summary {label} {
+  say [format "%s: setup WNS %.1f ps TNS %.1f ps (%d endpoints), hold WNS %.1f ps (%d endpoints)" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count min]]
+}
+
+# Largest transition at a pin over the loaded corners, in the constraints' unit (ps)
+proc pin_slew {pin} {
+  return [get_property $pin slew_max]
+}
+
+summary "routed"
+
+# Remember every cell's master and place, to find what the repairs touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+
+# Clock leaf slew. Sign-off bounds the register clock pins' transition at the typical corner;
+# the flow loads the slow and fast corners only, so the bound is applied at the slow corner with
+# the ratio between the corners' transitions taken as 1 (a safe side: slow transitions are longer).
+set clock_slew_limit [expr {[info exists ::env(SF_ECO_CLOCK_SLEW)] ? $::env(SF_ECO_CLOCK_SLEW) : 70.0}]
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![string match "ICG*" [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getName] ne "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[$mterm getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [pin_slew $pin]
+    if {$slew > $clock_slew_limit} {
+      dict lappend leaf_nets [$net getName] [list [$inst getName] [format %.1f $slew]]
+    }
+  }
+}
+say "clock leaf nets with a register clock pin over $clock_slew_limit ps: [dict size $leaf_nets]"
+if {[info exists ::env(SF_ECO_DRY)] && $::env(SF_ECO_DRY)} {
+  dict for {net_name sinks} $leaf_nets {
+    say "  $net_name: [lrange $sinks 0 5]"
+  }
+  report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/6_eco_dry.txt
+  report_check_types -max_slew -violators >> $::env(REPORTS_DIR)/6_eco_dry.txt
+  close $report
+  exit
+}
+
+# Split each such net: a buffer halfway between the driver and the slow sinks drives those sinks,
+# because these leaves end in a long wire (their drivers are already the largest buffers)
+set clock_buffer [expr {[info exists ::env(SF_ECO_CLOCK_BUFFER)] ? $::env(SF_ECO_CLOCK_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
+set changed_insts {}
+set split 0
+dict for {net_name sinks} $leaf_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    say "  $net_name: no driving cell; left as it is"
+    continue
+  }
+  set load_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set sink_inst [$block findInst [lindex $sink 0]]
+    lappend load_pins [sta::find_pin [lindex $sink 0]/CLK]
+    lassign [$sink_inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $sinks]
+  lassign [$driver getLocation] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]
+  incr split
+  say "  $net_name: driver [$driver getName] [[$driver getMaster] getName], $count slow sinks; $clock_buffer at ($x, $y)"
+  insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $load_pins -location [list $x $y] \
+    -buffer_name eco_clock_split_$split -net_name eco_clock_split_$split
+}
+
+# Repair on the routed parasitics
+remove_fillers
+source $::env(SF_SCRIPTS)/route_layers.tcl
+global_route -start_incremental
+summary "before repair"
+
+set slew_margin [expr {[info exists ::env(SF_ECO_SLEW_MARGIN)] ? $::env(SF_ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+set setup_margin [expr {[info exists ::env(SF_ECO_SETUP_MARGIN)] ? $::env(SF_ECO_SETUP_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells $::env(SF_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+summary "after repair"
+
+# Legalize only the new and changed cells: lock the rest in place
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [lsearch -exact $changed_insts $name] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to reroute: every net on a new, resized or moved cell, and on the cells beside it, whose
+# pins the router may otherwise find no access to past the old wires (DRT-1231)
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [expr {![dict exists $before $name]}]
+  if {!$new} {
+    lassign [dict get $before $name] master location
+    set new [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+  }
+  if {$new && ![[$inst getMaster] isFiller]} {
+    lappend changed $inst
+  }
+}
+set reach_x [ord::microns_to_dbu 0.6]
+set reach_y [ord::microns_to_dbu 0.3]
+set bin [ord::microns_to_dbu 2.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+}
+set touched [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  set neighbours [list $inst]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {[$box xMin] / $bin + $dx}] [expr {[$box yMin] / $bin + $dy}]"
+      if {![dict exists $bins $key]} continue
+      foreach other [dict get $bins $key] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+          lappend neighbours $other
+        }
+      }
+    }
+  }
+  foreach neighbour $neighbours {
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+say "changed cells: [llength $changed], nets to reroute: [dict size $touched]"
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Fill the rows again before the router, as the flow does
+filler_placement $::env(FILL_CELLS)
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+close $report

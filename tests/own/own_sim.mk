@@ -1,0 +1,44 @@
+# Four-state reset and scan shift simulations
+
+OWN_SIM_LEVELS := sf_bank sf_frontend sf_slice
+OWN_SIM_BUILD := build/own_sim
+OWN_SIM_RESULTS := build/flow/%/results/asap7/%/base
+
+# Netlists for the scan shift; an .odb is written out as Verilog first
+SCAN_NETLIST_sf_bank ?= $(subst %,sf_bank,$(OWN_SIM_RESULTS))/6_final.v
+SCAN_NETLIST_sf_frontend ?= $(firstword $(wildcard $(subst %,sf_frontend,$(OWN_SIM_RESULTS))/6_final.v) \
+                                        $(subst %,sf_frontend,$(OWN_SIM_RESULTS))/4_cts.odb)
+SCAN_NETLIST_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.v
+SCAN_JOBS ?= 2
+
+.PHONY: fourstate fourstate-bad scan-shift $(OWN_SIM_LEVELS:%=scan-shift-%) scan-shift-bad
+
+fourstate:
+	python3 scripts/fourstate.py
+
+# Expect exit 1, a failed check, and not 2, a run that never reached its checks
+fourstate-bad:
+	python3 scripts/fourstate.py --patch tests/cases/fourstate_bad.patch --build $(OWN_SIM_BUILD)/fourstate_bad; \
+	  status=$$?; test $$status -eq 1 || { echo "fourstate-bad: expected exit 1, got $$status"; exit 1; }
+	@echo "fourstate-bad: the lost reset was found"
+
+scan-shift: $(OWN_SIM_LEVELS:%=scan-shift-%)
+
+scan-shift-sf_bank scan-shift-sf_frontend: scan-shift-%:
+	python3 scripts/scan_shift.py --level $* --netlist $(SCAN_NETLIST_$*) --jobs $(SCAN_JOBS)
+
+scan-shift-sf_slice:
+	python3 scripts/scan_shift.py --level sf_slice --netlist $(SCAN_NETLIST_sf_slice) \
+	  --partition sf_bank=$(SCAN_NETLIST_sf_bank) --partition sf_frontend=$(SCAN_NETLIST_sf_frontend) \
+	  --chain-clock 11=clk_csr --jobs $(SCAN_JOBS)
+
+# Plant each fault in a copy of the bank netlist and expect exit 1 from the check
+scan-shift-bad:
+	mkdir -p $(OWN_SIM_BUILD)
+	for fault in si gate; do \
+	  python3 tests/cases/scan_shift_bad.py --fault $$fault $(SCAN_NETLIST_sf_bank) $(OWN_SIM_BUILD)/scan_bad_$$fault.v || exit 1; \
+	  python3 scripts/scan_shift.py --level sf_bank --netlist $(OWN_SIM_BUILD)/scan_bad_$$fault.v \
+	    --build $(OWN_SIM_BUILD)/scan_bad_$$fault --jobs $(SCAN_JOBS); \
+	  status=$$?; test $$status -eq 1 || { echo "scan-shift-bad: $$fault expected exit 1, got $$status"; exit 1; }; \
+	done
+	@echo "scan-shift-bad: both planted faults were found"
