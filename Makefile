@@ -35,9 +35,26 @@ early-sf_slice: place-sf_bank place-sf_frontend
 depths:
 	python3 scripts/bench_depth.py --depths 4 8 12 --jobs 3
 
-# Full sign-off of every level, partitions first
+# Full build of every level to GDS from a clean checkout, ECOs included, then sign-off and the
+# project's own checks. Partitions first, since the top reads their views and layouts.
+PARTITIONS := sf_bank sf_frontend
+.PHONY: final-partitions final-top signoff-levels own-checks
 signoff:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) || exit 1; done
+	$(MAKE) final-partitions
+	$(MAKE) final-top
+	$(MAKE) -k signoff-levels own-checks
+final-partitions:
+	for level in $(PARTITIONS); do $(call flow_make,$$level) finish && $(MAKE) eco-$$level || exit 1; done
+final-top:
+	$(MAKE) views VIEW_SOURCE=final
+	$(MAKE) synth-sf_slice
+	$(call top_make) finish
+	$(MAKE) power-sources-sf_slice
+signoff-levels:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/route_$$level; done
+own-checks:
+	$(MAKE) -k fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
+	  clock-report-bad targets targets-bad
 
 clean:
 	rm -rf build/*

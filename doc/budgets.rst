@@ -92,13 +92,14 @@ at the partition's supply pins. Each partition and the top get 1.5% of the suppl
 rail, so that the sum stays within the 3% target. The sign-off limits of every level hold
 1.5%, and ``scripts/check_targets.py`` adds each partition's figure to the top's.
 
-The analysis draws 2.5 mW for each ``fakeram_256x128`` and 1.0 mW for each
-``fakeram7_256x32``. Sign-off adds ``power.macro_mw`` to the power that the macro's Liberty
-gives, which is 3.106 mW for either macro at 1.1 GHz at the typical corner: 2.977 mW of
-internal power from the clock pin, clocked every cycle, and 0.129 mW of leakage. The bank's
-sign-off configuration therefore sets ``macro_mw`` to 2.5 - 3.106 = -0.606 mW for the
-256x128 macro and 1.0 - 3.106 = -2.106 mW for the 256x32. The top takes each partition's
-power from the partition's own sign-off run.
+The specification draws 2.5 mW for each ``fakeram_256x128`` and 1.0 mW for each
+``fakeram7_256x32``. The macros' Liberty gives 3.106 mW for either macro at 1.1 GHz at the
+typical corner: 2.977 mW of internal power from the clock pin, clocked every cycle, and
+0.129 mW of leakage. Sign-off can only add power to a macro (``power.macro_mw`` must be above
+zero), so the setting that the specification asks for, 2.5 - 3.106 = -0.606 mW and
+1.0 - 3.106 = -2.106 mW, is refused. The analysis therefore draws 3.106 mW for each macro, 0.6
+and 2.1 mW more than the specification, and the bank's drop is an upper bound. The top takes
+each partition's power from the partition's own sign-off run.
 
 The top is fed where its M7 supply straps cross the die's M8 straps. These run east-west,
 43.2 um apart for each rail (four M7 pitches), with VDD and VSS alternating 21.6 um apart and

@@ -75,7 +75,10 @@ First review
      - serious
      - Force the clock gates open during reset, run the sweep on the ungated
        clock, and count the gate latch in the reset length.
-     - four-state reset simulation, ``+test=resets``
+     - ``+test=resets``. The four-state reset simulation does not cover it:
+       with the forced enables removed from a copy of the RTL it still
+       passes, because the bank's valid and credit flops are on the ungated
+       clock.
    * - R8
      - A way mask of all zeros leaves a miss with no legal victim.
      - serious

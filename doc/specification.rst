@@ -748,8 +748,8 @@ Test
 
 The design has full scan with SDFH flops, which the project's scripts swap
 in and stitch after synthesis. Each bank and the front end carry two chains,
-and the top two more, one per clock domain. No chain ends on a synchronizer's first stage. The reset
-synchronizers' first stages and the macros stay off the chains, and macro
+and the top two more, one per clock domain. No chain ends on a synchronizer's first stage. Both stages of
+each reset synchronizer and the macros stay off the chains, and macro
 enables are held off while ``scan_en`` is high. The chain numbering at the
 pins is given in the integration notes.
 
@@ -885,4 +885,5 @@ Open values
      -
      - after scan stitching
      - placed partitions: bank 1,548 and 1,548 flops, front end 3,020 and
-       3,019 (the top's two chains follow its clock tree)
+       3,019; placed top: 2,722 (chain 10, ``clk``) and 42 (chain 11,
+       ``clk_csr``). Chain 9 arrives at ``scan_out[9]`` inverted.

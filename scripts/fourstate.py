@@ -66,7 +66,7 @@ for pattern in design["files"]:
 # Convert the RTL for Icarus. The flops go to a model that turns unknown clock edges into unknown data;
 # multiplexers stay ternary, so an unknown select gives an unknown result wherever the inputs differ.
 macros = [str(ROOT / f"tb/macros/{name}.v") for name in ("fakeram_256x128", "fakeram7_256x32")]
-cells = [str(ROOT / "tb/icg_cell_model.v")] + macros
+cells = [str(ROOT / "tests/own/icg_cell_model.v")] + macros
 converted = build / "sf_slice_fourstate.v"
 script = "\n".join([
     f"read_verilog -lib {' '.join(cells)}",
@@ -77,7 +77,7 @@ script = "\n".join([
     "memory_map",
     "pmuxtree",
     "bmuxmap",
-    f"techmap -map {ROOT / 'tb/sf_fourstate_map.v'}",
+    f"techmap -map {ROOT / 'tests/own/sf_fourstate_map.v'}",
     "opt_clean",
     "select -assert-none t:$dff t:$dffe t:$sdff t:$sdffe t:$sdffce t:$adff t:$adffe t:$dffsr t:$dlatch t:$sr",
     "select -assert-none t:$pmux t:$bmux t:$demux t:$mem_v2",
@@ -93,7 +93,7 @@ print(f"fourstate: converted in {time.time() - started:.0f} s")
 
 # Compile the bench
 simulation = build / "sf_fourstate.vvp"
-sources = [ROOT / "tb/sf_fourstate_tb.sv", converted, ROOT / "tb/sf_fourstate_flop.v"] + cells
+sources = [ROOT / "tests/own/sf_fourstate_tb.sv", converted, ROOT / "tests/own/sf_fourstate_flop.v"] + cells
 command = ["iverilog", "-g2012", "-s", "sf_fourstate_tb", "-o", simulation] + sources
 if run(command, build / "compile.log", 600) != 0:
     stop(f"the bench does not compile, see {build / 'compile.log'}")

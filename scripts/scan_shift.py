@@ -236,7 +236,7 @@ for group in LIBRARY_GROUPS:
         libraries.append(found[-1])
 macro_libraries = [library_dir / f"{name}.lib" for name in MACROS]
 macro_models = [ROOT / f"tb/macros/{name}.v" for name in MACROS]
-gate_model = ROOT / "tb/icg_cell_model.v"
+gate_model = ROOT / "tests/own/icg_cell_model.v"
 for path in macro_libraries + macro_models + [gate_model]:
     if not path.exists():
         stop(f"missing {path}")

@@ -78,9 +78,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and their chains stitched after synthesis by the flow's own scripts"
-
-# Macro power as the specification draws it: 2.5 mW per 256x128 and 1.0 mW per 256x32, against
-# the 3.106 mW that the macros' Liberty gives each at 1.1 GHz (2.977 mW internal, 0.129 mW leakage)
-[power]
-macro_mw.fakeram_256x128 = -0.606
-macro_mw.fakeram7_256x32 = -2.106

@@ -135,12 +135,15 @@ source $::env(SF_SCRIPTS)/route_layers.tcl
 global_route -start_incremental
 summary "before repair"
 
-set slew_margin [expr {[info exists ::env(SF_ECO_SLEW_MARGIN)] ? $::env(SF_ECO_SLEW_MARGIN) : 10}]
+# Margins cover the rerouted nets, which come out longer than the estimate that the repair sees:
+# with 10 ps and 10% the bank read -3.7 ps of setup and 2 slew pins at sign-off
+set slew_margin [expr {[info exists ::env(SF_ECO_SLEW_MARGIN)] ? $::env(SF_ECO_SLEW_MARGIN) : 25}]
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
-set setup_margin [expr {[info exists ::env(SF_ECO_SETUP_MARGIN)] ? $::env(SF_ECO_SETUP_MARGIN) : 10}]
+set setup_margin [expr {[info exists ::env(SF_ECO_SETUP_MARGIN)] ? $::env(SF_ECO_SETUP_MARGIN) : 25}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $::env(SF_HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set hold_margin [expr {[info exists ::env(SF_ECO_HOLD_MARGIN)] ? $::env(SF_ECO_HOLD_MARGIN) : 20}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 summary "after repair"
 
 # Legalize only the new and changed cells: lock the rest in place

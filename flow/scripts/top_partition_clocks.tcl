@@ -84,20 +84,33 @@ foreach inst [$block getInsts] {
   lappend partitions [list [$inst getName] $insertion]
 }
 
-# Find the registers' branch at the root: every load of the root net whose tree reaches no partition
+# Find the registers' branch nearest the root: the loads of the first net, going down from the
+# port through single buffers, of which some reach no partition
 set root_net [[$block findBTerm $clock_name] getNet]
 set register_loads {}
-foreach iterm [$root_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set inst [$iterm getInst]
-  set output [$inst findITerm Y]
-  if {$output ne "NULL" && [$output getNet] ne "NULL" && ![reaches_partition [$output getNet]]} {
-    lappend register_loads $iterm
+for {set depth 0} {$depth < 16 && [llength $register_loads] == 0} {incr depth} {
+  set shared {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[reaches_partition [$output getNet]]} {
+      lappend shared $output
+    } else {
+      lappend register_loads $iterm
+    }
+  }
+  if {[llength $register_loads] == 0} {
+    if {[llength $shared] != 1} {
+      error "the tree of $clock_name splits at [$root_net getName] with no branch of registers alone"
+    }
+    set root_net [[lindex $shared 0] getNet]
   }
 }
 if {[llength $register_loads] == 0} {
-  error "no branch of $clock_name at the root drives only registers"
+  error "no branch of $clock_name drives only registers"
 }
+puts "Registers' branch leaves the tree at [$root_net getName] with [llength $register_loads] loads"
 
 # Report where the tree builder left them
 set mean [register_mean $clock_name]

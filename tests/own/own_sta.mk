@@ -8,14 +8,13 @@ FLAT_THREADS ?= 2
 FLAT_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
-# Final netlist and parasitics of each level. Point a level at a variant to time that one, for example
-# FINAL_NETLIST_sf_bank=build/flow/sf_bank/results/asap7/sf_bank/eco/6_final.v with its 6_final.spef.
+# Final netlist and parasitics of each level, the partitions' after their ECO
 FINAL_NETLIST_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.v
 FINAL_SPEF_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.spef
-FINAL_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/base/6_final.v
-FINAL_SPEF_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/base/6_final.spef
-FINAL_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/base/6_final.v
-FINAL_SPEF_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/base/6_final.spef
+FINAL_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/eco/6_final.v
+FINAL_SPEF_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/eco/6_final.spef
+FINAL_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.v
+FINAL_SPEF_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.spef
 
 # Partition instances of each top, as INSTANCE:LEVEL
 FLAT_PARTITIONS_sf_slice = u_bank0:sf_bank u_bank1:sf_bank u_bank2:sf_bank u_bank3:sf_bank u_frontend:sf_frontend
