@@ -68,3 +68,41 @@ reason = "a bank takes one hint a cycle and finishes one operation every two cyc
 module = "sf_bank"
 text = ["if (s2_way_valid_q[i] && s2_way_valid_q[j] &&"]
 reason = "feeds only the duplicate-tag assertion"
+
+# Clock-domain crossings, as the specification's register-port crossing and resets describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.done_q", "u_csr.transfer_q"]
+reason = "the register port's request and done levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.write_q", "u_csr.word_q", "u_csr.wdata_q"]
+to = ["u_csr.access_write_q", "u_csr.access_word_q", "u_csr.access_wdata_q"]
+reason = "the access is held on clk_csr from the request until the acknowledge and taken on clk once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_data_q"]
+to = ["u_csr.csr_rdata"]
+reason = "read data is held on clk until the request drops and taken on clk_csr once the synchronized done is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q", "u_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion of the core reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["u_rst_csr_sync.stage1_q", "u_rst_csr_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion of the register-port reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.event_pulse"]
+to = ["u_csr.event_q"]
+reason = "only the parking counters' pulses (bits 3 to 5) cross, which revision A drives low, so their models have no timing arc"

@@ -126,7 +126,7 @@ dict for {net_name sinks} $leaf_nets {
   incr split
   say "  $net_name: driver [$driver getName] [[$driver getMaster] getName], $count slow sinks; $clock_buffer at ($x, $y)"
   insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $load_pins -location [list $x $y] \
-    -buffer_name eco_clock_split_$split -net_name eco_clock_split_$split
+    -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
 }
 
 # Repair on the routed parasitics

@@ -135,7 +135,7 @@ while {$mean < $need - $tolerance && $added < 40} {
     lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   insert_buffer -buffer_cell $delay_cell -net [$root_net getName] -load_pins $pins \
-    -location [list [expr {$x - 1.0}] $y] -buffer_name register_clock_delay -net_name register_clock_delay
+    -location [list [expr {$x - 1.0}] $y] -buffer_name register_clock_delay -net_name register_clock_net
   set buffer_inst [[[$first getNet] getFirstOutput] getInst]
   set register_loads [list [$buffer_inst findITerm A]]
   estimate_parasitics -placement
@@ -158,7 +158,7 @@ foreach entry $partitions {
   while {$arrival < $target - $tolerance && $count < 40} {
     incr count
     insert_buffer -buffer_cell $delay_cell -net [[$clock_pin getNet] getName] -load_pins [list $pin] \
-      -location [list $x $outside_y] -buffer_name partition_clock_delay -net_name partition_clock_delay
+      -location [list $x $outside_y] -buffer_name partition_clock_delay -net_name partition_clock_net
     estimate_parasitics -placement
     set arrival [pin_arrival $pin]
   }
