@@ -21,27 +21,34 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
 
-# Timing and slew ECO on the routed database, as its own flow variant (eco): the ECO script writes
-# the variant's 6_1_fill.odb, and the flow's final report and GDS steps run on it
+# Timing and slew ECO on the routed database, as flow variants: the first round (eco) starts from
+# the routed database, the second (eco2) from the first on its own extracted parasitics. Each round
+# writes its variant's 6_1_fill.odb, and the flow's final report and GDS steps run on it.
+ECO_ROUNDS = base:eco eco:eco2
+
 define eco_level
-.PHONY: eco-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
+.PHONY: eco-$(1) eco-round-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
 eco-$(1):
-	mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-	$$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(1)
+	for round in $(ECO_ROUNDS); do \
+	  $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-round-$(1) ECO_FROM=$$$${round%:*} ECO_VARIANT=$$$${round#*:} || exit 1; \
+	done
+eco-round-$(1):
+	mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_VARIANT)
+	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM)
+	$$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(1) ECO_FROM=$$(ECO_FROM) ECO_VARIANT=$$(ECO_VARIANT)
 eco-route-$(1):
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco do-6_report
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco do-gds
+	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM)
+	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-6_report
+	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-gds
 eco-dry-$(1):
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_dry SF_ECO_DRY=1 SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 timing-eco-$(1):
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	$$(call flow_make,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing_func SF_REPORT_MODE=func
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	$$(call flow_make,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing_shift SF_REPORT_MODE=shift
 endef
 

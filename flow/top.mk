@@ -6,7 +6,7 @@ TOP_LEVEL = sf_slice
 
 # Partition stage that the views are written from (final: the routed database after its ECO), and their corners
 VIEW_SOURCE ?= 3_place
-FINAL_VARIANT ?= eco
+FINAL_VARIANT ?= eco2
 view_db = $(if $(filter final,$(VIEW_SOURCE)),$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT)/6_final.odb,$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(VIEW_SOURCE).odb)
 VIEW_CORNERS = slow typ fast
 

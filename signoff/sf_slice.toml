@@ -17,13 +17,13 @@ model = ["tb/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "sf_bank"
 lef = "build/flow_top/views/sf_bank.lef"
-gds = "build/flow/sf_bank/results/asap7/sf_bank/eco/6_final.gds"
+gds = "build/flow/sf_bank/results/asap7/sf_bank/eco2/6_final.gds"
 lib = { slow = "build/flow_top/views/sf_bank_slow.lib", typical = "build/flow_top/views/sf_bank_typ.lib", fast = "build/flow_top/views/sf_bank_fast.lib" }
 
 [[macro]]
 name = "sf_frontend"
 lef = "build/flow_top/views/sf_frontend.lef"
-gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.gds"
+gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.gds"
 lib = { slow = "build/flow_top/views/sf_frontend_slow.lib", typical = "build/flow_top/views/sf_frontend_typ.lib", fast = "build/flow_top/views/sf_frontend_fast.lib" }
 
 # Scan ports, which the specification's limits leave to the project: the mesh budget in the
@@ -106,3 +106,9 @@ scheme = "static"
 from = ["u_bank*.event_pulse"]
 to = ["u_csr.event_q"]
 reason = "only the parking counters' pulses (bits 3 to 5) cross, which revision A drives low, so their models have no timing arc"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped and its chains 10 and 11 stitched after synthesis by the flow's own scripts"

@@ -26,7 +26,11 @@ repair_timing_helper -setup
 # Repair hold with the kit's delay cells as well. The platform bars every fractional-drive cell,
 # and with plain buffers alone the front end reached the resizer's buffer limit (RSZ-0060).
 unset_dont_use [get_lib_cells $::env(SF_HOLD_CELLS)]
-repair_timing_helper -hold
+if {[info exists ::env(SF_DEFER_HOLD)] && $::env(SF_DEFER_HOLD)} {
+  puts "Hold repair deferred to the routed database"
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,12 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(SF_GRT_SOURCE)] ? $::env(SF_GRT_SOURCE) : "3_place"}].odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Derate every layer as the platform does
 source $::env(PLATFORM_DIR)/fastroute.tcl
+if {[info exists ::env(SF_GRT_SOURCE)]} {
+  source $::env(SF_SCRIPTS)/route_layers.tcl
+}
 
 # Route with the flow's iteration limit, keeping the result on overflow so that it can be mapped
 pin_access

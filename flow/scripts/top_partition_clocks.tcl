@@ -1,9 +1,11 @@
 # Partition clock pins against the top's registers
 
-# The tree builder gives the partitions' clock pins a tree of their own beside the registers'.
-# Each partition clocks its registers its own insertion delay after its pin, so the pin must see
-# the clock that much ahead of the top's registers: delay the registers' tree at its root until
-# the latest partition fits, then delay each earlier partition pin to its own target.
+# The tree builder clocks the top's registers alone, the partitions' clock pins being taken off
+# before it runs. Each partition clocks its registers its own insertion delay after its pin, so
+# the pin must see the clock that much ahead of the top's registers. Each pin gets a chain of
+# buffers from the clock port along the south band and the channels, the registers' tree is
+# delayed at its root until the latest partition fits, and each earlier pin is delayed to its
+# own target.
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -46,71 +48,103 @@ proc pin_location {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Return 1 when the tree below a net reaches a partition's clock pin
-proc reaches_partition {net} {
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        return 1
-      }
-      if {![string match BUF* [[$inst getMaster] getName]] && ![string match CLKBUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    }
-  }
-  return 0
-}
-
 # Read each partition's insertion delay at the slow corner from its views
 estimate_parasitics -placement
 set partitions {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set master [[$inst getMaster] getName]
+foreach entry $::macro_clocks {
+  set name [lindex $entry 0]
+  set master [[[$block findInst $name] getMaster] getName]
   set file [open $::env(SF_VIEWS_DIR)/${master}_slow_insertion.txt]
   set insertion [string trim [read $file]]
   close $file
-  set clock_pin [$inst findITerm clk]
-  if {[$clock_pin getNet] eq "NULL"} {
-    error "partition [$inst getName] has no clock"
-  }
-  lappend partitions [list [$inst getName] $insertion]
+  lappend partitions [list $name $insertion]
 }
 
-# Find the registers' branch nearest the root: the loads of the first net, going down from the
-# port through single buffers, of which some reach no partition
+# The registers' tree hangs on the port's net alone
 set root_net [[$block findBTerm $clock_name] getNet]
 set register_loads {}
-for {set depth 0} {$depth < 16 && [llength $register_loads] == 0} {incr depth} {
-  set shared {}
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set output [[$iterm getInst] findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[reaches_partition [$output getNet]]} {
-      lappend shared $output
-    } else {
-      lappend register_loads $iterm
-    }
-  }
-  if {[llength $register_loads] == 0} {
-    if {[llength $shared] != 1} {
-      error "the tree of $clock_name splits at [$root_net getName] with no branch of registers alone"
-    }
-    set root_net [[lindex $shared 0] getNet]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_loads $iterm
   }
 }
 if {[llength $register_loads] == 0} {
-  error "no branch of $clock_name drives only registers"
+  error "the clock port $clock_name drives no tree"
 }
-puts "Registers' branch leaves the tree at [$root_net getName] with [llength $register_loads] loads"
+
+# Return the points of a path from the port to a partition pin that keeps clear of the other
+# partitions: along the band under them, up beside any partition in the way, then along the channel
+proc feed_path {port_x port_y pin_x pin_y target} {
+  set block [ord::get_db_block]
+  set band_y [expr {$port_y + 2.0}]
+  set blocker ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getName] eq $target} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    if {$pin_x > $x0 && $pin_x < $x1 && $y0 < $pin_y && $y0 > $band_y} {
+      set blocker [list $x0 $x1 [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  if {$blocker eq ""} {
+    return [list [list $port_x $band_y] [list $pin_x $band_y] [list $pin_x [expr {$pin_y - 1.5}]]]
+  }
+  lassign $blocker x0 x1 top
+  set side [expr {abs($pin_x - $x0) < abs($pin_x - $x1) ? $x0 - 2.0 : $x1 + 2.0}]
+  set channel_y [expr {($top + $pin_y) / 2.0}]
+  return [list [list $port_x $band_y] [list $side $band_y] [list $side $channel_y] [list $pin_x $channel_y] \
+    [list $pin_x [expr {$pin_y - 1.5}]]]
+}
+
+# Build each partition's feed: buffers every SF_PARTITION_FEED_STEP along its path, the last beside the pin
+set feed_buffer [expr {[info exists ::env(SF_PARTITION_FEED_BUFFER)] ? $::env(SF_PARTITION_FEED_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
+set step [expr {[info exists ::env(SF_PARTITION_FEED_STEP)] ? $::env(SF_PARTITION_FEED_STEP) : 50.0}]
+set feed_master [[ord::get_db] findMaster $feed_buffer]
+set port_box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [$port_box yMax]]
+set feed_count 0
+foreach entry $partitions {
+  set name [lindex $entry 0]
+  set clock_pin [[$block findInst $name] findITerm clk]
+  lassign [pin_location $clock_pin] pin_x pin_y
+  set points [concat [list [list $port_x $port_y]] [feed_path $port_x $port_y $pin_x $pin_y $name]]
+
+  # Sample the path every step, and always at its end
+  set places {}
+  set walked 0.0
+  set next $step
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$walked + $length >= $next} {
+      set fraction [expr {($next - $walked) / $length}]
+      lappend places [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+      set next [expr {$next + $step}]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  lappend places [lindex $points end]
+
+  # Chain the buffers from the port's net to the pin
+  set driver_net $root_net
+  foreach place $places {
+    incr feed_count
+    set buffer [odb::dbInst_create $block $feed_master "partition_clock_feed_$feed_count"]
+    $buffer setLocation [ord::microns_to_dbu [lindex $place 0]] [ord::microns_to_dbu [lindex $place 1]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block "partition_clock_feed_net_$feed_count"]
+    $driver_net setSigType CLOCK
+    [$buffer findITerm Y] connect $driver_net
+  }
+  $clock_pin connect $driver_net
+  puts [format "Partition %s: %d feed buffers over %.1f um" $name [llength $places] $walked]
+}
+estimate_parasitics -placement
 
 # Report where the tree builder left them
 set mean [register_mean $clock_name]
@@ -165,3 +199,6 @@ foreach entry $partitions {
   puts [format "Partition %s: %d cells, clock pin at %.1f ps for a target of %.1f ps, registers at %.1f ps" $name \
     $count $arrival $target [expr {$arrival + $insertion}]]
 }
+
+# Stitch the top's chains again in clock-arrival order
+source $::env(SF_SCRIPTS)/top_scan_restitch.tcl

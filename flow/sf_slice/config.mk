@@ -44,17 +44,22 @@ export POST_GLOBAL_PLACE_TCL = $(SF_SCRIPTS)/top_scan_stitch.tcl
 export SF_SCAN_CHAIN_OF_CLOCK = clk 10 clk_csr 11
 export PLACE_DENSITY = 0.60
 
-# Clock tree: the partitions' clock pins stay on the tree, and their own insertion delay is
-# taken off the top's register arrival afterwards
-export SF_CTS_DETACH_MACROS = 0
+# Clock tree: the builder clocks the top's registers alone, and the partitions' pins get their
+# own feeds afterwards, each early by the partition's insertion delay
+export SF_CTS_DETACH_MACROS = 1
 export SF_MACRO_CLOCK_SCRIPT = top_partition_clocks.tcl
 
 # Finishing: the partitions' layouts go into the top's GDS
 export SF_FLOW_BUILD ?= $(SF_ROOT)/build/flow
-export SF_FINAL_VARIANT ?= eco
+export SF_FINAL_VARIANT ?= eco2
 export ADDITIONAL_GDS = $(foreach level,$(SF_PARTITIONS),$(SF_FLOW_BUILD)/$(level)/results/asap7/$(level)/$(SF_FINAL_VARIANT)/6_final.gds)
 # The top's clock nets share 8 um channels with the lanes and the scan and reset nets. With
 # the builder's double-spacing rule and clocks kept to M4 and above, global routing still had
 # overflow after 60 extra iterations, so the top's clocks take plain rules on M2 to M7.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SF_MIN_CLOCK_LAYER = M2
+# About 1,300 hold buffers after the tree, most of them on scan inputs and the register-port
+# crossing, left global routing with overflow in the north strip. Hold is repaired on the
+# routed database instead, where the wires are known.
+export SF_DEFER_HOLD = 1
+export SKIP_INCREMENTAL_REPAIR = 1
