@@ -856,6 +856,16 @@ Three rules of this specification come from the models: the front end's
 ``fill_pending`` hold (rule 3), the per-bank order of snoops and responses
 (rule 5), and the issue slot left without a request when a request is held.
 
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit ``f6ac516``, the last change to ``rtl/``. The
+gate-level simulations, the four-state reset simulation, the scan shift through every chain
+and the first routed sign-off runs of every level found no fault in it: the gate-level misses
+of run 018 were the testbench's own (run 019). From now on a change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, and the run or test is named in its commit.
+Revision B is a patch in ``eco/`` on this frozen RTL.
+
 Open values
 -----------
 

@@ -105,3 +105,15 @@ power-sources-$(TOP_LEVEL):
 	SF_POWER_DB=$(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/6_final.odb \
 	  SF_POWER_TOML=$(SF_ROOT)/signoff/$(TOP_LEVEL)_power.toml SF_M8_PITCH=43.2 SF_M8_FIRST=10.8 \
 	  openroad -no_init -exit $(SF_ROOT)/flow/scripts/top_power_sources.tcl
+
+# Hold and timing ECO on the routed top, in one round, as for the partitions
+.PHONY: eco-$(TOP_LEVEL)
+eco-$(TOP_LEVEL):
+	mkdir -p $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/eco
+	$(call top_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base \
+	  SF_ECO_HOLD_MARGIN=5 SF_ECO_SETUP_MARGIN=10
+	$(call top_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base
+	$(call top_make) FLOW_VARIANT=eco do-6_report
+	$(call top_make) FLOW_VARIANT=eco do-gds
