@@ -68,11 +68,12 @@ include tests/own/own_sta.mk
 include tests/own/own_targets.mk
 include tests/own/own_sim.mk
 
-# Layout picture of the placed top with the partitions' own cells drawn in
-PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/base/3_place.odb
+# Layout picture of the routed top with the partitions' own cells drawn in
+PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.odb
+PICTURE_VARIANT = eco2
 picture:
 	for level in sf_bank sf_frontend; do \
-	  SF_PICTURE_ODB=build/flow/$$level/results/asap7/$$level/base/3_place.odb SF_PICTURE_BOXES=build/$$level.boxes \
+	  SF_PICTURE_ODB=build/flow/$$level/results/asap7/$$level/$(PICTURE_VARIANT)/6_final.odb SF_PICTURE_BOXES=build/$$level.boxes \
 	    openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null || exit 1; \
 	done
 	SF_PICTURE_ODB=$(PICTURE_ODB) SF_PICTURE_BOXES=build/sf_slice.boxes openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null

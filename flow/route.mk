@@ -24,12 +24,17 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
 # Timing and slew ECO on the routed database, as flow variants: the first round (eco) starts from
 # the routed database, the second (eco2) from the first on its own extracted parasitics. Each round
 # writes its variant's 6_1_fill.odb, and the flow's final report and GDS steps run on it.
-ECO_ROUNDS = base:eco eco:eco2
+# The front end's second round is not taken yet: its incremental route of 15,719 nets had not
+# converged when the first round's sign-off was run (run 020)
+ECO_ROUNDS_sf_bank = base:eco eco:eco2
+ECO_ROUNDS_sf_frontend = base:eco
+FINAL_VARIANT_sf_bank = eco2
+FINAL_VARIANT_sf_frontend = eco
 
 define eco_level
 .PHONY: eco-$(1) eco-round-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
 eco-$(1):
-	for round in $(ECO_ROUNDS); do \
+	for round in $(ECO_ROUNDS_$(1)); do \
 	  $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-round-$(1) ECO_FROM=$$$${round%:*} ECO_VARIANT=$$$${round#*:} || exit 1; \
 	done
 eco-round-$(1):
@@ -46,9 +51,9 @@ eco-dry-$(1):
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_dry SF_ECO_DRY=1 SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 timing-eco-$(1):
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	$$(call flow_make,$(1)) FLOW_VARIANT=$(FINAL_VARIANT_$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing_func SF_REPORT_MODE=func
-	$$(call flow_make,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	$$(call flow_make,$(1)) FLOW_VARIANT=$(FINAL_VARIANT_$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing_shift SF_REPORT_MODE=shift
 endef
 

@@ -6,8 +6,7 @@ TOP_LEVEL = sf_slice
 
 # Partition stage that the views are written from (final: the routed database after its ECO), and their corners
 VIEW_SOURCE ?= 3_place
-FINAL_VARIANT ?= eco2
-view_db = $(if $(filter final,$(VIEW_SOURCE)),$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT)/6_final.odb,$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(VIEW_SOURCE).odb)
+view_db = $(if $(filter final,$(VIEW_SOURCE)),$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))/6_final.odb,$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(VIEW_SOURCE).odb)
 VIEW_CORNERS = slow typ fast
 
 top_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -15,6 +14,7 @@ top_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   SF_ROOT=$(SF_ROOT) \
   SF_VIEWS_DIR=$(TOP_VIEWS) \
   SF_STUBS_DIR=$(TOP_STUBS) \
+  SF_PARTITION_GDS='$(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/$(FINAL_VARIANT_$(level))/6_final.gds)' \
   WORK_HOME=$(TOP_BUILD)/$(TOP_LEVEL) \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'

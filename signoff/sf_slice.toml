@@ -1,6 +1,9 @@
 include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice_power.toml"]
 design = "designs/sf_slice.json"
 
+# The top reads four banks and the front end flat for drc and lvs
+patience = 3
+
 [files]
 synth = "build/flow_top/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
 odb = "build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.odb"
@@ -23,7 +26,7 @@ lib = { slow = "build/flow_top/views/sf_bank_slow.lib", typical = "build/flow_to
 [[macro]]
 name = "sf_frontend"
 lef = "build/flow_top/views/sf_frontend.lef"
-gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.gds"
+gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.gds"
 lib = { slow = "build/flow_top/views/sf_frontend_slow.lib", typical = "build/flow_top/views/sf_frontend_typ.lib", fast = "build/flow_top/views/sf_frontend_fast.lib" }
 
 # Scan ports, which the specification's limits leave to the project: the mesh budget in the

@@ -50,9 +50,7 @@ export SF_CTS_DETACH_MACROS = 1
 export SF_MACRO_CLOCK_SCRIPT = top_partition_clocks.tcl
 
 # Finishing: the partitions' layouts go into the top's GDS
-export SF_FLOW_BUILD ?= $(SF_ROOT)/build/flow
-export SF_FINAL_VARIANT ?= eco2
-export ADDITIONAL_GDS = $(foreach level,$(SF_PARTITIONS),$(SF_FLOW_BUILD)/$(level)/results/asap7/$(level)/$(SF_FINAL_VARIANT)/6_final.gds)
+export ADDITIONAL_GDS = $(SF_PARTITION_GDS)
 # The top's clock nets share 8 um channels with the lanes and the scan and reset nets. With
 # the builder's double-spacing rule and clocks kept to M4 and above, global routing still had
 # overflow after 60 extra iterations, so the top's clocks take plain rules on M2 to M7.

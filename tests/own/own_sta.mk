@@ -13,8 +13,8 @@ FINAL_NETLIST_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/6_
 FINAL_SPEF_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.spef
 FINAL_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/eco2/6_final.v
 FINAL_SPEF_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/eco2/6_final.spef
-FINAL_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.v
-FINAL_SPEF_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.spef
+FINAL_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.v
+FINAL_SPEF_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.spef
 
 # Partition instances of each top, as INSTANCE:LEVEL
 FLAT_PARTITIONS_sf_slice = u_bank0:sf_bank u_bank1:sf_bank u_bank2:sf_bank u_bank3:sf_bank u_frontend:sf_frontend

@@ -10,7 +10,7 @@ TARGETS_BANK_CTS_ODB ?= $(TARGETS_BANK_RESULTS)/4_cts.odb
 TARGETS_BANK_FINAL_ODB ?= build/flow/sf_bank/results/asap7/sf_bank/eco2/6_final.odb
 TARGETS_FRONTEND_PLACE_ODB ?= $(TARGETS_FRONTEND_RESULTS)/3_place.odb
 TARGETS_FRONTEND_CTS_ODB ?= $(TARGETS_FRONTEND_RESULTS)/4_cts.odb
-TARGETS_FRONTEND_FINAL_ODB ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.odb
+TARGETS_FRONTEND_FINAL_ODB ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.odb
 TARGETS_TOP_ODB ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.odb
 
 # Sign-off reports and limits
