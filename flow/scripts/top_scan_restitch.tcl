@@ -83,19 +83,24 @@ foreach {source index} $::env(SF_SCAN_CHAIN_OF_CLOCK) {
   }
   set last_qn [[lindex $chain end] findITerm QN]
 
-  # Find the pin that takes the chain's end towards scan_out
+  # Find the pin that takes the chain's end towards scan_out: the input of the buffers that serve
+  # scan_out alone, since a buffer nearer the flop may also drive the flop's own loads
   set end_load ""
   set net [$scan_out getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    if {$driver eq $last_qn || [$driver getInst] eq [lindex $chain end]} break
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} break
-    set end_load $input
-    set net [$input getNet]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set end_load [[$driver getInst] findITerm A]
+    set net [$end_load getNet]
   }
-  if {$net ne [$last_qn getNet]} {
+  set source_net $net
+  for {set depth 0} {$depth < 16 && $source_net ne [$last_qn getNet]} {incr depth} {
+    set driver [$source_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set source_net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$source_net ne [$last_qn getNet]} {
     error "scan_out\[$index\] is not driven from the chain's last flop [[lindex $chain end] getName]"
   }
 
