@@ -17,3 +17,6 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 016,sf_slice,grt,78.7,0.0,15.9,191,,1634,fresh partition views (front end 186.3 um wide); first global route in the flow: 121 at the west pass-through fence (output inverters outside it) and 63 on scan_en crossing the front end
 017,sf_slice,grt,53.5,0.0,14.2,0,,1595,pass-through output inverters fenced with their flops; clk rst_n scan_en scan_*[9:8] under the front end's pins: overflow 0; placed func setup 136.5 ps
 018,sf_bank,final,-28.7,-80.2,7.8,0,0,3194,routed M2 to M6 (clocks M4 to M6) with fill ahead of detailed route; sign-off FAIL: setup -28.7 ps on the S1 overlay; 7 slew pins; 3 clock pins over 60 ps; gatesim fails on the synthesized netlist too
+019,sf_bank,final,22.4,0.0,17.8,0,0,3299,second ECO round on the first round's parasitics: SIGNOFF PASS (27 checks); gate-level runs pass from random starts after the bench's fixes
+020,sf_frontend,final,-183.2,,13.3,0,0,4574,routed and one ECO round: SIGNOFF OPEN on slack (output setup -183.2 ps) and electrical (8 slew pins to 650 ps; 2 capacitance pins); 24 checks pass
+021,sf_slice,cts,-67.9,,-48.0,,,,partition feeds of their own and chains restitched by clock arrival; hold deferred after 1300 to 1600 hold buffers overflowed global route (probe overflow 4607)

@@ -36,27 +36,27 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Latency, idle slice, request pin to first snoop or response | at most 14 cycles | 12 | `+test=latency`, run 019 |
 | Pass-through latency | exactly 2 cycles | 2 | `+test=latency`, run 019 |
 | Gate-level simulation, random and all-ones starts | every run passes | bank 18 of 18 (synthesized and routed) | run 019 |
-| Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | BANK_SLACK | BANK_RUN |
-| Front end, routed | setup and hold met | FE_SLACK | FE_RUN |
+| Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | setup +22.4 ps, hold +17.8 ps: **SIGNOFF PASS** | run 019, commit `109f2a7`, `runs/signoff.csv` |
+| Front end, routed | setup and hold met | output setup -183.2 ps (6 ports), setup -42.1 ps, hold +13.3 ps: SIGNOFF OPEN | run 020, `runs/signoff.csv` |
 | Top, routed | setup and hold met | TOP_SLACK | TOP_RUN |
-| Slew, capacitance | within Liberty and 320 ps | ELECTRICAL | runs 019 to 022 |
+| Slew, capacitance | within Liberty and 320 ps | bank met; front end 8 slew pins (650 ps) and 2 capacitance pins (33.2 fF) | runs 019 and 020 |
 | Clock-pin slew at TT | at most 60 ps | bank met (was 100.2 ps on 3 pins in run 018) | run 019 |
 | Bank cells (`BANK_QUEUE_DEPTH` = 8) | about 20,000 | 19,948 synthesized | run 019 |
 | Front-end cells | about 18,000 | 19,523 synthesized | run 001, `47ae181` |
 | Top's own cells | about 10,000 | 7,988 synthesized, 10,419 placed | run 008, `2bb8542` |
-| SLVT share | at most 35% | TARGETS_SLVT | `make targets`, TARGETS_RUN |
+| SLVT share | at most 35% | bank 13.8%, front end 9.8% placed, top 9.4% placed | `make targets` on the databases of runs 002, 004, 017 and 018 |
 | Utilization, bank (revision A) placed | about 50% (54% in revision B) | 49.1% | run 002, `make targets` |
 | Utilization, front end placed | 56% | 57.0% | run 004, `make targets` |
 | Outline | about 2:1, long axis east-west | 400.464 x 214.110 um (1.87:1), fixed at RTL freeze | doc/specification.rst |
 | Plain channels between partitions | at most 12 um | 8.208 um between banks, 8.100 um above the front end | `make targets` |
 | Layers | partitions M1 to M6, top to M7 | routed so | runs 018 to 022 |
-| Static IR drop | within 3% per rail (1.5% per level) | IR_FIGURES | IR_RUN |
-| DRC, LVS | clean beyond a stock block's markers | DRC_LVS | runs 019 to 022 |
+| Static IR drop | within 3% per rail (1.5% per level) | bank 0.77% VDD, 0.89% VSS; front end 0.40%, 0.38% | runs 019 and 020 |
+| DRC, LVS | clean beyond a stock block's markers | bank and front end pass | runs 019 and 020 |
 | Coverage (lines, branches) | at least 90% | 100% and 100% at every level (exclusions with reasons) | sign-off runs 019 to 022 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | bank 26 and 20, front end 28 and 19, top 28 and 17 | signoff mutants run, commit `ae292be` |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | passes; fails on a planted lost reset | `make fourstate fourstate-bad` |
-| Scan shift through every chain | every chain shifts | SCAN_FIGURES | `make scan-shift` |
-| Flat timing across the hierarchy | setup and hold met | FLAT_FIGURES | `make flat-timing` |
+| Scan shift through every chain | every chain shifts | bank 2 x 1,548 flops and front end 3,020 and 3,019 on their final netlists; top's 12 chains on its placed netlist (chain 10: 2,722, chain 11: 42) | `make scan-shift-<level>`, runs 019 and 020 |
+| Flat timing across the hierarchy | setup and hold met | bank alone: -28.7 ps before its ECO, as sign-off read it; the whole slice not run yet | `make flat-timing`, open |
 
 ## What is closed and what is open
 
@@ -77,7 +77,18 @@ Closed:
   shown to fail on a planted fault.
 
 Open (each miss stands in `signoff/pending` with its figure):
-OPEN_LIST
+- The front end after one ECO round: output setup -183.2 ps on 6 ports,
+  setup -42.1 ps, 8 pins over the slew limit and 2 over the capacitance limit,
+  all on long lane and output wires that the incremental route took round
+  the wires it kept (run 020). Its second round was stopped before its route
+  had converged.
+- The top is routed and streamed with both partitions' layouts, and its
+  sign-off misses stand in `signoff/pending` (run 022). Its register tree
+  spreads by up to 180 ps, so hold at the top is open, and the top's hold
+  repair is deferred to the routed database.
+- Flat timing across the hierarchy, the top's scan shift on its final
+  netlist and the IR split between the levels wait for the top's final
+  figures (project rows in `signoff/pending`).
 - Revision B (patch, parking buffer) is specified but not built.
 - The specification's limits set `cells` to twice the requirements'
   planned sizes (for example 40,000 for the bank's 20,000). This is listed
