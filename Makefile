@@ -70,12 +70,11 @@ include tests/own/own_sim.mk
 
 # Layout picture of the routed top with the partitions' own cells drawn in
 PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.odb
-PICTURE_VARIANT = eco2
 picture:
-	for level in sf_bank sf_frontend; do \
-	  SF_PICTURE_ODB=build/flow/$$level/results/asap7/$$level/$(PICTURE_VARIANT)/6_final.odb SF_PICTURE_BOXES=build/$$level.boxes \
-	    openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null || exit 1; \
-	done
+	SF_PICTURE_ODB=build/flow/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_sf_bank)/6_final.odb SF_PICTURE_BOXES=build/sf_bank.boxes \
+	  openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null
+	SF_PICTURE_ODB=build/flow/sf_frontend/results/asap7/sf_frontend/$(FINAL_VARIANT_sf_frontend)/6_final.odb \
+	  SF_PICTURE_BOXES=build/sf_frontend.boxes openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null
 	SF_PICTURE_ODB=$(PICTURE_ODB) SF_PICTURE_BOXES=build/sf_slice.boxes openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py --boxes build/sf_slice.boxes \
 	  --inlay sf_bank=build/sf_bank.boxes sf_frontend=build/sf_frontend.boxes --png doc/images/sf_slice_placed.png
