@@ -170,3 +170,7 @@ for {set round 0} {$round < 8} {incr round} {
   if {$removed == 0} break
   puts "Removed $removed buffers left without loads"
 }
+
+# Keep the scan_out names on the ports alone
+source $::env(SF_SCRIPTS)/top_port_nets.tcl
+rename_port_named_nets $block
