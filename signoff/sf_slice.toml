@@ -115,3 +115,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped and its chains 10 and 11 stitched after synthesis by the flow's own scripts"
+
+# Register-port bits that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[17]", "csr_rdata[18]", "csr_rdata[19]", "csr_rdata[21]", "csr_rdata[23]", "csr_rdata[29]", "csr_rdata[31]"]
+reason = "zero in the ID word, and every other register is at most 16 bits wide"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the port addresses 32-bit words, so the byte offset is not decoded, and no register stores more than the low byte of write data"
