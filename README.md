@@ -39,8 +39,8 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Gate-level simulation, random and all-ones starts | every run passes | bank 18 of 18 (synthesized and routed) | run 019 |
 | Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | setup +22.4 ps, hold +17.8 ps: **SIGNOFF PASS** | run 019, commit `109f2a7`, `runs/signoff.csv` |
 | Front end, routed | setup and hold met | output setup -183.2 ps (6 ports), setup -42.1 ps, hold +13.3 ps: SIGNOFF OPEN | run 020, `runs/signoff.csv` |
-| Top, routed | setup and hold met | TOP_SLACK | TOP_RUN |
-| Slew, capacitance | within Liberty and 320 ps | bank met; front end 8 slew pins (650 ps) and 2 capacitance pins (33.2 fF) | runs 019 and 020 |
+| Top, routed (no ECO yet) | setup and hold met | setup -112.2 ps, hold -160.5 ps at SS on 1,278 endpoints: SIGNOFF FAIL | run 022 |
+| Slew, capacitance | within Liberty and 320 ps | bank met; front end 8 slew pins (650 ps) and 2 capacitance pins (33.2 fF); top 170 slew pins (953 ps) and 2 capacitance pins | runs 019, 020 and 022 |
 | Clock-pin slew at TT | at most 60 ps | bank met (was 100.2 ps on 3 pins in run 018) | run 019 |
 | Bank cells (`BANK_QUEUE_DEPTH` = 8) | about 20,000 | 19,948 synthesized | run 019 |
 | Front-end cells | about 18,000 | 19,523 synthesized | run 001, `47ae181` |
@@ -50,14 +50,14 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Utilization, front end placed | 56% | 57.0% | run 004, `make targets` |
 | Outline | about 2:1, long axis east-west | 400.464 x 214.110 um (1.87:1), fixed at RTL freeze | doc/specification.rst |
 | Plain channels between partitions | at most 12 um | 8.208 um between banks, 8.100 um above the front end | `make targets` |
-| Layers | partitions M1 to M6, top to M7 | routed so | runs 018 to 022 |
-| Static IR drop | within 3% per rail (1.5% per level) | bank 0.77% VDD, 0.89% VSS; front end 0.40%, 0.38% | runs 019 and 020 |
-| DRC, LVS | clean beyond a stock block's markers | bank and front end pass | runs 019 and 020 |
+| Layers | partitions M1 to M6, top to M7 | routed so | runs 019, 020 and 022 |
+| Static IR drop | within 3% per rail (1.5% per level) | bank 0.77% VDD, 0.89% VSS; front end 0.40%, 0.38%; top 1.85%, 2.16% (over its 1.5%), so bank and top add to 2.62% and 3.05% | runs 019, 020 and 022 |
+| DRC, LVS | clean beyond a stock block's markers | bank and front end pass; top LVS finds 1 short (`test_mode` into bank 1) | runs 019, 020 and 022 |
 | Coverage (lines, branches) | at least 90% | 100% and 100% at every level (exclusions with reasons) | sign-off runs 019 to 022 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | bank 26 and 20, front end 28 and 19, top 28 and 17 | signoff mutants run, commit `ae292be` |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | passes; fails on a planted lost reset | `make fourstate fourstate-bad` |
-| Scan shift through every chain | every chain shifts | bank 2 x 1,548 flops and front end 3,020 and 3,019 on their final netlists; top's 12 chains on its placed netlist (chain 10: 2,722, chain 11: 42) | `make scan-shift-<level>`, runs 019 and 020 |
-| Flat timing across the hierarchy | setup and hold met | bank alone: -28.7 ps before its ECO, as sign-off read it; the whole slice not run yet | `make flat-timing`, open |
+| Scan shift through every chain | every chain shifts | every chain passes on the final netlists: bank 2 x 1,548 flops, front end 3,020 and 3,019, the slice's 12 chains (21,187 scan flops; chain 10: 2,722, chain 11: 42) | `make scan-shift-<level>`, runs 019, 020 and 022 |
+| Flat timing across the hierarchy | setup and hold met | setup -194.6 ps, hold -191.3 ps at SS and -220.2 ps at FF | `make flat-timing`, run 022 |
 
 ## What is closed and what is open
 
@@ -83,13 +83,15 @@ Open (each miss stands in `signoff/pending` with its figure):
   all on long lane and output wires that the incremental route took round
   the wires it kept (run 020). Its second round was stopped before its route
   had converged.
-- The top is routed and streamed with both partitions' layouts, and its
-  sign-off misses stand in `signoff/pending` (run 022). Its register tree
-  spreads by up to 180 ps, so hold at the top is open, and the top's hold
-  repair is deferred to the routed database.
-- Flat timing across the hierarchy, the top's scan shift on its final
-  netlist and the IR split between the levels wait for the top's final
-  figures (project rows in `signoff/pending`).
+- The top is routed and streamed with both partitions' layouts, without
+  an ECO. Its sign-off run fails on slack, electrical, port-register skew,
+  the bank's abstract (the top was floorplanned with the placed-stage
+  abstracts), IR (2.16%) and one LVS short (run 022). Its register tree
+  spreads by up to 180 ps, and the partitions' registers arrive 77 to 137 ps
+  before the top's once routed, so hold at the top is open. The ECO's hold
+  repair on the routed top reached the resizer's buffer limit.
+- Flat timing, the clock report and the IR split fail on the routed slice,
+  with the top's figures above (project rows in `signoff/pending`).
 - Revision B (patch, parking buffer) is specified but not built.
 - The specification's limits set `cells` to twice the requirements'
   planned sizes (for example 40,000 for the bank's 20,000). This is listed
