@@ -64,12 +64,55 @@ neighbours' nets included it ran clean.
    * - 2, on round 1's parasitics
      - 25 ps, 25%, 20 ps
      - 140, 3,493
-     - see runs.csv
-     -
-     -
+     - +22.4 ps; hold +17.8 ps
+     - met
+     - met
 
 The flow read +10.0 and +14.2 ps after repair in the first two rows, and sign-off -3.7 and
 -57.6 ps. The difference is in the rerouted nets: the router keeps the other wires, and a net
 that had to go round them came out longer than the estimate that the repair saw, for example
 the buffered net through ``wire5142`` to ``snp_data[42]``. The second round starts from the first
-round's own extracted parasitics, so that it sees those wires as they are.
+round's own extracted parasitics, so that it sees those wires as they are. It closed the bank:
+``SIGNOFF PASS`` on 27 checks, recorded in ``runs/signoff.csv``.
+
+Sign-off run
+------------
+
+``signoff run signoff/sf_bank.toml --record`` on the final database, both modes, in short::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 11 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  design       14 of 14 items passed, 41 s
+   PASS  equiv        6 of 6 items passed, 49 s
+   PASS  lvs          7 of 7 items passed, 68 s
+   PASS  crossings    2 of 2 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 130 s
+   PASS  electrical   13 of 13 items passed, 130 s
+   PASS  slack        36 of 36 items passed, 130 s
+   PASS  corners      11 of 11 items passed, 130 s
+   PASS  routing      6 of 6 items passed, 197 s
+   PASS  macros       11 of 11 items passed, 301 s
+   PASS  bench        12 of 12 items passed, 353 s
+   PASS  power        3 of 3 items passed, 401 s
+   PASS  exceptions   3 of 3 items passed, 414 s
+   PASS  clocks       10 of 10 items passed, 414 s
+   PASS  constrained  19 of 19 items passed, 414 s
+   PASS  sdc          20 of 20 items passed, 414 s
+   PASS  coverage     7 of 7 items passed, 505 s
+   PASS  ir           2 of 2 items passed, 521 s
+   PASS  gatesim      18 of 18 items passed, 576 s
+   PASS  rtl          7 of 7 items passed, 621 s
+   PASS  drc          3 of 3 items passed, 630 s
+   PASS  mutants      2 of 2 items passed, 665 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+   SIGNOFF PASS sf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
