@@ -98,7 +98,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   in `signoff/pending` and left as it is.
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
-  IR figures are therefore upper bounds (doc/budgets.rst).
+  IR figures are therefore upper bounds (doc/budgets.rst). This stands in
+  `signoff/pending` as a `tool:` row.
 - The front end's `rst_n` pin should move to its north edge, where the top
   distributes the reset (run 017).
 
