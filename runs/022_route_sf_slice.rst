@@ -49,3 +49,46 @@ The ECO of the partitions, run on the first routed top with a hold margin of 5 p
    [ERROR RSZ-0060] Max buffer count reached.
 
 So the top's GDS and sign-off run are of the routed database without an ECO.
+
+Sign-off run
+------------
+
+``signoff run signoff/sf_slice.toml`` on the routed top, both modes, in short. The structure miss
+(the register port's unused bits) passes with the two ``[[allow]]`` entries added after this run
+(``--only structure``, 7 of 7)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 23 s
+   FAIL  structure    4 of 6 items passed, 26 s
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  equiv        6 of 6 items passed, 33 s
+   PASS  parasitics   3 of 3 items passed, 34 s
+   FAIL  electrical   0 of 13 items passed, 35 s
+   FAIL  slack        25 of 39 items passed, 36 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  crossings    8 of 8 items passed, 46 s
+   PASS  corners      11 of 11 items passed, 48 s
+   PASS  grid         7 of 7 items passed, 55 s
+   FAIL  clocks       13 of 16 items passed, 195 s
+   PASS  constrained  19 of 19 items passed, 195 s
+   PASS  exceptions   3 of 3 items passed, 203 s
+   PASS  sdc          21 of 21 items passed, 209 s
+   PASS  power        4 of 4 items passed, 233 s
+   FAIL  macros       10 of 11 items passed, 267 s
+   PASS  bench        13 of 13 items passed, 272 s
+   PASS  gatesim      18 of 18 items passed, 322 s
+   PASS  coverage     7 of 7 items passed, 323 s
+   PASS  rtl          6 of 6 items passed, 345 s
+   PASS  routing      6 of 6 items passed, 350 s
+   FAIL  ir           0 of 2 items passed, 432 s
+   FAIL  lvs          6 of 7 items passed, 582 s
+   PASS  mutants      2 of 2 items passed, 811 s
+   PASS  drc          3 of 3 items passed, 1500 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+
+   SIGNOFF FAIL sf_slice (not signed off): 21 passed; failed: structure, macros, ir, lvs, slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna

@@ -45,9 +45,9 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Bank cells (`BANK_QUEUE_DEPTH` = 8) | about 20,000 | 19,948 synthesized | run 019 |
 | Front-end cells | about 18,000 | 19,523 synthesized | run 001, `47ae181` |
 | Top's own cells | about 10,000 | 7,988 synthesized, 10,419 placed | run 008, `2bb8542` |
-| SLVT share | at most 35% | bank 13.8%, front end 9.8% placed, top 9.4% placed | `make targets` on the databases of runs 002, 004, 017 and 018 |
-| Utilization, bank (revision A) placed | about 50% (54% in revision B) | 49.1% | run 002, `make targets` |
-| Utilization, front end placed | 56% | 57.0% | run 004, `make targets` |
+| SLVT share | at most 35% | final databases: bank 13.7%, front end 8.1%, top 9.6% of logic cells | `make targets`, runs 019, 020 and 022 |
+| Utilization, bank (revision A) placed | about 50% (54% in revision B) | 49.1% placed, 57.9% final | runs 002 and 019, `make targets` |
+| Utilization, front end placed | 56% | 57.0% placed, 70.3% final (hold cells) | runs 004 and 020, `make targets` |
 | Outline | about 2:1, long axis east-west | 400.464 x 214.110 um (1.87:1), fixed at RTL freeze | doc/specification.rst |
 | Plain channels between partitions | at most 12 um | 8.208 um between banks, 8.100 um above the front end | `make targets` |
 | Layers | partitions M1 to M6, top to M7 | routed so | runs 019, 020 and 022 |
