@@ -67,3 +67,7 @@ max = 14
 figure = "bench_pt_latency_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 85743.4
