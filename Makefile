@@ -79,3 +79,4 @@ picture:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py --boxes build/sf_slice.boxes \
 	  --inlay sf_bank=build/sf_bank.boxes sf_frontend=build/sf_frontend.boxes --png doc/images/sf_slice_placed.png
 include flow/route.mk
+include flow/rev_b.mk
