@@ -5,8 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(SF_ROOT)/build/flow
 FLOW_LEVELS = sf_bank sf_frontend
 
-# Four threads a run, set so that runs repeat exactly
+# Threads a run, set for each level so that runs repeat exactly
 FLOW_CORES ?= 4
+FLOW_CORES_sf_frontend ?= 8
 
 # Keep the four-drive flops out of synthesis, since they have no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -15,7 +16,7 @@ flow_make = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(1)/config.mk \
   SF_ROOT=$(SF_ROOT) \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
-  NUM_CORES=$(FLOW_CORES) \
+  NUM_CORES=$(or $(FLOW_CORES_$(1)),$(FLOW_CORES)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 define flow_level

@@ -475,10 +475,14 @@ module sf_fe_ingress
     end
   end
 
+  // Load each hint lane only when it is dispatched. Loaded every cycle, the four lanes hold equal
+  // values, and synthesis merges them into one register that drives all four lane edges.
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_req_data[b*REQ_LANE_BITS +: REQ_LANE_BITS]    <= req_lane_data_next[b];
-      bank_hint_data[b*HINT_LANE_BITS +: HINT_LANE_BITS] <= hint_lane_data_next;
+      bank_req_data[b*REQ_LANE_BITS +: REQ_LANE_BITS] <= req_lane_data_next[b];
+      if (hint_lane_valid_next[b]) begin
+        bank_hint_data[b*HINT_LANE_BITS +: HINT_LANE_BITS] <= hint_lane_data_next;
+      end
     end
   end
 
