@@ -92,3 +92,50 @@ Sign-off run
    N/A   faults       no [[fault]] is listed for this run
 
    SIGNOFF FAIL sf_slice (not signed off): 21 passed; failed: structure, macros, ir, lvs, slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna
+
+The LVS short of ``test_mode``
+------------------------------
+
+The one short that sign-off's LVS reports lies on M3. The top routed ``test_mode`` up the east
+side of ``u_bank1`` on one straight M3 wire at x = 195.633 um, from y = 43.965 to 178.812 um.
+The routed bank has its net ``_17081_`` on the same M3 track (bank x = 91.521 um, from
+y = 44.455 to 96.089 um), so the two wires share 51.6 um of metal, from (195.624, 93.055) to
+(195.642, 144.689) in the top.
+
+The top was floorplanned with the bank's abstract from its placed database, and its routing
+database keeps that abstract. ``write_abstract_lef -bloat_occupied_layers`` obstructs only the
+extent of the shapes, which at placement is the core, x = 0.540 to 91.476 um on M1 to M6. The
+bank's router later used the margin beyond the core, and the top's router used it too, one M3
+pitch past the old obstruction. The pins are the same in both abstracts. Sign-off's macros check
+finds the same, twelve changed obstructions and no changed pin.
+
+=====================================  ===============================  ============================  =============
+Bank abstract                          Obstruction on M1 to M6, x (um)  Routed bank metal outside it  Short's track
+=====================================  ===============================  ============================  =============
+placed database, as the top was built  0.540 to 91.476                  114 pieces on M2 to M6        open
+routed database, before this change    0.229 to 92.003                  0                             covered
+placed or routed database, after it    0 to 92.016                      0                             covered
+=====================================  ===============================  ============================  =============
+
+``write_views.tcl`` now obstructs the partition's whole outline on every routing layer up to
+``MAX_ROUTING_LAYER``, or up to its highest supply layer if that is higher, before it writes the
+abstract. An abstract from any stage then covers the margin that the partition's router may
+fill. The table's last row comes from that script, run on copies of the bank's placed and
+routed databases. Both abstracts obstruct 0 0 92.016 129.33 on M1 to M6, with unchanged pins.
+The top must be floorplanned and routed again with the new views to clear the short.
+
+A trace of the merged top GDS against each partition instance, on M1 to M7 and their vias, with
+the nets taken from the routed DEF, finds no other short.
+
+===================================================  =====
+Top shapes against partition metal                   Count
+===================================================  =====
+contacts with a partition pin, on the pin's net      4211
+overlaps with partition wiring or another net's pin  1
+gaps to partition metal under the layer's spacing    0
+===================================================  =====
+
+Sixteen more pieces of the top's signal wiring, of 11 nets, run in the banks' margins on tracks
+that the banks left empty, and the top's M6 VSS straps enter ``u_bank3``'s west margin by
+0.396 um in 24 rows. The new abstracts block all of them, so the next routing of the top must
+place them outside the banks.

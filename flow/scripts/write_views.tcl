@@ -68,6 +68,29 @@ puts [format "Mean register clock arrival of %s at the %s corner: %.1f ps over %
 file mkdir $::env(SF_VIEWS_DIR)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(SF_VIEWS_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
+  # Obstruct the whole outline on every layer that the partition routes or powers. Left to itself the abstract
+  # covers only the extent of the shapes, which at placement ends at the core, and the top's router then takes
+  # tracks in the margin that the partition's own router fills later.
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set outline [$block getDieArea]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+        }
+      }
+    }
+  }
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+    odb::dbObstruction_create $block $layer [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+  }
+  puts "Obstructed the outline of $design up to [[$tech findRoutingLayer $top_level] getName]"
   write_abstract_lef -bloat_occupied_layers $::env(SF_VIEWS_DIR)/$design.lef
 }
 puts "Wrote $::env(SF_VIEWS_DIR)/${design}_$corner.lib"
