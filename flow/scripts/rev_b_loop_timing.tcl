@@ -19,9 +19,11 @@ set read_data [get_pins */rd_out*]
 set write_data [get_pins */wd_in*]
 set s2_registers [get_cells s2_*]
 set s3_registers [get_cells write_*]
-set parking [get_cells -quiet park*]
+set park_match [get_cells -quiet s1_park_match_q*]
+set park_buffer [get_cells -quiet u_park_buffer.*]
 set summary [list "stage $::env(SF_REPORT_STAGE): [llength $read_data] read data pins, [llength $write_data] write data pins,\
-  [llength $s2_registers] S2 and [llength $s3_registers] S3 registers, [llength $parking] parking registers"]
+  [llength $s2_registers] S2 and [llength $s3_registers] S3 registers,\
+  [llength $park_match] parking match and [llength $park_buffer] parking buffer cells"]
 
 # List the loop's segments, the parking buffer's where it exists
 set segments [list \
@@ -30,9 +32,11 @@ set segments [list \
   "S1 bypass from S3 to S2" [list -from $s3_registers -to $s2_registers] \
   "S2 update to S3" [list -from $s2_registers -to $s3_registers] \
   "S3 merge to write data" [list -from $s3_registers -to $write_data]]
-if {[llength $parking] > 0} {
-  lappend segments "parking match to S3" [list -from $parking -to $s3_registers]
-  lappend segments "into the parking buffer" [list -to $parking]
+if {[llength $park_match] > 0} {
+  lappend segments "S0 parking match" [list -to $park_match]
+  lappend segments "S1 parking match to S2" [list -from $park_match -to $s2_registers]
+  lappend segments "into the parking buffer" [list -to $park_buffer]
+  lappend segments "parking buffer to S2" [list -from $park_buffer -to $s2_registers]
 }
 
 # Summarize the worst path of each segment at the slow corner

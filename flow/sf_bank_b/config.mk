@@ -4,11 +4,11 @@ export DESIGN_NAME = sf_bank
 export DESIGN_NICKNAME = sf_bank_b
 include $(dir $(DESIGN_CONFIG))../asap7.mk
 
-# Sources, patched by make rev-b
+# Sources and constraints, patched by make rev-b
 export SF_REV_B_RTL ?= $(SF_ROOT)/build/rev_b/rtl
 export VERILOG_FILES ?= $(SF_REV_B_RTL)/sf_pkg.sv \
                         $(filter-out %/sf_pkg.sv,$(wildcard $(SF_REV_B_RTL)/*.sv))
-export SDC_FILE = $(SF_ROOT)/constraints/sf_bank_func.sdc
+export SDC_FILE = $(abspath $(SF_REV_B_RTL)/../constraints/sf_bank_func.sdc)
 export SF_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(SF_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(SF_MACRO_LIBS)
