@@ -11,7 +11,8 @@ MODEL_TIMEOUT ?= 300
 # message that the verifier must report.
 MODEL_RUNS := messages messages_core_order messages_backinv_hold messages_output_order \
               pipeline pipeline_rev_a pipeline_bypass pipeline_hold_stall \
-              pipeline_front_end_hold pipeline_bank_fill_hold pipeline_fill_pending_holds
+              pipeline_front_end_hold pipeline_bank_fill_hold pipeline_fill_pending_holds \
+              pipeline_park_correction pipeline_park_older_fill
 
 model_source_messages := sf_messages.m
 model_off_messages :=
@@ -56,6 +57,14 @@ model_expect_pipeline_bank_fill_hold := pass
 model_source_pipeline_fill_pending_holds := sf_pipeline.m
 model_off_pipeline_fill_pending_holds := FRONT_END_FILL_HOLD FILL_PENDING_HOLD
 model_expect_pipeline_fill_pending_holds := CleanEvict cleared the bit of a core that holds the line
+
+model_source_pipeline_park_correction := sf_pipeline.m
+model_off_pipeline_park_correction := PARK_MATCH_CORRECTION
+model_expect_pipeline_park_correction := CleanEvict cleared the bit of a core that holds the line
+
+model_source_pipeline_park_older_fill := sf_pipeline.m
+model_off_pipeline_park_older_fill := PARK_OLDER_FILL
+model_expect_pipeline_park_older_fill := CleanEvict cleared the bit of a core that holds the line
 
 # Build and run one configuration, then hold its outcome to the expected one.
 # A time-out, a crash or a missing switch fails the run whatever is expected.

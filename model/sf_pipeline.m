@@ -18,6 +18,8 @@ const
   FILL_PENDING_HOLD: true;
   FRONT_END_FILL_HOLD: true;
   HOLD_STALL: true;
+  PARK_OLDER_FILL: true;
+  PARK_MATCH_CORRECTION: true;
 
 type
   Core: scalarset(CORES);
@@ -52,6 +54,15 @@ type
     count: Count;
   end;
 
+  ParkEntry: record
+    valid: boolean;
+    core: Core;
+    line: Line;
+    rank: ParkId;
+  end;
+
+  ParkVector: array[ParkId] of boolean;
+
   Outstanding: record
     valid: boolean;
     kind: Kind;
@@ -81,11 +92,13 @@ var
   s1_entry: Entry;
   s1_read: Row;
   s1_fill_queued: boolean;
+  s1_park_match: ParkVector;
   s2_valid: boolean;
   s2_entry: Entry;
   s2_row: Row;
   s2_held: boolean;
   s2_fill_queued: boolean;
+  s2_park_match: ParkVector;
   s3_valid: boolean;
   s3_row: Row;
 
@@ -93,8 +106,7 @@ var
   macro: Row;
   backinv: array[BackInvId] of BackInvEntry;
   park_enable: boolean;
-  park_count: 0..PARK_DEPTH;
-  park: array[ParkId] of Entry;
+  park: array[ParkId] of ParkEntry;
 
 -- Helpers
 
@@ -245,6 +257,29 @@ begin
   w.valid := false;
 end;
 
+-- Free one slot of the parking buffer and close the gap in the parking order.
+procedure free_slot(p: ParkId);
+var rank: ParkId;
+begin
+  if park[p].valid then
+    rank := park[p].rank;
+    undefine park[p];
+    park[p].valid := false;
+    for q: ParkId do
+      if park[q].valid & park[q].rank > rank then park[q].rank := park[q].rank - 1; endif;
+    endfor;
+  endif;
+end;
+
+function park_matches(c: Core; l: Line): ParkVector;
+var match: ParkVector;
+begin
+  for p: ParkId do
+    match[p] := park[p].valid & park[p].core = c & park[p].line = l;
+  endfor;
+  return match;
+end;
+
 -- Cores
 
 ruleset c: Core; l: Line do
@@ -312,8 +347,7 @@ rule "policy clears park_enable"
   REVISION_B & park_enable
 ==>
   park_enable := false;
-  park_count := 0;
-  undefine park;
+  for p: ParkId do free_slot(p); endfor;
 endrule;
 
 rule "policy sets park_enable"
@@ -386,40 +420,57 @@ begin
   endfor;
 end;
 
-procedure park_hint(e: Entry);
+function park_used(): 0..PARK_DEPTH;
+var n: 0..PARK_DEPTH;
 begin
-  if park_count = PARK_DEPTH then
-    for p: ParkId do
-      if p + 1 < PARK_DEPTH then park[p] := park[p+1]; endif;
-    endfor;
-    park_count := park_count - 1;
-  endif;
-  park[park_count] := e;
-  park_count := park_count + 1;
+  n := 0;
+  for p: ParkId do
+    if park[p].valid then n := n + 1; endif;
+  endfor;
+  return n;
 end;
 
--- Apply the parked hints of the requester for this line, then free them.
-procedure apply_parked(var row: Row; c: Core; l: Line);
-var kept: 0..PARK_DEPTH;
+-- Park a missing hint in the lowest free slot, or in place of the oldest entry.
+procedure park_hint(e: Entry; var released: ParkVector; var written: ParkVector);
+var
+  slot: ParkId;
+  found: boolean;
+  used: 0..PARK_DEPTH;
 begin
-  kept := 0;
+  used := park_used();
+  found := false;
   for p: ParkId do
-    if p < park_count then
-      if park[p].core = c & park[p].line = l then
-        clear_bit(row, c, l);
-      else
-        park[kept] := park[p];
-        kept := kept + 1;
-      endif;
+    if !found & !park[p].valid then slot := p; found := true; endif;
+  endfor;
+  if !found then
+    for p: ParkId do
+      if park[p].rank = 0 then slot := p; endif;
+    endfor;
+    free_slot(slot);
+    released[slot] := true;
+    used := used - 1;
+  endif;
+  park[slot].valid := true;
+  park[slot].core := e.core;
+  park[slot].line := e.line;
+  park[slot].rank := used;
+  written[slot] := true;
+end;
+
+-- Apply the hints that the request matched at S0, after its own update, then free them.
+procedure apply_parked(var row: Row; c: Core; l: Line; var released: ParkVector);
+begin
+  for p: ParkId do
+    if s2_park_match[p] & park[p].valid then
+      assert park[p].core = c & park[p].line = l "a fill applied a parked hint of another core or line";
+      clear_bit(row, c, l);
+      free_slot(p);
+      released[p] := true;
     endif;
   endfor;
-  for p: ParkId do
-    if p >= kept then undefine park[p]; endif;
-  endfor;
-  park_count := kept;
 end;
 
-procedure stage2_request(e: Entry; var row: Row);
+procedure stage2_request(e: Entry; var row: Row; var released: ParkVector);
 var
   hit: boolean;
   found: boolean;
@@ -491,17 +542,18 @@ begin
   endif;
 
   answer(e, exclusive);
-  if REVISION_B then apply_parked(row, r, l); endif;
+  if REVISION_B then apply_parked(row, r, l, released); endif;
 end;
 
-procedure stage2_hint(e: Entry; fill_queued: boolean; var row: Row);
+procedure stage2_hint(e: Entry; fill_queued: boolean; var row: Row; var released: ParkVector;
+                      var written: ParkVector);
 var hit: boolean;
 begin
   hit := exists w: WayId do row[w].valid & row[w].line = e.line endexists;
   if hit then
     clear_bit(row, e.core, e.line);
   elsif REVISION_B & park_enable & (e.fill_pending | fill_queued) then
-    park_hint(e);
+    park_hint(e, released, written);
   endif;
 end;
 
@@ -528,11 +580,15 @@ begin
          !(REVISION_B & FILL_PENDING_HOLD & pending_hint_same_core(e));
 end;
 
+-- A fill that S1 has just held counts as pending, since it moves to the held slot.
 function fill_queued_before(at: 0..REQUEST_QUEUE+HINT_QUEUE-1): boolean;
 begin
   return (held_valid & is_fill(held.kind) & held.core = queue[at].core & held.line = queue[at].line) |
+    (REVISION_B & s2_valid & s2_held & is_fill(s2_entry.kind) &
+     s2_entry.core = queue[at].core & s2_entry.line = queue[at].line) |
     exists i: 0..REQUEST_QUEUE+HINT_QUEUE-1 do
-      i < at & is_fill(queue[i].kind) & queue[i].core = queue[at].core & queue[i].line = queue[at].line
+      i < queue_count & (i < at | !PARK_OLDER_FILL) &
+      is_fill(queue[i].kind) & queue[i].core = queue[at].core & queue[i].line = queue[at].line
     endexists;
 end;
 
@@ -562,6 +618,9 @@ ruleset send_request: boolean; send_hint: boolean; pick: 0..3 do
     issued: boolean;
     picked: Entry;
     picked_fill_queued: boolean;
+    match: ParkVector;
+    released: ParkVector;
+    written: ParkVector;
   begin
     -- arrivals, hint first when both come in one cycle
     if send_hint then
@@ -611,6 +670,13 @@ ruleset send_request: boolean; send_hint: boolean; pick: 0..3 do
           endif;
         endif;
       endif;
+      -- S0: match the buffer as it stands before S2 changes it
+      for p: ParkId do
+        released[p] := false;
+        written[p] := false;
+      endfor;
+      if issued & is_fill(picked.kind) then match := park_matches(picked.core, picked.line); endif;
+
       -- S2: update one way and send the results
       if s2_valid then
         row := s2_row;
@@ -619,9 +685,9 @@ ruleset send_request: boolean; send_hint: boolean; pick: 0..3 do
           held := s2_entry;
           held_valid := true;
         elsif is_request(s2_entry.kind) then
-          stage2_request(s2_entry, row);
+          stage2_request(s2_entry, row, released);
         else
-          stage2_hint(s2_entry, s2_fill_queued, row);
+          stage2_hint(s2_entry, s2_fill_queued, row, released, written);
         endif;
         if !s2_held then
           s3_row := row;
@@ -631,15 +697,25 @@ ruleset send_request: boolean; send_hint: boolean; pick: 0..3 do
         undefine s2_row;
         undefine s2_held;
         undefine s2_fill_queued;
+        undefine s2_park_match;
         s2_valid := false;
       endif;
 
-      -- S0: read the set on this edge
+      -- S0: read the set on this edge, and correct the match for the slots that S2 freed or wrote
       if issued then
         s1_valid := true;
         s1_entry := picked;
         s1_read := macro;
         if !is_request(picked.kind) then s1_fill_queued := picked_fill_queued; endif;
+        if REVISION_B & is_fill(picked.kind) then
+          for p: ParkId do
+            if released[p] then match[p] := false; endif;
+            if PARK_MATCH_CORRECTION & written[p] then
+              match[p] := park[p].core = picked.core & park[p].line = picked.line;
+            endif;
+          endfor;
+          s1_park_match := match;
+        endif;
       endif;
 
     else
@@ -657,9 +733,11 @@ ruleset send_request: boolean; send_hint: boolean; pick: 0..3 do
         s2_row := row;
         s2_held := is_request(s1_entry.kind) & backinv_match(s1_entry.line);
         if !is_request(s1_entry.kind) then s2_fill_queued := s1_fill_queued; endif;
+        if REVISION_B & is_fill(s1_entry.kind) then s2_park_match := s1_park_match; endif;
         undefine s1_entry;
         undefine s1_read;
         undefine s1_fill_queued;
+        undefine s1_park_match;
         s1_valid := false;
       endif;
 
@@ -697,11 +775,13 @@ startstate "reset"
   undefine s1_entry;
   undefine s1_read;
   undefine s1_fill_queued;
+  undefine s1_park_match;
   s2_valid := false;
   undefine s2_entry;
   undefine s2_row;
   undefine s2_held;
   undefine s2_fill_queued;
+  undefine s2_park_match;
   s3_valid := false;
   undefine s3_row;
   for w: WayId do invalidate_way(macro[w]); endfor;
@@ -710,8 +790,10 @@ startstate "reset"
     backinv[b].valid := false;
   endfor;
   park_enable := REVISION_B;
-  park_count := 0;
-  undefine park;
+  for p: ParkId do
+    undefine park[p];
+    park[p].valid := false;
+  endfor;
 endstartstate;
 
 -- Properties
