@@ -60,6 +60,7 @@ clean:
 	rm -rf build/*
 
 include model/model.mk
+include eco/rev_b.mk
 include flow/flow.mk
 include flow/gate.mk
 include flow/top.mk
