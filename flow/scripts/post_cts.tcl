@@ -2,6 +2,11 @@
 
 source $::env(SF_SCRIPTS)/[expr {[info exists ::env(SF_MACRO_CLOCK_SCRIPT)] ? $::env(SF_MACRO_CLOCK_SCRIPT) : "cts_macro_clocks.tcl"}]
 
+# Stitch the chains again by clock leaf, where the level asks for it
+if {[info exists ::env(SF_SCAN_RESTITCH_CTS)] && $::env(SF_SCAN_RESTITCH_CTS)} {
+  source $::env(SF_SCRIPTS)/scan_restitch_cts.tcl
+}
+
 # Read the constraints again, so that port delays count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(SF_SDC)

@@ -20,3 +20,8 @@ export SF_PIN_PLAN = $(SF_ROOT)/flow/sf_frontend/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.66
+
+# Clock tree: stitch the chains again after the tree, so that neighbours share a leaf. Stitched
+# by place before the tree, 71% of the links crossed clock gates, and hold repair put 5,229 cells
+# on scan inputs (4,348 in run 020's final database).
+export SF_SCAN_RESTITCH_CTS = 1
