@@ -32,3 +32,8 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "Took [llength $::macro_clocks] macro clock pins off the tree"
+
+# Build the level's own clock trunk, if it has one
+if {[info exists ::env(SF_CLOCK_TRUNK_SCRIPT)]} {
+  source $::env(SF_SCRIPTS)/$::env(SF_CLOCK_TRUNK_SCRIPT)
+}

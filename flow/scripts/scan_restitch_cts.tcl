@@ -5,7 +5,14 @@
 # chain again leaf by leaf in the tree's order, keeping its flops, its length and its ports.
 
 set block [ord::get_db_block]
-set chain_count $::env(SF_SCAN_CHAINS)
+set chain_indices {}
+if {[info exists ::env(SF_SCAN_RESTITCH_CHAINS)]} {
+  set chain_indices $::env(SF_SCAN_RESTITCH_CHAINS)
+} else {
+  for {set index 0} {$index < $::env(SF_SCAN_CHAINS)} {incr index} {
+    lappend chain_indices $index
+  }
+}
 source $::env(SF_SCRIPTS)/top_port_nets.tcl
 
 # Return a cell's location in um
@@ -90,7 +97,7 @@ proc order_under {net point} {
   return $order
 }
 
-for {set index 0} {$index < $chain_count} {incr index} {
+foreach index $chain_indices {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {

@@ -44,10 +44,15 @@ export POST_GLOBAL_PLACE_TCL = $(SF_SCRIPTS)/top_scan_stitch.tcl
 export SF_SCAN_CHAIN_OF_CLOCK = clk 10 clk_csr 11
 export PLACE_DENSITY = 0.60
 
-# Clock tree: the builder clocks the top's registers alone, and the partitions' pins get their
-# own feeds afterwards, each early by the partition's insertion delay
+# Clock tree: a trunk with a tap for each register group, local trees from the builder, and the
+# partitions' pins on feeds of their own, each early by the partition's insertion delay
 export SF_CTS_DETACH_MACROS = 1
-export SF_MACRO_CLOCK_SCRIPT = top_partition_clocks.tcl
+export SF_CLOCK_TRUNK_SCRIPT = top_clock_trunk.tcl
+export SF_MACRO_CLOCK_SCRIPT = top_clock_balance.tcl
+# Stitch the top's chains again by clock leaf once the tree is balanced, so that neighbours
+# share a leaf and stay close
+export SF_SCAN_RESTITCH_CTS = 1
+export SF_SCAN_RESTITCH_CHAINS = 10 11
 
 # Finishing: the partitions' layouts go into the top's GDS
 export ADDITIONAL_GDS = $(SF_PARTITION_GDS)
