@@ -102,18 +102,26 @@ grt-probe-$(TOP_LEVEL):
 # rail (four M7 pitches), the first VDD strap 10.8 um above the die's south edge.
 .PHONY: power-sources-$(TOP_LEVEL)
 power-sources-$(TOP_LEVEL):
-	SF_POWER_DB=$(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/6_final.odb \
+	SF_POWER_DB=$(TOP_RESULTS)/$(FINAL_VARIANT_$(TOP_LEVEL))/6_final.odb \
 	  SF_POWER_TOML=$(SF_ROOT)/signoff/$(TOP_LEVEL)_power.toml SF_M8_PITCH=43.2 SF_M8_FIRST=10.8 \
 	  openroad -no_init -exit $(SF_ROOT)/flow/scripts/top_power_sources.tcl
 
-# Hold and timing ECO on the routed top, in one round, as for the partitions
-.PHONY: eco-$(TOP_LEVEL)
+# Clock trim, hold, slew and timing ECO on the routed top, in rounds as for the partitions. Each
+# round first trims the clock taps and partition feeds on the routed parasitics.
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco
+FINAL_VARIANT_$(TOP_LEVEL) = eco
+TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
+.PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL)
 eco-$(TOP_LEVEL):
-	mkdir -p $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/eco
-	$(call top_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base \
-	  SF_ECO_HOLD_MARGIN=5 SF_ECO_SETUP_MARGIN=10
-	$(call top_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base
-	$(call top_make) FLOW_VARIANT=eco do-6_report
-	$(call top_make) FLOW_VARIANT=eco do-gds
+	for round in $(ECO_ROUNDS_$(TOP_LEVEL)); do \
+	  $(MAKE) --no-print-directory -C $(SF_ROOT) eco-round-$(TOP_LEVEL) ECO_FROM=$${round%:*} ECO_VARIANT=$${round#*:} || exit 1; \
+	done
+eco-round-$(TOP_LEVEL):
+	mkdir -p $(TOP_RESULTS)/$(ECO_VARIANT)
+	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl \
+	  SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
+	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM)
+	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) do-gds

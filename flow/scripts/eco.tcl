@@ -50,6 +50,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Trim the level's clock tree on the routed parasitics, where the level has a script for it. Nets
+# that lose a cell are listed in ::sf_eco_extra_nets for rerouting.
+set ::sf_eco_extra_nets {}
+if {[info exists ::env(SF_ECO_CLOCK_SCRIPT)]} {
+  source $::env(SF_SCRIPTS)/$::env(SF_ECO_CLOCK_SCRIPT)
+  summary "clock trimmed"
+}
+
 
 # Clock leaf slew. Sign-off bounds the register clock pins' transition at the typical corner;
 # the flow loads the slow and fast corners only, so the bound is applied at the slow corner with
@@ -215,6 +223,9 @@ foreach inst $changed {
       }
     }
   }
+}
+foreach net_name $::sf_eco_extra_nets {
+  dict set touched $net_name 1
 }
 say "changed cells: [llength $changed], nets to reroute: [dict size $touched]"
 foreach net_name [dict keys $touched] {

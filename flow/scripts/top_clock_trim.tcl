@@ -1,0 +1,40 @@
+# Top clock trim on extracted parasitics
+
+# The tree was balanced on placement estimates, and the routed wires move each tap and partition
+# pin by tens of picoseconds. The taps are delayed onto the latest again, and each partition pin
+# onto the registers' mean less its insertion delay, on the routed database's own parasitics.
+# A partition pin that came out late loses one of its delay cells.
+
+set ::sf_clock_balance_procs_only 1
+set ::sf_update_parasitics {}
+source $::env(SF_SCRIPTS)/top_clock_balance.tcl
+unset ::sf_clock_balance_procs_only
+
+# Take off a partition pin's last delay cell while the pin is late by more than half a cell
+proc trim_late_partitions {clock_name tolerance} {
+  set block [ord::get_db_block]
+  set mean [register_mean $clock_name]
+  foreach entry [partition_insertions] {
+    lassign $entry name insertion
+    set target [expr {$mean - $insertion}]
+    set pin [sta::find_pin $name/clk]
+    set arrival [pin_arrival $pin]
+    for {set removed 0} {$removed < 10} {incr removed} {
+      set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+      set driver_inst [$driver getInst]
+      if {![string match partition_clock_delay* [$driver_inst getName]]} break
+      set input_arrival [pin_arrival [sta::find_pin [$driver_inst getName]/A]]
+      set cell_delay [expr {$arrival - $input_arrival}]
+      if {$arrival <= $target + max($tolerance, $cell_delay / 2.0)} break
+      remove_buffers [$driver_inst getName]
+      lappend ::sf_eco_extra_nets [[[[$block findInst $name] findITerm clk] getNet] getName]
+      set arrival [pin_arrival $pin]
+    }
+    puts [format "Partition %s: clock pin at %.1f ps for a target of %.1f ps after taking off %d cells" \
+      $name $arrival $target $removed]
+  }
+}
+
+balance_taps $tolerance $delay_cell
+trim_late_partitions $clock_name $tolerance
+balance_partitions $clock_name $tolerance $delay_cell
