@@ -200,3 +200,163 @@ straps at the pitch given in the specification (section Open values), and keep
 the die's drop to the feed points within its share of the rail budget,
 since the slice uses its share inside the block (specification, section
 Power).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level from its final database
+into ``build/handoff/LEVEL/`` and lists them in ``build/handoff/manifest.csv``.
+The levels are ``sf_bank``, ``sf_frontend`` and ``sf_slice`` of revision A and
+``sf_bank_b`` and ``sf_slice_b`` of revision B. Each level's database is named
+by ``HANDOFF_DB_LEVEL`` in ``flow/handoff.mk``, and the top's variant by
+``FINAL_VARIANT_sf_slice``. The target stops with an error when a database is
+missing, or when a view is missing, empty or does not name the level's module.
+``make handoff HANDOFF_LEVELS="sf_bank sf_frontend sf_slice"`` hands off
+revision A alone. ``make handoff-bad`` takes one model out of a copy of the
+bank's views and passes only when that check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corners and modes
+   * - ``LEVEL.gds``
+     - the layout as the flow streamed it
+     -
+   * - ``LEVEL.lef``
+     - abstract with the pins and an obstruction over every layer used
+     -
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - ``LEVEL.v``
+     - netlist without the physical-only cells, for simulation and timing
+     -
+   * - ``LEVEL_power.v``
+     - netlist with supply pins and every cell, for LVS
+     -
+   * - ``LEVEL.spef``
+     - parasitics extracted from the level's own wiring
+     - one for every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+     - functional, scan shift
+
+The modules keep their names in revision B, so the files of ``sf_bank_b``
+describe a module ``sf_bank``, and those of ``sf_slice_b`` a module
+``sf_slice``.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+You place the slice as a hard macro from ``sf_slice.lef``, time it with
+``sf_slice_slow.lib`` for setup and ``sf_slice_fast.lib`` for hold, and
+stream ``sf_slice.gds``, which contains the banks' and the front end's
+layouts. The top's models were written with the partitions' own models of
+the same corner, so they cover the paths through the partitions. For flat
+timing, read the netlists of all three levels, link ``sf_slice``, read
+``sf_slice.spef``, and read each partition's SPEF with ``-path`` set to its
+instance (``u_bank0`` to ``u_bank3``, ``u_frontend``).
+
+Each timing model is written in a session that loads one corner only,
+because with several corners loaded the fast model gets the slow
+clock-to-output and hides hold misses at your level. The model is timed on
+the level's own extraction with its clock tree as routed, so the arcs from
+``clk`` include the insertion delay, which the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the clock pin also give. The constraints used
+for the model have no port drivers, because ``write_timing_model`` would add
+the clock port's driver to every arc. They leave ``scan_en`` free, so the
+model covers both modes.
+
+The SRAM macros have a typical view only, so every corner's model uses it,
+with the 10% derate of the constraints. Arcs through the macros are
+therefore estimates.
+
+Parasitics
+~~~~~~~~~~
+
+The ASAP7 extraction rules of the flow hold a single process model, so there
+is no RC corner. The one SPEF of each level is a real extraction with those
+rules, and you read it at all three corners. It is the same extraction that
+the flow's final report and sign-off make.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are written by OpenSTA after the level's own constraints are
+read on its layout at the slow corner. Times are in ps and loads in fF. The
+port budgets count from the clock pin of a register near the mean clock
+arrival (``-reference_pin``), so they follow the clock tree as built. The
+functional mode holds ``scan_en`` at 0, and at the top ``test_mode`` at 0.
+The shift mode holds both at 1. The top's scan ports are part of its RTL and
+are constrained in both modes, so there is no separate scan SDC.
+
+Note that OpenSTA, with the kit's clock-gate Liberty, passes no clock
+through a gate whose ``SE`` is held at 1. In the shift mode, 2,965 of the
+bank's 3,101 registers then have no clock arrival, and their shift paths are
+untimed. The sign-off command times them. The registers chosen as references
+in the shift mode can therefore differ from those that sign-off chooses, by
+a few ps of arrival.
+
+Manifest
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``level``, ``file``
+     - the level and the file under ``build/handoff/``
+   * - ``kind``
+     - ``gds``, ``lef``, ``liberty``, ``netlist``, ``netlist_power``, ``spef``
+       or ``sdc``
+   * - ``corner``, ``mode``
+     - ``slow``, ``typ`` or ``fast`` for a model, ``all`` for the SPEF, and
+       ``func`` or ``shift`` for constraints
+   * - ``bytes``, ``sha256``
+     - size and checksum
+   * - ``source``, ``source_modified``
+     - the final database (the GDS for the layout) and its modification time
+       in UTC
+   * - ``commit``, ``tree``
+     - the repository's commit, and ``modified`` when tracked files differ
+       from it
+   * - ``run``
+     - the record in ``runs/`` that built the database
+
+The top's GDS holds the partitions' layouts as they were when the top was
+finished. After a partition is rebuilt, finish the top again before you
+hand it off.
+
+Revision B
+----------
+
+Revision B changes nothing at the slice's pins. Its outline, pin locations,
+macro placement and power grid are those of revision A, so the LEF and the
+port constraints stay the same, and only the timing models, netlists,
+parasitics and layouts are new. The front end's views are reused unchanged.
+
+Software sees the following differences, all in the register map of the
+interface description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision A
+     - Revision B
+   * - ``ID`` (0x000)
+     - 0x5F51_000A
+     - 0x5F51_000B
+   * - ``POLICY`` bit 2, ``park_enable`` (reset 0)
+     - stored, without effect
+     - enables the parking buffer of each bank
+   * - ``COUNTER`` of each bank, events 3 ``hint_parked``, 4
+       ``park_replaced`` and 5 ``park_applied``
+     - stay at zero
+     - count parked, replaced and applied hints
+
+Parking stays off after reset, since ``park_enable`` resets to 0. Set it to
+enable revision B's parking, and clear it to empty the buffers.
