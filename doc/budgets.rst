@@ -105,3 +105,81 @@ The top is fed where its M7 supply straps cross the die's M8 straps. These run e
 43.2 um apart for each rail (four M7 pitches), with VDD and VSS alternating 21.6 um apart and
 the first VDD strap 10.8 um above the south edge. ``make power-sources-sf_slice`` writes the
 crossings of the routed top into ``signoff/sf_slice_power.toml`` for sign-off.
+
+The top's grid and the split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's M7 straps carry the supply from the M8 crossings down to the partitions' M6 pins and to
+the top's own M5 and M6 grid. Sign-off draws each partition's current at the middle of each of its
+M6 supply pins, so the current that enters a pin from an M7 strap runs along the 0.288 um pin to
+that point. In run 022 the straps stood 10.8 um apart with no regard to the partitions, and the
+nearest strap of a rail was 0.6 to 4.6 um from a partition's middle. The front end came out worst.
+Its 13.7 mA enter its pins from 17 straps of each rail, its area holds one feed row of each
+rail, and its middle was 2.3 um from a VDD strap and 3.3 um from a VSS strap.
+
+``flow/scripts/top_pdn.tcl`` therefore puts a VSS and a VDD strap on either side of the middle of
+every bank and every channel. The banks' middles are 100.224 um apart, and the pitch is a
+sixteenth of that, 6.264 um. The front end's middle lies 0.054 um from the pair of the middle
+channel. M7 takes no strap wider than 0.544 um, so only a finer pitch lowers the drop further.
+pdngen adds a pair in the west and east margins beside banks 0 and 3, and no wire of the top below
+M7 enters a partition. The grid of run 022 reached 0.396 um into the west edge of bank 3 on M6.
+
+The table gives each candidate as measured on the routed top of run 022 with its grid taken off
+and built again by pdngen, the feed points written again by ``top_power_sources.tcl``, and
+sign-off's ``ir`` check run on that database. The macros draw 3.106 mW each, so every figure is an
+upper bound. The last column adds the bank's own 0.77% (VDD) and 0.89% (VSS) to the top's figure.
+
+.. list-table:: Static drop of the top with a rebuilt grid, on the routed top of run 022
+   :header-rows: 1
+
+   * - M7 straps
+     - M7 tracks taken at a bank row
+     - VDD
+     - VSS
+     - Worst place (VDD, VSS)
+     - Bank and top (VDD, VSS)
+   * - 10.8 um pitch, as in run 022
+     - 867 of 6,257 (13.9%)
+     - 1.85%
+     - 2.16%
+     - front end, front end
+     - 2.62%, 3.05%
+   * - 12.528 um pitch, a pair on every bank and channel
+     - 726 (11.6%)
+     - 1.69%
+     - 1.51%
+     - north strip, front end
+     - 2.46%, 2.40%
+   * - 8.352 um pitch, a pair on every bank and channel
+     - 1,078 (17.2%)
+     - 1.44%
+     - 1.33%
+     - north strip, front end
+     - 2.21%, 2.22%
+   * - 6.264 um pitch, a pair on every bank and channel (chosen)
+     - 1,446 (23.1%)
+     - 1.29%
+     - 1.25%
+     - north strip, channel
+     - 2.06%, 2.14%
+   * - 5.4 um pitch, with no regard to the partitions
+     - 1,666 (26.6%)
+     - 1.33%
+     - 1.41%
+     - front end, front end
+     - 2.10%, 2.30%
+
+The pairs on the partitions' middles lower the drop at the partitions even at a coarser pitch than
+run 022's, and the finer pitch lowers it further and helps the strips. A 5.4 um pitch that ignores
+the partitions takes more tracks and still leaves the front end worst, and its M6 straps reach into
+the banks. With the chosen grid the banks' nodes read 6.3 to 6.4 mV (VDD) and 6.0 to 6.1 mV (VSS),
+and the front end's 8.0 and 8.5 mV. In run 022 the banks read 8.8 to 10.6 mV and 7.6 to 10.1 mV,
+and the front end 13.0 and 15.1 mV. The worst VDD node is now among the north strip's output
+buffers near (268, 209), 25 um north of the last VDD M8 strap. The worst VSS node belongs to two
+BUFx16f repeaters on one M1 rail in the channel between banks 1 and 2, near (197.9, 79.9). They
+read 8.7 to 8.9 mV with every grid tried, a drop in the rails below the straps that placement, not
+the grid, can lower.
+
+A track counts as taken where a signal wire on it would come within 0.072 um, the spacing of a wide
+M7 wire, of a strap. The routed top of run 022 had 129 um of signal wire on M7, all of it in the
+north strip, so the chosen grid leaves the top's routing about 4,800 free M7 tracks over the banks.
