@@ -59,6 +59,3 @@ export SF_ROUTE_ADJUSTMENT = 0.25
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(SF_SCRIPTS)/route_fill.tcl
-
-# Final report: extract with the kit's via resistance, as sign-off does
-export PRE_FINAL_REPORT_TCL = $(SF_SCRIPTS)/extraction_vias.tcl
