@@ -462,37 +462,172 @@ access, and the banks see a new configuration value as a whole, in one cycle.
 Revision B
 ----------
 
-Revision B adds a parking buffer of eight entries to each bank. It is enabled
-by the existing policy bit ``park_enable``, which has no effect in revision A.
+Revision B adds a parking buffer of ``PARK_DEPTH`` (8) entries to each bank.
+It is enabled by the existing policy bit ``park_enable``, which has no effect
+in revision A and is clear after reset. The pins, the lanes and the register
+map are those of revision A. The ``ID`` register reads 0x5F51_000B, and the
+counters ``hint_parked``, ``park_replaced`` and ``park_applied`` count.
 
-With ``park_enable`` set, a ``LruHint`` or ``CleanEvict`` that misses is
-parked only if its own fill is still pending, which means that the hint is
-marked ``fill_pending`` or the bank's request queue or held slot holds an
-older ``RdShared`` or ``RdUnique`` from the same core for the same line. Any
-other missing hint is dropped and counted as in revision A. A hint that
-missed because its entry was evicted while the hint was in flight is
-therefore not parked.
+Parking a hint
+~~~~~~~~~~~~~~
+
+With ``park_enable`` set, a ``LruHint`` or ``CleanEvict`` that misses at S2 is
+parked only if its own fill is still pending. The fill is pending when the
+hint is marked ``fill_pending``, or when, in the cycle the hint issues, the
+bank's request queue or held slot holds an older ``RdShared`` or ``RdUnique``
+from the same core for the same line, or S1 is holding such a request in
+that cycle. Any other missing hint is dropped and counted as in revision A.
+A hint that missed because its entry was evicted while the hint was in
+flight is therefore not parked.
+
+A queued request is older than the hint when it does not wait on the hint's
+queue slot, since ordering rule 4 marks every younger request to the same
+line. A request that S1 holds in the hint's issue cycle issued past every
+queued hint to its line and is older than all of them. The bank decides at
+issue and carries the result in the operation's ``fill_pending`` bit, so S2
+parks on that bit alone. A fill that is pending at issue has not reached S2
+when the hint does, because it issues after the hint or leaves the held slot
+no earlier than the next issue slot.
 
 A ``fill_pending`` hint must not be parked after its fill has finished,
 because it would then be applied to a later fill. The front end's
 ``fill_pending`` hold (see `Front end`_) already delivers the hint to the
-bank no later than its fill, so the hint issues first, and the front end of
-revision B is that of revision A. A rule in the bank alone would not be
-enough, because it would also need the ``BackInvAck`` hints to act on the
-table in hint-queue order, whereas they act as they arrive. As a second
-guard, the revision B bank may still hold a request behind a queued
-``fill_pending`` hint from the same core for the same line.
+bank no later than its fill, and ordering rule 4 then keeps the fill behind
+the hint, so the front end of revision B is that of revision A and the bank
+adds no hold of its own. A rule in the bank alone would not be enough,
+because it would also need the ``BackInvAck`` hints to act on the table in
+hint-queue order, whereas they act as they arrive.
 
-The buffer is compared with each request's line and core at S0, and the match
-vector is registered. S2 applies the matched hints in the order they were
-parked, after the request's update, corrected for entries parked or freed
-since S0, and frees them. A request that is held neither applies nor frees
-the hints it matched. A full buffer replaces its oldest entry, and the
-replacement is counted. Clearing ``park_enable`` empties the buffer.
+Each entry holds the following fields, and one bit for each pair of entries
+records which of the two was parked first.
 
-The parking match lands on the bank's loop from read data to write data. The
-revision B bank is implemented again inside revision A's bank outline at a
-higher utilization (see `Floorplan`_).
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - valid
+     - 1
+     -
+   * - core
+     - 5
+     - the hint's core
+   * - line
+     - 37
+     - line tag and set
+   * - kind
+     - 1
+     - ``CleanEvict``, else ``LruHint``
+   * - position
+     - 4
+     - LRU position of an ``LruHint``
+
+A parked hint takes the lowest free entry. A full buffer replaces its oldest
+entry, which is counted as ``park_replaced``, and the new hint is counted as
+``hint_parked`` as well. Clearing ``park_enable`` empties the buffer at the
+next edge without counting, and no hint is parked while it is clear.
+
+Applying parked hints
+~~~~~~~~~~~~~~~~~~~~~
+
+A ``RdShared`` or ``RdUnique`` takes the hints parked for its core and line
+along with its own update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - The fill's core and line are compared with every entry, and the match
+       vector is registered. The vector leaves out the entries that S2 frees
+       or overwrites in the same cycle and adds the entry that S2 parks in
+       that cycle when the hint's core and line are the fill's.
+   * - S1
+     - S1 finds whether any matched entry is a ``CleanEvict``, selects the
+       position of the youngest matched ``LruHint``, and registers both.
+   * - S2
+     - After the fill's own update, a matched ``CleanEvict`` removes the core
+       from the changed way, which becomes invalid if no holder remains, and
+       a matched ``LruHint`` sets the way's recency. The matched entries are
+       freed. The response and the snoops are those of the fill alone.
+
+Between a fill's S0 and its S2, only the operation in S2 in the fill's S0
+cycle can change the buffer, apart from clearing ``park_enable``, because S0
+and S2 fall in the same cycle of the two-cycle issue pattern. One compare of
+the S0 and S2 cores and lines is therefore enough to correct the match. A
+``CleanEvict`` leaves recency alone, so taking the youngest ``LruHint`` gives
+the result of applying the matched hints one by one in parking order. A
+request that is held at S1 neither applies nor frees the hints it matched,
+and it matches again when it issues from the held slot. An ``Evict`` and a
+request of opcode 3 match nothing. A fill answered with ``Error`` frees its
+matched hints without changing the row.
+
+``park_applied`` counts each freed entry. A fill can free several at once,
+and the bank sends the pulses one a cycle. At most eight are ever waiting,
+because each one was parked first.
+
+Timing
+~~~~~~
+
+The parking compare runs in S0 from the S0 register and the entries into the
+S1 register, beside the macro read, and the selection in S1 uses only
+registers. In S2 the parked hints add one gate to the changed way's presence
+and a select to its state and recency, which end at the S3 registers. The
+loop from read data to write data (the S1 bypass, tag match and byte counts
+fed by the S3 merge) is that of revision A.
+
+The table gives the paths of the synthesized bank (the flow's synthesis
+settings, SS corner, ideal clock, no wires and the macros' typical view),
+against a required time of 866 ps (909 ps less 27 ps of uncertainty and 16 ps
+of setup). These are estimates, and no placed check of the loop has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cells in series
+     - Arrival, revision B
+     - Arrival, revision A
+   * - S0 parking match, S0 register to S1 match register
+     - 9
+     - 420 ps
+     -
+   * - pending-fill check, hint queue head to S0 register
+     - 13
+     - 507 ps
+     -
+   * - S1 selection to the S2 registers
+     - 9
+     - 384 ps
+     -
+   * - S2 update to the changed way's registers
+     - 12
+     - 426 ps
+     -
+   * - loop, S3 registers through the S1 bypass to the S2 registers
+     - 16
+     - 496 ps
+     - 516 ps
+   * - worst path, macro read to the S2 registers
+     - 11 after the macro
+     - 551 ps
+     - 566 ps
+
+Size
+~~~~
+
+The revision B bank synthesizes to 22,732 cells and 2,863 um2 of cell area,
+against 19,953 cells and 2,439 um2 in revision A with the same settings. The
+buffer's 376 entry flops and 19 comparators of 42 bits (eight for the
+parking match, ten for the pending-fill check and one against S2) make most
+of the difference. This is 14% more cells than revision A, where the plan
+expected 8% (21,600). If placement adds to the cell area as it did in
+revision A (15%), the placed cells take about 3,280 um2, which is 58% of the
+5,694 um2 left beside the macros, above the 54% target. The revision B bank
+is implemented again inside revision A's bank outline (see `Floorplan`_).
 
 Ordering rules
 --------------
@@ -855,6 +990,52 @@ stated in the integration notes.
 Three rules of this specification come from the models: the front end's
 ``fill_pending`` hold (rule 3), the per-bank order of snoops and responses
 (rule 5), and the issue slot left without a request when a request is held.
+
+For revision B the pipeline model matches each fill against the parking
+buffer at S0 and corrects the match in its S0 cycle for what S2 frees, parks
+or replaces, as the bank does. It holds one parking entry, the smallest
+buffer in which a parked hint, its fill, an eviction of that fill and a
+re-read of the line collide, and in which a second parked hint replaces the
+first. The full pipeline run passes with 2,763,138 states in 229 s on two
+threads, against the 300 s limit of each run. Two runs each turn off one
+revision B rule and must fail, and each failure is a directed testbench case
+for revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and rule turned off
+     - Sequence found
+     - Directed testbench case
+   * - ``pipeline_park_correction``, the S0 match's entry for the hint that
+       S2 parks in the same cycle
+     - A sends ``RdShared`` L and drops the line, sending ``CleanEvict`` L,
+       which the front end marks ``fill_pending``. The hint misses and is
+       parked in the cycle in which its fill, issued right behind it, is in
+       S0. The fill does not match it and is answered, and the hint stays
+       parked. A reads L again and is granted L, and the stale hint clears
+       A's bit while A holds L.
+     - With ``park_enable`` set, the fill issues in the slot right after its
+       parked hint. ``hint_parked`` and ``park_applied`` each count one with
+       the fill, and after A reads L again, a ``RdUnique`` L from B sends
+       ``SnpInvalidate`` to A.
+   * - ``pipeline_park_older_fill``, parking only on an older fill
+     - A's ``RdShared`` L issues at once, and A then drops the line,
+       sending ``CleanEvict`` L without the mark. The fill is answered and
+       B's ``RdShared`` M evicts L. A reads L again, and the front end holds
+       the read behind the hint. The read waits in the bank's request queue
+       when the hint issues and misses. Counted as pending, the younger read
+       parks the hint, fills L once A has acknowledged the
+       ``BackInvalidate``, and takes the hint, which clears A's bit while A
+       holds L.
+     - With ``park_enable`` set, the ``CleanEvict`` is dropped
+       (``hint_dropped`` counts one and ``hint_parked`` none), and a later
+       ``RdUnique`` L from B sends ``SnpInvalidate`` to A.
+
+The model leaves out ``LruHint``, so the parking order among ``LruHint``
+entries and the recency they write are left to the testbench, as are the
+event counters. With one entry it does not show an old entry replaced while
+a younger one stays.
 
 RTL freeze
 ----------
