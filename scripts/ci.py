@@ -19,6 +19,15 @@ function_steps = [
 ]
 function_steps.append(("bank parity unit test", ["make", "unit"]))
 
+# Function checks of revision B on its patched copy
+function_steps.append(("revision B sources", ["make", "rev-b"]))
+function_steps += [
+    (f"function {level}",
+     ["signoff", "run", f"signoff/{level}.toml", "-j", "6",
+      "--only", "lock,design,bench,mutants", "--out", f"build/rev_b_signoff/ci_{level}"])
+    for level in ["sf_bank_b", "sf_slice_b"]
+]
+
 # Flow of the main partition through placement, its gates, and early sign-off of every level
 flow_steps = [
     ("sf_bank through placement", ["make", "place-sf_bank"]),
