@@ -30,7 +30,8 @@ First review
      - Park only while the hint's own fill is pending, apply it only with
        that request, drop any other missing hint, and empty the buffer when
        ``park_enable`` is cleared.
-     - ``+test=directed`` (revision B), ``make model`` (``pipeline``)
+     - ``+test=parking`` and ``+test=parking_traffic`` (revision B),
+       ``make model`` (``pipeline``, ``pipeline_park_older_fill``)
    * - R2
      - Hint credits return to the mesh stop, so a core cannot keep its
        ``CleanEvict`` ahead of its re-read, and the late hint clears the bit
@@ -172,7 +173,7 @@ Second review
        ``fill_pending`` hint kept as a second guard.
      - fixed at the cause in the front end, parking rule specified for the
        revision B patch
-     - ``+test=directed`` (revision B), ``make model``
+     - ``+test=parking`` (revision B), ``make model``
        (``pipeline_front_end_hold``, ``pipeline_fill_pending_holds``)
    * - 4
      - A register write can take the old address or data, because the
@@ -244,5 +245,92 @@ met by the bank's timing.
        ``fill_pending`` waits in the hint buffer. This closes case 3 without
        a change to the front end in revision B.
      - fixed
-     - ``+test=directed`` (revision B), ``make model``
+     - ``+test=parking`` (revision B), ``make model``
        (``pipeline_front_end_hold``, ``pipeline_fill_pending_holds``)
+
+Revision B testbench cases
+--------------------------
+
+Revision B's testbench is a patch on revision A's (``eco/rev_b_tb.patch``),
+which ``make rev-b`` applies to the copy in ``build/rev_b``. Its reference
+model parks, applies and empties hints as the specification's Revision B
+section states. Two runs of its own, ``+test=parking`` and
+``+test=parking_traffic``, hold the cases below, and the workload runs with
+``park_enable`` set. The same bench compiled with ``SF_REVISION_A`` holds the
+cases to revision A's rules and passes on revision A's RTL, which shows that
+each case reaches the bank in the order it intends. Run with revision B's
+rules on revision A's RTL, the cases marked as failing there do fail, because
+revision A drops the hints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Case
+     - Run
+     - On revision A's RTL
+   * - A missing ``CleanEvict`` or ``LruHint`` is parked on its own fill,
+       which waits in the front end (the hint is marked ``fill_pending``) or
+       in the bank's request queue, and applies with that fill, in every
+       bank. The next fill's victim and a ``RdUnique`` show the result.
+     - ``parking``
+     - fails, with a different victim and snoop, and ``hint_dropped`` in
+       place of ``hint_parked`` and ``park_applied``
+   * - A hint is parked on a fill in the held slot, or on a fill queued
+       ahead of its hold, whose held pass neither applies nor frees it.
+     - ``parking``
+     - fails
+   * - Two ``LruHint`` entries on one fill apply in the order parked.
+     - ``parking``
+     - fails
+   * - Ten hints are parked in one bank. The two oldest are replaced and
+       counted, and the other eight apply.
+     - ``parking``
+     - fails
+   * - ``park_enable`` is cleared with three hints parked. None of them
+       applies, two later hints are dropped and counted, and parking works
+       again once the bit is set.
+     - ``parking``
+     - fails
+   * - ``park_enable`` is cleared and set again in mid-traffic. No hint is
+       parked or applied while it is clear, and hints are dropped.
+     - ``parking_traffic``
+     - fails, since no hint is parked
+   * - R1. A ``CleanEvict`` of a line that was evicted before the hint
+       arrived is dropped, whether the core reads the line again later or
+       right behind the hint, and with the ``BackInvAck`` early or late
+       (``pipeline_park_older_fill``).
+     - ``parking``, ``parking_traffic``
+     - passes, as it must
+   * - Second review case 3. A ``fill_pending`` ``CleanEvict`` waits in the
+       front end's hint buffer behind 0 to 12 hints while its fill and a
+       second fill wait. It applies with its own fill, and the core's later
+       fill of the line keeps its presence bit.
+     - ``parking``
+     - fails, with a victim for the second fill
+   * - A hint right behind its fill, in 16 phases of the bank's arbiter, is
+       either applied after the fill or parked and applied with it. The
+       core's next read of the line keeps its bit
+       (``pipeline_park_correction``).
+     - ``parking``
+     - fails where the hint goes first, in 7 of the 16 phases
+   * - ``rst_n`` alone, at six points while parked hints drain, then a
+       register write and a request in the first cycle that each can take.
+       No hint from before the reset applies.
+     - ``parking``
+     - passes, as it must
+   * - ``rst_n`` alone in mid-traffic with parking enabled clears the
+       counters and the buffers.
+     - ``parking_traffic``
+     - passes, as it must
+   * - The ``ID`` register reads 0x5F51_000B.
+     - ``csr``
+     - fails
+   * - Sustained rate with ``park_enable`` set, under revision A's figure
+       names.
+     - ``workload``
+     - passes
+   * - Random ``park_enable`` writes under stress. No bank counts more
+       hints replaced and applied than parked.
+     - ``stress``
+     - passes
