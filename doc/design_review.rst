@@ -302,6 +302,12 @@ revision A drops the hints.
        (``pipeline_park_older_fill``).
      - ``parking``, ``parking_traffic``
      - passes, as it must
+   * - A ``CleanEvict`` of a line that is gone from the filter arrives
+       while an older ``Evict`` of its core for the line waits in the front
+       end. An ``Evict`` is not the hint's own fill, so the hint is dropped,
+       and the core's later fill of the line keeps its bit.
+     - ``parking``
+     - passes, as it must
    * - Second review case 3. A ``fill_pending`` ``CleanEvict`` waits in the
        front end's hint buffer behind 0 to 12 hints while its fill and a
        second fill wait. It applies with its own fill, and the core's later

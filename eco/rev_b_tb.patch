@@ -136,8 +136,8 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
        HINT_LRU: begin
 diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 --- a/tb/sf_slice_tb.sv	2026-12-23 07:06:00.763663027 +0000
-+++ b/tb/sf_slice_tb.sv	2026-12-23 08:16:41.335976061 +0000
-@@ -44,20 +44,34 @@
++++ b/tb/sf_slice_tb.sv	2026-12-23 08:29:13.329994282 +0000
+@@ -44,20 +44,35 @@
  // | both resets with test_mode high | resets | credits, register defaults |
  // | scan shift on an idle slice, then both resets | csr | register defaults, a request answered |
  // | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
@@ -147,6 +147,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +// | revision B: ten hints parked in one bank, two replaced | parking | park_replaced, exact model |
 +// | revision B: park_enable cleared with hints parked, later hints dropped | parking, parking_traffic | counters, snoops |
 +// | R1 CleanEvict of an evicted line, re-read later or right behind it | parking, parking_traffic | exact model, presence checker |
++// | revision B: CleanEvict of a gone line while an older Evict of its core waits | parking | dropped, later fill keeps its bit |
 +// | second review 3, fill_pending CleanEvict behind its fill in the front end | parking | exact model, victim |
 +// | revision B: hint right behind its fill in every arbiter phase | parking | parked equals applied |
 +// | revision B: rst_n alone with hints parked, access in the first cycle after | parking, parking_traffic | no parked hint survives |
@@ -175,7 +176,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Bench sizes
    localparam int SNP_BUFFER      = 16;
    localparam int RSP_BUFFER      = 16;
-@@ -213,6 +227,7 @@
+@@ -213,6 +228,7 @@
    string test_name;
    int    seed = 1;
    int    errors = 0;
@@ -183,7 +184,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
    longint cycle = 0;
    longint csr_cycle = 0;
-@@ -276,6 +291,9 @@
+@@ -276,6 +292,9 @@
    int           slow_ack_core = -1;
    int           slow_ack_delay = 0;
  
@@ -193,7 +194,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Counts and shadow registers
    int         req_window = 0;
    int         hint_window = 0;
-@@ -333,7 +351,7 @@
+@@ -333,7 +352,7 @@
    function automatic void fail(input string text);
      errors++;
      $display("BENCH FAIL cycle %0d: %s", cycle, text);
@@ -202,7 +203,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
        $display("BENCH FAIL too many errors");
        $finish;
      end
-@@ -520,6 +538,9 @@
+@@ -520,6 +539,9 @@
      if (message.exact && !defer) begin
        predict(key);
      end
@@ -212,7 +213,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      push_message(message);
      return key;
    endfunction
-@@ -533,12 +554,35 @@
+@@ -533,12 +555,35 @@
      bank = int'(bank_of(request.la));
      prediction.key = key[22:0];
      prediction.outcome = model_request(request.op, key[22:18], request.la, way_mask[bank], policy);
@@ -248,7 +249,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Queue a hint at its core
    function automatic void accept_hint(input message_t message);
      longint cl;
-@@ -568,9 +612,10 @@
+@@ -568,9 +613,10 @@
      if (message.exact) begin
        int bank;
        bank = int'(bank_of(la));
@@ -260,7 +261,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      end
      push_message(message);
    endfunction
-@@ -580,6 +625,7 @@
+@@ -580,6 +626,7 @@
        command_t command;
        command = commands.pop_front();
        if (command.predict_only) begin
@@ -268,7 +269,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
          predict(key_of(command.message.core, command.message.tag));
        end else if (command.message.is_hint) begin
          accept_hint(command.message);
-@@ -669,12 +715,42 @@
+@@ -669,12 +716,42 @@
      return found;
    endfunction
  
@@ -311,7 +312,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      ln = get_line(la);
      chosen = 1'b0;
      kind = HINT_LRU;
-@@ -783,6 +859,7 @@
+@@ -783,6 +860,7 @@
      outstanding.delete();
      pending_line.delete();
      fill_key.delete();
@@ -319,7 +320,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      early_snoop.delete();
      backinv_at_pins.delete();
      for (int b = 0; b < 4; b++) begin
-@@ -1777,6 +1854,7 @@
+@@ -1777,6 +1855,7 @@
        csr_last_done = done;
        if (done && command.write) begin
          if (command.address[11:2] == 10'd1) begin
@@ -327,7 +328,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
            policy = command.data[3:0];
          end
          for (int b = 0; b < 4; b++) begin
-@@ -1891,10 +1969,18 @@
+@@ -1891,10 +1970,18 @@
      evict_percent = 8;
      unique_percent = 15;
      clean_percent = 30;
@@ -346,7 +347,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      if (req_rate < 1000) begin
        fail($sformatf("sustained request rate %0d per 1000 cycles is below one per cycle", req_rate));
      end
-@@ -2699,7 +2785,7 @@
+@@ -2699,7 +2786,7 @@
  
      // Reset values and read-only registers
      $display("bench: register reset values");
@@ -355,7 +356,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      csr_expect(12'h004, 32'hB, 32'hF);
      csr_expect(12'h008, 32'hF1, 32'hF1);
      csr_expect(12'h00C, 32'd0, 32'hFFFF);
-@@ -2716,10 +2802,10 @@
+@@ -2716,10 +2803,10 @@
        csr_expect(unmapped_addresses[i], 32'd0);
      end
      csr_write_reg(12'h000, 32'd0);
@@ -368,7 +369,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      csr_expect(12'h006, 32'hB, 32'hF);
  
      // Writable registers
-@@ -3066,11 +3152,552 @@
+@@ -3066,11 +3153,579 @@
      for (int b = 0; b < 4; b++) begin
        csr_expect(12'(256 + 32 * b + 4 * EVENT_ERROR_RESPONSE), 32'(errors_seen[b]), 32'hFFFF);
        for (int k = 1; k < 6; k++) begin
@@ -633,6 +634,32 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +    wait_quiet(10);
 +  endtask
 +
++  // An Evict and then a CleanEvict of one core for a line that is already gone from the filter, the
++  // CleanEvict arriving while the Evict waits in the front end. An Evict is not the hint's own fill and
++  // applies no parked hint, so the hint is dropped, and the core's later fill of the line keeps its bit.
++  // The way mask of the bank is 0x01.
++  task automatic park_after_evict(input int b, input int set);
++    logic [38:0] line;
++    int key;
++    line = line_of(b, set, 0);
++    void'(send_request(5'd0, OP_RD_SHARED, line));
++    wait_quiet(10);
++    void'(send_request(5'd5, OP_RD_SHARED, line_of(b, set, 1)));
++    wait_quiet(10);
++    stall_bank(b, 10);
++    key = send_request(5'd0, OP_EVICT, line, 1'b1);
++    wait_cycles(20);
++    send_hint(5'd0, HINT_CLEAN_EVICT, line);
++    predict_later(key);
++    wait_cycles(30);
++    hold_rsp_credits = 1'b0;
++    wait_quiet(10);
++    void'(send_request(5'd0, OP_RD_SHARED, line));
++    wait_quiet(10);
++    void'(send_request(5'd2, OP_RD_UNIQUE, line));
++    wait_quiet(10);
++  endtask
++
 +  // Second review case 3: a CleanEvict marked fill_pending waits in the front end's hint buffer behind
 +  // "ahead" hints, and its fill and a second fill to the set wait behind it. The front end holds the fill
 +  // until the hint has left, so the hint parks, applies with its own fill and is freed. The second fill
@@ -818,6 +845,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +    for (int ahead = 0; ahead < 6; ahead++) begin
 +      park_evicted(1, 11 + ahead, ahead, 1'b1, ahead % 2 == 1);
 +    end
++    park_after_evict(1, 17);
 +    csr_write_reg(12'h014, 32'hFF);
 +    check_counters(1'b1);
 +
@@ -922,7 +950,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    endtask
  
    initial begin
-@@ -3078,6 +3705,7 @@
+@@ -3078,6 +3733,7 @@
        test_name = "directed";
      end
      void'($value$plusargs("seed=%d", seed));
@@ -930,7 +958,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      for (int c = 0; c < 32; c++) begin
        next_tag[c] = 18'(rand32());
-@@ -3106,6 +3734,8 @@
+@@ -3106,6 +3762,8 @@
        "resets":   test_resets();
        "csr":      test_csr();
        "stress":   test_stress();
