@@ -9,6 +9,10 @@ VIEW_SOURCE ?= 3_place
 view_db = $(if $(filter final,$(VIEW_SOURCE)),$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))/6_final.odb,$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(VIEW_SOURCE).odb)
 VIEW_CORNERS = slow typ fast
 
+# Threads for the top's runs, set so that they repeat exactly: four up to the tree, eight for
+# routing and the ECO
+TOP_CORES ?= 4
+TOP_ROUTE_CORES ?= 8
 top_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(TOP_LEVEL)/config.mk \
   SF_ROOT=$(SF_ROOT) \
@@ -16,7 +20,7 @@ top_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   SF_STUBS_DIR=$(TOP_STUBS) \
   SF_PARTITION_GDS='$(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/$(FINAL_VARIANT_$(level))/6_final.gds)' \
   WORK_HOME=$(TOP_BUILD)/$(TOP_LEVEL) \
-  NUM_CORES=$(FLOW_CORES) \
+  NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Write each partition's abstract and timing models, one session a corner, from the partition's database
@@ -75,10 +79,10 @@ clean-$(TOP_LEVEL):
 cts-$(TOP_LEVEL):
 	$(call top_make) do-cts
 route-$(TOP_LEVEL):
-	$(call top_make) do-route
+	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 finish-$(TOP_LEVEL):
-	$(call top_make) do-finish
-	$(call top_make) do-gds
+	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
+	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) do-gds
 timing-cts-$(TOP_LEVEL):
 	$(call top_make) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=4_cts_timing_func SF_REPORT_STAGE=4_cts SF_REPORT_MODE=func
@@ -118,10 +122,10 @@ eco-$(TOP_LEVEL):
 	done
 eco-round-$(TOP_LEVEL):
 	mkdir -p $(TOP_RESULTS)/$(ECO_VARIANT)
-	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
+	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl \
 	  SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
-	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
+	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM)
-	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(call top_make) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-gds
