@@ -19,11 +19,11 @@ function_steps = [
 ]
 function_steps.append(("bank parity unit test", ["make", "unit"]))
 
-# Function checks of revision B on its patched copy
-function_steps.append(("revision B sources", ["make", "rev-b"]))
-function_steps += [
+# Function checks of revision B on its patched copy, in a lane of their own
+revision_b_steps = [("revision B sources", ["make", "rev-b"])]
+revision_b_steps += [
     (f"function {level}",
-     ["signoff", "run", f"signoff/{level}.toml", "-j", "6",
+     ["signoff", "run", f"signoff/{level}.toml", "-j", "4",
       "--only", "lock,design,bench,mutants", "--out", f"build/rev_b_signoff/ci_{level}"])
     for level in ["sf_bank_b", "sf_slice_b"]
 ]
@@ -63,14 +63,14 @@ def run_lane(steps):
 
 
 LOGS.mkdir(parents=True, exist_ok=True)
-lanes = [threading.Thread(target=run_lane, args=(steps,)) for steps in (function_steps, flow_steps)]
+lanes = [threading.Thread(target=run_lane, args=(steps,)) for steps in (function_steps, revision_b_steps, flow_steps)]
 for lane in lanes:
     lane.start()
 for lane in lanes:
     lane.join()
 
 failed = [name for name, code, _ in results if code != 0]
-expected = len(function_steps) + len(flow_steps)
+expected = len(function_steps) + len(revision_b_steps) + len(flow_steps)
 if len(results) != expected:
     failed.append(f"{expected - len(results)} steps did not run")
 for name in failed:
