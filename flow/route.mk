@@ -28,6 +28,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
 # converged when the first round's sign-off was run (run 020)
 ECO_ROUNDS_sf_bank = base:eco eco:eco2
 ECO_ROUNDS_sf_frontend = base:eco
+# The front end's extraction equals sign-off's, and its routed hold was +7.3 ps. With the bank's
+# margins (hold 20 ps, slew 25%) its ECO added 661 hold buffers and rerouted 21,318 nets, so it
+# repairs with small margins that cover only the rerouted wires.
+ECO_SETTINGS_sf_frontend = SF_ECO_HOLD_MARGIN=3 SF_ECO_SLEW_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 FINAL_VARIANT_sf_bank = eco2
 FINAL_VARIANT_sf_frontend = eco
 
@@ -40,7 +44,7 @@ eco-$(1):
 eco-round-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_VARIANT)
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM)
+	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM) $(ECO_SETTINGS_$(1))
 	$$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(1) ECO_FROM=$$(ECO_FROM) ECO_VARIANT=$$(ECO_VARIANT)
 eco-route-$(1):
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \

@@ -1,9 +1,10 @@
 # Top clock trim on extracted parasitics
 
-# The tree was balanced on placement estimates, and the routed wires move each tap and partition
-# pin by tens of picoseconds. The taps are delayed onto the latest again, and each partition pin
-# onto the registers' mean less its insertion delay, on the routed database's own parasitics.
-# A partition pin that came out late loses one of its delay cells.
+# The tree was balanced on placement estimates, and the routed wires move each leaf, tap and
+# partition pin by tens of picoseconds. The leaves and taps are delayed onto their group's and the
+# latest tap's mean again, and each partition pin onto the registers' mean less its insertion
+# delay, on the routed database's own parasitics. A partition pin that came out late loses one of
+# its delay cells.
 
 set ::sf_clock_balance_procs_only 1
 set ::sf_update_parasitics {}
@@ -35,6 +36,7 @@ proc trim_late_partitions {clock_name tolerance} {
   }
 }
 
+balance_leaves $leaf_tolerance $leaf_delay_cell
 balance_taps $tolerance $delay_cell
 trim_late_partitions $clock_name $tolerance
 balance_partitions $clock_name $tolerance $delay_cell
