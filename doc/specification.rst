@@ -864,6 +864,56 @@ Clock wires are estimated on M5 and routed on M4 to M6.
 The top delivers ``clk`` to each partition pin earlier by these delays. They
 are estimates until the partitions are routed and extracted.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's registers sit in seven groups: the two pass-through stages and
+``sf_csr`` in the north strip, and the four lane retiming stages in the south
+row and the band above the front end. The stock tree builder clustered sinks
+of the north strip and the south band into shared branches, and spread the
+registers of one pass-through fence by up to 180 ps (run 021). The top
+therefore builds its trunk itself and leaves only the local trees to the
+builder.
+
+.. list-table:: Top clock structure
+   :header-rows: 1
+
+   * - Part
+     - Place
+     - Cells
+   * - root
+     - beside the ``clk`` pin on the south edge
+     - one ``BUFx16f`` for the partition feeds, one for the registers' branch
+   * - trunk
+     - west from the root under the front end, round its west end to a hub in
+       the band above it, then north through the channel between banks 1 and
+       2 to a hub at the foot of the north strip
+     - ``BUFx16f`` at most 80 um apart, never inside a partition
+   * - spines
+     - from each hub along the band or the strip to the group's column
+     - ``BUFx16f`` at most 80 um apart
+   * - taps
+     - at the centre of each register group
+     - one ``BUFx12f``, with the builder's local tree below it and below each
+       clock gate
+   * - partition feeds
+     - from the root along the band under the partitions and up the channels
+       to each partition's clock pin
+     - ``BUFx12f`` every 50 um, then ``BUFx4`` delay cells beside the pin
+
+After the builder, the scripts delay each early leaf onto its group's mean
+arrival, then each early tap onto the latest group, and each partition pin
+onto the registers' mean arrival less the partition's insertion delay. A
+group or pin takes a delay cell only while it is early by more than half a
+cell's delay, so that the groups end within one cell of each other. The
+chains are then stitched again by clock leaf. The routed top's ECO repeats the
+tap and partition balance on its extracted parasitics before it repairs hold.
+
+The trunk goes round the front end because the router, given a straight line
+over it, took the net round the front end anyway, unbuffered on M2 and M3
+(220 um and 128 ps at FF in the first route of run 024). Buffered along that
+path, the placed estimate and the routed tree agree.
+
 Power
 -----
 
