@@ -53,7 +53,7 @@ final-top:
 signoff-levels:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/route_$$level; done
 own-checks:
-	$(MAKE) -k fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
+	$(MAKE) -k fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad
 
 clean:

@@ -76,10 +76,14 @@ First review
      - serious
      - Force the clock gates open during reset, run the sweep on the ungated
        clock, and count the gate latch in the reset length.
-     - ``+test=resets``. The four-state reset simulation does not cover it:
-       with the forced enables removed from a copy of the RTL it still
-       passes, because the bank's valid and credit flops are on the ungated
-       clock.
+     - ``+test=resets`` and ``make fourstate-gates``, which both fail with
+       the forced enables removed (``tests/cases/no_forced_gate_enables.patch``).
+       Without them the sweep writes the bank's last S3 row into every set,
+       and the event counters keep their counts. ``make gated-resets`` lists the
+       flops with a reset value behind a clock gate in the synthesized
+       netlists, 686 in the bank (S3 row and output registers), none in the
+       front end and 480 in the top (event counters), each behind a gate
+       that its reset forces open.
    * - R8
      - A way mask of all zeros leaves a miss with no legal victim.
      - serious

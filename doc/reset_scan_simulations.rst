@@ -21,7 +21,10 @@ failure.
    * - ``make scan-shift-sf_bank``, ``scan-shift-sf_frontend``,
        ``scan-shift-sf_slice``
      - the scan shift simulation of one level
-   * - ``make fourstate-bad``, ``make scan-shift-bad``
+   * - ``make gated-resets``
+     - the list of reset flops behind clock gates in each synthesized netlist
+   * - ``make fourstate-bad``, ``make fourstate-gates``,
+       ``make gated-resets-bad``, ``make scan-shift-bad``
      - the same checks on planted faults, which must end with exit 1
 
 Four-state reset simulation
@@ -62,15 +65,16 @@ The stimulus follows the specification (section Minimum reset lengths).
        ``scan_in``
      - 0
    * - register port
-     - idle until the slice is ready, then a read of ``STATUS`` and one of
-       ``ID``
+     - idle until the slice is ready, then reads of ``STATUS``, ``ID``,
+       ``MASK_REFUSED`` and bank 0's ``hint_dropped`` counter
 
 Each control signal is checked at the end of its reset's minimum length,
 while the reset is still asserted, and then at every falling edge of
 ``clk`` until the end of the run. The run also checks that the first mesh
 credit leaves 256 to 300 cycles after ``rst_n`` rises, that 12 request and 6
 hint credits follow, that ``STATUS`` reads 0x0000_00F1 and ``ID`` reads
-0x5F51_000A, and that ``csr_rdata`` is known while ``csr_ack`` is high.
+0x5F51_000A, that both counters read 0, and that ``csr_rdata`` is known while
+``csr_ack`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +113,53 @@ hint credits follow, that ``STATUS`` reads 0x0000_00F1 and ``ID`` reads
      - FAIL as expected, ``mesh_req_credit`` unknown at the end of the
        ``rst_n`` minimum length
      - 10 s
+   * - ``make fourstate-gates`` (every clock gate's forced enable during
+       reset removed)
+     - FAIL as expected, both counters read 0x0000_xxxx
+     - 11 s
 
-Forcing the clock gates open during reset turned out not to matter for the
-outputs. With every bank clock gate's forced enable removed, the run still
-passes, because the valid and credit flops of the bank run on the ungated
-clock and the gated flops hold only data.
+The event counters sit behind clock gates of their own, so their reset acts
+only through the gate's forced enable. Before the two counter reads were
+added, the run passed with every forced enable removed, because it sends no
+mesh traffic and the bank's gated S3 registers, which do need their reset,
+are read only by an operation.
+
+Reset flops behind clock gates
+------------------------------
+
+``scripts/gated_resets.py`` reads a synthesized netlist and the kit's
+Liberty. It takes as reset registers the flops that a reset port clears
+through an asynchronous pin or feeds alone, evaluates every other flop's data
+input with the reset asserted, and lists each flop that then takes a known
+value and whose clock comes from a clock gate. It fails when the reset does
+not reach such a gate's enable. Flops whose data depends on the reset but
+which hold their value while it is asserted are listed apart.
+
+.. list-table:: Results on the synthesized netlists
+   :header-rows: 1
+
+   * - Netlist
+     - Reset flops behind clock gates
+     - Result
+   * - ``sf_bank``
+     - 686: ``write_row_tag_q``, ``write_row_presence_q``,
+       ``write_row_recency_q``, ``write_set_q`` and ``write_way_q`` behind
+       ``u_write_gate``, ``rsp_data`` behind ``u_write_gate``, ``snp_data``
+       behind ``u_snoop_gate``
+     - PASS, every gate forced open by ``reset_q``
+   * - ``sf_frontend`` (run 020)
+     - none
+     - PASS
+   * - ``sf_slice``
+     - 480: the 16 bits of each of the 30 event counters in ``u_csr``
+     - PASS, every gate forced open by the synchronized reset
+   * - ``make gated-resets-bad`` (``tests/cases/gated_resets_bad.v``)
+     - 1, behind a gate opened by its data enable alone
+     - FAIL as expected
+
+The bank's S3 row registers must be zero when the clearing sweep starts,
+because the sweep writes that row into every set. The testbench's
+``+test=resets`` therefore also fails with the forced enables removed.
 
 Scan shift simulation
 ---------------------

@@ -36,27 +36,49 @@ Levels
    * - Level
      - Module and instances
      - Planned cells
+     - ``cells`` limit
+     - Synthesized cells
      - Routing layers
    * - ``sf_bank``
      - ``sf_bank``, placed as ``u_bank0`` to ``u_bank3``
      - 20,000
+     - 40,000
+     - 19,948 at ``BANK_QUEUE_DEPTH`` 8 (run 019)
      - M1 to M6
    * - ``sf_frontend``
      - ``sf_frontend``, placed as ``u_frontend``
      - 18,000
+     - 36,000
+     - 19,523 (run 001)
      - M1 to M6
    * - ``sf_slice``
      - ``sf_slice`` (top)
      - 10,000 of its own
+     - 20,000
+     - 7,988 of its own (run 008)
      - M1 to M7
    * - ``sf_bank_b``
      - ``sf_bank`` of revision B, four instances
      - 21,600
+     - 43,200
+     - not built
      - M1 to M6
    * - ``sf_slice_b``
      - ``sf_slice`` of revision B
      - 10,000 of its own
+     - 20,000
+     - not built
      - M1 to M7
+
+The planned counts are estimates, and synthesis settings alone move a count by
+about half. The ``cells`` limit of each level in ``signoff/`` is therefore the
+specification's ceiling at twice the planned count, and sign-off accepts a
+synthesized count of up to 1.5 times that limit. The synthesized counts are
+standard cells only, without the SRAM macros and, at the top, without the
+partitions. You can recount them from the synthesized netlists
+(``1_2_yosys.v``) or from the flow's synthesis report ``synth_stat.txt``,
+which lists the 5 macros of the bank and the 5 partition instances of the top
+as cells as well (19,953 and 7,993).
 
 Revision B reuses the ``sf_frontend`` views unchanged. The top contains the
 register-port logic ``sf_csr`` (``u_csr``), the four lane retiming stages

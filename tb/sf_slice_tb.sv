@@ -2562,6 +2562,80 @@ module sf_slice_tb;
     wait_quiet(10);
   endtask
 
+  // A request written into a buffer slot is not held by a waiting hint that matched the request that
+  // used the slot before. The snoop link is stopped so that bank "other" backs up into request buffer
+  // slots 0 to slot-1. A read of core X then passes through slot "slot", an LruHint of core X for the same
+  // line waits in the hint buffer behind a flood of hints, and a read of a third bank takes slot "slot"
+  // while the hint waits. That read meets the idle-slice latency, since no ordering rule holds it.
+  int stale_uses [4];
+
+  task automatic directed_stale_follow(input int b, input int slot);
+    int other;
+    int third;
+    int set;
+    int stalled;
+    int worst;
+    other = (b + 1) % 4;
+    third = (b + 2) % 4;
+    set = slot < 6 ? 224 + slot : 244 + slot;
+    worst = 0;
+
+    // Back up bank "other" with SnpInvalidates that cannot leave
+    hold_snp_credits = 1'b1;
+    if (slot > 0) begin
+      stalled = snp_given - snp_received + RESULT_FIFO_DEPTH + BANK_QUEUE_DEPTH - 3;
+      for (int i = 0; i < stalled; i++) begin
+        void'(send_request(5'(2 + (stale_uses[other] / 27) % 8), OP_RD_UNIQUE,
+                           line_of(other, 73 + stale_uses[other] % 27, 1)));
+        stale_uses[other]++;
+      end
+      wait_cycles(stalled + 30);
+      while (req_returned - req_sent > REQ_INGRESS_DEPTH - slot) begin
+        void'(send_request(5'(2 + (stale_uses[other] / 27) % 8), OP_RD_UNIQUE,
+                           line_of(other, 73 + stale_uses[other] % 27, 1)));
+        stale_uses[other]++;
+        wait_cycles(12);
+      end
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      logic [38:0] line;
+      int key;
+      int latency;
+      longint start;
+      line = line_of(b, set, k);
+
+      // Read through the slot, then flood the bank's hints and queue the LruHint behind them
+      void'(send_request(5'(24 + k), OP_RD_SHARED, line));
+      wait_cycles(8);
+      for (int f = 0; f < 12 + k; f++) begin
+        send_hint(5'd31, HINT_LRU, line_of(b, 150 + f % 12, 0), 4'd3);
+      end
+      send_hint(5'(24 + k), HINT_LRU, line, 4'd5);
+      wait_cycles(1);
+      while (queued_hints > 0) begin
+        wait_cycles(1);
+      end
+
+      // Read another bank while the hint waits
+      key = send_request(5'd30, OP_RD_SHARED, line_of(third, set, 8 + k));
+      start = cycle;
+      while (!first_output.exists(key) && cycle - start < 400) begin
+        wait_cycles(1);
+      end
+      latency = first_output.exists(key) ? int'(first_output[key] - sent_cycle[key]) : 1000;
+      worst = latency > worst ? latency : worst;
+      if (latency > 14) begin
+        fail($sformatf("bank %0d: read in request slot %0d took %0d cycles behind an LruHint of another line",
+                       third, slot, latency));
+      end
+    end
+    $display("bench: request slot %0d, %0d requests held in bank %0d, reads of bank %0d within %0d cycles", slot,
+             REQ_INGRESS_DEPTH - (req_returned - req_sent), other, third, worst);
+    hold_snp_credits = 1'b0;
+    wait_quiet(10);
+  endtask
+
   task automatic test_directed();
     exact_mode = 1'b1;
     record_latency = 1'b1;
@@ -2607,6 +2681,10 @@ module sf_slice_tb;
       $display("bench: bank %0d back-invalidation table depth, snoop backlog", b);
       directed_table_depth(b);
       directed_snoop_backlog(b);
+    end
+    $display("bench: read in a request slot that a waiting hint matched before, every buffer slot");
+    for (int slot = 0; slot < REQ_INGRESS_DEPTH; slot++) begin
+      directed_stale_follow(slot % 4, slot);
     end
     $display("bench: CleanEvict and read again at every queue slot pair");
     directed_hint_order(2);
@@ -2893,6 +2971,35 @@ module sf_slice_tb;
     csr_cycles = int'(csr_cycle - start_csr);
   endtask
 
+  // Count an error response and a dropped hint in every bank and a refused way mask
+  task automatic raise_counters();
+    logic [31:0] value;
+    for (int b = 0; b < 4; b++) begin
+      void'(send_request(5'd9, OP_RESERVED, line_of(b, 61, 0)));
+      send_hint(5'd9, HINT_RESERVED, line_of(b, 61, 0));
+    end
+    csr_write_reg(12'h010, 32'h0);
+    wait_quiet(20);
+    for (int b = 0; b < 4; b++) begin
+      csr_read(12'(256 + 32 * b + 4 * EVENT_ERROR_RESPONSE), value);
+      if (value == 0) begin
+        fail($sformatf("bank %0d error response counter did not count before the reset", b));
+      end
+    end
+  endtask
+
+  // Every counter reads zero after rst_n. The counters sit behind clock gates, so this fails when a
+  // gate is not forced open during reset.
+  task automatic check_counters_cleared();
+    csr_expect(12'h00C, 32'd0);
+    csr_expect(12'h180, 32'd0);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 7; k++) begin
+        csr_expect(12'(256 + 32 * b + 4 * k), 32'd0);
+      end
+    end
+  endtask
+
   task automatic test_resets();
     int clk_length;
     int csr_length;
@@ -2904,12 +3011,14 @@ module sf_slice_tb;
     schedule_oldest = 1'b0;
 
     $display("bench: rst_n alone in mid-traffic");
+    raise_counters();
     csr_write_reg(12'h004, 32'h3);
     csr_write_reg(12'h014, 32'h0F);
     run_traffic(urange(200, 800), 90, 50);
     do_reset(0);
     wait_ready();
     check_defaults();
+    check_counters_cleared();
     run_traffic(300, 90, 50);
     check_drained();
 

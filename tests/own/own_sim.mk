@@ -10,7 +10,7 @@ SCAN_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco
 SCAN_NETLIST_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.v
 SCAN_JOBS ?= 2
 
-.PHONY: fourstate fourstate-bad scan-shift $(OWN_SIM_LEVELS:%=scan-shift-%) scan-shift-bad
+.PHONY: fourstate fourstate-bad fourstate-gates scan-shift $(OWN_SIM_LEVELS:%=scan-shift-%) scan-shift-bad gated-resets gated-resets-bad
 
 fourstate:
 	python3 scripts/fourstate.py
@@ -20,6 +20,12 @@ fourstate-bad:
 	python3 scripts/fourstate.py --patch tests/cases/fourstate_bad.patch --build $(OWN_SIM_BUILD)/fourstate_bad; \
 	  status=$$?; test $$status -eq 1 || { echo "fourstate-bad: expected exit 1, got $$status"; exit 1; }
 	@echo "fourstate-bad: the lost reset was found"
+
+# Expect exit 1 with every clock gate's forced enable during reset removed
+fourstate-gates:
+	python3 scripts/fourstate.py --patch tests/cases/no_forced_gate_enables.patch --build $(OWN_SIM_BUILD)/fourstate_gates; \
+	  status=$$?; test $$status -eq 1 || { echo "fourstate-gates: expected exit 1, got $$status"; exit 1; }
+	@echo "fourstate-gates: the counters behind closed clock gates were found"
 
 scan-shift: $(OWN_SIM_LEVELS:%=scan-shift-%)
 
@@ -41,3 +47,19 @@ scan-shift-bad:
 	  status=$$?; test $$status -eq 1 || { echo "scan-shift-bad: $$fault expected exit 1, got $$status"; exit 1; }; \
 	done
 	@echo "scan-shift-bad: both planted faults were found"
+
+# Reset flops behind clock gates in each synthesized netlist
+GATED_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/base/1_2_yosys.v
+GATED_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/base/1_2_yosys.v
+GATED_NETLIST_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v
+
+gated-resets:
+	python3 scripts/gated_resets.py --netlist $(GATED_NETLIST_sf_bank) --reset rst_n
+	python3 scripts/gated_resets.py --netlist $(GATED_NETLIST_sf_frontend) --reset rst_n
+	python3 scripts/gated_resets.py --netlist $(GATED_NETLIST_sf_slice) --reset rst_n --reset rst_csr_n
+
+# Expect exit 1 on a reset flop whose clock gate the reset leaves closed
+gated-resets-bad:
+	python3 scripts/gated_resets.py --netlist tests/cases/gated_resets_bad.v --reset rst_n; \
+	  status=$$?; test $$status -eq 1 || { echo "gated-resets-bad: expected exit 1, got $$status"; exit 1; }
+	@echo "gated-resets-bad: the closed clock gate was found"

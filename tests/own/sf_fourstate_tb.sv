@@ -315,6 +315,10 @@ module sf_fourstate_tb;
     read_register(12'h008, STATUS_READY, "STATUS");
     read_register(12'h000, BLOCK_ID, "ID");
 
+    // Read two event counters, whose flops sit behind clock gates that reset must open
+    read_register(12'h00C, 32'h0, "MASK_REFUSED");
+    read_register(12'h100, 32'h0, "bank 0 HINT_DROPPED");
+
     repeat (SETTLE_CYCLES) @(negedge clk);
     if (failures == 0) begin
       $display("FOURSTATE PASS");

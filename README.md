@@ -56,10 +56,53 @@ on the SRAM macros rest on their typical-only Liberty and are estimates.
 | Static IR drop | within 3% per rail (1.5% per level) | bank 0.77% VDD, 0.89% VSS; front end 0.40%, 0.38%; top 1.85%, 2.16% (over its 1.5%), so bank and top add to 2.62% and 3.05% | runs 019, 020 and 022 |
 | DRC, LVS | clean beyond a stock block's markers | bank and front end pass; top LVS finds 1 short (`test_mode` into bank 1) | runs 019, 020 and 022 |
 | Coverage (lines, branches) | at least 90% | 100% and 100% at every level (exclusions with reasons) | sign-off runs 019 to 022 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | bank 26 and 20, front end 28 and 19, top 28 and 17 | signoff mutants run, commit `ae292be` |
-| Four-state reset simulation (Icarus) | no control output unknown after reset | passes; fails on a planted lost reset | `make fourstate fourstate-bad` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | bank 26 and 20, front end 28 and 19, top 29 and 18 | signoff mutants run, bank at commit `ae292be`, front end and top with the stale-follow test (see Mutant survivors) |
+| Four-state reset simulation (Icarus) | no control output unknown after reset | passes; fails on a planted lost reset and with the clock gates' forced enables removed | `make fourstate fourstate-bad fourstate-gates` |
 | Scan shift through every chain | every chain shifts | every chain passes on the final netlists: bank 2 x 1,548 flops, front end 3,020 and 3,019, the slice's 12 chains (21,187 scan flops; chain 10: 2,722, chain 11: 42) | `make scan-shift-<level>`, runs 019, 020 and 022 |
 | Flat timing across the hierarchy | setup and hold met | setup -194.6 ps, hold -191.3 ps at SS and -220.2 ps at FF | `make flat-timing`, run 022 |
+
+## Mutant survivors
+
+The top's `--only mutants` run first left four survivors. The front end's
+stale `fill_pending` follow bit (`rtl/sf_fe_ingress.sv:285`, hint slot 1
+against request slot 5) held a new request behind an unrelated hint. The
+directed case "read in a request slot that a waiting hint matched before"
+now puts a read through every request slot, queues an LruHint of the same
+line in every hint slot, and requires the next read of a third bank to meet
+the 14-cycle idle latency, which kills it (24 cycles). The counts went from
+29 of 30 and 17 of 20 to 29 of 30 and 18 of 20.
+
+Two survivors in bank 2 are equivalent. Inverting `held_valid_q`
+(`rtl/sf_bank.sv:371`) or bit 1 of the hint queue's `head_q`
+(`rtl/sf_bank_hint_queue.sv:31`) inverts the value that every reader,
+including the register's own next-state logic, sees. A held value is then
+written back inverted, so the bit toggles in every cycle without an update,
+and reset leaves it inverted in the first cycle after release, when
+`write_phase_q` is 0. Both registers change only in issue-slot cycles
+(`write_phase_q` high), since a pop, a taken held request and a hold found in
+S1 all fall there. Everything that reads them acts only in those cycles,
+because the issue and pop decisions need `issue_slot` and the S0 register's
+gate opens only on an issue or in reset. In every issue slot the mutant
+therefore shows the original value, and in every other cycle the inverted
+one, which nothing uses. During reset
+the S0 register loads a different operation, but its valid bit is cleared
+and the operation is loaded again before it is used. No pin sequence can
+tell the two apart. The tool's proof did not finish within its time limit.
+
+One survivor stays open. With `at_least_two` missing one term
+(`rtl/sf_fe_ingress.sv:62`), the front end sends a third request in a cycle
+in which the two older eligible requests sit one in slots 4k or 4k+1 and one
+in 4k+2 or 4k+3. The request then leaves one cycle early. At the pins this
+shows only as a same-line hint that arrives in that cycle not being marked
+`fill_pending`, and a test must know the cycle, which depends on when the
+banks return their credits and is not visible at the pins.
+
+The front end's own run draws other mutants and left three survivors, which
+the new case does not kill: a bit of `hint_mark` stuck at 1 (the mark is
+unused by revision A's bank, so no pin shows it), a result FIFO's
+`head_blocked` read of the wrong entry, and the response arbiter's
+round-robin pointer that stops moving. The last two still need tests. The
+front end stays at 28 of 30 and 19 of 20.
 
 ## What is closed and what is open
 
@@ -69,13 +112,17 @@ Closed:
   specification, with its reference model, and a bank-level test of the tag
   parity rules (`tests/unit/`). It passes on the RTL and on the bank's
   netlists from random starts.
+- The `cells` limits in `signoff/*.limits.toml` are the specification's
+  ceilings at twice each level's planned count, since synthesis settings
+  alone move a count by about half (doc/specification.rst, section Levels,
+  with each level's synthesized count).
 - Two Murphi models of the protocol and of the bank pipeline (`model/`,
   `make model`, run outside CI). Their findings are in the specification.
 - Constraints by mode for every level (`constraints/`), and the flow to GDS
   at every level with the project's own floorplan, macro, pin, power-grid,
   scan, clock, routing and ECO scripts (`flow/`).
 - The project's own checks (`tests/own/`, `scripts/`): four-state reset
-  simulation, scan shift, flat timing and clock arrival, and the targets that
+  simulation, reset flops behind clock gates, scan shift, flat timing and clock arrival, and the targets that
   `signoff` does not measure (utilization, channels, SLVT, IR split). Each is
   shown to fail on a planted fault.
 
@@ -95,9 +142,6 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Flat timing, the clock report and the IR split fail on the routed slice,
   with the top's figures above (project rows in `signoff/pending`).
 - Revision B (patch, parking buffer) is specified but not built.
-- The specification's limits set `cells` to twice the requirements'
-  planned sizes (for example 40,000 for the bank's 20,000). This is listed
-  in `signoff/pending` and left as it is.
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
