@@ -48,12 +48,14 @@ final-partitions:
 final-top:
 	$(MAKE) views VIEW_SOURCE=final
 	$(MAKE) synth-sf_slice
-	$(call top_make) finish
+	$(call top_make) cts
+	$(MAKE) route-sf_slice finish-sf_slice
+	$(MAKE) eco-sf_slice
 	$(MAKE) power-sources-sf_slice
 signoff-levels:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/route_$$level; done
 own-checks:
-	$(MAKE) -k fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
+	$(MAKE) -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad
 
 clean:
@@ -68,9 +70,10 @@ include tests/unit/unit.mk
 include tests/own/own_sta.mk
 include tests/own/own_targets.mk
 include tests/own/own_sim.mk
+include tests/own/own_census.mk
 
 # Layout picture of the routed top with the partitions' own cells drawn in
-PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/base/6_final.odb
+PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/$(FINAL_VARIANT_sf_slice)/6_final.odb
 picture:
 	SF_PICTURE_ODB=build/flow/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_sf_bank)/6_final.odb SF_PICTURE_BOXES=build/sf_bank.boxes \
 	  openroad -no_init -exit flow/scripts/dump_boxes.tcl > /dev/null
@@ -80,4 +83,5 @@ picture:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py --boxes build/sf_slice.boxes \
 	  --inlay sf_bank=build/sf_bank.boxes sf_frontend=build/sf_frontend.boxes --png doc/images/sf_slice_placed.png
 include flow/route.mk
+include flow/handoff.mk
 include flow/rev_b.mk

@@ -85,10 +85,12 @@ set right_edge [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set south_top 0.0
 set bank_bottom 1e9
 set north_bottom 0.0
+set south_box {}
 foreach box [partition_boxes] {
   lassign $box x0 y0 x1 y1
   if {$x0 < $port_x && $x1 > $port_x && $y0 < $port_y + 10.0} {
     set south_top [expr {max($south_top, $y1)}]
+    set south_box $box
     continue
   }
   if {$x1 <= $port_x + 10.0} { set left_edge [expr {max($left_edge, $x1)}] }
@@ -115,8 +117,18 @@ $register_root setLocation [ord::microns_to_dbu [expr {$port_x + 2.0}]] [ord::mi
 $register_root setPlacementStatus PLACED
 [$register_root findITerm A] connect $root_out
 [$register_root findITerm Y] connect $register_net
-set south_hub [buffer_path $register_net [list [list [expr {$port_x + 2.0}] [expr {$port_y + 1.5}]] \
-  [list $trunk_x [expr {$port_y + 1.5}]] [list $trunk_x $south_hub_y]] $trunk_step $trunk_master clock_trunk_south]
+# Take the trunk round the nearer end of the partition over the port. Left to the router, the
+# straight line over it became an unbuffered detour of 220 um on M2 and M3 (128 ps at FF).
+set south_points [list [list [expr {$port_x + 2.0}] [expr {$port_y + 1.5}]]]
+if {$south_box ne {}} {
+  lassign $south_box x0 y0 x1 y1
+  set side [expr {$port_x - $x0 < $x1 - $port_x ? $x0 - 1.5 : $x1 + 1.5}]
+  lappend south_points [list $side [expr {$port_y + 1.5}]] [list $side $south_hub_y]
+} else {
+  lappend south_points [list $trunk_x [expr {$port_y + 1.5}]]
+}
+lappend south_points [list $trunk_x $south_hub_y]
+set south_hub [buffer_path $register_net $south_points $trunk_step $trunk_master clock_trunk_south]
 set north_hub [buffer_path $south_hub [list [list $trunk_x $south_hub_y] [list $trunk_x $north_hub_y]] \
   $trunk_step $trunk_master clock_trunk_north]
 
