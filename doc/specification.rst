@@ -867,24 +867,25 @@ need fewer hold buffers. The partition's constraints are read again once its
 tree is built, so that its port budgets count from the mean register arrival.
 Clock wires are estimated on M5 and routed on M4 to M6.
 
-.. list-table:: Partition clock trees at SS, on the flow's wire estimates
+.. list-table:: Partition clock trees at SS
    :header-rows: 1
 
    * - Level
-     - Insertion delay
-     - Skew
-     - Run
+     - Insertion delay, flow's estimate
+     - Skew, flow's estimate
+     - Insertion delay, routed
    * - ``sf_bank``
-     - 324 ps
+     - 324 ps (run 015)
      - 51 ps
-     - 015
+     - 300.3 ps (run 019)
    * - ``sf_frontend``
-     - 262 ps
+     - 262 ps (run 014)
      - 34 ps
-     - 014
+     - 233.9 ps (run 023)
 
-The top delivers ``clk`` to each partition pin earlier by these delays. They
-are estimates until the partitions are routed and extracted.
+The top delivers ``clk`` to each partition pin earlier by the routed delays,
+which the partitions' views record as the mean register arrival from the clock
+pin, one file for each corner.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -1118,6 +1119,19 @@ and the first routed sign-off runs of every level found no fault in it: the gate
 of run 018 were the testbench's own (run 019). From now on a change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, and the run or test is named in its commit.
 Revision B is a patch in ``eco/`` on this frozen RTL.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``759dadd``
+     - Each of the front end's hint lanes (``bank_hint_data``) loads only when
+       its lane is dispatched.
+     - Run 020: output setup -183.2 ps at ``bank_hint_data[145]``, launched by
+       a register of another lane. The four lanes loaded the same value every
+       cycle, so synthesis merged them into one register per bit (run 023).
 
 Open values
 -----------
