@@ -56,14 +56,19 @@ timing-cts-sf_bank_b:
 	$(call flow_make,$(REV_B_LEVEL)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=4_cts_timing_shift SF_REPORT_STAGE=4_cts SF_REPORT_MODE=shift
 LOOP_STAGE ?= 3_place
+LOOP_VARIANT ?= base
 loop-timing-sf_bank_b:
-	$(call flow_make,$(REV_B_LEVEL)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/rev_b_loop_timing.tcl \
+	$(call flow_make,$(REV_B_LEVEL)) FLOW_VARIANT=$(LOOP_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/rev_b_loop_timing.tcl \
 	  RUN_LOG_NAME_STEM=$(LOOP_STAGE)_loop_timing SF_REPORT_STAGE=$(LOOP_STAGE)
 clean-sf_bank_b:
 	rm -rf $(REV_B_BUILD)/$(REV_B_LEVEL)
 
 # Routing, finishing and the ECO rounds, as for revision A
 ECO_ROUNDS_sf_bank_b = base:eco eco:eco2
+
+# Repair hold to 5 ps above the constraints' 8 ps uncertainty. With A's 20 ps the first round
+# inserted 889 hold buffers, and 24 of them found no room beside the locked cells (DPL-0036).
+%-sf_bank_b: export SF_ECO_HOLD_MARGIN = 5
 FINAL_VARIANT_sf_bank_b = eco2
 # The ECO rules name their folders when they are defined, so B's folder is set around them.
 $(eval $(call route_level,$(REV_B_LEVEL)))

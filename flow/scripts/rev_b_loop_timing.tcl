@@ -12,7 +12,16 @@ if {$::env(SF_REPORT_STAGE) ne "3_place"} {
 }
 unset -nocomplain ::env(SF_SCAN_FREE)
 read_sdc $::env(SF_SDC)
-estimate_parasitics -placement
+
+# Take the extracted parasitics of a routed stage, else placement estimates
+set spef $::env(RESULTS_DIR)/$::env(SF_REPORT_STAGE).spef
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Gather the loop's registers and macro pins
 set read_data [get_pins */rd_out*]
