@@ -42,9 +42,9 @@ PARTITIONS := sf_bank sf_frontend
 signoff:
 	$(MAKE) final-partitions
 	$(MAKE) final-top
-	$(MAKE) -k signoff-levels own-checks
+	$(MAKE) -k signoff-levels own-checks signoff-sf_bank_b
 final-partitions:
-	for level in $(PARTITIONS); do $(call flow_make,$$level) finish && $(MAKE) eco-$$level || exit 1; done
+	$(MAKE) -j 2 $(PARTITIONS:%=final-%)
 final-top:
 	$(MAKE) views VIEW_SOURCE=final
 	$(MAKE) synth-sf_slice

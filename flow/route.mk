@@ -3,7 +3,12 @@
 SIGNOFF_JOBS ?= 4
 
 define route_level
-.PHONY: route-$(1) finish-$(1) timing-route-$(1) signoff-route-$(1)
+.PHONY: route-$(1) finish-$(1) final-$(1) base-$(1) timing-route-$(1) signoff-route-$(1)
+# The level built from synthesis to its routed GDS (base-), and then its ECO rounds (final-)
+base-$(1):
+	$$(call flow_make,$(1)) finish
+final-$(1): base-$(1)
+	$$(MAKE) --no-print-directory -C $(SF_ROOT) eco-$(1)
 # Route from the saved tree database. Global routing stops the run on overflow.
 route-$(1):
 	$$(call flow_make,$(1)) do-route
@@ -32,15 +37,25 @@ ECO_ROUNDS_sf_frontend = base:eco
 # margins (hold 20 ps, slew 25%) its ECO added 661 hold buffers and rerouted 21,318 nets, so it
 # repairs with small margins that cover only the rerouted wires.
 ECO_SETTINGS_sf_frontend = SF_ECO_HOLD_MARGIN=3 SF_ECO_SLEW_MARGIN=10 SF_ECO_SETUP_MARGIN=10
+# Its incremental routes of 1,295 nets then stopped on pins without access (DRT-1231) in three
+# rounds, so its ECO swaps threshold-voltage flavours alone, which changes no wire.
+ECO_KIND_sf_frontend = vt
 FINAL_VARIANT_sf_bank = eco2
 FINAL_VARIANT_sf_frontend = eco
 
 define eco_level
-.PHONY: eco-$(1) eco-round-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
+.PHONY: eco-$(1) eco-round-$(1) eco-vt-round-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
 eco-$(1):
 	for round in $(ECO_ROUNDS_$(1)); do \
-	  $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-round-$(1) ECO_FROM=$$$${round%:*} ECO_VARIANT=$$$${round#*:} || exit 1; \
+	  $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-$(if $(filter vt,$(ECO_KIND_$(1))),vt-)round-$(1) \
+	    ECO_FROM=$$$${round%:*} ECO_VARIANT=$$$${round#*:} || exit 1; \
 	done
+eco-vt-round-$(1):
+	mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_VARIANT)
+	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_vt SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM) $(ECO_SETTINGS_$(1))
+	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-6_report
+	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-gds
 eco-round-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_VARIANT)
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \

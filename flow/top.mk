@@ -115,7 +115,7 @@ power-sources-$(TOP_LEVEL):
 ECO_ROUNDS_$(TOP_LEVEL) = base:eco
 FINAL_VARIANT_$(TOP_LEVEL) = eco
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
-.PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL)
+.PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
 eco-$(TOP_LEVEL):
 	for round in $(ECO_ROUNDS_$(TOP_LEVEL)); do \
 	  $(MAKE) --no-print-directory -C $(SF_ROOT) eco-round-$(TOP_LEVEL) ECO_FROM=$${round%:*} ECO_VARIANT=$${round#*:} || exit 1; \
@@ -125,6 +125,8 @@ eco-round-$(TOP_LEVEL):
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl \
 	  SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
+	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(TOP_LEVEL) ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT)
+eco-route-$(TOP_LEVEL):
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM)
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
