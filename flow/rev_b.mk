@@ -20,7 +20,7 @@ rev_b_results = $(REV_B_BUILD)/$(REV_B_LEVEL)/results/asap7/$(REV_B_LEVEL)
 
 .PHONY: inputs-sf_bank_b synth-sf_bank_b floorplan-sf_bank_b place-sf_bank_b cts-sf_bank_b redo-floorplan-sf_bank_b \
   redo-place-sf_bank_b redo-cts-sf_bank_b timing-sf_bank_b timing-cts-sf_bank_b loop-timing-sf_bank_b \
-  clean-sf_bank_b frozen-sf_bank_b frozen-bad
+  clean-sf_bank_b frozen-sf_bank_b frozen-bad signoff-sf_bank_b
 
 # Check for the patched RTL and revision A's database
 inputs-sf_bank_b:
@@ -99,3 +99,12 @@ frozen-bad:
 	  ! grep "^DIFF " $$log | grep -v -q "^DIFF $$kind " || { echo "frozen-bad: $$name found other differences"; exit 1; }; \
 	done
 	@echo "frozen-bad: both planted faults found"
+
+# Revision B's bank in make signoff, once revision A's final bank is built: the patched sources, the
+# flow to GDS and both ECO rounds, then sign-off and the two compares
+signoff-sf_bank_b:
+	$(MAKE) --no-print-directory -C $(SF_ROOT) rev-b
+	$(MAKE) --no-print-directory -C $(SF_ROOT) inputs-sf_bank_b
+	$(call flow_make,$(REV_B_LEVEL)) finish
+	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-sf_bank_b
+	$(MAKE) --no-print-directory -C $(SF_ROOT) -k signoff-route-sf_bank_b frozen-sf_bank_b frozen-bad
