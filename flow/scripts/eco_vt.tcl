@@ -13,13 +13,15 @@ read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Constraints as the flow uses them, and the routed parasitics in each corner
-set ::clock_tree_built 1
-read_sdc $::env(SF_SDC)
-set_propagated_clock [all_clocks]
+# Read the routed parasitics into each corner before the constraints. The port budgets count from the
+# register nearest the mean clock arrival, and chosen without parasitics that register came 14 ps
+# off sign-off's, which hid input hold misses of -12.6 ps at SS.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SF_SDC)
+set_propagated_clock [all_clocks]
 
 # Report setup and hold
 proc summary {label} {
@@ -36,73 +38,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Start the global router's incremental mode, which the resizer reports its swaps to; it
-# crashed in addDirtyNet without it. The routed wires are kept, since no net is routed again.
-source $::env(SF_SCRIPTS)/route_layers.tcl
-global_route -start_incremental
-
-# Swap flavours on the failing paths
+# Swap one cell at a time to a faster flavour of the same cell, on the paths short of setup, and
+# keep a swap only where total negative slack improves and hold keeps its margin. The resizer's own
+# swap with -match_cell_footprint also traded hold cells (HB4xp67) for buffers of the same size,
+# whose pins lie elsewhere, which left 110 nets open and hold at -18 ps at sign-off.
 set setup_margin [expr {[info exists ::env(SF_ECO_SETUP_MARGIN)] ? $::env(SF_ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(SF_ECO_HOLD_MARGIN)] ? $::env(SF_ECO_HOLD_MARGIN) : 3}]
-proc swap_setup {margin} {
-  repair_timing -setup -setup_margin $margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -skip_buffer_removal -skip_size_down -repair_tns 100 -verbose
-}
-swap_setup $setup_margin
-summary "after the swap"
-
-# Undo the swaps on paths that now miss hold, keep those cells as they were, and swap again.
-# A faster flavour on a path shared by a setup and a hold endpoint took hold from +7.3 to -13.0 ps
-# in the first try, since the swap does not look at hold.
-set kept {}
-for {set round 1} {$round <= 4} {incr round} {
-  set reverted 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
-                      -group_path_count 1000 -endpoint_path_count 10] {
-    foreach pin [[$path_end path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} continue
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL"} continue
-      set name [$inst getName]
-      if {![dict exists $before $name]} continue
-      set master [lindex [dict get $before $name] 0]
-      if {$master eq [[$inst getMaster] getName]} continue
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-      set_dont_touch [get_cells $name]
-      lappend kept $name
-      incr reverted
-    }
-  }
-  if {$reverted == 0} break
-  puts "Round $round: undid $reverted swaps on paths within $hold_margin ps of hold"
-  swap_setup $setup_margin
-  summary "after round $round"
-}
-# Try the faster flavours one cell at a time on paths still short of setup, and keep a swap only
-# where total negative slack improves and hold keeps its margin. After the undo above, two input
-# paths of the front end share their cells with hold paths of the same ports.
 proc flavours {master} {
   regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master match stem flavour
   set faster [dict get {R {L SL} L {SL} SL {}} $flavour]
   return [lmap flavour $faster {string cat $stem $flavour}]
 }
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set tried [dict create]
 set trials 0
-set kept_trials 0
-while {[sta::worst_slack_cmd max] < 0 && $trials < 400} {
+set kept 0
+set setup_target [expr {$setup_margin * 1e-12}]
+set hold_target [expr {$hold_margin * 1e-12}]
+while {[sta::worst_slack_cmd max] < $setup_target && $trials < 2000} {
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} continue
-      set name [get_full_name $cell]
+      set name [sta::get_full_name [$pin instance]]
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [dict exists $tried $name] || ![dict exists $before $name]} continue
-      if {![regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName]]} continue
-      if {[$inst isDoNotTouch]} {
-        unset_dont_touch $cell
-      }
+      if {$inst eq "NULL" || [dict exists $tried $name]} continue
+      if {![regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]] || [drives_clock $inst]} continue
       lappend candidates $name
     }
   }
@@ -110,33 +78,30 @@ while {[sta::worst_slack_cmd max] < 0 && $trials < 400} {
   if {$candidates eq {}} break
   foreach name $candidates {
     dict set tried $name 1
-    set inst [$block findInst $name]
-    set original [[$inst getMaster] getName]
+    set original [[[$block findInst $name] getMaster] getName]
     foreach master [flavours $original] {
       set tns [sta::total_negative_slack_cmd max]
       set wns [sta::worst_slack_cmd max]
       replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
       incr trials
-      if {[sta::worst_slack_cmd min] >= $hold_margin * 1e-12 && [sta::total_negative_slack_cmd max] > $tns
-          && [sta::worst_slack_cmd max] >= $wns} {
+      if {[sta::worst_slack_cmd min] >= $hold_target && [sta::worst_slack_cmd max] >= $wns
+          && ([sta::total_negative_slack_cmd max] > $tns || [sta::worst_slack_cmd max] > $wns)} {
         set original $master
-        incr kept_trials
+        incr kept
       } else {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
       }
     }
   }
+  summary "after $trials trials"
 }
-puts "Tried $trials single swaps and kept $kept_trials"
-summary "after the single swaps"
+puts "Tried $trials swaps and kept $kept"
+summary "after the swaps"
 if {[sta::worst_slack_cmd min] < 0} {
   puts "Warning: hold misses remain after the swaps"
 }
-foreach name $kept {
-  unset_dont_touch [get_cells $name]
-}
 
-# Hold the result to swaps alone: no cell added, removed or moved, and no footprint changed
+# Hold the result to swaps alone: no cell added, removed or moved, and no cell but its flavour changed
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -148,10 +113,11 @@ foreach inst [$block getInsts] {
     error "the swap moved cell $name"
   }
   if {$master ne [[$inst getMaster] getName]} {
-    set old [[ord::get_db] findMaster $master]
-    set new [$inst getMaster]
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      error "the swap changed the footprint of $name from $master to [$new getName]"
+    set new [[$inst getMaster] getName]
+    regsub {_(SL|L|R)$} $master "" old_stem
+    regsub {_(SL|L|R)$} $new "" new_stem
+    if {$old_stem ne $new_stem} {
+      error "the swap changed $name from $master to $new, not only its flavour"
     }
     incr swapped
   }

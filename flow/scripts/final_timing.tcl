@@ -4,12 +4,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Time one mode from its own constraints, scan enable held by case analysis
-set mode [expr {[info exists ::env(SF_REPORT_MODE)] ? $::env(SF_REPORT_MODE) : "func"}]
-set ::clock_tree_built 1
-unset -nocomplain ::env(SF_SCAN_FREE)
-read_sdc [string map [list _func.sdc _$mode.sdc] $::env(SF_SDC)]
-
 # Read the parasitics into each corner. Read once for all corners, as the stock final report
 # does, they left the fast corner's hold a few ps off sign-off's.
 set spef $::env(RESULTS_DIR)/6_final.spef
@@ -17,6 +11,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 puts "Read $spef into corners $::env(CORNERS)"
+
+# Time one mode from its own constraints, scan enable held by case analysis. Read them after the
+# parasitics, so that the port budgets count from the same register as sign-off's.
+set mode [expr {[info exists ::env(SF_REPORT_MODE)] ? $::env(SF_REPORT_MODE) : "func"}]
+set ::clock_tree_built 1
+unset -nocomplain ::env(SF_SCAN_FREE)
+read_sdc [string map [list _func.sdc _$mode.sdc] $::env(SF_SDC)]
 
 set report_name $::env(REPORTS_DIR)/6_final_timing_$mode.txt
 set report [open $report_name w]
