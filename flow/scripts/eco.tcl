@@ -13,13 +13,16 @@ read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Read the routed parasitics before the constraints, since the port budgets count from the register
+# nearest the mean clock arrival, and without parasitics another register is chosen than sign-off's
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
 # Constraints as the flow uses them: scan enable free, so that shift paths get hold repair
 set ::clock_tree_built 1
 read_sdc $::env(SF_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
-}
 
 set report_name $::env(REPORTS_DIR)/6_eco.txt
 set report [open $report_name w]
