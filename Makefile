@@ -47,8 +47,7 @@ final-partitions:
 	$(MAKE) -j 2 $(PARTITIONS:%=final-%)
 final-top:
 	$(MAKE) views VIEW_SOURCE=final
-	$(MAKE) synth-sf_slice
-	$(call top_make) cts
+	$(MAKE) tree-sf_slice
 	$(MAKE) route-sf_slice finish-sf_slice
 	$(MAKE) eco-sf_slice
 	$(MAKE) power-sources-sf_slice

@@ -75,9 +75,12 @@ clean-$(TOP_LEVEL):
 	rm -rf $(TOP_BUILD)/$(TOP_LEVEL)
 
 # Clock tree, routing and finishing of the top, each from the saved database of the stage before
-.PHONY: cts-$(TOP_LEVEL) route-$(TOP_LEVEL) finish-$(TOP_LEVEL) timing-cts-$(TOP_LEVEL) timing-route-$(TOP_LEVEL)
+.PHONY: cts-$(TOP_LEVEL) tree-$(TOP_LEVEL) route-$(TOP_LEVEL) finish-$(TOP_LEVEL) timing-cts-$(TOP_LEVEL) timing-route-$(TOP_LEVEL)
 cts-$(TOP_LEVEL):
 	$(call top_make) do-cts
+# The top from synthesis through its clock tree, on the partitions' views as they stand
+tree-$(TOP_LEVEL): synth-$(TOP_LEVEL)
+	$(call top_make) cts
 route-$(TOP_LEVEL):
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 finish-$(TOP_LEVEL):
