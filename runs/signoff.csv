@@ -23,15 +23,15 @@ sf_frontend,bench_latency_cycles,12
 sf_frontend,bench_pt_latency_cycles,2
 sf_frontend,bench_req_per_kcycle,1000
 sf_frontend,bench_req_per_kcycle_random,999
-sf_frontend,cell_area_um2,4573.51
+sf_frontend,cell_area_um2,4183.42
 sf_frontend,core_area_um2,6501.22
 sf_frontend,die_area_um2,6740.33
 sf_frontend,excepted_endpoints,0
 sf_frontend,exceptions,2
-sf_frontend,hold_slack_ns,0.013346
+sf_frontend,hold_slack_ns,0.010362
 sf_frontend,period_ns,0.909
-sf_frontend,power_mw,9.57848
-sf_frontend,setup_slack_ns,-0.183234
-sf_frontend,synth_cells,19523
-sf_frontend,timed_endpoints,25478
-sf_frontend,wire_length_um,203267
+sf_frontend,power_mw,9.60803
+sf_frontend,setup_slack_ns,0.003736
+sf_frontend,synth_cells,19527
+sf_frontend,timed_endpoints,26066
+sf_frontend,wire_length_um,198878
