@@ -93,3 +93,101 @@ Global routing ended with no overflow, M2 at 58% of its derated tracks. Detailed
 with no marker after its stubborn-tile passes::
 
    iteration 0: 13,941, 1: 2,731, 2: 2,213, 3: 107, 4: 12, then 12, 1, 1 and 0
+
+The routed front end missed setup by 24.0 ps on 18 endpoints, all inputs from the bank response
+and snoop lanes into ``g_bank[0].u_result``, with hold at +7.3 ps.
+
+ECO
+---
+
+Three incremental routes of a repair round stopped on pins without access (DRT-1231), so the
+front end's ECO (``flow/scripts/eco_vt.tcl``, ``make eco-sf_frontend``) changes no wire. It swaps
+cells to a faster threshold-voltage flavour of the same cell, whose layout differs only in its
+implant layers. Three versions were run on the same routed database.
+
+The resizer's own swap (``repair_timing -setup -match_cell_footprint`` with every other move
+skipped) met setup but took hold to -13.0 ps on 18 endpoints. Undoing the swaps on paths within
+3 ps of hold and swapping again gave setup -2.4 ps and hold +3.5 ps, and single swaps then gave
++1.6 ps. Sign-off of that database failed on routing, LVS and parasitics with 110 open nets, and on
+hold::
+
+   fail opens: 110 of 22513 nets open: bank_snp_data[48] (hold4179/A on M1 at 48.151 28.422 um
+     does not reach port bank_snp_data[48]), ...
+   fail hold/func/FF: -0.018473 ns (at least 0), bank_snp_data[48] to g_bank[0].u_result.snp_in[48]$_DFF_P_/D
+
+Two causes were found. The footprint match had traded hold cells (``HB4xp67_ASAP7_75t_R``) for
+buffers of the same size (``BUFx4_ASAP7_75t_SL``), whose input pin lies elsewhere in the cell, so
+the routed wire no longer reached it and the hold delay was gone. And the ECO had read the SDC
+before the parasitics, so the port budgets counted from another register than sign-off's
+(``at_mean_arrival`` picks the register nearest the mean arrival), 14 ps earlier at SS.
+
+The ECO now reads the parasitics first and swaps one cell at a time itself, to the next faster
+flavour of the same cell, on every path short of its 10 ps setup margin. A swap is kept only where
+it improves setup and hold keeps 3 ps, and cells that drive a clock net are left alone. The script
+stops with an error if a cell was added, moved or changed in anything but its flavour::
+
+   routed: setup WNS -30.9 ps TNS -287.9 ps (30 endpoints), hold WNS 10.4 ps (0 endpoints)
+   Tried 196 swaps and kept 33
+   after the swaps: setup WNS 1.8 ps TNS 0.0 ps (0 endpoints), hold WNS 10.4 ps (0 endpoints)
+
+.. list-table:: Front end ECO, flow against sign-off on the same database (SS setup, worst hold)
+   :header-rows: 1
+
+   * - Database
+     - Flow setup
+     - Flow hold
+     - Sign-off setup
+     - Sign-off hold
+   * - routed, SDC read before the parasitics
+     - -24.0 ps
+     - +7.3 ps
+     - not run
+     - not run
+   * - resizer swap, undo, single swaps
+     - +1.6 ps
+     - +3.5 ps
+     - met
+     - -18.5 ps (FF), 110 open nets
+   * - own swap, parasitics first
+     - +1.8 ps
+     - +10.4 ps
+     - +3.7 ps
+     - +10.4 ps (FF)
+
+Sign-off of the final database (``build/signoff/route_sf_frontend``, commit ``6cd6074`` with the
+two closed rows taken out of ``signoff/pending``) gives SIGNOFF PASS with 28 checks::
+
+   SIGNOFF PASS sf_frontend: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table:: Front end, run 020 against this run, at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Run 020
+     - Run 023
+   * - Setup WNS, SS
+     - -183.2 ps
+     - +3.7 ps
+   * - Hold WNS, FF
+     - +13.3 ps
+     - +10.4 ps
+   * - Slew and capacitance pins over limit
+     - 8 and 2
+     - 0 and 0
+   * - Final cell area
+     - 4,573.5 um2
+     - 4,183.4 um2
+   * - Final utilization
+     - 70.3%
+     - 64.7%
+   * - Clock insertion (mean, SS), skew
+     - 262 ps, 34 ps
+     - 241.3 ps, 42.2 ps
+   * - IR drop
+     - 0.40%
+     - 0.53%
+   * - Mutants caught
+     - 28 of 30
+     - 28 of 30, 19 of 20 in control logic
+
+The two surviving mutants are listed in the README.

@@ -21,3 +21,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 020,sf_frontend,final,-183.2,,13.3,0,0,4574,routed and one ECO round: SIGNOFF OPEN on slack (output setup -183.2 ps) and electrical (8 slew pins to 650 ps; 2 capacitance pins); 24 checks pass
 021,sf_slice,cts,-67.9,,-48.0,,,,partition feeds of their own and chains restitched by clock arrival; hold deferred after 1300 to 1600 hold buffers overflowed global route (probe overflow 4607)
 022,sf_slice,final,-112.2,,-160.5,0,0,,routed top without an ECO: SIGNOFF FAIL on slack, electrical, clocks, macros, ir (2.16%), lvs (1 short), record; equiv, crossings, gatesim, drc pass
+023,sf_frontend,cts,3.4,,15.0,,,,lane registers of their own; chains restitched by leaf after the tree: 1182 hold cells
+023,sf_frontend,final,3.7,0.0,10.4,0,0,4183,flavour swap alone on the routed database (33 cells): SIGNOFF PASS (28 checks)
