@@ -930,7 +930,7 @@ onto the registers' mean arrival less the partition's insertion delay. A
 group or pin takes a delay cell only while it is early by more than half a
 cell's delay, so that the groups end within one cell of each other. The
 chains are then stitched again by clock leaf. The routed top's ECO repeats the
-tap and partition balance on its extracted parasitics before it repairs hold.
+leaf, tap and partition balance on its extracted parasitics before it repairs hold.
 
 The trunk goes round the front end because the router, given a straight line
 over it, took the net round the front end anyway, unbuffered on M2 and M3
