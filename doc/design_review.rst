@@ -287,6 +287,12 @@ revision A drops the hints.
    * - Two ``LruHint`` entries on one fill apply in the order parked.
      - ``parking``
      - fails
+   * - In every bank, sixteen fills each take eight or more ``LruHint``
+       entries of their core, so that replacement puts the youngest in each
+       entry in turn. Two later victims show that the fill takes exactly the
+       youngest position.
+     - ``parking``
+     - fails, with other victims
    * - Ten hints are parked in one bank. The two oldest are replaced and
        counted, and the other eight apply.
      - ``parking``
@@ -306,10 +312,20 @@ revision A drops the hints.
        (``pipeline_park_older_fill``).
      - ``parking``, ``parking_traffic``
      - passes, as it must
+   * - R1 with the re-read queued in the bank behind its ``CleanEvict``
+       while requests are held, in every pair of request-queue and
+       hint-queue slots and in every bank. Every ``CleanEvict`` is dropped.
+     - ``parking``
+     - passes, as it must
    * - A ``CleanEvict`` of a line that is gone from the filter arrives
        while an older ``Evict`` of its core for the line waits in the front
        end. An ``Evict`` is not the hint's own fill, so the hint is dropped,
        and the core's later fill of the line keeps its bit.
+     - ``parking``
+     - passes, as it must
+   * - A ``CleanEvict`` arrives while another core's fills of its line wait
+       in all eight slots of the bank's request queue. It is dropped, and its
+       core keeps its bit when it reads the line.
      - ``parking``
      - passes, as it must
    * - Second review case 3. A ``fill_pending`` ``CleanEvict`` waits in the

@@ -1,6 +1,6 @@
 diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
---- a/tb/sf_ref_model.sv	2026-12-23 07:06:00.763605469 +0000
-+++ b/tb/sf_ref_model.sv	2026-12-23 08:16:41.335089441 +0000
+--- a/tb/sf_ref_model.sv	2026-12-23 12:40:04.313476721 +0000
++++ b/tb/sf_ref_model.sv	2026-12-23 15:17:06.375880337 +0000
 @@ -27,6 +27,29 @@
  
    set_t sets [int];
@@ -135,9 +135,9 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
      case (kind)
        HINT_LRU: begin
 diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
---- a/tb/sf_slice_tb.sv	2026-12-23 07:06:00.763663027 +0000
-+++ b/tb/sf_slice_tb.sv	2026-12-23 08:29:13.329994282 +0000
-@@ -44,20 +44,35 @@
+--- a/tb/sf_slice_tb.sv	2026-12-23 12:40:04.313513650 +0000
++++ b/tb/sf_slice_tb.sv	2026-12-23 15:40:23.867711501 +0000
+@@ -44,20 +44,38 @@
  // | both resets with test_mode high | resets | credits, register defaults |
  // | scan shift on an idle slice, then both resets | csr | register defaults, a request answered |
  // | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
@@ -150,6 +150,9 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +// | revision B: CleanEvict of a gone line while an older Evict of its core waits | parking | dropped, later fill keeps its bit |
 +// | second review 3, fill_pending CleanEvict behind its fill in the front end | parking | exact model, victim |
 +// | revision B: hint right behind its fill in every arbiter phase | parking | parked equals applied |
++// | revision B: eight or more LruHints on one fill, each parking entry youngest in turn | parking | victims by recency, park_replaced |
++// | revision B: CleanEvict while another core's fills wait in every request-queue slot | parking | hint_dropped, snoops |
++// | R1 with the re-read queued behind the CleanEvict, in every pair of request and hint slots | parking | exact model, hint_dropped |
 +// | revision B: rst_n alone with hints parked, access in the first cycle after | parking, parking_traffic | no parked hint survives |
 +// | revision B: workload and stress with parking enabled | workload, stress | rates, parked covers applied and replaced |
  //
@@ -176,7 +179,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Bench sizes
    localparam int SNP_BUFFER      = 16;
    localparam int RSP_BUFFER      = 16;
-@@ -213,6 +228,7 @@
+@@ -213,6 +231,7 @@
    string test_name;
    int    seed = 1;
    int    errors = 0;
@@ -184,7 +187,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
    longint cycle = 0;
    longint csr_cycle = 0;
-@@ -276,6 +292,9 @@
+@@ -276,6 +295,9 @@
    int           slow_ack_core = -1;
    int           slow_ack_delay = 0;
  
@@ -194,7 +197,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Counts and shadow registers
    int         req_window = 0;
    int         hint_window = 0;
-@@ -333,7 +352,7 @@
+@@ -333,7 +355,7 @@
    function automatic void fail(input string text);
      errors++;
      $display("BENCH FAIL cycle %0d: %s", cycle, text);
@@ -203,7 +206,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
        $display("BENCH FAIL too many errors");
        $finish;
      end
-@@ -520,6 +539,9 @@
+@@ -520,6 +542,9 @@
      if (message.exact && !defer) begin
        predict(key);
      end
@@ -213,7 +216,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      push_message(message);
      return key;
    endfunction
-@@ -533,12 +555,35 @@
+@@ -533,12 +558,35 @@
      bank = int'(bank_of(request.la));
      prediction.key = key[22:0];
      prediction.outcome = model_request(request.op, key[22:18], request.la, way_mask[bank], policy);
@@ -249,7 +252,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Queue a hint at its core
    function automatic void accept_hint(input message_t message);
      longint cl;
-@@ -568,9 +613,10 @@
+@@ -568,9 +616,10 @@
      if (message.exact) begin
        int bank;
        bank = int'(bank_of(la));
@@ -261,7 +264,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      end
      push_message(message);
    endfunction
-@@ -580,6 +626,7 @@
+@@ -580,6 +629,7 @@
        command_t command;
        command = commands.pop_front();
        if (command.predict_only) begin
@@ -269,7 +272,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
          predict(key_of(command.message.core, command.message.tag));
        end else if (command.message.is_hint) begin
          accept_hint(command.message);
-@@ -669,12 +716,42 @@
+@@ -669,12 +719,42 @@
      return found;
    endfunction
  
@@ -312,7 +315,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      ln = get_line(la);
      chosen = 1'b0;
      kind = HINT_LRU;
-@@ -783,6 +860,7 @@
+@@ -783,6 +863,7 @@
      outstanding.delete();
      pending_line.delete();
      fill_key.delete();
@@ -320,7 +323,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      early_snoop.delete();
      backinv_at_pins.delete();
      for (int b = 0; b < 4; b++) begin
-@@ -1777,6 +1855,7 @@
+@@ -1777,6 +1858,7 @@
        csr_last_done = done;
        if (done && command.write) begin
          if (command.address[11:2] == 10'd1) begin
@@ -328,7 +331,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
            policy = command.data[3:0];
          end
          for (int b = 0; b < 4; b++) begin
-@@ -1891,10 +1970,18 @@
+@@ -1891,10 +1973,18 @@
      evict_percent = 8;
      unique_percent = 15;
      clean_percent = 30;
@@ -347,7 +350,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      if (req_rate < 1000) begin
        fail($sformatf("sustained request rate %0d per 1000 cycles is below one per cycle", req_rate));
      end
-@@ -2699,7 +2786,7 @@
+@@ -2777,7 +2867,7 @@
  
      // Reset values and read-only registers
      $display("bench: register reset values");
@@ -356,7 +359,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      csr_expect(12'h004, 32'hB, 32'hF);
      csr_expect(12'h008, 32'hF1, 32'hF1);
      csr_expect(12'h00C, 32'd0, 32'hFFFF);
-@@ -2716,10 +2803,10 @@
+@@ -2794,10 +2884,10 @@
        csr_expect(unmapped_addresses[i], 32'd0);
      end
      csr_write_reg(12'h000, 32'd0);
@@ -369,7 +372,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      csr_expect(12'h006, 32'hB, 32'hF);
  
      // Writable registers
-@@ -3066,11 +3153,579 @@
+@@ -3175,11 +3265,723 @@
      for (int b = 0; b < 4; b++) begin
        csr_expect(12'(256 + 32 * b + 4 * EVENT_ERROR_RESPONSE), 32'(errors_seen[b]), 32'hFFFF);
        for (int k = 1; k < 6; k++) begin
@@ -809,6 +812,135 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +    check_counters(1'b1);
 +  endtask
 +
++  // Positions of parked LruHints, read through victim choice. In each of 16 sets the fill's line lands in
++  // way 7, way 3 holds the position that the line should get and way 4 one less. The next fill evicts
++  // way 3, which wins the tie, and the one after evicts the line, so a position that comes out higher or
++  // lower changes a victim. Each fill takes eight or more LruHints of its core, so that a full buffer
++  // replaces its oldest entries and the youngest hint lands in each entry in turn. The older hints carry
++  // the complement of the youngest one's position, which is 8 in the odd sets and 7 in the even ones.
++  task automatic park_positions(input int b);
++    localparam int CASES = 2 * sf_ref_model::PARK_DEPTH;
++    logic [3:0] positions [CASES];
++    for (int c = 0; c < CASES; c++) begin
++      positions[c] = c % 2 == 0 ? 4'd8 : 4'd7;
++      for (int i = 0; i < 7; i++) begin
++        void'(send_request(5'(8 + i), OP_RD_SHARED, line_of(b, 1 + c, i)));
++      end
++    end
++    wait_quiet(10);
++    for (int c = 0; c < CASES; c++) begin
++      send_hint(5'd11, HINT_LRU, line_of(b, 1 + c, 3), positions[c]);
++      send_hint(5'd12, HINT_LRU, line_of(b, 1 + c, 4), positions[c] - 4'd1);
++    end
++    wait_quiet(10);
++
++    // Park the hints of each fill while it waits in the front end or in the bank's queue
++    for (int c = 0; c < CASES; c++) begin
++      logic [38:0] line;
++      int hints;
++      int key;
++      line = line_of(b, 1 + c, 7);
++      hints = sf_ref_model::PARK_DEPTH + c / 2;
++      stall_bank(b, c % 4 < 2 ? 10 : 2);
++      key = send_request(5'd0, OP_RD_SHARED, line, 1'b1);
++      wait_cycles(20);
++      for (int i = 0; i < hints; i++) begin
++        send_hint(5'd0, HINT_LRU, line, i == hints - 1 ? positions[c] : ~positions[c]);
++      end
++      predict_later(key);
++      wait_cycles(2 * hints + 20);
++      hold_rsp_credits = 1'b0;
++      wait_quiet(10);
++    end
++
++    // Read the positions through two victims in each set
++    for (int c = 0; c < CASES; c++) begin
++      void'(send_request(5'd20, OP_RD_SHARED, line_of(b, 1 + c, 8)));
++    end
++    wait_quiet(10);
++    for (int c = 0; c < CASES; c++) begin
++      void'(send_request(5'd21, OP_RD_SHARED, line_of(b, 1 + c, 9)));
++    end
++    wait_quiet(10);
++  endtask
++
++  // Hold the bank's requests behind a read of a line whose BackInvalidate core 3 answers late. Requests
++  // that follow wait in the bank's queue, and hints go on issuing. The set fills with eight lines, so the
++  // ninth evicts core 3's line in way 0.
++  task automatic hold_requests(input int b, input int set);
++    logic [38:0] line;
++    line = line_of(b, set, 0);
++    void'(send_request(5'd3, OP_RD_SHARED, line));
++    for (int i = 1; i < NUM_WAYS; i++) begin
++      void'(send_request(5'(8 + i), OP_RD_SHARED, line_of(b, set, i)));
++    end
++    wait_quiet(10);
++    slow_ack_core = 3;
++    slow_ack_delay = 180;
++    void'(send_request(5'd4, OP_RD_SHARED, line_of(b, set, NUM_WAYS)));
++    wait_cycles(30);
++    void'(send_request(5'd0, OP_RD_SHARED, line));
++    expected_count[b][EVENT_REQUEST_HELD]++;
++    wait_cycles(20);
++  endtask
++
++  // A CleanEvict of a line that core 5 is filling, with core 5's fills waiting in all eight slots of the
++  // bank's queue. Another core's fill does not keep the hint's fill pending, so every hint is dropped,
++  // and core 6 keeps its bit when it reads the line later.
++  task automatic park_other_core(input int b, input int set);
++    logic [38:0] lines [BANK_QUEUE_DEPTH];
++    int keys [BANK_QUEUE_DEPTH];
++    hold_requests(b, set);
++    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
++      lines[i] = line_of(b, set + 1 + i, 0);
++      keys[i] = send_request(5'd5, OP_RD_SHARED, lines[i], 1'b1);
++    end
++    wait_cycles(30);
++    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
++      send_hint(5'd6, HINT_CLEAN_EVICT, lines[i]);
++    end
++    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
++      predict_later(keys[i]);
++    end
++    wait_quiet(10);
++    slow_ack_core = -1;
++
++    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
++      void'(send_request(5'd6, OP_RD_SHARED, lines[i]));
++    end
++    wait_quiet(10);
++    for (int i = 0; i < BANK_QUEUE_DEPTH; i++) begin
++      void'(send_request(5'd7, OP_RD_UNIQUE, lines[i]));
++    end
++    wait_quiet(10);
++  endtask
++
++  // R1 with the re-read waiting in the bank's queue behind the CleanEvict. Requests are held, and four
++  // LruHints ahead of each CleanEvict keep it queued until its re-read has arrived. A pass takes 26
++  // request-queue slots and 41 hint-queue slots, so over four passes the re-reads meet their CleanEvicts
++  // in every pair of request and hint slots. The re-read is younger than the hint, so every CleanEvict
++  // is dropped.
++  task automatic park_hint_slots(input int b, input int set);
++    logic [38:0] lines [BANK_QUEUE_DEPTH];
++    hold_requests(b, set);
++    send_hint(5'd31, HINT_LRU, line_of(b, 84, 30), 4'd2);
++    for (int g = 0; g < BANK_QUEUE_DEPTH; g++) begin
++      lines[g] = line_of(b, set + 1 + g, 0);
++      for (int i = 0; i < 4; i++) begin
++        send_hint(5'd31, HINT_LRU, line_of(b, 80 + i, 30), 4'd2);
++      end
++      send_hint(5'd0, HINT_CLEAN_EVICT, lines[g]);
++      void'(send_request(5'd0, OP_RD_SHARED, lines[g]));
++    end
++    wait_quiet(10);
++    slow_ack_core = -1;
++
++    for (int g = 0; g < BANK_QUEUE_DEPTH; g++) begin
++      void'(send_request(5'd2, OP_RD_UNIQUE, lines[g]));
++    end
++    wait_quiet(10);
++  endtask
++
 +  task automatic test_parking();
 +    exact_mode = 1'b1;
 +    record_latency = 1'b1;
@@ -862,6 +994,21 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +    for (int offset = -4; offset < 24; offset += 4) begin
 +      park_then_reset((offset + 4) / 4 % 4, offset);
 +    end
++
++    // The last reset left sets 1 to 89 empty
++    for (int b = 0; b < 4; b++) begin
++      $display("bench: bank %0d LruHint positions from every parking entry, cycle %0d", b, cycle);
++      park_positions(b);
++
++      $display("bench: bank %0d hints beside another core's fills, cycle %0d", b, cycle);
++      park_other_core(b, 20);
++
++      $display("bench: bank %0d CleanEvict and re-read in each pair of queue slots, cycle %0d", b, cycle);
++      for (int pass = 0; pass < 4; pass++) begin
++        park_hint_slots(b, 30 + 10 * pass);
++      end
++    end
++    check_counters(1'b1);
 +
 +    for (int b = 0; b < 4; b++) begin
 +      if (predictions[b].size() != 0) begin
@@ -950,7 +1097,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    endtask
  
    initial begin
-@@ -3078,6 +3733,7 @@
+@@ -3187,6 +3989,7 @@
        test_name = "directed";
      end
      void'($value$plusargs("seed=%d", seed));
@@ -958,7 +1105,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      for (int c = 0; c < 32; c++) begin
        next_tag[c] = 18'(rand32());
-@@ -3106,6 +3762,8 @@
+@@ -3215,6 +4018,8 @@
        "resets":   test_resets();
        "csr":      test_csr();
        "stress":   test_stress();

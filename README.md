@@ -104,6 +104,66 @@ unused by revision A's bank, so no pin shows it), a result FIFO's
 round-robin pointer that stops moving. The last two still need tests. The
 front end stays at 28 of 30 and 19 of 20.
 
+### Revision B
+
+The levels `sf_bank_b` and `sf_slice_b` draw their mutants from the patched
+RTL in `build/rev_b`. The bank first caught 23 of 30 and 20 of 20, and the
+slice 26 of 30 and 17 of 20. The testbench patch adds three cases to
+`+test=parking`, each run in every bank:
+
+- Sixteen fills each take eight or more `LruHint` entries of their core, so
+  that replacement puts the youngest hint in each parking entry in turn, and
+  two later victims show that the fill took exactly the youngest position.
+  This kills an inverted bit of the selected position
+  (`sf_bank_park_buffer.sv:156`) and a stuck position bit in the hint lane
+  register (`sf_bank.sv:174`), and at the slice an inverted position bit of
+  entry 7 in bank 3 and an inverted order bit of the youngest-hint selection
+  in bank 0. It also leaves `park_replaced` counts in every bank, which kills
+  the slice's register write that clears bank 2's count (`sf_csr.sv:192`).
+- A `CleanEvict` arrives while another core's fills of its line wait in all
+  eight slots of the bank's request queue behind a held request. It kills the
+  slice's core compare stuck at 1 in the pending-fill check (`sf_bank.sv:423`).
+- R1 with the re-read queued behind its `CleanEvict`, over four passes that
+  meet every pair of request-queue and hint-queue slots. It kills the bank's
+  hint slot bit stuck at 0 in the pending-fill check (`sf_bank.sv:424`,
+  request slot 4 against hint slot 2).
+
+The bank now catches 26 of 30 and 20 of 20, and the slice 29 of 30 and
+18 of 20.
+
+Four bank survivors are equivalent, and the tool's proof did not finish on
+them within its time limit:
+
+- The macro enable stuck at 1, for all five macros (`sf_bank.sv:607`) or for
+  the four 256x128 macros (`sf_sram_256x128.sv:15`). In a read cycle the
+  extra access is a read that nothing uses. The S2 registers are the only
+  readers of macro data and load only after a cycle in which S1 holds an
+  operation, whose own read took place in both designs. In a write cycle the
+  macros store the S3 row at `write_set_q`. Without a valid write, the S3
+  registers hold the row that the latest operation through S2 read, which the
+  bypass keeps current, and no later operation has written that set, because
+  it would have loaded the S3 registers again. The extra write therefore
+  stores what the set already holds. The macro model returns the old row on a
+  write, but S2 samples the read data on that edge, before it changes, and
+  `scan_en` turns the macros off in both designs.
+- The S2 clock gate's enable stuck at 1 (`u_s2_gate`, `sf_clock_gate.sv:10`).
+  The S2 registers then also load after cycles in which S1 was empty, so they
+  differ only while `s2_valid_q` is low. Every reader qualifies them with
+  `s2_valid_q`: the update, response and snoop decision, parking and freeing,
+  the gates of the S3 and snoop registers, the credit release and the
+  same-set compare. The parking buffer reads the hint's fields only when it
+  parks.
+- Bit 10 of the hit presence, accumulated over ways 0 and 1, dropped where
+  way 2 is added (`sf_bank.sv:829`). That value is non-zero only when way 0
+  or 1 matches as well as way 2. A fill writes its tag only after it missed
+  against the current row, so no row holds one tag in two valid ways and at
+  most one way matches. The proof cuts the macros out and leaves their read
+  data free, so it cannot see this.
+
+At the slice, the front end's `at_least_two` term (`sf_fe_ingress.sv:62`)
+stays open, and the hint queue's `head_q[1]` and `held_valid_q`
+(`sf_bank.sv:377`) are equivalent, for the reasons given above for revision A.
+
 ## What is closed and what is open
 
 Closed:
