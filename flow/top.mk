@@ -131,6 +131,6 @@ eco-round-$(TOP_LEVEL):
 	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(TOP_LEVEL) ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT)
 eco-route-$(TOP_LEVEL):
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM)
+	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_FULL_ROUTE=1
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-gds
