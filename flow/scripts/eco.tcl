@@ -53,6 +53,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Open the incremental global route before any cell is added, so that every new net gets a guide.
+# The top's clock trim had come first, and its six nets were left without guides and unrouted.
+remove_fillers
+source $::env(SF_SCRIPTS)/route_layers.tcl
+global_route -start_incremental
+
 # Trim the level's clock tree on the routed parasitics, where the level has a script for it. Nets
 # that lose a cell are listed in ::sf_eco_extra_nets for rerouting.
 set ::sf_eco_extra_nets {}
@@ -141,9 +147,6 @@ dict for {net_name sinks} $leaf_nets {
 }
 
 # Repair on the routed parasitics
-remove_fillers
-source $::env(SF_SCRIPTS)/route_layers.tcl
-global_route -start_incremental
 summary "before repair"
 
 # Margins cover the rerouted nets, which come out longer than the estimate that the repair sees:
