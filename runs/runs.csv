@@ -23,3 +23,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 022,sf_slice,final,-112.2,,-160.5,0,0,,routed top without an ECO: SIGNOFF FAIL on slack, electrical, clocks, macros, ir (2.16%), lvs (1 short), record; equiv, crossings, gatesim, drc pass
 023,sf_frontend,cts,3.4,,15.0,,,,lane registers of their own; chains restitched by leaf after the tree: 1182 hold cells
 023,sf_frontend,final,3.7,0.0,10.4,0,0,4183,flavour swap alone on the routed database (33 cells): SIGNOFF PASS (28 checks)
+025,sf_slice,final,72.5,0.0,-49.0,0,0,,rebuilt on the final partitions: routed without an ECO; hold at FF on 903 endpoints
+025,sf_slice,eco,69.0,0.0,10.0,,0,,clock trim and repair (1785 cells); full reroute on guides: 0 markers but the trim's 6 nets unrouted (no guides); not signed off
