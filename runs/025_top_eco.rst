@@ -73,6 +73,13 @@ The six nets left unrouted are those of the clock trim (``clock_delay_u_retime_b
 global route, so these nets had no guides, and the detailed router leaves a net without a guide
 alone. Reconnecting a pin of each inside a second incremental global route in
 ``eco_route.tcl`` did not give them guides either. ``eco.tcl`` now opens the incremental global
-route before the trim (commit ``733ad2d``). That round has not been run yet, so the top has no
-ECO database, no GDS from it and no sign-off run in this session, and its last sign-off figures
-remain those of run 022.
+route before the trim (commit ``733ad2d``), so that the trim's nets get their guides with the
+repair's. The round was run again from the routed top with ``make eco-sf_slice``: the trim and
+the repair came out as above, and the full route ended with no marker and every net routed::
+
+   violations by iteration: 4,662, 511, 258, 25, 19, 0
+   Detailed route markers after the ECO: 0
+
+The detailed route took 10 minutes on eight threads (run under the load of a CI run beside it).
+The ECO's database (``eco/6_final.odb``) and its GDS, merged with the partitions' final layouts,
+are the top's final database.

@@ -24,7 +24,7 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 023,sf_frontend,cts,3.4,,15.0,,,,lane registers of their own; chains restitched by leaf after the tree: 1182 hold cells
 023,sf_frontend,final,3.7,0.0,10.4,0,0,4183,flavour swap alone on the routed database (33 cells): SIGNOFF PASS (28 checks)
 025,sf_slice,final,72.5,0.0,-49.0,0,0,,rebuilt on the final partitions: routed without an ECO; hold at FF on 903 endpoints
-025,sf_slice,eco,69.0,0.0,10.0,,0,,clock trim and repair (1785 cells); full reroute on guides: 0 markers but the trim's 6 nets unrouted (no guides); not signed off
+025,sf_slice,eco,69.0,0.0,10.0,0,0,,clock trim and repair (1785 cells); whole top routed again on its guides: 0 markers; the trim's nets routed once the incremental route opened before the trim
 026,sf_bank_b,synth,,,,,,2863,revision B patch at depth 8: 22732 cells (3547 flops)
 026,sf_bank_b,place,2.0,0.0,-10.5,,,3231,placed 22359 cells SLVT 17.1% utilization 56.7% against 54%; hold before the tree
 026,sf_bank_b,cts,-16.7,-37.9,-3.8,,,3645,skew 99.5 ps insertion 342.2 ps over 3547 registers; 25086 cells
