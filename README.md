@@ -21,12 +21,12 @@ front end's of run 023).
 **The design is not signed off.** The bank and the front end of revision A
 give **SIGNOFF PASS** on their routed, ECO-repaired databases, rebuilt from
 an empty build folder (bank: runs 018 and 019, rebuilt with the same figures; front
-end: run 023). The top was rebuilt on those partitions and routed with no
-marker (run 025), and its ECO balances its clock and repairs hold to +10 ps
-in the flow, but its ECO route has not yet given a complete database. Its
-last sign-off run (run 022) failed, and the checks that read the whole slice
-(flat timing, the clock report, the IR split) still stand at run 022's
-figures. Revision B's bank is being rebuilt in A's floorplan, and B's top is
+end: run 023). The top was rebuilt on those partitions, and its ECO balances
+its clock, repairs hold and routes again with no marker (run 025). Its
+sign-off run passes clocks, macros, IR (1.26%), LVS, DRC and routing, and
+fails on setup (-259.7 ps at the west pass-through inputs), hold (-26.5 ps at
+FF) and slew (238 pins on the retiming groups' scan-enable trees). Flat
+timing and the clock report (52.4 ps against 45.45 ps) fail on the slice. Revision B's bank is being rebuilt in A's floorplan, and B's top is
 not built. No `make signoff` run from a clean checkout has been made, so
 there is no release yet. Each miss stands in `signoff/pending` with its
 figure.
@@ -37,7 +37,7 @@ figure.
 |---|---|---|
 | `sf_bank` | **SIGNOFF PASS**, 29 checks | run 019 figures, rebuilt (`eco2`), commit `c11092b` |
 | `sf_frontend` | **SIGNOFF PASS**, 28 checks | run 023 (`eco`), commit `6cd6074` with the closed rows removed |
-| `sf_slice` | FAIL (slack, electrical, clocks, macros, ir, lvs, record) | run 022; rebuilt top of run 025 not yet signed off |
+| `sf_slice` | FAIL (slack, electrical, record), 23 checks pass | run 025 (`eco`), commit `733ad2d` |
 | `sf_bank_b` | not run on a routed database | run 026 (in progress) |
 | `sf_slice_b` | not built | |
 
@@ -56,7 +56,7 @@ rest on their typical-only Liberty and are estimates.
 | Pass-through latency | exactly 2 cycles | 2 | `+test=latency`, runs 019 and 023 |
 | Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | setup +22.4 ps, hold +17.8 ps (FF): **SIGNOFF PASS** | run 019, reproduced by the rebuild, `runs/signoff.csv` |
 | Front end, routed | setup and hold met | setup +3.7 ps, hold +10.4 ps (FF): **SIGNOFF PASS** | run 023, `runs/signoff.csv` |
-| Top, routed | setup and hold met | last sign-off: setup -112.2 ps, hold -160.5 ps (run 022); rebuilt, flow figures: setup +72.5 ps and hold -49.0 ps routed, +69.0 ps and +10.0 ps after the ECO's repair (run 025) | runs 022 and 025 |
+| Top, routed | setup and hold met | sign-off after the ECO: setup -259.7 ps (SS), hold -26.5 ps (FF) (run 025; run 022: -112.2 ps and -160.5 ps) | runs 022 and 025 |
 | Slew, capacitance | within Liberty and 320 ps | bank and front end met; top 170 slew pins (953 ps) and 2 capacitance pins in run 022 | runs 019, 022, 023 |
 | Clock-pin slew at TT | at most 60 ps | bank and front end met | runs 019 and 023 |
 | Partition clock trees | skew and insertion as the specification's budget | bank 69.5 ps skew, 302.1 ps mean insertion; front end 42.2 ps, 241.3 ps (SS, sign-off) | runs 019 and 023 |
@@ -77,7 +77,8 @@ rest on their typical-only Liberty and are estimates.
 | Reset flops behind clock gates | every gate forced open by its reset | bank 686, front end 0, top 480, all forced open; fails on a planted gate | `make gated-resets gated-resets-bad`, commit `1a47bb6` |
 | Register census | no lane register merged across lanes | passes at every level; fails on a planted merge | `make census census-bad`, commit `1a47bb6` |
 | Scan shift through every chain | every chain shifts | every chain passed on run 022's netlists | `make scan-shift-<level>`, runs 019, 020 and 022 |
-| Flat timing across the hierarchy | setup and hold met | setup -194.6 ps, hold -191.3 ps at SS and -220.2 ps at FF | `make flat-timing`, run 022 |
+| Flat timing across the hierarchy | setup and hold met | setup -266.7 ps, hold -12.2 ps at SS and -36.1 ps at FF | `make flat-timing`, run 025 |
+| Clock arrival at the slice's registers | within 45.45 ps of the mean | 52.4 ps at SS | `make clock-report`, run 025 |
 
 ## Flow against sign-off
 
@@ -90,7 +91,7 @@ from the same reference register. On the rebuilt final databases
 |---|---|---|---|---|
 | `sf_bank` | +22.4 ps | +22.4 ps | +30.8 ps, +17.8 ps | +30.8 ps, +17.8 ps |
 | `sf_frontend` | +1.8 ps | +3.7 ps | +36.8 ps, +10.4 ps | +36.8 ps, +10.4 ps |
-| `sf_slice` | not run | not run | | |
+| `sf_slice` | +69.0 ps (before the full reroute) | -259.7 ps | +10.0 ps (FF) | -18.1 ps, -26.5 ps |
 
 The front end differs by 1.9 ps in setup because sign-off chooses the
 reference register at each corner alone, while the flow, with the slow and
@@ -232,17 +233,12 @@ Closed:
   a planted fault.
 
 Open (each miss stands in `signoff/pending` with its figure):
-- The top's ECO route. Routed again in full on its guides it ends with no
-  marker, but the clock trim's six nets were left without guides and
-  unrouted (run 025). `eco.tcl` now opens the incremental global route
-  before the trim. That round has not been run to its end, so the top
-  has no ECO database, GDS or sign-off run newer than run 022.
-- The top's sign-off rows of run 022 (slack, electrical, clocks, macros, ir,
-  lvs, record), and flat timing, the clock report and the IR split on the
-  slice. Their causes were worked on in runs 024 and 025 (own trunk and
-  trim, views of the final partitions written one corner a session,
-  abstracts that obstruct the whole outline, the paired M7 straps over the
-  front end), and each row stays until a sign-off run of the top shows it.
+- The top after its ECO (run 025): setup -259.7 ps at the west
+  pass-through inputs and hold -26.5 ps, which the flow read as +69.0 ps and
+  +10.0 ps before the whole top was routed again, and 238 slew pins on the
+  retiming groups' scan-enable trees. Flat timing and the clock report fail
+  on the slice with the same paths, and the IR split was not checked with the
+  top's new figure.
 - Revision B: the bank is being routed in A's floorplan (run 026), and B's
   top, its hand-off views and the `[frozen]` runs are still to come.
 - `make handoff` is written (`flow/handoff.mk`, `doc/integration.rst`) but
