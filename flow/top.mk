@@ -115,8 +115,13 @@ power-sources-$(TOP_LEVEL):
 
 # Clock trim, hold, slew and timing ECO on the routed top, in rounds as for the partitions. Each
 # round first trims the clock taps and partition feeds on the routed parasitics.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco
-FINAL_VARIANT_$(TOP_LEVEL) = eco
+# The second round repairs on the parasitics of the first round's full reroute. Both estimate the
+# nets that they add from placement, take off hold cells on paths that miss setup, give ports their
+# buffers again and delay the register-port reset synchronizer (flow/scripts/top_eco_prepare.tcl).
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2
+FINAL_VARIANT_$(TOP_LEVEL) = eco2
+TOP_ECO_SETTINGS = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
+  SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=15 SF_ECO_SETUP_MARGIN=10
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
 eco-$(TOP_LEVEL):
@@ -126,8 +131,7 @@ eco-$(TOP_LEVEL):
 eco-round-$(TOP_LEVEL):
 	mkdir -p $(TOP_RESULTS)/$(ECO_VARIANT)
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl \
-	  SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
+	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) $(TOP_ECO_SETTINGS)
 	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(TOP_LEVEL) ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT)
 eco-route-$(TOP_LEVEL):
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \

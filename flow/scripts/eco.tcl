@@ -47,6 +47,15 @@ proc pin_slew {pin} {
 
 summary "routed"
 
+# Where the level asks for it, every net that the ECO adds or changes is estimated from placement,
+# while the others keep their extracted parasitics. Without it the new nets carry no wire at all:
+# the top's first round strung hold cells along 130 um port wires that it saw as free, read
+# +69.0 ps of setup, and sign-off then read -259.7 ps on them (run 025).
+if {[info exists ::env(SF_ECO_ESTIMATE_NEW)] && $::env(SF_ECO_ESTIMATE_NEW)} {
+  est::set_parasitics_src placement
+  say "new and changed nets: estimated from placement"
+}
+
 # Remember every cell's master and place, to find what the repairs touch
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -67,6 +76,12 @@ if {[info exists ::env(SF_ECO_CLOCK_SCRIPT)]} {
   summary "clock trimmed"
 }
 
+
+# Level-specific preparation on the routed parasitics, ahead of the repairs
+if {[info exists ::env(SF_ECO_PRE_SCRIPT)]} {
+  source $::env(SF_SCRIPTS)/$::env(SF_ECO_PRE_SCRIPT)
+  summary "prepared"
+}
 
 # Clock leaf slew. Sign-off bounds the register clock pins' transition at the typical corner;
 # the flow loads the slow and fast corners only, so the bound is applied at the slow corner with
@@ -154,7 +169,10 @@ summary "before repair"
 set slew_margin [expr {[info exists ::env(SF_ECO_SLEW_MARGIN)] ? $::env(SF_ECO_SLEW_MARGIN) : 25}]
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 set setup_margin [expr {[info exists ::env(SF_ECO_SETUP_MARGIN)] ? $::env(SF_ECO_SETUP_MARGIN) : 25}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# Extra setup-repair flags where the level gives them: the top keeps its port buffers
+# (-skip_buffer_removal), since a removed one left scan_out[10] on a register's output (run 025)
+set setup_args [expr {[info exists ::env(SF_ECO_SETUP_ARGS)] ? $::env(SF_ECO_SETUP_ARGS) : ""}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
 unset_dont_use [get_lib_cells $::env(SF_HOLD_CELLS)]
 set hold_margin [expr {[info exists ::env(SF_ECO_HOLD_MARGIN)] ? $::env(SF_ECO_HOLD_MARGIN) : 20}]
 repair_timing -hold -hold_margin $hold_margin -verbose

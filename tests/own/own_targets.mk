@@ -11,7 +11,7 @@ TARGETS_BANK_FINAL_ODB ?= build/flow/sf_bank/results/asap7/sf_bank/eco2/6_final.
 TARGETS_FRONTEND_PLACE_ODB ?= $(TARGETS_FRONTEND_RESULTS)/3_place.odb
 TARGETS_FRONTEND_CTS_ODB ?= $(TARGETS_FRONTEND_RESULTS)/4_cts.odb
 TARGETS_FRONTEND_FINAL_ODB ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.odb
-TARGETS_TOP_ODB ?= build/flow_top/sf_slice/results/asap7/sf_slice/eco/6_final.odb
+TARGETS_TOP_ODB ?= build/flow_top/sf_slice/results/asap7/sf_slice/$(FINAL_VARIANT_sf_slice)/6_final.odb
 
 # Sign-off reports and limits
 TARGETS_BANK_REPORT ?= build/signoff/route_sf_bank/report.json
