@@ -41,6 +41,7 @@
 // | one hint kind enabled at a time | directed | exact model, hint_dropped |
 // | twelve CleanEvicts of one line in a burst, hint buffer full | directed | exact model |
 // | read between two CleanEvicts, the second marked fill_pending, every buffer slot | directed | exact model, send-time guard |
+// | third request in slot 6 behind heads in slots 5 and 7, CleanEvict one cycle later | directed | dropped, RdUnique snoops the core, send-time guard |
 // | both resets with test_mode high | resets | credits, register defaults |
 // | scan shift on an idle slice, then both resets | csr | register defaults, a request answered |
 // | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
@@ -2636,6 +2637,113 @@ module sf_slice_tb;
     wait_quiet(10);
   endtask
 
+  // A third request must wait while the two oldest eligible requests leave. The response link is stopped
+  // while banks "first" and "first"+1 fill up and the front end holds eight reads of the first bank and
+  // four of the second. Once the link runs again, both banks return a credit every two cycles, so the two
+  // heads leave together, and the reads sent after the first credit refill the request buffer. The tenth,
+  // a read of bank "first"+2, lands in slot 6 behind heads in slots 5 and 7, and its core's CleanEvict of
+  // the line arrives in the next cycle, while hints of bank "first"+3 wait in the hint buffer. The read
+  // still waits, so the hint is marked fill_pending, reaches the bank first and is dropped. Sent with the
+  // two heads, the read would be answered first and the CleanEvict would clear the core's bit.
+  int third_uses [4];
+
+  function automatic int third_read(input int b);
+    int key;
+    key = send_request(5'(1 + third_uses[b] % 8), OP_RD_SHARED, line_of(b, 13 + third_uses[b] / 8,
+                                                                      third_uses[b] % 8));
+    third_uses[b]++;
+    return key;
+  endfunction
+
+  // Send reads to one bank, one at a time, until exactly "count" requests wait in the front end
+  task automatic fill_until_waiting(input int b, input int count);
+    while (REQ_INGRESS_DEPTH - (req_returned - req_sent) < count) begin
+      void'(third_read(b));
+      wait_cycles(12);
+    end
+    if (REQ_INGRESS_DEPTH - (req_returned - req_sent) != count) begin
+      fail($sformatf("third request: %0d requests wait in the front end, not %0d",
+                     REQ_INGRESS_DEPTH - (req_returned - req_sent), count));
+    end
+  endtask
+
+  task automatic directed_third_request(input int first);
+    string order;
+    int keys [$];
+    int key;
+    int returned;
+    logic [38:0] line;
+    int banks [4];
+    for (int k = 0; k < 4; k++) begin
+      banks[k] = (first + k) % 4;
+      third_uses[banks[k]] = 0;
+    end
+    line = line_of(banks[2], 41, 0);
+
+    // Stop the response link, fill the first bank and leave eight of its reads in the front end
+    hold_rsp_credits = 1'b1;
+    for (int i = 0; i < RESULT_FIFO_DEPTH + BANK_QUEUE_DEPTH; i++) begin
+      void'(third_read(banks[0]));
+    end
+    wait_cycles(40);
+    fill_until_waiting(banks[0], 1);
+    for (int i = 0; i < 7; i++) begin
+      void'(third_read(banks[0]));
+    end
+    wait_cycles(20);
+
+    // Fill the second bank and leave four of its reads behind them
+    for (int i = 0; i < RESULT_FIFO_DEPTH + BANK_QUEUE_DEPTH; i++) begin
+      void'(third_read(banks[1]));
+    end
+    wait_cycles(40);
+    fill_until_waiting(banks[1], 9);
+    for (int i = 0; i < 3; i++) begin
+      void'(third_read(banks[1]));
+    end
+    wait_cycles(20);
+    if (req_returned - req_sent != 0) begin
+      fail($sformatf("third request: the front end holds %0d requests, not %0d", REQ_INGRESS_DEPTH
+                     - (req_returned - req_sent), REQ_INGRESS_DEPTH));
+    end
+
+    // Queue the refill, the read and its CleanEvict, then start the response link
+    order = "001110001";
+    foreach (order[i]) begin
+      keys.push_back(third_read(banks[order[i] == "0" ? 0 : 1]));
+    end
+    key = send_request(5'd20, OP_RD_SHARED, line, 1'b1);
+    keys.push_back(key);
+    send_hint(5'd20, HINT_CLEAN_EVICT, line);
+    predict_later(key);
+    returned = req_returned;
+    hold_rsp_credits = 1'b0;
+
+    // Queue hints of the fourth bank once the first credit is back
+    while (req_returned == returned) begin
+      wait_cycles(1);
+    end
+    for (int f = 0; f < 8; f++) begin
+      send_hint(5'd31, HINT_LRU, line_of(banks[3], 42, f), 4'd3);
+    end
+    wait_quiet(10);
+
+    // Check that the reads left the partner in consecutive cycles and the CleanEvict right behind them
+    for (int i = 1; i < keys.size(); i++) begin
+      if (sent_cycle[keys[i]] != sent_cycle[keys[i - 1]] + 1) begin
+        fail($sformatf("third request: read %0d of the refill sent %0d cycles after the one before", i,
+                       sent_cycle[keys[i]] - sent_cycle[keys[i - 1]]));
+      end
+    end
+    if (last_hint_cycle[20] != sent_cycle[key] + 1) begin
+      fail("third request: the CleanEvict did not follow its read by one cycle");
+    end
+
+    // Require the core to be snooped, since the dropped CleanEvict left its bit set
+    void'(send_request(5'd21, OP_RD_UNIQUE, line));
+    wait_quiet(10);
+  endtask
+
   task automatic test_directed();
     exact_mode = 1'b1;
     record_latency = 1'b1;
@@ -2690,6 +2798,8 @@ module sf_slice_tb;
     directed_hint_order(2);
     $display("bench: CleanEvicts of twelve holders in one burst");
     directed_hint_burst(1);
+    $display("bench: third request behind the two oldest, with its CleanEvict one cycle later");
+    directed_third_request(0);
     wait_quiet(20);
     check_counters(1'b1);
     for (int b = 0; b < 4; b++) begin

@@ -108,6 +108,24 @@ line in every hint slot, and requires the next read of a third bank to meet
 the 14-cycle idle latency, which kills it (24 cycles). The counts went from
 29 of 30 and 17 of 20 to 29 of 30 and 18 of 20.
 
+With `at_least_two` missing one term (`rtl/sf_fe_ingress.sv:62`, request
+slot 6), the front end sends a third request in a cycle in which the two
+older eligible requests sit in slot 4 or 5 and in slot 7. The directed case
+"third request behind the two oldest" builds that cycle. The response link
+is stopped while two banks fill, so that the front end holds eight reads of
+the first bank and four of the second. Once the link runs again, both banks
+return a credit every two cycles and their heads leave together, and nine
+reads sent from the first returned credit refill the buffer. A tenth read,
+of a third bank, lands in slot 6, and its core's CleanEvict of the line
+follows one cycle later while hints of the fourth bank wait in the hint
+buffer. The read must still wait, so the hint is marked `fill_pending`,
+reaches the bank first and is dropped, and a later RdUnique snoops the core.
+The mutant sends the read with the two heads, the CleanEvict clears the
+core's bit, and the run fails on the missing SnpInvalidate and on bank 2's
+`hint_dropped` count. The case also fails when the refill or the CleanEvict
+leaves the partner later than planned, since it then no longer builds that
+cycle.
+
 Two survivors in bank 2 are equivalent. Inverting `held_valid_q`
 (`rtl/sf_bank.sv:371`) or bit 1 of the hint queue's `head_q`
 (`rtl/sf_bank_hint_queue.sv:31`) inverts the value that every reader,
@@ -125,22 +143,40 @@ the S0 register loads a different operation, but its valid bit is cleared
 and the operation is loaded again before it is used. No pin sequence can
 tell the two apart. The tool's proof did not finish within its time limit.
 
-One survivor stays open. With `at_least_two` missing one term
-(`rtl/sf_fe_ingress.sv:62`), the front end sends a third request in a cycle
-in which the two older eligible requests sit one in slots 4k or 4k+1 and one
-in 4k+2 or 4k+3. The request then leaves one cycle early. At the pins this
-shows only as a same-line hint that arrives in that cycle not being marked
-`fill_pending`, and a test must know the cycle, which depends on when the
-banks return their credits and is not visible at the pins.
+The front end's own run draws two survivors that no test can kill. Bit 0 of
+the snoop FIFO's `read_pointer` stuck at 1 in its `head_blocked` read
+(`rtl/sf_fe_result_buffer.sv:216`, bank 2) is equivalent. The pointer is
+one-hot from reset on, and the loop gives the last matching entry priority,
+so the forced term of entry 0 only decides when no other pointer bit is set,
+which is when entry 0 is the head anyway. From a zero start without reset
+the pointers stay zero, so `entry_valid` and `older_other` stay zero and the
+forced term selects a zero. With the clock gates replaced by the plain clock, ABC's
+`pdr` proves a miter of the result buffer and its mutant from a zero start
+with reset as a free input, and finds a counterexample in four cycles when
+the term of entry 1 is forced instead. The tool's own proof stops at its
+conflict limit.
 
-The front end's own run draws other mutants. In its sign-off run of run 023
-two survive, which the new case does not kill: bit 7 of `hint_follows[h] &
-req_valid` stuck at 1 in `hint_mark` (`rtl/sf_fe_ingress.sv:440`; the mark is
-unused by revision A's bank, so no pin shows it), and bit 0 of a result
-FIFO's `read_pointer` stuck at 1 in its `head_blocked` read
-(`rtl/sf_fe_result_buffer.sv:216`), which still needs a test. The front end
-catches 28 of 30 and 19 of 20. The bank's latest sign-off run
-catches 27 of 30 and 20 of 20.
+Bit 7 of `hint_follows[h] & req_valid` stuck at 1 in `hint_mark`
+(`rtl/sf_fe_ingress.sv:440`, hint slot 1) sets bit 0 of every hint lane
+flit sent from that slot. Revision A's bank copies that bit into the
+operation's `fill_pending` field (`hint_op` in `rtl/sf_bank.sv`) and carries
+it through S0 to S2, but nothing reads the field, and the queue's line
+compare starts at bit 5. No pin can show the mark in revision A. Revision B's
+bank reads it to park a hint, but the front end's configuration runs only
+revision A's testbench.
+
+With the new case, `signoff run CONFIG -j 4 --only mutants` gives:
+
+| Configuration | All | Control | Survivors |
+|---|---|---|---|
+| `signoff/sf_frontend.toml` | 28 of 30 | 20 of 20 | the read pointer and the mark above |
+| `signoff/sf_slice.toml` | 30 of 30 | 18 of 20 | bank 2's two registers above |
+
+The front end's control count rose from 19 of 20 (run 023) because the new
+case also catches `grant != '0` stuck at 0 in the response arbiter
+(`rtl/sf_fe_link_arbiter.sv:66`). Without round robin the two banks no
+longer return their credits in step, and the refill reads leave the partner
+late. The bank's latest sign-off run catches 27 of 30 and 20 of 20.
 
 ### Revision B
 
