@@ -113,15 +113,19 @@ power-sources-$(TOP_LEVEL):
 	  SF_POWER_TOML=$(SF_ROOT)/signoff/$(TOP_LEVEL)_power.toml SF_M8_PITCH=43.2 SF_M8_FIRST=10.8 \
 	  openroad -no_init -exit $(SF_ROOT)/flow/scripts/top_power_sources.tcl
 
-# Clock trim, hold, slew and timing ECO on the routed top, in rounds as for the partitions. Each
-# round first trims the clock taps and partition feeds on the routed parasitics.
-# The second round repairs on the parasitics of the first round's full reroute. Both estimate the
-# nets that they add from placement, take off hold cells on paths that miss setup, give ports their
-# buffers again and delay the register-port reset synchronizer (flow/scripts/top_eco_prepare.tcl).
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2
-FINAL_VARIANT_$(TOP_LEVEL) = eco2
+# Clock trim, hold, slew and timing ECO on the routed top. The round first trims the clock taps and
+# partition feeds on the routed parasitics. It estimates the nets that it adds from placement, turns hold cells on paths that miss
+# setup into repeaters, gives ports their buffers again and delays the register-port reset
+# synchronizer (flow/scripts/top_eco_prepare.tcl). A second round on the first one's routed top
+# (run 027) did not route: its incremental global route ran over 70 minutes in maze routing, a
+# fresh global route ended with 3,130 overflows beside banks 2 and 3, and the incremental route
+# bounded to ten overflow iterations left detours of over 1 mm on hold cells' nets. With a hold
+# margin of 15 ps the round's incremental route also stalled (run 028); at 10 ps it adds 1,391 cells
+# and routes.
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco
+FINAL_VARIANT_$(TOP_LEVEL) = eco
 TOP_ECO_SETTINGS = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
-  SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=15 SF_ECO_SETUP_MARGIN=10
+  SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
 eco-$(TOP_LEVEL):
@@ -138,3 +142,11 @@ eco-route-$(TOP_LEVEL):
 	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_FULL_ROUTE=1
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# Flow timing of the top's final database on its extracted parasitics, as sign-off reads it
+.PHONY: timing-eco-$(TOP_LEVEL)
+timing-eco-$(TOP_LEVEL):
+	$(call top_make) FLOW_VARIANT=$(FINAL_VARIANT_$(TOP_LEVEL)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing_func SF_REPORT_MODE=func
+	$(call top_make) FLOW_VARIANT=$(FINAL_VARIANT_$(TOP_LEVEL)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing_shift SF_REPORT_MODE=shift

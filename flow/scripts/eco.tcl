@@ -64,9 +64,16 @@ foreach inst [$block getInsts] {
 
 # Open the incremental global route before any cell is added, so that every new net gets a guide.
 # The top's clock trim had come first, and its six nets were left without guides and unrouted.
+# A level may skip the incremental route and take a fresh global route of every net instead
+# (SF_ECO_FULL_GLOBAL). On the top the incremental route spends over 30 minutes in maze routing, but
+# a fresh route of the top after its first round ended with 3,130 overflows in the channels beside
+# banks 2 and 3, so the top keeps the incremental route.
+set full_global [expr {[info exists ::env(SF_ECO_FULL_GLOBAL)] && $::env(SF_ECO_FULL_GLOBAL)}]
 remove_fillers
-source $::env(SF_SCRIPTS)/route_layers.tcl
-global_route -start_incremental
+if {!$full_global} {
+  source $::env(SF_SCRIPTS)/route_layers.tcl
+  global_route -start_incremental
+}
 
 # Trim the level's clock tree on the routed parasitics, where the level has a script for it. Nets
 # that lose a cell are listed in ::sf_eco_extra_nets for rerouting.
@@ -263,6 +270,14 @@ foreach net_name [dict keys $touched] {
 # Fill the rows again before the router, as the flow does
 filler_placement $::env(FILL_CELLS)
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+# A level may bound the incremental route's overflow iterations (SF_ECO_GRT_ITERATIONS) and leave what
+# overflow remains to the detailed router
+set grt_args {}
+if {[info exists ::env(SF_ECO_GRT_ITERATIONS)]} {
+  set grt_args [list -congestion_iterations $::env(SF_ECO_GRT_ITERATIONS) -allow_congestion]
+}
+if {!$full_global} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$grt_args
+}
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 close $report

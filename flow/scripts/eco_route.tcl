@@ -6,6 +6,17 @@ read_db $::env(RESULTS_DIR)/6_eco_placed.odb
 set block [ord::get_db_block]
 source $::env(SF_SCRIPTS)/route_layers.tcl
 
+# A level routed again whole takes a fresh global route of every net, on the flow's settings
+if {[info exists ::env(SF_ECO_FULL_GLOBAL)] && $::env(SF_ECO_FULL_GLOBAL)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+    -allow_congestion
+}
+
 # Give a global route to the nets that have none. The top's clock trim adds its delay cells before
 # the ECO opens its incremental global route, so their six nets came without guides and stayed
 # unrouted. Reconnecting a pin marks the net for the incremental route.

@@ -44,6 +44,20 @@ if {[string index $stage 0] >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# The insertion below is taken with the clock edge that the top delivers at the pin (SF_VIEW_CLOCK_SLEW, ps).
+# With an ideal edge the bank read 300.3 ps at the slow corner, and 310.7 ps with the top's 34 ps, so a top
+# balanced to the ideal figure clocked the partitions' registers late.
+if {[info exists ::env(SF_VIEW_CLOCK_SLEW)]} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_ports -quiet [get_full_name $source]]
+      if {$port ne ""} {
+        set_input_transition $::env(SF_VIEW_CLOCK_SLEW) $port
+      }
+    }
+  }
+}
+
 # Record the mean register clock arrival from the clock pin, which the top's tree delivers the pin early by
 set total 0.0
 set count 0
