@@ -84,3 +84,4 @@ picture:
 include flow/route.mk
 include flow/handoff.mk
 include flow/rev_b.mk
+include flow/top_b.mk

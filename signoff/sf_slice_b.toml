@@ -4,6 +4,17 @@ design = "designs/sf_slice_b.json"
 # The top reads four banks and the front end flat for drc and lvs
 patience = 3
 
+# Revision A's final top, finished again on revision B's bank views and layout (flow/top_b.mk)
+[files]
+synth = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/1_2_yosys.v"
+odb = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/6_final.odb"
+gds = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/6_final.gds"
+
+# Ports, pins and outline as in revision A's final top
+[frozen]
+start = "build/flow_top/sf_slice/results/asap7/sf_slice/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/rev_b/tb/macros/fakeram_256x128.v"]
@@ -11,6 +22,18 @@ model = ["build/rev_b/tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["build/rev_b/tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "sf_bank"
+lef = "build/flow_top_b/views/sf_bank.lef"
+gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco2/6_final.gds"
+lib = { slow = "build/flow_top_b/views/sf_bank_slow.lib", typical = "build/flow_top_b/views/sf_bank_typ.lib", fast = "build/flow_top_b/views/sf_bank_fast.lib" }
+
+[[macro]]
+name = "sf_frontend"
+lef = "build/flow_top_b/views/sf_frontend.lef"
+gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.gds"
+lib = { slow = "build/flow_top_b/views/sf_frontend_slow.lib", typical = "build/flow_top_b/views/sf_frontend_typ.lib", fast = "build/flow_top_b/views/sf_frontend_fast.lib" }
 
 # Scan ports, which the specification's limits leave to the project: the mesh budget in the
 # functional mode, and the tester's 2 ns (chain ends) and 6 ns (every other port) in shift

@@ -1,0 +1,55 @@
+# Revision B top level
+#
+# Revision B's top is revision A's final top database, finished again with revision B's bank views
+# and layout: the bank keeps its outline, pins and pin order, so the top's floorplan, placement and
+# wires stand as they are, and only the timing models and the bank's GDS change. Sign-off then
+# times and checks the top on B's views (signoff/sf_slice_b.toml), and an ECO round on the top is
+# added only where B's bank models leave a miss there.
+
+TOP_B_LEVEL = sf_slice_b
+TOP_B_BUILD = $(SF_ROOT)/build/flow_top_b
+TOP_B_VIEWS = $(TOP_B_BUILD)/views
+TOP_B_RESULTS = $(TOP_B_BUILD)/$(TOP_B_LEVEL)/results/asap7/$(TOP_B_LEVEL)
+TOP_A_FINAL = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/$(FINAL_VARIANT_$(TOP_LEVEL))
+FINAL_VARIANT_sf_slice_b = base
+
+top_b_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SF_ROOT)/flow/$(TOP_B_LEVEL)/config.mk \
+  SF_ROOT=$(SF_ROOT) \
+  SF_VIEWS_DIR=$(TOP_B_VIEWS) \
+  SF_STUBS_DIR=$(TOP_STUBS) \
+  SF_PARTITION_GDS='$(REV_B_BUILD)/sf_bank_b/results/asap7/sf_bank_b/$(FINAL_VARIANT_sf_bank_b)/6_final.gds $(FLOW_BUILD)/sf_frontend/results/asap7/sf_frontend/$(FINAL_VARIANT_sf_frontend)/6_final.gds' \
+  WORK_HOME=$(TOP_B_BUILD)/$(TOP_B_LEVEL) \
+  NUM_CORES=$(TOP_ROUTE_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: views-sf_slice_b start-sf_slice_b finish-sf_slice_b final-sf_slice_b timing-sf_slice_b
+
+# The top's partition views: revision B's bank (from its final database) beside revision A's front end
+views-sf_slice_b:
+	$(MAKE) --no-print-directory -C $(SF_ROOT) views-sf_bank_b VIEW_SOURCE=final
+	mkdir -p $(TOP_B_VIEWS)
+	for corner in slow typ fast; do cp $(REV_B_BUILD)/views/sf_bank_$$corner.lib $(TOP_B_VIEWS)/; \
+	  cp $(TOP_VIEWS)/sf_frontend_$$corner.lib $(TOP_B_VIEWS)/; done
+	cp $(REV_B_BUILD)/views/sf_bank.lef $(TOP_VIEWS)/sf_frontend.lef $(TOP_B_VIEWS)/
+	@cmp -s $(REV_B_BUILD)/views/sf_bank.lef $(TOP_VIEWS)/sf_bank.lef && echo "views-sf_slice_b: B's bank abstract is A's" || \
+	  { echo "views-sf_slice_b: B's bank abstract differs from A's:"; diff $(TOP_VIEWS)/sf_bank.lef $(REV_B_BUILD)/views/sf_bank.lef | head -20; }
+
+# Revision A's routed top, as the last step before its final report left it
+start-sf_slice_b:
+	@test -f $(TOP_A_FINAL)/6_1_fill.odb || { echo "$@: no revision A top $(TOP_A_FINAL)/6_1_fill.odb"; exit 1; }
+	mkdir -p $(TOP_B_RESULTS)/base
+	cp $(TOP_A_FINAL)/6_1_fill.odb $(TOP_A_FINAL)/6_1_fill.sdc $(TOP_B_RESULTS)/base/
+	cp $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/1_2_yosys.v $(TOP_B_RESULTS)/base/
+
+# Final report (extraction, timing on B's views) and GDS with B's bank layout
+finish-sf_slice_b:
+	$(call top_b_make) do-6_report
+	$(call top_b_make) do-gds
+
+final-sf_slice_b: views-sf_slice_b start-sf_slice_b
+	$(MAKE) --no-print-directory -C $(SF_ROOT) finish-sf_slice_b
+
+timing-sf_slice_b:
+	$(call top_b_make) FLOW_VARIANT=$(FINAL_VARIANT_sf_slice_b) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing_func SF_REPORT_MODE=func
