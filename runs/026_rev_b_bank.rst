@@ -216,3 +216,21 @@ round, the sign-off run (``signoff run signoff/sf_bank_b.toml``), both compares 
 database and the views for the revision B top (``make views-sf_bank_b VIEW_SOURCE=final``) are
 still to come, so revision B's bank has no sign-off verdict yet. The loop report and
 ``scripts/check_floorplan.py`` were not run again on this build's placement.
+
+ECO rounds (run 029)
+--------------------
+
+The first ECO round was run again to its end in the next session (``make eco-sf_bank_b``, commit
+``998ea5f``). It repaired to +25.2 ps of setup and +5.2 ps of hold in the flow, and its route
+ended with no marker. On the round's own extraction the second round then read::
+
+   routed: setup WNS -114.5 ps TNS -1104.6 ps (20 endpoints), hold WNS -3.9 ps (1 endpoints)
+   after repair: setup WNS 25.1 ps TNS 0.0 ps (0 endpoints), hold WNS 5.1 ps (0 endpoints)
+   changed cells: 94, nets to reroute: 2514
+
+The first round's repair saw its new nets without wires, as the top's did (run 027). The second
+round's route stopped once on a pin without access (DRT-1231), took the wires off its cell's four
+nets, and the route that followed held 523 markers from its 20th iteration on. The run then
+stopped with a Tcl error, since ``flow/scripts/eco_route.tcl`` was edited for the top while this
+run was reading it. B's bank has no final database, sign-off run or views yet. Its ECO should
+estimate its new nets as the top's does (``SF_ECO_ESTIMATE_NEW``) before the rounds are run again.

@@ -29,3 +29,6 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 026,sf_bank_b,place,2.0,0.0,-10.5,,,3231,placed 22359 cells SLVT 17.1% utilization 56.7% against 54%; hold before the tree
 026,sf_bank_b,cts,-16.7,-37.9,-3.8,,,3645,skew 99.5 ps insertion 342.2 ps over 3547 registers; 25086 cells
 026,sf_bank_b,route,-62.2,-1231.8,-23.1,0,0,3677,routed before the ECO: 54 endpoints at the end of the S1 bypass; detailed route 92 min peak 20.06 GB; first ECO round repaired to +25.2 ps and hold +5.2 ps before its route
+027,sf_slice,eco,24.2,0.0,15.0,3130,,,second ECO round on run 025's top: new nets estimated from placement; incremental global route stopped after 72 min; fresh global route 3130 overflows; bounded route left 1 mm detours; sign-off FAIL (1078 slew pins; IR 2.74%); not kept
+028,sf_slice,eco,81.8,0.0,-25.0,0,0,,one ECO round from the routed base with added nets estimated from placement (1391 cells): setup met; hold -25.0 ps at FF on 21 west pass-through inputs; 33 slew pins; IR and LVS pass
+029,sf_bank_b,eco,-114.5,-1104.6,-3.9,0,0,,first ECO round routed with 0 markers; its extracted parasitics read -114.5 ps on 20 endpoints; second round repaired to +25.1 ps in the flow but its route held 523 markers and stopped when eco_route.tcl was edited during the run
