@@ -19,8 +19,8 @@ HANDOFF_DB_sf_slice_b ?= $(SF_ROOT)/build/flow_top_b/sf_slice_b/results/asap7/sf
 
 # Run records of the databases
 HANDOFF_RUN_sf_bank ?= 019
-HANDOFF_RUN_sf_frontend ?= 020
-HANDOFF_RUN_sf_slice ?= 022
+HANDOFF_RUN_sf_frontend ?= 023
+HANDOFF_RUN_sf_slice ?= 028
 HANDOFF_RUN_sf_bank_b ?=
 HANDOFF_RUN_sf_slice_b ?=
 
