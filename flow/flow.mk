@@ -12,7 +12,8 @@ FLOW_CORES_sf_frontend ?= 8
 # Keep the four-drive flops out of synthesis, since they have no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-flow_make = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# -j 1: the flow names constraint files that only an earlier step writes, so a parallel make stops on them
+flow_make = TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(1)/config.mk \
   SF_ROOT=$(SF_ROOT) \
   WORK_HOME=$(FLOW_BUILD)/$(1) \

@@ -48,7 +48,7 @@ HANDOFF_PARTS_sf_slice_b = sf_bank_b sf_frontend
 
 handoff_gds = $(dir $(HANDOFF_DB_$(1)))6_final.gds
 
-handoff_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+handoff_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(HANDOFF_CONFIG_$(1))/config.mk \
   SF_ROOT=$(SF_ROOT) \
   WORK_HOME=$(HANDOFF_DIR)/work/$(1) \

@@ -69,6 +69,9 @@ ECO_ROUNDS_sf_bank_b = base:eco eco:eco2
 # Repair hold to 5 ps above the constraints' 8 ps uncertainty. With A's 20 ps the first round
 # inserted 889 hold buffers, and 24 of them found no room beside the locked cells (DPL-0036).
 %-sf_bank_b: export SF_ECO_HOLD_MARGIN = 5
+# Time the nets that a round adds from placement, since the routed parasitics cover none of them:
+# without it the first round read +25.1 ps and its routed database -114.5 ps (run 029).
+%-sf_bank_b: export SF_ECO_ESTIMATE_NEW = 1
 FINAL_VARIANT_sf_bank_b = eco2
 # The ECO rules name their folders when they are defined, so B's folder is set around them.
 $(eval $(call route_level,$(REV_B_LEVEL)))
@@ -105,6 +108,6 @@ frozen-bad:
 signoff-sf_bank_b:
 	$(MAKE) --no-print-directory -C $(SF_ROOT) rev-b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) inputs-sf_bank_b
-	$(call flow_make,$(REV_B_LEVEL)) finish
+	$(MAKE) --no-print-directory -C $(SF_ROOT) base-sf_bank_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-sf_bank_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) -k signoff-route-sf_bank_b frozen-sf_bank_b frozen-bad

@@ -13,7 +13,7 @@ VIEW_CORNERS = slow typ fast
 # routing and the ECO
 TOP_CORES ?= 4
 TOP_ROUTE_CORES ?= 8
-top_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(TOP_LEVEL)/config.mk \
   SF_ROOT=$(SF_ROOT) \
   SF_VIEWS_DIR=$(TOP_VIEWS) \
@@ -24,7 +24,7 @@ top_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Write each partition's abstract and timing models, one session a corner, from the partition's database
-view_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+view_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(1)/config.mk \
   SF_ROOT=$(SF_ROOT) \
   WORK_HOME=$(TOP_BUILD)/views_work/$(1) \

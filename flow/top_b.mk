@@ -13,7 +13,7 @@ TOP_B_RESULTS = $(TOP_B_BUILD)/$(TOP_B_LEVEL)/results/asap7/$(TOP_B_LEVEL)
 TOP_A_FINAL = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/$(FINAL_VARIANT_$(TOP_LEVEL))
 FINAL_VARIANT_sf_slice_b = base
 
-top_b_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_b_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(TOP_B_LEVEL)/config.mk \
   SF_ROOT=$(SF_ROOT) \
   SF_VIEWS_DIR=$(TOP_B_VIEWS) \
