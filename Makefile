@@ -39,9 +39,12 @@ depths:
 # project's own checks. Partitions first, since the top reads their views and layouts.
 PARTITIONS := sf_bank sf_frontend
 .PHONY: final-partitions final-top signoff-levels own-checks
+# Revision B's bank (four threads) is built beside the top, since it needs only revision A's final bank.
 signoff:
 	$(MAKE) final-partitions
-	$(MAKE) final-top
+	$(MAKE) rev-b
+	$(MAKE) -j 2 final-top final-sf_bank_b
+	$(MAKE) final-sf_slice_b
 	$(MAKE) -k signoff-levels own-checks signoff-sf_bank_b
 final-partitions:
 	$(MAKE) -j 2 $(PARTITIONS:%=final-%)
@@ -52,7 +55,7 @@ final-top:
 	$(MAKE) eco-sf_slice
 	$(MAKE) power-sources-sf_slice
 signoff-levels:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/route_$$level; done
+	for level in $(LEVELS) sf_slice_b; do signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/route_$$level; done
 own-checks:
 	$(MAKE) -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad

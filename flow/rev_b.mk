@@ -103,11 +103,9 @@ frozen-bad:
 	done
 	@echo "frozen-bad: both planted faults found"
 
-# Revision B's bank in make signoff, once revision A's final bank is built: the patched sources, the
-# flow to GDS and both ECO rounds, then sign-off and the two compares
+# Revision B's bank in make signoff, once revision A's final bank is built and the patched sources
+# are made (make rev-b): the flow to GDS and both ECO rounds (final-sf_bank_b, from the routing
+# rules), then sign-off and the two compares
+base-sf_bank_b: inputs-sf_bank_b
 signoff-sf_bank_b:
-	$(MAKE) --no-print-directory -C $(SF_ROOT) rev-b
-	$(MAKE) --no-print-directory -C $(SF_ROOT) inputs-sf_bank_b
-	$(MAKE) --no-print-directory -C $(SF_ROOT) base-sf_bank_b
-	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-sf_bank_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) -k signoff-route-sf_bank_b frozen-sf_bank_b frozen-bad
