@@ -124,7 +124,7 @@ power-sources-$(TOP_LEVEL):
 # and routes.
 ECO_ROUNDS_$(TOP_LEVEL) = base:eco
 FINAL_VARIANT_$(TOP_LEVEL) = eco
-TOP_ECO_SETTINGS = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
+TOP_ECO_SETTINGS = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)

@@ -224,6 +224,101 @@ proc partition_insertions {} {
   return $partitions
 }
 
+# Return each partition's offset of its registers' mean from the top registers' mean. Zero unless
+# the level asks for centring (SF_CLOCK_CENTRE): a bank's latest registers sit 45 ps above its mean
+# and its earliest 25 ps below, so with equal means they fall outside the 45.45 ps window around
+# the slice's mean. Each partition kind gets the offset that keeps every register of the slice
+# nearest that mean, from the top registers' arrivals and the partitions' arrival ranges in their
+# slow views.
+proc partition_offsets {clock_name} {
+  set offsets [dict create]
+  foreach entry [partition_insertions] {
+    dict set offsets [lindex $entry 0] 0.0
+  }
+  if {![info exists ::env(SF_CLOCK_CENTRE)] || !$::env(SF_CLOCK_CENTRE)} {
+    return $offsets
+  }
+
+  # Top registers' count, range and mean
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [pin_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set top_count [llength $arrivals]
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / double($top_count)}]
+  set top_low [tcl::mathfunc::min {*}$arrivals]
+  set top_high [tcl::mathfunc::max {*}$arrivals]
+
+  # Each partition instance's count and range about its mean
+  set kinds {}
+  set members [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    set file [open $::env(SF_VIEWS_DIR)/${master}_slow_arrivals.txt]
+    lassign [string trim [read $file]] count low mean high
+    close $file
+    if {$master ni $kinds} {
+      lappend kinds $master
+      dict set members $master [list $count [expr {$low - $mean}] [expr {$high - $mean}] 0]
+    }
+    dict set members $master [lreplace [dict get $members $master] 3 3 [expr {[lindex [dict get $members $master] 3] + 1}]]
+  }
+
+  # Search the offsets on a 0.5 ps grid for the least distance of any register from the mean
+  set best ""
+  set grid {}
+  for {set step -60} {$step <= 60} {incr step} {
+    lappend grid [expr {$step * 0.5}]
+  }
+  set choices [list {}]
+  foreach kind $kinds {
+    set next {}
+    foreach choice $choices {
+      foreach offset $grid {
+        lappend next [concat $choice $offset]
+      }
+    }
+    set choices $next
+  }
+  foreach choice $choices {
+    set total [expr {$top_count * $top_mean}]
+    set count $top_count
+    foreach kind $kinds offset $choice {
+      lassign [dict get $members $kind] kind_count low high instances
+      set total [expr {$total + $instances * $kind_count * ($top_mean + $offset)}]
+      incr count [expr {$instances * $kind_count}]
+    }
+    set mean [expr {$total / $count}]
+    set distance [expr {max($top_high - $mean, $mean - $top_low)}]
+    foreach kind $kinds offset $choice {
+      lassign [dict get $members $kind] kind_count low high instances
+      set distance [expr {max($distance, $top_mean + $offset + $high - $mean, $mean - $top_mean - $offset - $low)}]
+    }
+    set size [tcl::mathop::+ {*}[lmap offset $choice {expr {abs($offset)}}]]
+    if {$best eq "" || $distance < [lindex $best 0] - 1e-9 || (abs($distance - [lindex $best 0]) < 1e-9 && $size < [lindex $best 1])} {
+      set best [list $distance $size $choice]
+    }
+  }
+  lassign $best distance size choice
+  foreach kind $kinds offset $choice {
+    puts [format "Centring: %s registers %.1f ps from the top registers' mean" $kind $offset]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $kind} {
+        dict set offsets [$inst getName] $offset
+      }
+    }
+  }
+  puts [format "Centring: top registers %.1f to %.1f ps, mean %.1f; every register within %.1f ps of the slice's mean" \
+    $top_low $top_high $top_mean $distance]
+  return $offsets
+}
+
 # Delay the registers' branch at the root until the latest partition fits, then each
 # partition pin to the registers' mean less its insertion delay
 proc balance_partitions {clock_name tolerance cell} {
@@ -247,9 +342,10 @@ proc balance_partitions {clock_name tolerance cell} {
   }
   puts [format "Added %d cells at the registers' root: top registers at %.1f ps" $added $mean]
 
+  set offsets [partition_offsets $clock_name]
   foreach entry $partitions {
     lassign $entry name insertion
-    set target [expr {$mean - $insertion}]
+    set target [expr {$mean + [dict get $offsets $name] - $insertion}]
     set clock_pin [[$block findInst $name] findITerm clk]
     set pin [sta::find_pin $name/clk]
     set arrival [pin_arrival $pin]

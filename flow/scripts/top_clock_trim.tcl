@@ -15,9 +15,10 @@ unset ::sf_clock_balance_procs_only
 proc trim_late_partitions {clock_name tolerance} {
   set block [ord::get_db_block]
   set mean [register_mean $clock_name]
+  set offsets [partition_offsets $clock_name]
   foreach entry [partition_insertions] {
     lassign $entry name insertion
-    set target [expr {$mean - $insertion}]
+    set target [expr {$mean + [dict get $offsets $name] - $insertion}]
     set pin [sta::find_pin $name/clk]
     set arrival [pin_arrival $pin]
     for {set removed 0} {$removed < 10} {incr removed} {

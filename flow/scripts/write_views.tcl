@@ -61,11 +61,16 @@ if {[info exists ::env(SF_VIEW_CLOCK_SLEW)]} {
 # Record the mean register clock arrival from the clock pin, which the top's tree delivers the pin early by
 set total 0.0
 set count 0
+set earliest ""
+set latest ""
 sta::worst_slack_cmd max
 foreach pin [sta::all_registers -clock_pins] {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} continue
-  set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+  set arrival [sta::time_sta_ui [$path arrival]]
+  set total [expr {$total + $arrival}]
+  set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+  set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
   incr count
 }
 if {$count == 0} {
@@ -75,6 +80,12 @@ file mkdir $::env(SF_VIEWS_DIR)
 set insertion [open $::env(SF_VIEWS_DIR)/${design}_${corner}_insertion.txt w]
 puts $insertion [format "%.1f" [expr {$total / $count}]]
 close $insertion
+
+# Record the register count and the least, mean and largest arrival, which the top's clock trim
+# centres in the slice's window
+set arrivals [open $::env(SF_VIEWS_DIR)/${design}_${corner}_arrivals.txt w]
+puts $arrivals [format "%d %.1f %.1f %.1f" $count $earliest [expr {$total / $count}] $latest]
+close $arrivals
 puts [format "Mean register clock arrival of %s at the %s corner: %.1f ps over %d registers" $design $corner \
   [expr {$total / $count}] $count]
 
