@@ -23,8 +23,13 @@ top_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# Write each partition's abstract and timing models, one session a corner, from the partition's database
+# Write each partition's abstract and timing models, one session a corner, from the partition's database.
+# The clock pin is given the transition that the routed top delivers there (33.4 to 34.0 ps in run
+# 027), since the models' clock-to-output and the insertion that the top's trim subtracts are taken
+# at it: with an ideal edge the bank's insertion read 10.4 ps short at SS.
+VIEW_CLOCK_SLEW ?= 34
 view_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
+  SF_VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(1)/config.mk \
   SF_ROOT=$(SF_ROOT) \
   WORK_HOME=$(TOP_BUILD)/views_work/$(1) \
