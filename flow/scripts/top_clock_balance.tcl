@@ -354,19 +354,81 @@ proc balance_partitions {clock_name tolerance cell} {
     set outside_y [expr {abs($y - [ord::dbu_to_microns [$box yMin]]) < abs($y - [ord::dbu_to_microns [$box yMax]]) ? \
       [ord::dbu_to_microns [$box yMin]] - 2.0 : [ord::dbu_to_microns [$box yMax]] + 2.0}]
     set count 0
-    set cell_delay [expr {2.0 * $tolerance}]
-    while {$arrival < $target - max($tolerance, $cell_delay / 2.0) && $count < 40} {
+    set cells [concat [list $cell] [expr {[info exists ::env(SF_PARTITION_FINE_CELLS)] ? $::env(SF_PARTITION_FINE_CELLS) : {}}]]
+    set pin_tolerance [expr {[info exists ::env(SF_PARTITION_PIN_TOLERANCE)] ? $::env(SF_PARTITION_PIN_TOLERANCE) : $tolerance}]
+    while {$arrival < $target - $pin_tolerance && $count < 40} {
+      set best [list [expr {abs($arrival - $target)}] ""]
+      foreach candidate $cells {
+        set added [add_partition_delay $clock_pin $pin $candidate $x $outside_y]
+        set error [expr {abs([pin_arrival $pin] - $target)}]
+        if {$error < [lindex $best 0]} {
+          set best [list $error $candidate]
+        }
+        remove_buffers $added
+        eval $::sf_update_parasitics
+      }
+      if {[lindex $best 1] eq ""} break
+      add_partition_delay $clock_pin $pin [lindex $best 1] $x $outside_y
       incr count
-      insert_buffer -buffer_cell $cell -net [[$clock_pin getNet] getName] -load_pins [list $pin] \
-        -location [list $x $outside_y] -buffer_name partition_clock_delay -net_name partition_clock_net
-      eval $::sf_update_parasitics
-      set previous $arrival
       set arrival [pin_arrival $pin]
-      set cell_delay [expr {max(1.0, $arrival - $previous)}]
+    }
+    if {[info exists ::env(SF_PARTITION_FLAVOUR_TRIM)] && $::env(SF_PARTITION_FLAVOUR_TRIM)} {
+      set arrival [trim_feed_flavours $clock_pin $pin $target]
     }
     puts [format "Partition %s: %d cells, clock pin at %.1f ps for a target of %.1f ps, registers at %.1f ps" $name \
       $count $arrival $target [expr {$arrival + $insertion}]]
   }
+}
+
+# Swap the threshold-voltage flavour of the buffers on a partition's own feed, one at a time, while a
+# swap brings the pin nearer its target. The smallest delay cell moves the pin by about 20 ps, and a
+# swap by a few, with no cell moved or wire changed.
+proc trim_feed_flavours {clock_pin pin target} {
+  set chain {}
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^partition_clock_(feed|delay)} [$inst getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  set error [expr {abs([pin_arrival $pin] - $target)}]
+  set swaps 0
+  while {$error > 1.0 && $swaps < 20} {
+    set best [list $error "" ""]
+    foreach inst $chain {
+      set original [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $original match stem flavour]} continue
+      foreach other {SL L R} {
+        if {$other eq $flavour} continue
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stem$other] 0]
+        set trial [expr {abs([pin_arrival $pin] - $target)}]
+        if {$trial < [lindex $best 0] - 0.2} {
+          set best [list $trial $inst $stem$other]
+        }
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$original] 0]
+      }
+    }
+    if {[lindex $best 1] eq ""} break
+    replace_cell [get_cells [[lindex $best 1] getName]] [lindex [get_lib_cells */[lindex $best 2]] 0]
+    set error [lindex $best 0]
+    incr swaps
+  }
+  set arrival [pin_arrival $pin]
+  puts [format "  %d flavour swaps on %d feed buffers: clock pin at %.1f ps" $swaps [llength $chain] $arrival]
+  return $arrival
+}
+
+# Put a delay cell ahead of a partition's clock pin, and return its name. A cell is kept only where it
+# brings the pin nearer its target, so the steps of the cells given (SF_PARTITION_FINE_CELLS) bound
+# the error: one BUFx4 alone took the banks from 10 to 18 ps early to 8 to 16 ps late.
+proc add_partition_delay {clock_pin pin cell x y} {
+  insert_buffer -buffer_cell $cell -net [[$clock_pin getNet] getName] -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name partition_clock_delay -net_name partition_clock_net
+  eval $::sf_update_parasitics
+  return [[[[$clock_pin getNet] getFirstOutput] getInst] getName]
 }
 
 # Return the points of a path from the root to a partition pin that keeps clear of the other
