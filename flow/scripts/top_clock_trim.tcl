@@ -1,10 +1,9 @@
 # Top clock trim on extracted parasitics
 
-# The tree was balanced on placement estimates, and the routed wires move each leaf, tap and
-# partition pin by tens of picoseconds. The leaves and taps are delayed onto their group's and the
-# latest tap's mean again, and each partition pin onto the registers' mean less its insertion
-# delay, on the routed database's own parasitics. A partition pin that came out late loses one of
-# its delay cells.
+# The tree was balanced on placement estimates, and the routed wires move each leaf and partition
+# pin by tens of picoseconds. The leaves are delayed onto their group's mean again, and each
+# partition pin onto the registers' mean less its insertion delay and plus its centring offset, on
+# the routed database's own parasitics. A partition pin that came out late loses its delay cells.
 
 set ::sf_clock_balance_procs_only 1
 set ::sf_update_parasitics {}
@@ -37,7 +36,9 @@ proc trim_late_partitions {clock_name tolerance} {
   }
 }
 
+# The taps are left as routed. The repairs that follow time the ports from the register nearest the
+# mean as the constraints found it before the trim, and a tap delayed here moved that register: the
+# round then read +10 ps of hold at the west pass-through inputs and the routed top -21 ps.
 balance_leaves $leaf_tolerance $leaf_delay_cell
-balance_taps $tolerance $delay_cell
 trim_late_partitions $clock_name $tolerance
 balance_partitions $clock_name $tolerance $delay_cell
