@@ -64,7 +64,10 @@ clean-sf_bank_b:
 	rm -rf $(REV_B_BUILD)/$(REV_B_LEVEL)
 
 # Routing, finishing and the ECO rounds, as for revision A
-ECO_ROUNDS_sf_bank_b = base:eco eco:eco2
+# One round, on a fresh global and detailed route of every net. With its new nets estimated, the
+# round's repair stopped inside the incremental global route (GRT-0703, no segment at a pin), and
+# without the estimate its routed setup read -114.5 ps for +25.1 ps (run 029).
+ECO_ROUNDS_sf_bank_b = base:eco
 
 # Repair hold to 5 ps above the constraints' 8 ps uncertainty. With A's 20 ps the first round
 # inserted 889 hold buffers, and 24 of them found no room beside the locked cells (DPL-0036).
@@ -72,7 +75,8 @@ ECO_ROUNDS_sf_bank_b = base:eco eco:eco2
 # Time the nets that a round adds from placement, since the routed parasitics cover none of them:
 # without it the first round read +25.1 ps and its routed database -114.5 ps (run 029).
 %-sf_bank_b: export SF_ECO_ESTIMATE_NEW = 1
-FINAL_VARIANT_sf_bank_b = eco2
+%-sf_bank_b: export SF_ECO_FULL_GLOBAL = 1
+FINAL_VARIANT_sf_bank_b = eco
 # The ECO rules name their folders when they are defined, so B's folder is set around them.
 $(eval $(call route_level,$(REV_B_LEVEL)))
 FLOW_BUILD := $(REV_B_BUILD)

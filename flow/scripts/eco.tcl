@@ -174,15 +174,24 @@ summary "before repair"
 # Margins cover the rerouted nets, which come out longer than the estimate that the repair sees:
 # with 10 ps and 10% the bank read -3.7 ps of setup and 2 slew pins at sign-off
 set slew_margin [expr {[info exists ::env(SF_ECO_SLEW_MARGIN)] ? $::env(SF_ECO_SLEW_MARGIN) : 25}]
-repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
-set setup_margin [expr {[info exists ::env(SF_ECO_SETUP_MARGIN)] ? $::env(SF_ECO_SETUP_MARGIN) : 25}]
-# Extra setup-repair flags where the level gives them: the top keeps its port buffers
-# (-skip_buffer_removal), since a removed one left scan_out[10] on a register's output (run 025)
-set setup_args [expr {[info exists ::env(SF_ECO_SETUP_ARGS)] ? $::env(SF_ECO_SETUP_ARGS) : ""}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
-unset_dont_use [get_lib_cells $::env(SF_HOLD_CELLS)]
-set hold_margin [expr {[info exists ::env(SF_ECO_HOLD_MARGIN)] ? $::env(SF_ECO_HOLD_MARGIN) : 20}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+set cap_margin [expr {[info exists ::env(SF_ECO_CAP_MARGIN)] ? $::env(SF_ECO_CAP_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+# A level may leave out the setup repair (SF_ECO_REPAIRS), as the top's last round does, which
+# mends only what its full reroute left
+set repairs [expr {[info exists ::env(SF_ECO_REPAIRS)] ? $::env(SF_ECO_REPAIRS) : "setup hold"}]
+if {"setup" in $repairs} {
+  set setup_margin [expr {[info exists ::env(SF_ECO_SETUP_MARGIN)] ? $::env(SF_ECO_SETUP_MARGIN) : 25}]
+  # Extra setup-repair flags where the level gives them: the top keeps its port buffers
+  # (-skip_buffer_removal), since a removed one left scan_out[10] on a register's output (run 025)
+  set setup_args [expr {[info exists ::env(SF_ECO_SETUP_ARGS)] ? $::env(SF_ECO_SETUP_ARGS) : ""}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
+}
+if {"hold" in $repairs} {
+  unset_dont_use [get_lib_cells $::env(SF_HOLD_CELLS)]
+  set hold_margin [expr {[info exists ::env(SF_ECO_HOLD_MARGIN)] ? $::env(SF_ECO_HOLD_MARGIN) : 20}]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 summary "after repair"
 
 # Legalize only the new and changed cells: lock the rest in place
