@@ -118,21 +118,28 @@ power-sources-$(TOP_LEVEL):
 	  SF_POWER_TOML=$(SF_ROOT)/signoff/$(TOP_LEVEL)_power.toml SF_M8_PITCH=43.2 SF_M8_FIRST=10.8 \
 	  openroad -no_init -exit $(SF_ROOT)/flow/scripts/top_power_sources.tcl
 
-# Clock trim, hold, slew and timing ECO on the routed top. The round first trims the clock taps and
-# partition feeds on the routed parasitics. It estimates the nets that it adds from placement, turns hold cells on paths that miss
-# setup into repeaters, gives ports their buffers again and delays the register-port reset
-# synchronizer (flow/scripts/top_eco_prepare.tcl). A second round on the first one's routed top
-# (run 027) did not route: its incremental global route ran over 70 minutes in maze routing, a
-# fresh global route ended with 3,130 overflows beside banks 2 and 3, and the incremental route
-# bounded to ten overflow iterations left detours of over 1 mm on hold cells' nets. With a hold
-# margin of 15 ps the round's incremental route also stalled (run 028); at 10 ps it adds 1,391 cells
-# and routes.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco
-FINAL_VARIANT_$(TOP_LEVEL) = eco
-TOP_ECO_SETTINGS = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_PARTITION_PIN_TOLERANCE=3 SF_PARTITION_FLAVOUR_TRIM=1 \
+# Clock trim, hold, slew and timing ECO on the routed top, in two rounds. The first trims the
+# partition feeds and leaves on the routed parasitics, estimates the nets that it adds from
+# placement, turns hold cells on paths that miss setup into repeaters, gives ports their buffers
+# again and delays the register-port reset synchronizer (flow/scripts/top_eco_prepare.tcl). Its
+# cells find no room in the north strip past the routed wires (192 markers through 64 passes, run
+# 025), so it routes every net again on its guides, which leaves a few nets longer than before: in
+# run 030 the scan-enable net of a retiming group came out at 746 ps of slew for a repair to 240. The
+# second round repairs slew and hold on those extracted parasitics without margins or setup
+# repair, and routes incrementally.
+# A second full round on the first one's routed top (run 027) did not route: its incremental global
+# route ran over 70 minutes in maze routing, a fresh global route ended with 3,130 overflows beside
+# banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
+# 1 mm on hold cells' nets. With a hold margin of 15 ps the first round's incremental route also
+# stalled (run 028); at 10 ps it routes.
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2
+FINAL_VARIANT_$(TOP_LEVEL) = eco2
+TOP_ECO_SETTINGS_eco = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_PARTITION_PIN_TOLERANCE=3 SF_PARTITION_FLAVOUR_TRIM=1 \
   SF_PARTITION_FINE_CELLS='BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R' SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
-TOP_ECO_FULL_ROUTE ?= 1
+TOP_ECO_FULL_ROUTE_eco = 1
+TOP_ECO_SETTINGS_eco2 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=3
+TOP_ECO_FULL_ROUTE_eco2 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
 eco-$(TOP_LEVEL):
@@ -142,11 +149,11 @@ eco-$(TOP_LEVEL):
 eco-round-$(TOP_LEVEL):
 	mkdir -p $(TOP_RESULTS)/$(ECO_VARIANT)
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) $(TOP_ECO_SETTINGS)
+	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) $(or $(TOP_ECO_SETTINGS),$(TOP_ECO_SETTINGS_$(ECO_VARIANT)))
 	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(TOP_LEVEL) ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT)
 eco-route-$(TOP_LEVEL):
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_FULL_ROUTE=$(TOP_ECO_FULL_ROUTE)
+	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_FULL_ROUTE=$(or $(TOP_ECO_FULL_ROUTE),$(TOP_ECO_FULL_ROUTE_$(ECO_VARIANT)),1)
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
