@@ -168,6 +168,48 @@ dict for {net_name sinks} $leaf_nets {
     -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
 }
 
+# Data load slew. The resizer judges a net's slew at its driver, while on M2 and M3 a net of 60 um
+# reaches its far loads several hundred picoseconds later (746 ps at a retiming group's scan
+# enable after the top's full reroute, run 030). Where the level asks for it (SF_ECO_LOAD_SLEW, ps),
+# a buffer at the slow loads' centre drives them.
+if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
+  set load_slew_limit $::env(SF_ECO_LOAD_SLEW)
+  set slow_loads [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      if {[pin_slew $pin] > $load_slew_limit} {
+        dict lappend slow_loads [$net getName] $iterm
+      }
+    }
+  }
+  say "nets with a load over $load_slew_limit ps: [dict size $slow_loads]"
+  set load_buffer [expr {[info exists ::env(SF_ECO_LOAD_BUFFER)] ? $::env(SF_ECO_LOAD_BUFFER) : "BUFx4f_ASAP7_75t_L"}]
+  set load_split 0
+  dict for {net_name iterms} $slow_loads {
+    set load_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$sum_x / [llength $iterms] / double($dbu)}]
+    set y [expr {$sum_y / [llength $iterms] / double($dbu)}]
+    incr load_split
+    say "  $net_name: [llength $iterms] slow loads; $load_buffer at ([format %.1f $x], [format %.1f $y])"
+    insert_buffer -buffer_cell $load_buffer -net $net_name -load_pins $load_pins -location [list $x $y] \
+      -buffer_name eco_load_split_$load_split -net_name eco_load_split_net_$load_split
+  }
+}
+
 # Repair on the routed parasitics
 summary "before repair"
 
