@@ -125,8 +125,8 @@ power-sources-$(TOP_LEVEL):
 # cells find no room in the north strip past the routed wires (192 markers through 64 passes, run
 # 025), so it routes every net again on its guides, which leaves a few nets longer than before: in
 # run 030 the scan-enable net of a retiming group came out at 746 ps of slew for a repair to 240. The
-# second round repairs slew and hold on those extracted parasitics without margins or setup
-# repair, and routes incrementally.
+# second round repairs slew and hold on those extracted parasitics without setup repair, gives a
+# buffer to each net whose far loads pass 250 ps, and routes incrementally.
 # A second full round on the first one's routed top (run 027) did not route: its incremental global
 # route ran over 70 minutes in maze routing, a fresh global route ended with 3,130 overflows beside
 # banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
@@ -138,7 +138,8 @@ TOP_ECO_SETTINGS_eco = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 
   SF_PARTITION_FINE_CELLS='BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R' SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 TOP_ECO_FULL_ROUTE_eco = 1
-TOP_ECO_SETTINGS_eco2 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=3
+TOP_ECO_SETTINGS_eco2 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
+  SF_ECO_LOAD_SLEW=250
 TOP_ECO_FULL_ROUTE_eco2 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)

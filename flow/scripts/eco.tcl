@@ -175,16 +175,28 @@ dict for {net_name sinks} $leaf_nets {
 if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
   set load_slew_limit $::env(SF_ECO_LOAD_SLEW)
   set slow_loads [dict create]
+  set slow_drivers [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
     if {[$net getFirstOutput] eq "NULL"} continue
+    set loads {}
+    set driver_slow 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
       set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {$pin eq "NULL" || $pin eq ""} continue
-      if {[pin_slew $pin] > $load_slew_limit} {
-        dict lappend slow_loads [$net getName] $iterm
+      if {[$iterm isOutputSignal]} {
+        set driver_slow [expr {[pin_slew $pin] > $load_slew_limit}]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $iterm [expr {[pin_slew $pin] > $load_slew_limit}]]
       }
+    }
+    foreach load $loads {
+      if {$driver_slow || [lindex $load 1]} {
+        dict lappend slow_loads [$net getName] [lindex $load 0]
+      }
+    }
+    if {$driver_slow} {
+      dict set slow_drivers [$net getName] 1
     }
   }
   say "nets with a load over $load_slew_limit ps: [dict size $slow_loads]"
@@ -200,9 +212,15 @@ if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
       incr sum_x $x
       incr sum_y $y
     }
+    # The buffer goes to the slow loads' centre, or halfway there from a driver that is slow itself
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {$sum_x / [llength $iterms] / double($dbu)}]
     set y [expr {$sum_y / [llength $iterms] / double($dbu)}]
+    if {[dict exists $slow_drivers $net_name]} {
+      lassign [[[[$block findNet $net_name] getFirstOutput] getInst] getLocation] driver_x driver_y
+      set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
+      set y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+    }
     incr load_split
     say "  $net_name: [llength $iterms] slow loads; $load_buffer at ([format %.1f $x], [format %.1f $y])"
     insert_buffer -buffer_cell $load_buffer -net $net_name -load_pins $load_pins -location [list $x $y] \
@@ -297,12 +315,14 @@ foreach inst $changed {
       }
     }
   }
+  # A neighbour's clock net keeps its wires: rerouted beside a second round's cells, a pass-through
+  # group's leaf came out 20 ps later and its inputs missed hold by 34 ps (run 030)
   foreach neighbour $neighbours {
     foreach iterm [$neighbour getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$neighbour ne $inst && [$net getSigType] eq "CLOCK"} continue
+      dict set touched [$net getName] 1
     }
   }
 }
