@@ -134,8 +134,10 @@ power-sources-$(TOP_LEVEL):
 # stalled (run 028); at 10 ps it routes.
 ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2
 FINAL_VARIANT_$(TOP_LEVEL) = eco2
-TOP_ECO_SETTINGS_eco = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_PARTITION_PIN_TOLERANCE=3 SF_PARTITION_FLAVOUR_TRIM=1 \
-  SF_PARTITION_FINE_CELLS='BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R' SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
+# The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
+# 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
+# close-bracket") that the same repair without it does not give (run 030), so it is left out.
+TOP_ECO_SETTINGS_eco = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 TOP_ECO_FULL_ROUTE_eco = 1
 TOP_ECO_SETTINGS_eco2 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \

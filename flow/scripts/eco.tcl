@@ -250,7 +250,10 @@ if {"setup" in $repairs} {
 if {"hold" in $repairs} {
   unset_dont_use [get_lib_cells $::env(SF_HOLD_CELLS)]
   set hold_margin [expr {[info exists ::env(SF_ECO_HOLD_MARGIN)] ? $::env(SF_ECO_HOLD_MARGIN) : 20}]
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+    puts $::errorInfo
+    error "hold repair stopped: $message"
+  }
 }
 summary "after repair"
 

@@ -356,7 +356,19 @@ proc balance_partitions {clock_name tolerance cell} {
     set count 0
     set cells [concat [list $cell] [expr {[info exists ::env(SF_PARTITION_FINE_CELLS)] ? $::env(SF_PARTITION_FINE_CELLS) : {}}]]
     set pin_tolerance [expr {[info exists ::env(SF_PARTITION_PIN_TOLERANCE)] ? $::env(SF_PARTITION_PIN_TOLERANCE) : $tolerance}]
-    while {$arrival < $target - $pin_tolerance && $count < 40} {
+
+    # One delay cell at a time while the pin is early by more than half a cell
+    set cell_delay [expr {2.0 * $tolerance}]
+    while {[llength $cells] == 1 && $arrival < $target - max($tolerance, $cell_delay / 2.0) && $count < 40} {
+      incr count
+      add_partition_delay $clock_pin $pin $cell $x $outside_y
+      set previous $arrival
+      set arrival [pin_arrival $pin]
+      set cell_delay [expr {max(1.0, $arrival - $previous)}]
+    }
+
+    # With finer cells given, the cell that brings the pin nearest its target, tried in place
+    while {[llength $cells] > 1 && $arrival < $target - $pin_tolerance && $count < 40} {
       set best [list [expr {abs($arrival - $target)}] ""]
       foreach candidate $cells {
         set added [add_partition_delay $clock_pin $pin $candidate $x $outside_y]
