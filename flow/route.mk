@@ -31,7 +31,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
 # writes its variant's 6_1_fill.odb, and the flow's final report and GDS steps run on it.
 # The front end's second round is not taken yet: its incremental route of 15,719 nets had not
 # converged when the first round's sign-off was run (run 020)
-ECO_ROUNDS_sf_bank = base:eco eco:eco2
+# The bank's third round swaps flavours alone: rebuilt on this flow, its second round read +25.3 ps
+# and its routed database -78.2 ps (run 030), with no room left for another rerouted round.
+ECO_ROUNDS_sf_bank = base:eco eco:eco2 eco2:eco3
+ECO_KIND_sf_bank_eco3 = vt
 ECO_ROUNDS_sf_frontend = base:eco
 # The front end's extraction equals sign-off's, and its routed hold was +7.3 ps. With the bank's
 # margins (hold 20 ps, slew 25%) its ECO added 661 hold buffers and rerouted 21,318 nets, so it
@@ -40,20 +43,25 @@ ECO_SETTINGS_sf_frontend = SF_ECO_HOLD_MARGIN=3 SF_ECO_SLEW_MARGIN=10 SF_ECO_SET
 # Its incremental routes of 1,295 nets then stopped on pins without access (DRT-1231) in three
 # rounds, so its ECO swaps threshold-voltage flavours alone, which changes no wire.
 ECO_KIND_sf_frontend = vt
-FINAL_VARIANT_sf_bank = eco2
+FINAL_VARIANT_sf_bank = eco3
 FINAL_VARIANT_sf_frontend = eco
 
 define eco_level
-.PHONY: eco-$(1) eco-round-$(1) eco-vt-round-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
+.PHONY: eco-$(1) eco-kind-round-$(1) eco-round-$(1) eco-vt-round-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
 eco-$(1):
 	for round in $(ECO_ROUNDS_$(1)); do \
-	  $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-$(if $(filter vt,$(ECO_KIND_$(1))),vt-)round-$(1) \
+	  $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-kind-round-$(1) \
 	    ECO_FROM=$$$${round%:*} ECO_VARIANT=$$$${round#*:} || exit 1; \
 	done
+eco-kind-round-$(1):
+	$$(MAKE) --no-print-directory -C $(SF_ROOT) \
+	  eco-$$(if $$(filter vt,$$(or $$(ECO_KIND_$(1)_$$(ECO_VARIANT)),$$(ECO_KIND_$(1)))),vt-)round-$(1) \
+	  ECO_FROM=$$(ECO_FROM) ECO_VARIANT=$$(ECO_VARIANT)
 eco-vt-round-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_VARIANT)
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_vt.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_vt SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM) $(ECO_SETTINGS_$(1))
+	  RUN_LOG_NAME_STEM=6_eco_vt SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM) $(ECO_SETTINGS_$(1)) \
+	  $$(ECO_SETTINGS_$(1)_$$(ECO_VARIANT))
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-6_report
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-gds
 eco-round-$(1):

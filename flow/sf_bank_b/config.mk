@@ -19,7 +19,7 @@ export CORE_AREA = 0.54 0.54 91.476 128.79
 
 # Pins and macros, taken from revision A's final database. The floorplan script places the
 # macros as well, so the macro placer finds every macro fixed.
-export SF_REV_A_ODB ?= $(SF_ROOT)/build/flow/sf_bank/results/asap7/sf_bank/eco2/6_final.odb
+export SF_REV_A_ODB ?= $(SF_ROOT)/build/flow/sf_bank/results/asap7/sf_bank/eco3/6_final.odb
 export FOOTPRINT_TCL = $(SF_SCRIPTS)/rev_b_floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 
