@@ -69,9 +69,13 @@ foreach pin [sta::all_registers -clock_pins] {
   if {$path eq "NULL"} continue
   set arrival [sta::time_sta_ui [$path arrival]]
   set total [expr {$total + $arrival}]
+  incr count
+
+  # Leave the macros out of the range, as the clock report does: their clock leads the registers'
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} continue
   set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
   set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
-  incr count
 }
 if {$count == 0} {
   error "no register clock pin of $design has a clock arrival"
