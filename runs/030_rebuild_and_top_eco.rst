@@ -99,3 +99,73 @@ rerouted beside the round's cells came out 20 ps later and missed hold by 34 ps.
    changed cells: 95, nets to reroute: 450
 
 The incremental route ended with no marker.
+
+Sign-off
+--------
+
+``signoff run`` on each level's final database of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Misses
+   * - ``sf_bank`` (``eco3``)
+     - FAIL, 26 checks pass
+     - setup -7.1 ps at SS on 2 endpoints; 4 slew pins at 335.6 ps; record (run 019's figures)
+   * - ``sf_frontend`` (``eco``)
+     - SIGNOFF PASS, 28 checks
+     - none; setup +3.7 ps, hold +10.4 ps, as run 023
+   * - ``sf_slice`` (``eco2``)
+     - FAIL
+     - setup -52.7 ps at SS (``u_csr.cfg_policy[1]`` to ``u_bank0/cfg_policy[1]``, 2 endpoints);
+       removal -19.0 ps in shift at SS (``rst_n`` to ``u_rst_sync``); slew 540.6 ps at
+       ``_10484_/A`` and 463.7 ps at ``eco_load_split_15143/A``. Hold met at every corner.
+   * - ``sf_bank_b`` (``eco``)
+     - FAIL
+     - setup -87.5 ps on 68 endpoints (``write_way_q[7]`` to ``u_held_gate.u_icg/ENA``); 3 slew
+       pins; ``scan_out[1]`` without a buffer; port skew 56.1 ps. Frozen passes.
+
+Before and after for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 028
+     - Run 030
+   * - setup at SS
+     - met
+     - -52.7 ps (2 endpoints)
+   * - hold at FF
+     - -25.0 ps (21 endpoints)
+     - met (+9.1 ps in the flow)
+   * - removal, shift, SS
+     - met
+     - -19.0 ps (2 endpoints)
+   * - slew pins at SS
+     - 33 (908.8 ps)
+     - 2 (540.6 ps)
+   * - flat setup at SS
+     - -1.9 ps
+     - -209.8 ps
+   * - flat hold at FF
+     - -34.8 ps (233)
+     - -17.4 ps (501)
+   * - clock report at SS
+     - 51.9 ps
+     - 52.75 ps
+
+The second round's splits cause the new setup and removal misses: the buffer that it put on
+``cfg_policy[1]`` for a slow far load drives 77 fF through the routed wire (225.7 ps in the
+flat report), and ``rst_n``'s net was split the same way. The round repairs no setup, so nothing
+took these back. In the flat clock report the banks' registers spread 69.1 ps (24.6 ps before
+their mean and 44.5 ps after) and sit 16 to 25 ps after the top's registers. The trim's
+centring had read the bank's range from its view with the macros included (51.8 ps before the
+mean), and chose +12.0 ps for the banks where about -10 ps was needed. The views now leave the
+macros out of the range. Neither fix has been run on the top yet.
+
+Not run in this run: ``make targets`` on the final databases (it needs the top's sign-off report,
+which had not ended), the scan shift, four-state and census checks on the new netlists, and
+``make handoff``.

@@ -32,3 +32,7 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 027,sf_slice,eco,24.2,0.0,15.0,3130,,,second ECO round on run 025's top: new nets estimated from placement; incremental global route stopped after 72 min; fresh global route 3130 overflows; bounded route left 1 mm detours; sign-off FAIL (1078 slew pins; IR 2.74%); not kept
 028,sf_slice,eco,81.8,0.0,-25.0,0,0,,one ECO round from the routed base with added nets estimated from placement (1391 cells): setup met; hold -25.0 ps at FF on 21 west pass-through inputs; 33 slew pins; IR and LVS pass
 029,sf_bank_b,eco,-114.5,-1104.6,-3.9,0,0,,first ECO round routed with 0 markers; its extracted parasitics read -114.5 ps on 20 endpoints; second round repaired to +25.1 ps in the flow but its route held 523 markers and stopped when eco_route.tcl was edited during the run
+030,sf_bank,eco3,-7.1,-9.2,17.0,0,0,,rebuilt from an empty build folder on the machine's flow: second rerouted ECO round read +25.3 ps and routed -78.2 ps; a flavour round (50 cells) left -7.1 ps on 2 endpoints and 4 slew pins at 335.6 ps; sign-off FAIL (slack electrical record)
+030,sf_frontend,eco,3.7,0.0,10.4,0,0,,rebuilt from an empty build folder with run 023's figures (routed -30.9 ps; 33 flavour swaps); SIGNOFF PASS
+030,sf_slice,eco2,-52.7,-71.2,9.1,0,0,,two ECO rounds: taps left as routed (hold met at every corner); second round split 86 nets with loads over 250 ps (slew pins 33 to 2) and made cfg_policy[1] slower (setup -52.7 ps) and rst_n (removal -19.0 ps shift); flat setup -209.8 ps; clock report 52.75 ps
+030,sf_bank_b,eco,-87.5,-973.9,,0,0,,one ECO round on a fresh global and detailed route of every net (the estimated round stopped on GRT-0703 in the incremental route); sign-off FAIL (slack electrical clocks); frozen PASS

@@ -98,54 +98,6 @@ while {[sta::worst_slack_cmd max] < $setup_target && $trials < 2000} {
 puts "Tried $trials swaps and kept $kept"
 summary "after the swaps"
 
-# Where the level asks for it, swap cells on the paths short of hold to a slower flavour, one at a
-# time, and keep a swap only where hold improves and setup keeps its margin or its worst slack
-if {[info exists ::env(SF_ECO_VT_HOLD)] && $::env(SF_ECO_VT_HOLD)} {
-  proc slower_flavours {master} {
-    regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master match stem flavour
-    return [lmap flavour [dict get {SL {L R} L {R} R {}} $flavour] {string cat $stem $flavour}]
-  }
-  set hold_tried [dict create]
-  set hold_trials 0
-  set hold_kept 0
-  set setup_floor [expr {min($setup_target, [sta::worst_slack_cmd max])}]
-  while {[sta::worst_slack_cmd min] < $hold_target && $hold_trials < 4000} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
-      foreach pin [[$path_end path] pins] {
-        set name [sta::get_full_name [$pin instance]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [dict exists $hold_tried $name]} continue
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || [drives_clock $inst]} continue
-        if {![regexp {_ASAP7_75t_(SL|L)$} [$master getName]]} continue
-        lappend candidates $name
-      }
-    }
-    set candidates [lsort -unique $candidates]
-    if {$candidates eq {}} break
-    foreach name $candidates {
-      dict set hold_tried $name 1
-      set original [[[$block findInst $name] getMaster] getName]
-      foreach master [slower_flavours $original] {
-        set hold_tns [sta::total_negative_slack_cmd min]
-        set hold_wns [sta::worst_slack_cmd min]
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-        incr hold_trials
-        if {[sta::worst_slack_cmd max] >= $setup_floor && [sta::worst_slack_cmd min] >= $hold_wns
-            && ([sta::total_negative_slack_cmd min] > $hold_tns || [sta::worst_slack_cmd min] > $hold_wns)} {
-          set original $master
-          incr hold_kept
-        } else {
-          replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
-        }
-      }
-    }
-    summary "after $hold_trials hold trials"
-  }
-  puts "Tried $hold_trials slower swaps for hold and kept $hold_kept"
-  summary "after the hold swaps"
-}
 if {[sta::worst_slack_cmd min] < 0} {
   puts "Warning: hold misses remain after the swaps"
 }
