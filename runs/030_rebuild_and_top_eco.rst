@@ -166,6 +166,7 @@ centring had read the bank's range from its view with the macros included (51.8 
 mean), and chose +12.0 ps for the banks where about -10 ps was needed. The views now leave the
 macros out of the range. Neither fix has been run on the top yet.
 
-Not run in this run: ``make targets`` on the final databases (it needs the top's sign-off report,
-which had not ended), the scan shift, four-state and census checks on the new netlists, and
-``make handoff``.
+``make scan-shift`` passed on this run's netlists (every chain shifts). Revision B's frozen
+compare of macros and grid against this run's bank found no difference. Not run in this run:
+``make targets`` on the final databases (it needs the top's sign-off report, which had not
+ended), the four-state and census checks (their inputs did not change), and ``make handoff``.

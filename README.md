@@ -76,7 +76,7 @@ rest on their typical-only Liberty and are estimates.
 | Four-state reset simulation (Icarus) | no control output unknown after reset | passes; fails on a planted lost reset and with the clock gates' forced enables removed | `make fourstate fourstate-bad fourstate-gates`, commit `1a47bb6` |
 | Reset flops behind clock gates | every gate forced open by its reset | bank 686, front end 0, top 480, all forced open; fails on a planted gate | `make gated-resets gated-resets-bad`, commit `1a47bb6` |
 | Register census | no lane register merged across lanes | passes at every level; fails on a planted merge | `make census census-bad`, commit `1a47bb6` |
-| Scan shift through every chain | every chain shifts | every chain passed on run 022's netlists | `make scan-shift-<level>`, runs 019, 020 and 022 |
+| Scan shift through every chain | every chain shifts | every chain passed on run 030's netlists | `make scan-shift`, run 030 |
 | Flat timing across the hierarchy | setup and hold met | setup -209.8 ps at SS (8 endpoints, one split configuration net), hold -17.4 ps at FF (501 endpoints at the partitions' pins) | `make flat-timing`, run 030 |
 | Clock arrival at the slice's registers | within 45.45 ps of the mean | 52.75 ps at SS, 50.56 ps at TT, 54.13 ps at FF | `make clock-report`, run 030 |
 
@@ -297,7 +297,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   not used.
 - Revision B: the bank took one ECO round on a fresh route of every net and
   fails on setup (-87.5 ps on 68 endpoints), slew, an unbuffered `scan_out[1]`
-  and port skew; its `[frozen]` check passes. B's top (revision A's final top
+  and port skew. Its `[frozen]` check passes, and the project's compare of
+  its macros and grid with revision A's final bank finds no difference (and
+  finds the planted moved macro and changed strap). B's top (revision A's final top
   finished again on B's bank views) was built, and its sign-off had not ended
   when this was written.
 - `make handoff` is written (`flow/handoff.mk`, `doc/integration.rst`) but
