@@ -118,7 +118,7 @@ power-sources-$(TOP_LEVEL):
 	  SF_POWER_TOML=$(SF_ROOT)/signoff/$(TOP_LEVEL)_power.toml SF_M8_PITCH=43.2 SF_M8_FIRST=10.8 \
 	  openroad -no_init -exit $(SF_ROOT)/flow/scripts/top_power_sources.tcl
 
-# Clock trim, hold, slew and timing ECO on the routed top, in two rounds. The first trims the
+# Clock trim, hold, slew and timing ECO on the routed top, in three rounds. The first trims the
 # partition feeds and leaves on the routed parasitics, estimates the nets that it adds from
 # placement, turns hold cells on paths that miss setup into repeaters, gives ports their buffers
 # again and delays the register-port reset synchronizer (flow/scripts/top_eco_prepare.tcl). Its
@@ -132,8 +132,8 @@ power-sources-$(TOP_LEVEL):
 # banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
 # 1 mm on hold cells' nets. With a hold margin of 15 ps the first round's incremental route also
 # stalled (run 028); at 10 ps it routes.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2
-FINAL_VARIANT_$(TOP_LEVEL) = eco2
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3
+FINAL_VARIANT_$(TOP_LEVEL) = eco3
 # The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
 # 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
 # close-bracket") that the same repair without it does not give (run 030), so it is left out.
@@ -143,6 +143,11 @@ TOP_ECO_FULL_ROUTE_eco = 1
 TOP_ECO_SETTINGS_eco2 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
   SF_ECO_LOAD_SLEW=250
 TOP_ECO_FULL_ROUTE_eco2 = 0
+# The third round repairs setup too, since the second round's load splits left two nets slow
+# (cfg_policy[1] at -52.7 ps, run 030), and splits only loads over the limit itself
+TOP_ECO_SETTINGS_eco3 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
+  SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=320
+TOP_ECO_FULL_ROUTE_eco3 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
 eco-$(TOP_LEVEL):

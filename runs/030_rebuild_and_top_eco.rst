@@ -170,3 +170,22 @@ macros out of the range. Neither fix has been run on the top yet.
 compare of macros and grid against this run's bank found no difference. Not run in this run:
 ``make targets`` on the final databases (it needs the top's sign-off report, which had not
 ended), the four-state and census checks (their inputs did not change), and ``make handoff``.
+
+Top, third round
+----------------
+
+The second round repairs no setup, so a third round from its database (``ECO_ROUNDS_sf_slice``
+now ends with ``eco2:eco3``) repairs setup with a 10 ps margin, hold with 5 ps, and splits only
+loads over 320 ps::
+
+   routed: setup WNS -52.7 ps TNS -71.2 ps (2 endpoints), hold WNS 9.1 ps (0 endpoints)
+   nets with a load over 320 ps: 4
+   after repair: setup WNS 75.2 ps TNS 0.0 ps (0 endpoints), hold WNS 9.1 ps (0 endpoints)
+   changed cells: 4, nets to reroute: 21
+
+It routed with no marker. Only ``signoff run signoff/sf_slice.toml --only slack,electrical`` ran
+on it: setup and hold met at every corner, reset removal -18.5 ps in the shift mode at SS (2
+endpoints), and one slew pin (473.0 ps at ``eco_load_split_45240/A``). ``make flat-timing`` on it:
+setup -3.9 ps at SS on 5 endpoints, hold -17.4 ps at FF on 501 endpoints. DRC, LVS, IR and the
+other checks were not run on this database; revision B's top of this run was made from the
+second round's database.

@@ -36,3 +36,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 030,sf_frontend,eco,3.7,0.0,10.4,0,0,,rebuilt from an empty build folder with run 023's figures (routed -30.9 ps; 33 flavour swaps); SIGNOFF PASS
 030,sf_slice,eco2,-52.7,-71.2,9.1,0,0,,two ECO rounds: taps left as routed (hold met at every corner); second round split 86 nets with loads over 250 ps (slew pins 33 to 2) and made cfg_policy[1] slower (setup -52.7 ps) and rst_n (removal -19.0 ps shift); flat setup -209.8 ps; clock report 52.75 ps
 030,sf_bank_b,eco,-87.5,-973.9,,0,0,,one ECO round on a fresh global and detailed route of every net (the estimated round stopped on GRT-0703 in the incremental route); sign-off FAIL (slack electrical clocks); frozen PASS
+030,sf_slice,eco3,0.0,0.0,,0,0,,third ECO round (4 cells; setup repair back): sign-off --only slack,electrical: setup and hold met; removal -18.5 ps shift SS; 1 slew pin 473.0 ps; flat setup -3.9 ps and hold -17.4 ps FF; other checks not run on it
