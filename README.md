@@ -265,12 +265,12 @@ Closed:
   030). Its ECO swaps threshold-voltage flavours only, since its incremental
   routes stopped on pins without access (run 023).
 - The top's clock structure (own trunk, taps and feeds, run 024) and its ECO
-  stage in two rounds (run 030). The first trims the partition feeds and
+  stage in three rounds (run 030). The first trims the partition feeds and
   leaves on the routed parasitics and leaves the taps as routed, so that the
   port budgets keep their reference register, and hold is met at every corner
   in sign-off. The second splits nets with slow far loads and routes
-  incrementally. The partitions' views are taken with the top's 34 ps clock
-  edge at their pins.
+  incrementally, and the third repairs setup again. The partitions' views are
+  taken with the top's 34 ps clock edge at their pins.
 - Revision B's RTL and testbench as patches in `eco/` (`make rev-b`), its
   function checks in CI, and its mutants over the required rate.
 - The project's own checks (`tests/own/`, `scripts/`): four-state reset
