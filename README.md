@@ -41,7 +41,7 @@ stands in `signoff/pending` with its figure, and no release has been made.
 | `sf_frontend` | **SIGNOFF PASS**, 28 checks | run 030 (`eco`), as run 023 |
 | `sf_slice` | OPEN on slack and electrical in `--only slack,electrical` on `eco3`; the full run on `eco2` passed 26 checks and failed levels (the bank's own run fails) and record | run 030 (`eco3`), flow of commits `42a05e2` (first round), `257e7e0` (second) and the third round's settings in `flow/top.mk` |
 | `sf_bank_b` | FAIL (slack, electrical, clocks); frozen passes | run 030 (`eco`), flow of commit `11324cc` |
-| `sf_slice_b` | FAIL (slack, electrical, as revision A's `eco2` top that it was made from); its run had not ended when this was written | run 030 (`base`) |
+| `sf_slice_b` | FAIL on slack and electrical (as revision A's `eco2` top that it was made from), with 20 other checks passed; the run was stopped before DRC and its verdict | run 030 (`base`) |
 
 ## Targets and results
 
@@ -302,8 +302,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   and port skew. Its `[frozen]` check passes, and the project's compare of
   its macros and grid with revision A's final bank finds no difference (and
   finds the planted moved macro and changed strap). B's top (revision A's final top
-  finished again on B's bank views) was built, and its sign-off had not ended
-  when this was written.
+  finished again on B's bank views) was built. Its sign-off run found slack
+  and electrical misses like revision A's second-round top and was stopped
+  before DRC and its verdict.
 - `make handoff` is written (`flow/handoff.mk`, `doc/integration.rst`) but
   has not run on final databases of every level.
 - Release 1.0 (a `make signoff` run from a clean checkout, and the tag) has
