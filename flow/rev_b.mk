@@ -67,7 +67,17 @@ clean-sf_bank_b:
 # One round, on a fresh global and detailed route of every net. With its new nets estimated, the
 # round's repair stopped inside the incremental global route (GRT-0703, no segment at a pin), and
 # without the estimate its routed setup read -114.5 ps for +25.1 ps (run 029).
-ECO_ROUNDS_sf_bank_b = base:eco
+# A second round swaps threshold-voltage flavours alone, which moves no cell and changes no wire, on the
+# first round's extracted parasitics (sign-off -87.5 ps on 68 endpoints after it, run 030).
+ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3
+ECO_KIND_sf_bank_b_eco2 = vt
+# The swaps left -87.5 ps on the held-request gate's enable (run 031): s1_hold reaches the gate through
+# the buffer tree of its 90 register enables, and the gate's clock pin sits 190 ps before the
+# launching register's. A third round repairs on an incremental route with its new nets estimated
+# and buffers kept (with removals the incremental route stopped on GRT-0703 in run 029), gives
+# scan_out[1] its port buffer, and applies the flow's dont-use list.
+ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_FULL_GLOBAL=0 SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal \
+  SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
 
 # Repair hold to 5 ps above the constraints' 8 ps uncertainty. With A's 20 ps the first round
 # inserted 889 hold buffers, and 24 of them found no room beside the locked cells (DPL-0036).
@@ -76,7 +86,7 @@ ECO_ROUNDS_sf_bank_b = base:eco
 # without it the first round read +25.1 ps and its routed database -114.5 ps (run 029).
 %-sf_bank_b: export SF_ECO_ESTIMATE_NEW = 1
 %-sf_bank_b: export SF_ECO_FULL_GLOBAL = 1
-FINAL_VARIANT_sf_bank_b = eco
+FINAL_VARIANT_sf_bank_b = eco3
 # The ECO rules name their folders when they are defined, so B's folder is set around them.
 $(eval $(call route_level,$(REV_B_LEVEL)))
 FLOW_BUILD := $(REV_B_BUILD)

@@ -33,8 +33,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
 # converged when the first round's sign-off was run (run 020)
 # The bank's third round swaps flavours alone: rebuilt on this flow, its second round read +25.3 ps
 # and its routed database -78.2 ps (run 030), with no room left for another rerouted round.
-ECO_ROUNDS_sf_bank = base:eco eco:eco2 eco2:eco3
+# A fourth, rerouted round mends what the second left: a delay cell (HB1xp67) that its repair took as
+# a slew buffer drives 18 fF of routed wire at 330 ps, which costs the s1_bypass_q paths about 100 ps
+# (-7.1 ps at sign-off, run 030). It applies the flow's dont-use list, with margins that cover only
+# that net and the paths near zero, since the bank's hold stood at +17.0 ps.
+ECO_ROUNDS_sf_bank = base:eco eco:eco2 eco2:eco3 eco3:eco4
 ECO_KIND_sf_bank_eco3 = vt
+ECO_SETTINGS_sf_bank_eco4 = SF_ECO_DONT_USE=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5 \
+  SF_ECO_HOLD_MARGIN=5
 ECO_ROUNDS_sf_frontend = base:eco
 # The front end's extraction equals sign-off's, and its routed hold was +7.3 ps. With the bank's
 # margins (hold 20 ps, slew 25%) its ECO added 661 hold buffers and rerouted 21,318 nets, so it
@@ -43,7 +49,7 @@ ECO_SETTINGS_sf_frontend = SF_ECO_HOLD_MARGIN=3 SF_ECO_SLEW_MARGIN=10 SF_ECO_SET
 # Its incremental routes of 1,295 nets then stopped on pins without access (DRT-1231) in three
 # rounds, so its ECO swaps threshold-voltage flavours alone, which changes no wire.
 ECO_KIND_sf_frontend = vt
-FINAL_VARIANT_sf_bank = eco3
+FINAL_VARIANT_sf_bank = eco4
 FINAL_VARIANT_sf_frontend = eco
 
 define eco_level
@@ -67,11 +73,13 @@ eco-vt-round-$(1):
 eco-round-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_VARIANT)
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM) $(ECO_SETTINGS_$(1))
+	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM) $(ECO_SETTINGS_$(1)) \
+	  $$(ECO_SETTINGS_$(1)_$$(ECO_VARIANT))
 	$$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(1) ECO_FROM=$$(ECO_FROM) ECO_VARIANT=$$(ECO_VARIANT)
 eco-route-$(1):
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM)
+	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(ECO_FROM) \
+	  $(ECO_SETTINGS_$(1)) $$(ECO_SETTINGS_$(1)_$$(ECO_VARIANT))
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-6_report
 	$$(call flow_make,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-gds
 eco-dry-$(1):

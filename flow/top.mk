@@ -24,12 +24,15 @@ top_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Write each partition's abstract and timing models, one session a corner, from the partition's database.
-# The clock pin is given the transition that the routed top delivers there (33.4 to 34.0 ps in run
-# 027), since the models' clock-to-output and the insertion that the top's trim subtracts are taken
-# at it: with an ideal edge the bank's insertion read 10.4 ps short at SS.
-VIEW_CLOCK_SLEW ?= 34
+# The clock pin is given the transition that the routed top delivers there at each corner (33.4 to
+# 34.1 ps at SS, 23.3 at TT and 18.3 to 18.6 at FF in run 030), since the models' clock-to-output and
+# the insertion that the top's trim subtracts are taken at it: with an ideal edge the bank's insertion
+# read 10.4 ps short at SS, and with the slow corner's edge at FF the fast model's clock-to-output
+# came out late, which hides hold misses at the top.
+VIEW_CLOCK_SLEW_slow ?= 34
+VIEW_CLOCK_SLEW_typ ?= 23
+VIEW_CLOCK_SLEW_fast ?= 18
 view_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
-  SF_VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(1)/config.mk \
   SF_ROOT=$(SF_ROOT) \
   WORK_HOME=$(TOP_BUILD)/views_work/$(1) \
@@ -41,7 +44,8 @@ define view_level
 .PHONY: views-$(1)
 views-$(1):
 	$(foreach corner,$(VIEW_CORNERS),$$(call view_make,$(1)) run \
-	  RUN_SCRIPT=$(SF_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) SF_VIEW_CORNER=$(corner)
+	  RUN_SCRIPT=$(SF_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) SF_VIEW_CORNER=$(corner) \
+	  SF_VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$(corner))
 	)
 endef
 
@@ -137,16 +141,18 @@ FINAL_VARIANT_$(TOP_LEVEL) = eco3
 # The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
 # 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
 # close-bracket") that the same repair without it does not give (run 030), so it is left out.
-TOP_ECO_SETTINGS_eco = SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
+# Every round applies the flow's dont-use list to its repairs (SF_ECO_DONT_USE; see flow/scripts/eco.tcl).
+TOP_ECO_SETTINGS_eco = SF_ECO_DONT_USE=1 SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 TOP_ECO_FULL_ROUTE_eco = 1
-TOP_ECO_SETTINGS_eco2 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
+TOP_ECO_SETTINGS_eco2 = SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
   SF_ECO_LOAD_SLEW=250
 TOP_ECO_FULL_ROUTE_eco2 = 0
 # The third round repairs setup too, since the second round's load splits left two nets slow
-# (cfg_policy[1] at -52.7 ps, run 030), and splits only loads over the limit itself
-TOP_ECO_SETTINGS_eco3 = SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
-  SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=320
+# (cfg_policy[1] at -52.7 ps, run 030). It splits loads over 290 ps: at the limit itself (320 ps) one
+# load came out at 473 ps once routed (run 030), since its new wires are only estimated.
+TOP_ECO_SETTINGS_eco3 = SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 \
+  SF_ECO_HOLD_MARGIN=5 SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290
 TOP_ECO_FULL_ROUTE_eco3 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)

@@ -13,6 +13,7 @@ read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+
 # Read the routed parasitics before the constraints, since the port budgets count from the register
 # nearest the mean clock arrival, and without parasitics another register is chosen than sign-off's
 foreach corner $::env(CORNERS) {
@@ -230,6 +231,15 @@ if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
 
 # Repair on the routed parasitics
 summary "before repair"
+
+# The flow's stages each set the cells that repairs may not use, and a script run on its own sets
+# none. Without it the bank's rounds took the delay cell HB1xp67 as a slew buffer: one drove 18 fF of
+# routed wire with 330 ps of slew and left -7.1 ps of setup (run 030). The earlier rounds of run 030
+# ran without it, and keep that so that make repeats them; each later round sets SF_ECO_DONT_USE.
+# It is set here, after the clock trim and the level's preparation, which name their cells.
+if {[info exists ::env(SF_ECO_DONT_USE)] && $::env(SF_ECO_DONT_USE)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # Margins cover the rerouted nets, which come out longer than the estimate that the repair sees:
 # with 10 ps and 10% the bank read -3.7 ps of setup and 2 slew pins at sign-off
