@@ -145,9 +145,12 @@ FINAL_VARIANT_$(TOP_LEVEL) = eco3
 TOP_ECO_SETTINGS_eco = SF_ECO_DONT_USE=1 SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl SF_CLOCK_CENTRE=1 SF_ECO_PRE_SCRIPT=top_eco_prepare.tcl \
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 TOP_ECO_FULL_ROUTE_eco = 1
-TOP_ECO_SETTINGS_eco2 = SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
+TOP_ECO_SETTINGS_eco2 = SF_ECO_CLOCK_SCRIPT=top_clock_feed_trim.tcl SF_CLOCK_CENTRE=1 SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
   SF_ECO_LOAD_SLEW=250
 TOP_ECO_FULL_ROUTE_eco2 = 0
+# The second round also trims the partitions' feeds by their buffers' flavours on the first round's
+# routed parasitics (flow/scripts/top_clock_feed_trim.tcl): the first round's whole delay cells left
+# the front end's pin 12 ps late in run 031.
 # The third round repairs setup too, since the second round's load splits left two nets slow
 # (cfg_policy[1] at -52.7 ps, run 030). It splits loads over 290 ps: at the limit itself (320 ps) one
 # load came out at 473 ps once routed (run 030), since its new wires are only estimated.

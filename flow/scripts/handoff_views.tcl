@@ -82,8 +82,10 @@ if {$step eq "model"} {
   set source_sdc [open $::env(SF_HANDOFF_SDC)_func.sdc]
   set model_sdc_name $::env(OBJECTS_DIR)/model_$corner.sdc
   set model_sdc [open $model_sdc_name w]
+  # The derates are left out: the model is written without them (flow/scripts/timing_model.tcl)
   foreach line [split [read $source_sdc] "\n"] {
     if {[string match "set_driving_cell *" [string trim $line]]} continue
+    if {[string match "set_timing_derate *" [string trim $line]]} continue
     puts $model_sdc $line
   }
   close $source_sdc
@@ -95,12 +97,11 @@ if {$step eq "model"} {
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
 
-  # Time the level once before writing the model. Written on a graph not yet timed, the bank's clock-to-output
-  # arcs came out 27 ps short of report_checks.
-  sta::worst_slack_cmd max
-
-  # Write the timing model
-  write_timing_model -library_name ${level}_$corner -cell_name $design $out/${level}_$corner.lib
+  # Write the timing model without derates, the fast one with its outputs' early arrivals. (Written on a graph
+  # timed with the derates, the bank's clock-to-output arcs had carried them, 27 ps over the model written
+  # without: an integration that applies its own derates would count them twice.)
+  source $::env(SF_SCRIPTS)/timing_model.tcl
+  sf_write_timing_model $design $corner ${level}_$corner $out/${level}_$corner.lib
   puts "Wrote $out/${level}_$corner.lib"
 }
 

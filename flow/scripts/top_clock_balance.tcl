@@ -325,11 +325,15 @@ proc balance_partitions {clock_name tolerance cell} {
   set block [ord::get_db_block]
   set partitions [partition_insertions]
   set mean [register_mean $clock_name]
+  # The centring offsets depend only on the spread of the registers, which the root's delay leaves as
+  # it is, so they are found first, and each partition's need counts its offset: a partition that
+  # is to sit before the top's registers needs the root later still
+  set offsets [partition_offsets $clock_name]
   set need 0.0
   foreach entry $partitions {
     lassign $entry name insertion
     set arrival [pin_arrival [sta::find_pin $name/clk]]
-    set need [expr {max($need, $arrival + $insertion)}]
+    set need [expr {max($need, $arrival + $insertion - [dict get $offsets $name])}]
   }
   puts [format "Top registers at %.1f ps; the latest partition's registers at %.1f ps" $mean $need]
   set added 0
@@ -342,7 +346,6 @@ proc balance_partitions {clock_name tolerance cell} {
   }
   puts [format "Added %d cells at the registers' root: top registers at %.1f ps" $added $mean]
 
-  set offsets [partition_offsets $clock_name]
   foreach entry $partitions {
     lassign $entry name insertion
     set target [expr {$mean + [dict get $offsets $name] - $insertion}]

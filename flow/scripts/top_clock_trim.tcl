@@ -3,7 +3,8 @@
 # The tree was balanced on placement estimates, and the routed wires move each leaf and partition
 # pin by tens of picoseconds. The leaves are delayed onto their group's mean again, and each
 # partition pin onto the registers' mean less its insertion delay and plus its centring offset, on
-# the routed database's own parasitics. A partition pin that came out late loses its delay cells.
+# the routed database's own parasitics. Where a partition pin came out late, the registers' root is
+# delayed instead.
 
 set ::sf_clock_balance_procs_only 1
 set ::sf_update_parasitics {}
@@ -40,5 +41,8 @@ proc trim_late_partitions {clock_name tolerance} {
 # mean as the constraints found it before the trim, and a tap delayed here moved that register: the
 # round then read +10 ps of hold at the west pass-through inputs and the routed top -21 ps.
 balance_leaves $leaf_tolerance $leaf_delay_cell
-trim_late_partitions $clock_name $tolerance
+# A partition pin that is late is no longer trimmed by taking its delay cells off: with the centring
+# of run 031 the banks' pins were to come 20 ps earlier, and the removal stopped the incremental global
+# route (GRT-0703, no segment at the pin). The registers' root takes delay instead, until every
+# partition can be reached by adding delay alone (balance_partitions).
 balance_partitions $clock_name $tolerance $delay_cell
