@@ -69,7 +69,7 @@ clean-sf_bank_b:
 # without the estimate its routed setup read -114.5 ps for +25.1 ps (run 029).
 # A second round swaps threshold-voltage flavours alone, which moves no cell and changes no wire, on the
 # first round's extracted parasitics (sign-off -87.5 ps on 68 endpoints after it, run 030).
-ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3
+ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3 eco3:eco4
 ECO_KIND_sf_bank_b_eco2 = vt
 # The swaps left -87.5 ps on the held-request gate's enable (run 031): s1_hold reaches the gate through
 # the buffer tree of its 90 register enables, and the gate's clock pin sits 190 ps before the
@@ -78,6 +78,16 @@ ECO_KIND_sf_bank_b_eco2 = vt
 # scan_out[1] its port buffer, and applies the flow's dont-use list.
 ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_FULL_GLOBAL=0 SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal \
   SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
+# A fourth round brings the port registers' clocks near their mean (flow/scripts/bank_port_clocks.tcl):
+# on the third round's routed parasitics 37 port registers lay 36 to 59 ps after it at SS, the
+# response data's behind three leaves of the write gate, so those leaves skip a level of the tree.
+# It also takes the held-request gate's enable from ahead of the buffers of its 90 register enables
+# (flow/scripts/eco_gate_enables.tcl): the third round's repair read +8.2 ps there with its changed
+# nets estimated, and its routed database the same -88.4 ps on unchanged cells, so this round repairs
+# on the extracted parasitics alone.
+ECO_SETTINGS_sf_bank_b_eco4 = SF_ECO_CLOCK_SCRIPT=bank_port_clocks.tcl SF_ECO_PRE_SCRIPT=eco_gate_enables.tcl \
+  SF_ECO_FULL_GLOBAL=0 SF_ECO_ESTIMATE_NEW=0 SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal \
+  SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
 
 # Repair hold to 5 ps above the constraints' 8 ps uncertainty. With A's 20 ps the first round
 # inserted 889 hold buffers, and 24 of them found no room beside the locked cells (DPL-0036).
@@ -86,7 +96,7 @@ ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_FULL_GLOBAL=0 SF_ECO_DONT_USE=1 SF_ECO_SETU
 # without it the first round read +25.1 ps and its routed database -114.5 ps (run 029).
 %-sf_bank_b: export SF_ECO_ESTIMATE_NEW = 1
 %-sf_bank_b: export SF_ECO_FULL_GLOBAL = 1
-FINAL_VARIANT_sf_bank_b = eco3
+FINAL_VARIANT_sf_bank_b = eco4
 # The ECO rules name their folders when they are defined, so B's folder is set around them.
 $(eval $(call route_level,$(REV_B_LEVEL)))
 FLOW_BUILD := $(REV_B_BUILD)
