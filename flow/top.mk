@@ -136,8 +136,8 @@ power-sources-$(TOP_LEVEL):
 # banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
 # 1 mm on hold cells' nets. With a hold margin of 15 ps the first round's incremental route also
 # stalled (run 028); at 10 ps it routes.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3
-FINAL_VARIANT_$(TOP_LEVEL) = eco3
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4
+FINAL_VARIANT_$(TOP_LEVEL) = eco4
 # The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
 # 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
 # close-bracket") that the same repair without it does not give (run 030), so it is left out.
@@ -146,7 +146,7 @@ TOP_ECO_SETTINGS_eco = SF_ECO_DONT_USE=1 SF_ECO_CLOCK_SCRIPT=top_clock_trim.tcl 
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_HOLD_MARGIN=10 SF_ECO_SETUP_MARGIN=10
 TOP_ECO_FULL_ROUTE_eco = 1
 TOP_ECO_SETTINGS_eco2 = SF_ECO_CLOCK_SCRIPT=top_clock_feed_trim.tcl SF_CLOCK_CENTRE=1 SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_REPAIRS=hold SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=5 \
-  SF_ECO_LOAD_SLEW=250
+  SF_ECO_LOAD_SLEW=250 SF_ECO_LOAD_AT_CENTRE=1
 TOP_ECO_FULL_ROUTE_eco2 = 0
 # The second round also trims the partitions' feeds by their buffers' flavours on the first round's
 # routed parasitics (flow/scripts/top_clock_feed_trim.tcl): the first round's whole delay cells left
@@ -155,7 +155,24 @@ TOP_ECO_FULL_ROUTE_eco2 = 0
 # (cfg_policy[1] at -52.7 ps, run 030). It splits loads over 290 ps: at the limit itself (320 ps) one
 # load came out at 473 ps once routed (run 030), since its new wires are only estimated.
 TOP_ECO_SETTINGS_eco3 = SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 \
-  SF_ECO_HOLD_MARGIN=5 SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290
+  SF_ECO_HOLD_MARGIN=5 SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290 \
+  SF_ECO_LOAD_AT_CENTRE=1
+# A fourth round repairs on views whose inputs' setup and hold arcs carry the partitions' own
+# variation (flow/scripts/timing_model.tcl): on the third round's top flat timing missed setup by 10.3
+# ps at a bank's scan input that the top's sign-off met, and hold by 0.5 ps at a west pass-through
+# input. It splits slow loads halfway from their driver, since two buffers that the earlier rounds put
+# at their single far load kept its wire on their inputs (406.8 and 336.4 ps at SS), and repairs hold
+# to 8 ps.
+# It also trims the partitions' feeds by flavour to offsets given for the slow corner (banks -13 ps,
+# front end +9 ps from the top registers' mean). The first round's centring saw the slow corner alone
+# and put the banks 21 ps and the front end 0 ps before the top's registers; flat clock arrival of the
+# third round's top then passed at SS (42.75 ps) but missed at TT (47.17 ps) and FF (50.65 ps), where
+# the banks sat 23 ps and the front end 24 ps before the top's registers. Offsets of -13 and +9 at SS
+# put every corner's registers within about 43 ps of their mean by the same report's ranges.
+TOP_ECO_SETTINGS_eco4 = SF_ECO_CLOCK_SCRIPT=top_clock_feed_trim.tcl SF_CLOCK_CENTRE=1 \
+  SF_CLOCK_OFFSETS="sf_bank:-13 sf_frontend:9" SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 \
+  SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290
+TOP_ECO_FULL_ROUTE_eco4 = 0
 TOP_ECO_FULL_ROUTE_eco3 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)

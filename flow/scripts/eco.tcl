@@ -213,11 +213,15 @@ if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
       incr sum_x $x
       incr sum_y $y
     }
-    # The buffer goes to the slow loads' centre, or halfway there from a driver that is slow itself
+    # The buffer goes halfway from the driver to the slow loads' centre, or to that centre itself where
+    # the level asks for it (SF_ECO_LOAD_AT_CENTRE) and the driver is not slow. Put at the centre of a
+    # single far load, the buffer's own input kept the long wire: 406.8 ps at eco_load_split_26123/A
+    # (run 031).
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {$sum_x / [llength $iterms] / double($dbu)}]
     set y [expr {$sum_y / [llength $iterms] / double($dbu)}]
-    if {[dict exists $slow_drivers $net_name]} {
+    set at_centre [expr {[info exists ::env(SF_ECO_LOAD_AT_CENTRE)] && $::env(SF_ECO_LOAD_AT_CENTRE)}]
+    if {[dict exists $slow_drivers $net_name] || !$at_centre} {
       lassign [[[[$block findNet $net_name] getFirstOutput] getInst] getLocation] driver_x driver_y
       set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
       set y [expr {($y + $driver_y / double($dbu)) / 2.0}]

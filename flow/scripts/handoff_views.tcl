@@ -82,10 +82,14 @@ if {$step eq "model"} {
   set source_sdc [open $::env(SF_HANDOFF_SDC)_func.sdc]
   set model_sdc_name $::env(OBJECTS_DIR)/model_$corner.sdc
   set model_sdc [open $model_sdc_name w]
-  # The derates are left out: the model is written without them (flow/scripts/timing_model.tcl)
+  # The derates are held back: the model is written without them (flow/scripts/timing_model.tcl)
+  set derate_lines {}
   foreach line [split [read $source_sdc] "\n"] {
     if {[string match "set_driving_cell *" [string trim $line]]} continue
-    if {[string match "set_timing_derate *" [string trim $line]]} continue
+    if {[string match "set_timing_derate *" [string trim $line]]} {
+      lappend derate_lines [string trim $line]
+      continue
+    }
     puts $model_sdc $line
   }
   close $source_sdc
@@ -101,7 +105,7 @@ if {$step eq "model"} {
   # timed with the derates, the bank's clock-to-output arcs had carried them, 27 ps over the model written
   # without: an integration that applies its own derates would count them twice.)
   source $::env(SF_SCRIPTS)/timing_model.tcl
-  sf_write_timing_model $design $corner ${level}_$corner $out/${level}_$corner.lib
+  sf_write_timing_model $design $corner ${level}_$corner $out/${level}_$corner.lib $derate_lines
   puts "Wrote $out/${level}_$corner.lib"
 }
 

@@ -12,6 +12,11 @@
 # the one that hold is judged on, so its outputs' arcs from the clock are scaled to the early arrival
 # at each output, taken without derates (snp_data[82]: 229.5 ps early against 241.2 ps late, since the
 # library's pin capacitances differ between the two analyses).
+#
+# The top derates no timing check, so the inputs' setup and hold arcs, written without derates, leave
+# out the partition's own variation: flat timing then missed setup by 10.3 ps at a bank's scan input
+# whose arc the top had met (run 031). Each input's setup and hold arcs are raised by the slack that
+# its paths lose inside the partition once the derates are applied.
 
 proc liberty_scale_outputs {text ratios} {
   set result {}
@@ -44,8 +49,84 @@ proc liberty_scale_outputs {text ratios} {
   return [list [join $result "\n"] $scaled]
 }
 
-proc sf_write_timing_model {design corner library_name view_name} {
+proc liberty_raise_inputs {text raises} {
+  set result {}
+  set pin ""
+  set type ""
+  set raised 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line match name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*([a-z_]+)\s*;} $line match name]} {
+      set type $name
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line match head numbers tail]
+              && $type in {setup_rising hold_rising} && [dict exists $raises $pin $type]} {
+      set raise [dict get $raises $pin $type]
+      set line "$head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $raise}]}] {,}]$tail"
+      incr raised
+    }
+    lappend result $line
+  }
+  return [list [join $result "\n"] $raised]
+}
+
+# Worst setup and hold slack in ps of the paths from each input but the clocks'
+proc input_slacks {} {
+  set slacks [dict create]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    foreach {side type} {max setup_rising min hold_rising} {
+      set path_end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1] 0]
+      if {$path_end eq ""} continue
+      dict set slacks $name $type [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  return $slacks
+}
+
+proc sf_write_timing_model {design corner library_name view_name {derate_lines {}}} {
   write_timing_model -library_name $library_name -cell_name $design $view_name
+
+  # The inputs' own variation
+  if {$derate_lines ne {}} {
+    set nominal [input_slacks]
+    foreach line $derate_lines {
+      eval $line
+    }
+    sta::delays_invalid
+    set derated [input_slacks]
+    set raises [dict create]
+    dict for {name entry} $nominal {
+      dict for {type slack} $entry {
+        if {![dict exists $derated $name $type]} continue
+        set loss [expr {$slack - [dict get $derated $name $type]}]
+        if {$loss > 0} {
+          dict set raises $name $type $loss
+        }
+      }
+    }
+    set file [open $view_name]
+    set text [read $file]
+    close $file
+    lassign [liberty_raise_inputs $text $raises] text raised
+    set file [open $view_name w]
+    puts -nonewline $file $text
+    close $file
+    puts "Raised $raised setup and hold arcs of [dict size $raises] inputs by the partition's own variation"
+    # The early arrivals below are taken without derates, as the top derates the delay arcs itself
+    unset_timing_derate
+    sta::delays_invalid
+  }
+
   if {$corner ne "fast"} {
     return
   }

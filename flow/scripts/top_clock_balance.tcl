@@ -239,6 +239,28 @@ proc partition_offsets {clock_name} {
     return $offsets
   }
 
+  # Offsets given by kind (SF_CLOCK_OFFSETS, "KIND:PS ..."), where the search below, which sees the slow
+  # corner alone, leaves another corner outside the window
+  if {[info exists ::env(SF_CLOCK_OFFSETS)]} {
+    set given [dict create]
+    foreach entry $::env(SF_CLOCK_OFFSETS) {
+      lassign [split $entry :] kind offset
+      dict set given $kind $offset
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set kind [[$inst getMaster] getName]
+      if {![dict exists $given $kind]} {
+        error "partition_offsets: SF_CLOCK_OFFSETS gives no offset for $kind"
+      }
+      dict set offsets [$inst getName] [dict get $given $kind]
+    }
+    dict for {kind offset} $given {
+      puts [format "Centring: %s registers %.1f ps from the top registers' mean, as given" $kind $offset]
+    }
+    return $offsets
+  }
+
   # Top registers' count, range and mean
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {

@@ -67,7 +67,7 @@ if {[info exists ::env(SF_VIEW_CLOCK_SLEW)]} {
 # Write the timing model before the derates are applied (flow/scripts/timing_model.tcl)
 source $::env(SF_SCRIPTS)/timing_model.tcl
 file mkdir $::env(SF_VIEWS_DIR)
-sf_write_timing_model $design $corner ${design}_$corner $::env(SF_VIEWS_DIR)/${design}_$corner.lib
+sf_write_timing_model $design $corner ${design}_$corner $::env(SF_VIEWS_DIR)/${design}_$corner.lib $derate_lines
 
 # The derates, for the register arrivals below, which the top's trim compares with its own registers'
 foreach line $derate_lines {
