@@ -269,9 +269,18 @@ for the model have no port drivers, because ``write_timing_model`` would add
 the clock port's driver to every arc. They leave ``scan_en`` free, so the
 model covers both modes.
 
-The SRAM macros have a typical view only, so every corner's model uses it,
-with the 10% derate of the constraints. Arcs through the macros are
-therefore estimates.
+The delay arcs carry no derate: apply your own on-chip variation to them, as
+the slice's top does to its partitions' models. Each input's setup and hold
+arcs are raised by the slack that its paths lose inside the level when the
+level's derates (5% on cells and nets, 10% on the macros) are applied, since
+timers derate no timing check. A Liberty arc has one table for both
+analyses; the fast model's arcs from ``clk`` to the outputs are scaled to each
+output's early arrival, so that hold is judged on it, and the slow and
+typical models keep the late arrival, for setup (``flow/scripts/timing_model.tcl``,
+run 031).
+
+The SRAM macros have a typical view only, so every corner's model uses it.
+Arcs through the macros are therefore estimates.
 
 Parasitics
 ~~~~~~~~~~

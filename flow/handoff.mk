@@ -18,11 +18,11 @@ HANDOFF_DB_sf_bank_b ?= $(SF_ROOT)/build/flow_b/sf_bank_b/results/asap7/sf_bank_
 HANDOFF_DB_sf_slice_b ?= $(SF_ROOT)/build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/$(FINAL_VARIANT_sf_slice_b)/6_final.odb
 
 # Run records of the databases
-HANDOFF_RUN_sf_bank ?= 030
+HANDOFF_RUN_sf_bank ?= 031
 HANDOFF_RUN_sf_frontend ?= 030
-HANDOFF_RUN_sf_slice ?= 030
-HANDOFF_RUN_sf_bank_b ?= 030
-HANDOFF_RUN_sf_slice_b ?= 030
+HANDOFF_RUN_sf_slice ?= 031
+HANDOFF_RUN_sf_bank_b ?= 031
+HANDOFF_RUN_sf_slice_b ?= 031
 
 # Module, flow configuration and constraints of each level. Revision B keeps revision A's module names, and
 # its constraints are the patched copies that make rev-b writes.
