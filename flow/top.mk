@@ -136,8 +136,8 @@ power-sources-$(TOP_LEVEL):
 # banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
 # 1 mm on hold cells' nets. With a hold margin of 15 ps the first round's incremental route also
 # stalled (run 028); at 10 ps it routes.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4
-FINAL_VARIANT_$(TOP_LEVEL) = eco4
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6
+FINAL_VARIANT_$(TOP_LEVEL) = eco6
 # The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
 # 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
 # close-bracket") that the same repair without it does not give (run 030), so it is left out.
@@ -173,6 +173,18 @@ TOP_ECO_SETTINGS_eco4 = SF_ECO_CLOCK_SCRIPT=top_clock_feed_trim.tcl SF_CLOCK_CEN
   SF_CLOCK_OFFSETS="sf_bank:-13 sf_frontend:9" SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 \
   SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290
 TOP_ECO_FULL_ROUTE_eco4 = 0
+# A fifth round gives each net whose far loads are still slow a chain of buffers, one every 40 um from
+# its driver: the fourth round's single buffers, halfway along, left cfg_policy[1] and two more nets
+# at 339 to 400 ps at their far end (run 031).
+TOP_ECO_SETTINGS_eco5 = SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 \
+  SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290 \
+  SF_ECO_LOAD_SPAN=40
+TOP_ECO_FULL_ROUTE_eco5 = 0
+# A sixth round splits loads that spread over more than the span into groups, a buffer at the centre
+# of each: the fifth round left cfg_policy[1] driving the four banks' pins from one buffer at their
+# centre (72 fF, 1,057 ps of slew at bank 0, setup -66.4 ps at SS, run 031).
+TOP_ECO_SETTINGS_eco6 = $(TOP_ECO_SETTINGS_eco5)
+TOP_ECO_FULL_ROUTE_eco6 = 0
 TOP_ECO_FULL_ROUTE_eco3 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)

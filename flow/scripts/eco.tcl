@@ -169,6 +169,40 @@ dict for {net_name sinks} $leaf_nets {
     -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
 }
 
+# Give a group of loads of a net a buffer at its centre, and split the group in two along its longer
+# side first while its loads spread over more than the span: a buffer at the centre of four banks'
+# pins drove 72 fF across the die with 1,057 ps of slew at the farthest (cfg_policy[1], run 031)
+proc split_load_group {net_name iterms span buffer_cell prefix} {
+  global load_split
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr load_split
+  set pins [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  say "  $net_name: [llength $iterms] loads over [format %.0f [expr {$width + $height}]] um; $buffer_cell at ([format %.1f $x], [format %.1f $y])"
+  insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $pins -location [list $x $y] \
+    -buffer_name ${prefix}_$load_split -net_name ${prefix}_net_$load_split
+  if {[llength $iterms] < 2 || $width + $height <= $span} {
+    return
+  }
+  set new_net [[[lindex $iterms 0] getNet] getName]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  split_load_group $new_net [lrange $sorted 0 [expr {$half - 1}]] $span $buffer_cell $prefix
+  split_load_group $new_net [lrange $sorted $half end] $span $buffer_cell $prefix
+}
+
 # Data load slew. The resizer judges a net's slew at its driver, while on M2 and M3 a net of 60 um
 # reaches its far loads several hundred picoseconds later (746 ps at a retiming group's scan
 # enable after the top's full reroute, run 030). Where the level asks for it (SF_ECO_LOAD_SLEW, ps),
@@ -225,6 +259,46 @@ if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
       lassign [[[[$block findNet $net_name] getFirstOutput] getInst] getLocation] driver_x driver_y
       set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
       set y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+    }
+    # Where the level gives a span (SF_ECO_LOAD_SPAN, um), a net whose slow loads lie further than
+    # that from the driver gets a chain of buffers at equal steps from the loads' centre back to the
+    # driver: one buffer halfway still left 400 ps at the end of cfg_policy[1]'s 130 um (run 031)
+    # Loads spread over more than the span are split into groups first (split_load_group)
+    if {[info exists ::env(SF_ECO_LOAD_SPAN)] && [llength $iterms] > 1} {
+      set load_xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+      set load_ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+      set spread [expr {([tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs] + \
+        [tcl::mathfunc::max {*}$load_ys] - [tcl::mathfunc::min {*}$load_ys]) / double($dbu)}]
+      if {$spread > $::env(SF_ECO_LOAD_SPAN)} {
+        split_load_group $net_name $iterms $::env(SF_ECO_LOAD_SPAN) $load_buffer eco_load_group
+        continue
+      }
+    }
+    set chain 1
+    lassign [[[[$block findNet $net_name] getFirstOutput] getInst] getLocation] driver_x driver_y
+    set driver_x [expr {$driver_x / double($dbu)}]
+    set driver_y [expr {$driver_y / double($dbu)}]
+    set centre_x [expr {$sum_x / [llength $iterms] / double($dbu)}]
+    set centre_y [expr {$sum_y / [llength $iterms] / double($dbu)}]
+    set length [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {[info exists ::env(SF_ECO_LOAD_SPAN)] && $length > $::env(SF_ECO_LOAD_SPAN)} {
+      set chain [expr {int(ceil($length / $::env(SF_ECO_LOAD_SPAN))) - 1}]
+    }
+    if {$chain > 1} {
+      set far_iterm [lindex $iterms 0]
+      for {set step $chain} {$step >= 1} {incr step -1} {
+        set x [expr {$driver_x + ($centre_x - $driver_x) * $step / double($chain + 1)}]
+        set y [expr {$driver_y + ($centre_y - $driver_y) * $step / double($chain + 1)}]
+        incr load_split
+        say "  $net_name: [llength $iterms] slow loads [format %.0f $length] um away; $load_buffer $step of $chain at ([format %.1f $x], [format %.1f $y])"
+        insert_buffer -buffer_cell $load_buffer -net $net_name -load_pins $load_pins -location [list $x $y] \
+          -buffer_name eco_load_split_$load_split -net_name eco_load_split_net_$load_split
+        # The next buffer drives the one just put in, which now drives the far loads' net
+        set far_iterm [[[$far_iterm getNet] getFirstOutput] getInst]
+        set far_iterm [$far_iterm findITerm A]
+        set load_pins [list [sta::find_pin [[$far_iterm getInst] getName]/A]]
+      }
+      continue
     }
     incr load_split
     say "  $net_name: [llength $iterms] slow loads; $load_buffer at ([format %.1f $x], [format %.1f $y])"
