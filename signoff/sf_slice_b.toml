@@ -12,7 +12,7 @@ gds = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/6_final.gds"
 
 # Ports, pins and outline as in revision A's final top
 [frozen]
-start = "build/flow_top/sf_slice/results/asap7/sf_slice/eco5/6_final.odb"
+start = "build/flow_top/sf_slice/results/asap7/sf_slice/eco6/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
