@@ -160,10 +160,55 @@ Flat timing and clock arrival on the third round (``make flat-timing clock-repor
      - 52.75 / 50.56 / 54.13 ps
      - 42.75 / 47.17 / 50.65 ps
 
+The -10.3 ps went through two of the bank's own hold cells on its scan input; the top had met the
+view's setup arc there, which carried no derate. The views' inputs' arcs now carry the partition's
+own variation (see above).
+
 The centring sees the slow corner alone. At FF the banks sat 23 ps and the front end 24 ps before
-the top's registers, against 21 and 0 ps at SS. A fourth round trims the feeds by flavour to offsets
-given for the slow corner (banks -13 ps, front end +9 ps), which by the same report's ranges keep
-every corner within about 43 ps.
+the top's registers, against 21 and 0 ps at SS. The fourth round trims the feeds by flavour to
+offsets given for the slow corner (banks -13 ps, front end +9 ps, ``SF_CLOCK_OFFSETS``), which by the
+same report's ranges keep every corner within about 43 ps.
+
+Top: rounds four to six
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed source (flow)
+     - Before / after repair (estimate)
+     - Changed cells, nets rerouted
+     - Sign-off on its database
+   * - ``eco4`` (new views, feeds to the given offsets, hold 8 ps)
+     - setup +24.7 ps
+     - +12.7 / +12.7 ps
+     - 20,276, 14,359
+     - slack: setup -162.1 ps in the next round's flow (cfg_policy); electrical: 3 slew pins
+       (399.7 ps at ``eco_load_split_16122/A``)
+   * - ``eco5`` (buffer chains every 40 um on long slow nets)
+     - setup -162.1 ps (4 endpoints)
+     - -32.3 / +12.8 ps
+     - 9, 41
+     - electrical met; setup -66.4 ps (``cfg_policy[1]`` to ``u_bank0``)
+   * - ``eco6`` (spread loads split into groups)
+     - setup -66.4 ps (4 endpoints)
+     - +38.9 / +38.9 ps
+     - 14, 53
+     - slack and electrical met
+
+In ``eco4``, ``cfg_policy[1]`` reached the four banks from one BUFx4f at the centre of their pins,
+which the second round's load split had put there: 72 fF over the die's width, 1,057 ps of slew
+and 352 ps of wire at bank 0. The fifth round's chain fixed the slew of the net from the register
+port south, and the sixth splits any group of slow loads that spreads over more than 40 um in two
+along its longer side, a buffer at each group's centre, down to single loads.
+
+Flat timing and clock arrival on ``eco6``: setup -8.2 ps at SS on 2 endpoints
+(``u_csr.cfg_policy[0]`` into ``u_bank0/policy_q[0]``, through the bank's own 198 ps hold cell on that
+input), hold -0.48 ps at FF at ``pt_in[12]`` (a path of the top alone, which the top's sign-off
+meets; flat timing takes the port budgets from the register nearest the mean of every register of
+the slice); the partitions' pins +0.6 ps of hold at FF. Clock arrival 39.66 ps at SS, 40.04 ps at TT
+and 46.23 ps at FF against 45.45 ps. Scan shift passed through every chain on run 031's netlists.
 
 Revision B's bank
 -----------------

@@ -37,3 +37,10 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 030,sf_slice,eco2,-52.7,-71.2,9.1,0,0,,two ECO rounds: taps left as routed (hold met at every corner); second round split 86 nets with loads over 250 ps (slew pins 33 to 2) and made cfg_policy[1] slower (setup -52.7 ps) and rst_n (removal -19.0 ps shift); flat setup -209.8 ps; clock report 52.75 ps
 030,sf_bank_b,eco,-87.5,-973.9,,0,0,,one ECO round on a fresh global and detailed route of every net (the estimated round stopped on GRT-0703 in the incremental route); sign-off FAIL (slack electrical clocks); frozen PASS
 030,sf_slice,eco3,0.0,0.0,,0,0,,third ECO round (4 cells; setup repair back): sign-off --only slack,electrical: setup and hold met; removal -18.5 ps shift SS; 1 slew pin 473.0 ps; flat setup -3.9 ps and hold -17.4 ps FF; other checks not run on it
+031,sf_bank,eco4,12.5,0.0,17.0,0,0,,fourth rerouted ECO round with the flow's dont-use list: the delay cell taken for a slew buffer in eco2 resized and buffered (3 cells changed); SIGNOFF PASS (29 checks) recorded
+031,sf_slice,eco3,,,,0,0,,views rewritten without derates and with early fast outputs: flat hold at the partitions' pins -17.4 to +2.8 ps; flat setup -10.3 ps (bank scan input); clock arrival 42.75/47.17/50.65 ps; sign-off slack met and 2 slew pins
+031,sf_slice,eco4,-162.1,,8.0,0,0,,views with inputs' arcs raised by the partitions' variation; feeds trimmed to given offsets; 20276 cells listed as changed; cfg_policy[1] driven to four banks from one buffer (72 fF) and 3 slew pins
+031,sf_slice,eco5,-66.4,-120.7,9.1,0,0,,buffer chains every 40 um on long slow nets: slew met; cfg_policy[1] to the banks -66.4 ps
+031,sf_slice,eco6,0.0,0.0,9.2,0,0,,spread slow loads split into groups: sign-off slack and electrical met; flat setup -8.2 ps SS and hold -0.48 ps FF; clock arrival 39.66/40.04/46.23 ps
+031,sf_bank_b,eco2,-87.5,-174.6,6.6,0,0,,flavour swaps only (60 cells): 68 to 14 failing endpoints
+031,sf_bank_b,eco3,-88.4,,,0,0,,incremental round with new nets estimated, port buffers, dont-use: electrical met; held-request gate enable -88.4 ps (repair read +8.2 ps); port skew 56.3 ps
