@@ -39,8 +39,8 @@ verdict. Revision B is not signed off (see below).
 | `sf_bank` | **SIGNOFF PASS**, 29 checks; setup +12.5 ps, hold +17.0 ps | run 031 (`eco4`), commit `8fc4314` |
 | `sf_frontend` | **SIGNOFF PASS**, 28 checks | run 030 (`eco`), as run 023 |
 | `sf_slice` | TOP_VERDICT | run 031 (`eco6`), commit TOP_COMMIT |
-| `sf_bank_b` | FAIL on slack (-88.4 ps at the held-request gate's enable) and clocks (port registers 56.3 ps from their mean at SS); electrical now passes | run 031 (`eco3`) |
-| `sf_slice_b` | not run on the final databases of run 031 | |
+| `sf_bank_b` | FAIL: slack (setup -39.0 ps at SS on 30 endpoints, hold -12.4 ps at FF on 3), clocks (port registers 54.0 ps from their mean at SS), record; electrical, frozen and the rest pass | run 031 (`eco4`) |
+| `sf_slice_b` | `--only slack,electrical`: electrical met; hold -1.5 ps at FF on 1 endpoint (`u_bank2/rsp_data[28]`), setup met; the full run was not made | run 031 (revision A's `eco6` on B's `eco4` views) |
 
 ## Targets and results
 
@@ -298,7 +298,17 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The second and fourth top rounds listed about 20,000 cells as changed and
   routed 14,300 nets again (both routed with 0 violations). Both ran the
   flavour trim of the feeds; the cause was not looked into.
-- Revision B: BANK_B_OPEN
+- Revision B's bank after four ECO rounds (run 031): setup -39.0 ps at SS on
+  30 endpoints (`u_hint_queue.head_q[1]` to `s0_op_q[8]`), hold -12.4 ps at
+  FF on 3 (`rst_n` to `reset_q`), port registers 54.0 ps from their mean at
+  SS (14 of 268). The fourth round took the held-request gate's enable from
+  ahead of its 90-load buffer tree (-88.4 ps before) and moved five clock
+  leaves up the tree; it repaired on the extracted parasitics with its new
+  nets unrouted, and read +10.2 ps. Its `[frozen]` check and the project's
+  compare of macros and grid with revision A's bank pass. B's top (revision
+  A's sixth-round top on B's bank views, no ECO of its own) misses hold by
+  1.5 ps at one bank output in `--only slack,electrical`; its full sign-off
+  run was not made.
 - `make handoff` has run on the bank and the front end only.
 - Release 1.0 (a `make signoff` run from a clean checkout, and the tag) has
   not been made, and `make signoff` from a clean checkout has not been run
