@@ -222,3 +222,18 @@ Revision B's bank
   leaves, among them the three of the response data behind the write gate, 50 to 55 ps late), and
   the held-request gate's enable is taken from ahead of the buffers of its 90 register enables
   (``eco_gate_enables.tcl``). It repairs on the extracted parasitics alone.
+* Sign-off of ``eco4``: setup -39.0 ps at SS on 30 endpoints (``u_hint_queue.head_q[1]`` to
+  ``s0_op_q[8]``; the held-request gate now meets), hold -12.4 ps at FF on 3 (``rst_n`` to
+  ``reset_q``), port registers 54.0 ps from their mean at SS (14 of 268). Electrical, frozen, DRC
+  and LVS pass. The round read +10.2 ps with its new nets unrouted.
+* B's top (revision A's ``eco6`` on B's ``eco4`` views, no ECO of its own), ``--only
+  slack,electrical``: electrical met, hold -1.5 ps at FF at ``u_bank2/rsp_data[28]``, whose leaf the
+  bank's round moved up the tree.
+
+Sign-off of the top's sixth round
+---------------------------------
+
+``signoff run signoff/sf_slice.toml --record`` on ``eco6``: **SIGNOFF PASS**, 29 checks (DRC took
+1,844 s), setup +46.8 ps, hold +9.2 ps, port registers 29.3 ps from their mean. ``make targets``
+passed its 24 checks on it (bank plus top IR 2.11% on VSS). The bank's second sign-off run on
+``eco4`` gave SIGNOFF PASS, and the front end's of run 030 stands, so the top's levels check passed.

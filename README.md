@@ -29,8 +29,12 @@ edge. The views are now written without derates, with the fast outputs'
 early arrivals and each input's setup and hold arcs raised by the
 partition's own variation. On them the top took three more ECO rounds
 (six in all); its sixth round meets sign-off's slack and electrical checks.
-The top's full sign-off run on that database is described below with its
-verdict. Revision B is not signed off (see below).
+The top's full sign-off run on that database gives **SIGNOFF PASS**, so
+`sf_bank`, `sf_frontend` and `sf_slice` are each signed off by `signoff`.
+The design as a whole is not: flat timing across the hierarchy misses by
+8.2 ps of setup and 0.48 ps of hold, the clock arrival report misses by
+0.8 ps at FF, and revision B is not signed off (see below). A release run
+of `make signoff` from a clean checkout has not been made.
 
 ## Sign-off verdicts
 
@@ -38,7 +42,7 @@ verdict. Revision B is not signed off (see below).
 |---|---|---|
 | `sf_bank` | **SIGNOFF PASS**, 29 checks; setup +12.5 ps, hold +17.0 ps | run 031 (`eco4`), commit `8fc4314` |
 | `sf_frontend` | **SIGNOFF PASS**, 28 checks | run 030 (`eco`), as run 023 |
-| `sf_slice` | TOP_VERDICT | run 031 (`eco6`), commit TOP_COMMIT |
+| `sf_slice` | **SIGNOFF PASS**, 29 checks (DRC and LVS included); setup +46.8 ps, hold +9.2 ps; figures recorded with `--record` | run 031 (`eco6`), commit `a0f384a` |
 | `sf_bank_b` | FAIL: slack (setup -39.0 ps at SS on 30 endpoints, hold -12.4 ps at FF on 3), clocks (port registers 54.0 ps from their mean at SS), record; electrical, frozen and the rest pass | run 031 (`eco4`) |
 | `sf_slice_b` | `--only slack,electrical`: electrical met; hold -1.5 ps at FF on 1 endpoint (`u_bank2/rsp_data[28]`), setup met; the full run was not made | run 031 (revision A's `eco6` on B's `eco4` views) |
 
@@ -70,8 +74,8 @@ rest on their typical-only Liberty and are estimates.
 | Outline | about 2:1, long axis east-west | 400.464 x 214.110 um (1.87:1), fixed at RTL freeze | doc/specification.rst |
 | Plain channels between partitions | at most 12 um | 8.208 um between banks, 8.100 um above the front end | `make targets` |
 | Layers | partitions M1 to M6, top to M7 | routed so | runs 019, 023 and 025 |
-| Static IR drop | within 3% per rail (1.5% per level) | bank 0.89%; front end 0.53%; top 1.26% (VDD) and 1.22% (VSS); with the top, at most 2.11% (bank and top, VSS) | runs 019, 023, 028; `make targets` |
-| DRC, LVS | clean beyond a stock block's markers | bank and front end pass; top LVS and DRC pass (DRC on 181 of 902 windows, as sign-off draws them) | runs 019, 023, 028 |
+| Static IR drop | within 3% per rail (1.5% per level) | bank 0.89%; front end 0.53%; top 1.27% (VDD) and 1.22% (VSS); with the top, at most 2.11% (bank and top, VSS) | run 031; `make targets` |
+| DRC, LVS | clean beyond a stock block's markers | bank, front end and top pass | runs 023, 030 and 031 |
 | Coverage (lines, branches) | at least 90% | 100% and 100% at every level (exclusions with reasons) | sign-off runs 019 to 023 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | bank 27 and 20 (run 019); front end 28 and 20, top 30 and 18 (`--only mutants` runs at commit `6b82850`); revision B bank 26 and 20, slice 29 and 18 (before that commit) | see Mutant survivors |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | passes; fails on a planted lost reset and with the clock gates' forced enables removed | `make fourstate fourstate-bad fourstate-gates`, commit `1a47bb6` |
@@ -272,9 +276,10 @@ Closed:
 - The top's ECO in six scripted rounds (`flow/top.mk`): trim and centring;
   feeds trimmed by flavour; setup; a round on the new views with feeds
   trimmed to offsets that hold every corner; buffer chains on long slow
-  nets; spread loads split into groups. The sixth round's database meets
-  sign-off's slack (every item, reset removal in shift included) and
-  electrical checks. A late partition pin now delays the registers' root
+  nets; spread loads split into groups. The sixth round's database gives
+  **SIGNOFF PASS** (29 checks, DRC and LVS included; setup +46.8 ps, hold
+  +9.2 ps), and `make targets` passes on it (24 checks: utilization,
+  channels, SLVT, IR split; bank plus top at most 2.11% on VSS). A late partition pin now delays the registers' root
   instead of losing delay cells, whose removal stopped the incremental route
   (GRT-0703). Delay cells sit ahead of both reset synchronizers.
 - Scan shift through every chain of every level on the final netlists.
@@ -284,7 +289,6 @@ Closed:
   a planted fault.
 
 Open (each miss stands in `signoff/pending` with its figure):
-- TOP_OPEN
 - Flat timing on the sixth round's top: setup -8.2 ps at SS on 2 endpoints
   (`u_csr.cfg_policy[0]` into `u_bank0/policy_q[0]`, through the bank's own
   hold cell on that input, 198 ps), and hold -0.48 ps at FF at `pt_in[12]`
