@@ -43,7 +43,7 @@ of `make signoff` from a clean checkout has not been made.
 | `sf_bank` | **SIGNOFF PASS**, 29 checks; setup +12.5 ps, hold +17.0 ps | run 031 (`eco4`), commit `8fc4314` |
 | `sf_frontend` | **SIGNOFF PASS**, 28 checks | run 030 (`eco`), as run 023 |
 | `sf_slice` | **SIGNOFF PASS**, 29 checks (DRC and LVS included); setup +46.8 ps, hold +9.2 ps; figures recorded with `--record` | run 031 (`eco6`), commit `a0f384a` |
-| `sf_bank_b` | FAIL: slack (setup -39.0 ps at SS on 30 endpoints, hold -12.4 ps at FF on 3), clocks (port registers 54.0 ps from their mean at SS), record; electrical, frozen and the rest pass | run 031 (`eco4`) |
+| `sf_bank_b` | OPEN (every miss on a pending row): slack (setup -39.0 ps at SS on 30 endpoints, hold -12.4 ps at FF on 3), clocks (port registers 54.0 ps from their mean at SS), record; 27 checks pass, electrical, frozen, DRC and LVS among them | run 031 (`eco4`) |
 | `sf_slice_b` | `--only slack,electrical`: electrical met; hold -1.5 ps at FF on 1 endpoint (`u_bank2/rsp_data[28]`), setup met; the full run was not made | run 031 (revision A's `eco6` on B's `eco4` views) |
 
 ## Targets and results
@@ -313,7 +313,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   A's sixth-round top on B's bank views, no ECO of its own) misses hold by
   1.5 ps at one bank output in `--only slack,electrical`; its full sign-off
   run was not made.
-- `make handoff` has run on the bank and the front end only.
+- `make handoff` has run on revision A's three levels (bank `eco4`, front end
+  `eco`, top `eco6`, run 031); revision B's bank (`eco4`) and top (`base`) were written too, though neither is signed off; the manifest lists 50 views of 5 levels (`build/handoff/manifest.csv`).
 - Release 1.0 (a `make signoff` run from a clean checkout, and the tag) has
   not been made, and `make signoff` from a clean checkout has not been run
   with the flow as it now stands.
