@@ -58,6 +58,7 @@ handoff_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   SF_HANDOFF_DIR=$(HANDOFF_DIR) \
   SF_HANDOFF_SDC=$(abspath $(HANDOFF_SDC_$(1))) \
   SF_HANDOFF_PARTS='$(HANDOFF_PARTS_$(1))' \
+  SF_VIEW_INPUT_SLEWS='$(VIEW_INPUT_SLEWS)' \
   run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/handoff_views.tcl
 
 # Write one level's views from its final database, one session for the layout, one for each corner's

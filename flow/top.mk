@@ -32,6 +32,9 @@ top_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 VIEW_CLOCK_SLEW_slow ?= 34
 VIEW_CLOCK_SLEW_typ ?= 23
 VIEW_CLOCK_SLEW_fast ?= 18
+# Take each input's setup arc as a table over the edge at its pin (flow/scripts/timing_model.tcl). The
+# top's ECO buffers any partition pin that is slower than the table's last entry (SF_ECO_PIN_SLEW).
+VIEW_INPUT_SLEWS ?= 50 100 200
 view_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(1)/config.mk \
   SF_ROOT=$(SF_ROOT) \
@@ -45,7 +48,7 @@ define view_level
 views-$(1):
 	$(foreach corner,$(VIEW_CORNERS),$$(call view_make,$(1)) run \
 	  RUN_SCRIPT=$(SF_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) SF_VIEW_CORNER=$(corner) \
-	  SF_VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$(corner))
+	  SF_VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW_$(corner)) SF_VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)"
 	)
 endef
 
@@ -136,8 +139,8 @@ power-sources-$(TOP_LEVEL):
 # banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
 # 1 mm on hold cells' nets. With a hold margin of 15 ps the first round's incremental route also
 # stalled (run 028); at 10 ps it routes.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6
-FINAL_VARIANT_$(TOP_LEVEL) = eco6
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6 eco6:eco7
+FINAL_VARIANT_$(TOP_LEVEL) = eco7
 # The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
 # 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
 # close-bracket") that the same repair without it does not give (run 030), so it is left out.
@@ -185,6 +188,19 @@ TOP_ECO_FULL_ROUTE_eco5 = 0
 # centre (72 fF, 1,057 ps of slew at bank 0, setup -66.4 ps at SS, run 031).
 TOP_ECO_SETTINGS_eco6 = $(TOP_ECO_SETTINGS_eco5)
 TOP_ECO_FULL_ROUTE_eco6 = 0
+# A seventh round closes what flat timing and the clock arrival report found on the sixth (run 031).
+# The load splits had placed their buffers by the partitions' origins, so bank 0's cfg_policy[0] kept
+# 16 fF of wire and 145 ps at its pin, where the bank's hold delay cell took about 40 ps more than its
+# view said (flat setup -8.2 ps). Loads now take their pins' places (SF_ECO_PIN_PLACES), the views'
+# setup arcs follow the edge at the pin, and a partition input over 180 ps gets a buffer beside it. The
+# clock trim weighs SS, TT and FF together, from the sixth round's flat clock report
+# (flow/scripts/top_clock_corner_trim.tcl), which missed only at FF (46.23 ps against 45.45).
+TOP_ECO_BEFORE_eco7 = eco-clock-report-$(TOP_LEVEL)
+TOP_ECO_SETTINGS_eco7 = SF_ECO_CLOCK_SCRIPT=top_clock_corner_trim.tcl \
+  SF_CLOCK_REPORT=$(TOP_RESULTS)/eco6/clock_report/$(TOP_LEVEL)/clock.txt SF_ECO_DONT_USE=1 SF_ECO_ESTIMATE_NEW=1 \
+  SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 \
+  SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290 SF_ECO_LOAD_SPAN=40 SF_ECO_PIN_PLACES=1 SF_ECO_PIN_SLEW=180
+TOP_ECO_FULL_ROUTE_eco7 = 0
 TOP_ECO_FULL_ROUTE_eco3 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
@@ -194,6 +210,7 @@ eco-$(TOP_LEVEL):
 	done
 eco-round-$(TOP_LEVEL):
 	mkdir -p $(TOP_RESULTS)/$(ECO_VARIANT)
+	$(if $(TOP_ECO_BEFORE_$(ECO_VARIANT)),$(MAKE) --no-print-directory -C $(SF_ROOT) $(TOP_ECO_BEFORE_$(ECO_VARIANT)) ECO_FROM=$(ECO_FROM))
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) $(or $(TOP_ECO_SETTINGS),$(TOP_ECO_SETTINGS_$(ECO_VARIANT)))
 	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-route-$(TOP_LEVEL) ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT)
@@ -202,6 +219,15 @@ eco-route-$(TOP_LEVEL):
 	  RUN_LOG_NAME_STEM=6_eco_route SF_ECO_SOURCE=$(TOP_RESULTS)/$(ECO_FROM) SF_ECO_FULL_ROUTE=$(or $(TOP_ECO_FULL_ROUTE),$(TOP_ECO_FULL_ROUTE_$(ECO_VARIANT)),1)
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(call top_make) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# Flat clock arrival report of a round's top, which the next round's clock trim starts from. The
+# report's verdict is not needed here, so its exit status is left aside, but its table must be there.
+.PHONY: eco-clock-report-$(TOP_LEVEL)
+eco-clock-report-$(TOP_LEVEL):
+	mkdir -p $(TOP_RESULTS)/$(ECO_FROM)/clock_report
+	-$(MAKE) --no-print-directory -C $(SF_ROOT) clock-report FINAL_VARIANT_$(TOP_LEVEL)=$(ECO_FROM) FLAT_MODES=func \
+	  OWN_STA_DIR=$(TOP_RESULTS)/$(ECO_FROM)/clock_report
+	grep -q "^func   FF      clk       sf_slice" $(TOP_RESULTS)/$(ECO_FROM)/clock_report/$(TOP_LEVEL)/clock.txt
 
 # Flow timing of the top's final database on its extracted parasitics, as sign-off reads it
 .PHONY: timing-eco-$(TOP_LEVEL)

@@ -46,6 +46,19 @@ proc pin_slew {pin} {
   return [get_property $pin slew_max]
 }
 
+# Place of a load in database units. A partition's origin lies at its corner, hundreds of microns from
+# most of its pins, and the load splits of run 031 put bank 0's cfg_policy[0] buffer there: 16 fF of
+# wire and 145 ps at the pin. Where the level asks for it (SF_ECO_PIN_PLACES), a pin of a partition
+# is placed at its own shapes.
+proc iterm_location {iterm} {
+  set inst [$iterm getInst]
+  if {[info exists ::env(SF_ECO_PIN_PLACES)] && $::env(SF_ECO_PIN_PLACES) && [[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [$inst getLocation]
+}
+
 summary "routed"
 
 # Where the level asks for it, every net that the ECO adds or changes is estimated from placement,
@@ -178,7 +191,7 @@ proc split_load_group {net_name iterms span buffer_cell prefix} {
   set dbu [$block getDbUnitsPerMicron]
   set points {}
   foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [iterm_location $iterm] x y
     lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   set xs [lmap point $points {lindex $point 1}]
@@ -243,7 +256,7 @@ if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
     set sum_y 0
     foreach iterm $iterms {
       lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [iterm_location $iterm] x y
       incr sum_x $x
       incr sum_y $y
     }
@@ -265,8 +278,8 @@ if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
     # driver: one buffer halfway still left 400 ps at the end of cfg_policy[1]'s 130 um (run 031)
     # Loads spread over more than the span are split into groups first (split_load_group)
     if {[info exists ::env(SF_ECO_LOAD_SPAN)] && [llength $iterms] > 1} {
-      set load_xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-      set load_ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+      set load_xs [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]
+      set load_ys [lmap iterm $iterms {lindex [iterm_location $iterm] 1}]
       set spread [expr {([tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs] + \
         [tcl::mathfunc::max {*}$load_ys] - [tcl::mathfunc::min {*}$load_ys]) / double($dbu)}]
       if {$spread > $::env(SF_ECO_LOAD_SPAN)} {
@@ -304,6 +317,53 @@ if {[info exists ::env(SF_ECO_LOAD_SLEW)]} {
     say "  $net_name: [llength $iterms] slow loads; $load_buffer at ([format %.1f $x], [format %.1f $y])"
     insert_buffer -buffer_cell $load_buffer -net $net_name -load_pins $load_pins -location [list $x $y] \
       -buffer_name eco_load_split_$load_split -net_name eco_load_split_net_$load_split
+  }
+}
+
+# Partition pin slew. A partition's timing view takes its inputs' setup arcs with a given edge
+# (flow/scripts/timing_model.tcl), so every partition input that is slower gets a buffer just
+# outside the partition, beside the pin (SF_ECO_PIN_SLEW, ps).
+if {[info exists ::env(SF_ECO_PIN_SLEW)]} {
+  set pin_slew_limit $::env(SF_ECO_PIN_SLEW)
+  set pin_buffer [expr {[info exists ::env(SF_ECO_LOAD_BUFFER)] ? $::env(SF_ECO_LOAD_BUFFER) : "BUFx4f_ASAP7_75t_L"}]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || $pin eq "NULL"} continue
+      set slew [pin_slew $pin]
+      if {$slew > $pin_slew_limit} {
+        lappend slow_pins [list $iterm $pin $slew]
+      }
+    }
+  }
+  say "partition inputs over $pin_slew_limit ps: [llength $slow_pins]"
+  set pin_split 0
+  foreach entry $slow_pins {
+    lassign $entry iterm pin slew
+    set inst [$iterm getInst]
+    set outline [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+    # Step 2 um out of the partition across its nearest edge
+    set edges [list \
+      [list [expr {$x - [$outline xMin] / double($dbu)}] [expr {[$outline xMin] / double($dbu) - 2.0}] $y] \
+      [list [expr {[$outline xMax] / double($dbu) - $x}] [expr {[$outline xMax] / double($dbu) + 2.0}] $y] \
+      [list [expr {$y - [$outline yMin] / double($dbu)}] $x [expr {[$outline yMin] / double($dbu) - 2.0}]] \
+      [list [expr {[$outline yMax] / double($dbu) - $y}] $x [expr {[$outline yMax] / double($dbu) + 2.0}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    incr pin_split
+    set net_name [[$iterm getNet] getName]
+    say [format "  %s/%s: %.1f ps; %s at (%.1f, %.1f)" [$inst getName] [[$iterm getMTerm] getName] $slew $pin_buffer $x $y]
+    insert_buffer -buffer_cell $pin_buffer -net $net_name -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_pin_buffer_$pin_split -net_name eco_pin_buffer_net_$pin_split
   }
 }
 

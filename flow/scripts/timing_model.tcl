@@ -17,6 +17,15 @@
 # out the partition's own variation: flat timing then missed setup by 10.3 ps at a bank's scan input
 # whose arc the top had met (run 031). Each input's setup and hold arcs are raised by the slack that
 # its paths lose inside the partition once the derates are applied.
+#
+# The model's arcs are scalars, taken with an ideal edge at each input. A slow edge at the pin slows
+# the partition's first cell, most of all a hold delay cell: bank 0's cfg_policy[0] saw 145 ps at
+# the top, its HB4xp67 took about 40 ps more, and flat timing missed setup by 8.2 ps where the top
+# met it (run 031). Where input transitions are given (SF_VIEW_INPUT_SLEWS, ps), each setup arc
+# becomes a table over the transition at its pin, raised at each entry by the slack that the
+# partition's paths lose with that transition. An edge of 80 ps cost the bank's inputs 23.6 ps on
+# average, too much to take as a single figure for every pin. Hold arcs keep the ideal edge, which
+# is their pessimistic side.
 
 proc liberty_scale_outputs {text ratios} {
   set result {}
@@ -72,18 +81,71 @@ proc liberty_raise_inputs {text raises} {
   return [list [join $result "\n"] $raised]
 }
 
-# Worst setup and hold slack in ps of the paths from each input but the clocks'
-proc input_slacks {} {
-  set slacks [dict create]
+# Turn each data input's scalar setup constraints into tables over the transition at the pin, from
+# the ideal edge through the given transitions, adding each transition's extra to the scalar
+proc liberty_setup_tables {text slews extras} {
+  set index [join [concat 0 $slews] {, }]
+  set result {}
+  set pin ""
+  set type ""
+  set tables 0
+  set template 0
+  set pending 0
+  foreach line [split $text "\n"] {
+    if {!$template && [regexp {^(\s*)lu_table_template\(} $line match indent]} {
+      lappend result "${indent}lu_table_template(sf_input_edge) \{"
+      lappend result "${indent}  variable_1 : constrained_pin_transition;"
+      lappend result "${indent}  index_1(\"$index\");"
+      lappend result "${indent}\}"
+      set template 1
+    }
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line match name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*([a-z_]+)\s*;} $line match name]} {
+      set type $name
+    } elseif {$type eq "setup_rising" && [dict exists $extras $pin]
+              && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)\s*\{\s*$} $line match indent edge]} {
+      set line "${indent}${edge}_constraint(sf_input_edge) \{"
+      set pending 1
+    } elseif {$pending && [regexp {^(\s*)values\("([^"]*)"\);\s*$} $line match indent value]} {
+      set values [lmap extra [concat 0.0 [dict get $extras $pin]] {format %.5f [expr {[string trim $value] + $extra}]}]
+      lappend result "${indent}index_1(\"$index\");"
+      set line "${indent}values(\"[join $values {, }]\");"
+      set pending 0
+      incr tables
+    }
+    lappend result $line
+  }
+  if {!$template} {
+    error "liberty_setup_tables: the model has no lu_table_template to put the input edge template beside"
+  }
+  return [list [join $result "\n"] $tables]
+}
+
+# Inputs but the clocks'
+proc data_inputs {} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_full_name $source]
     }
   }
+  set ports {}
   foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Worst setup and hold slack in ps of the paths from each data input
+proc input_slacks {} {
+  set slacks [dict create]
+  foreach port [data_inputs] {
     set name [get_full_name $port]
-    if {$name in $clock_ports} continue
     foreach {side type} {max setup_rising min hold_rising} {
       set path_end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1] 0]
       if {$path_end eq ""} continue
@@ -104,6 +166,24 @@ proc sf_write_timing_model {design corner library_name view_name {derate_lines {
     }
     sta::delays_invalid
     set derated [input_slacks]
+
+    # Setup slack with each given transition at the data inputs
+    set edge_slacks [dict create]
+    if {[info exists ::env(SF_VIEW_INPUT_SLEWS)]} {
+      set data_inputs [data_inputs]
+      foreach slew $::env(SF_VIEW_INPUT_SLEWS) {
+        set_input_transition $slew $data_inputs
+        sta::delays_invalid
+        dict for {name entry} [input_slacks] {
+          if {[dict exists $entry setup_rising]} {
+            dict set edge_slacks $name $slew [dict get $entry setup_rising]
+          }
+        }
+      }
+      set_input_transition 0 $data_inputs
+      sta::delays_invalid
+    }
+
     set raises [dict create]
     dict for {name entry} $nominal {
       dict for {type slack} $entry {
@@ -118,10 +198,28 @@ proc sf_write_timing_model {design corner library_name view_name {derate_lines {
     set text [read $file]
     close $file
     lassign [liberty_raise_inputs $text $raises] text raised
+    puts "Raised $raised setup and hold arcs of [dict size $raises] inputs by the partition's own variation"
+
+    # Setup tables over the input transition: each entry beyond the ideal edge adds what its
+    # transition costs over the derated ideal edge
+    if {[info exists ::env(SF_VIEW_INPUT_SLEWS)]} {
+      set extras [dict create]
+      dict for {name slews} $edge_slacks {
+        if {![dict exists $derated $name setup_rising]} continue
+        set ideal [dict get $derated $name setup_rising]
+        dict set extras $name [lmap slew $::env(SF_VIEW_INPUT_SLEWS) {
+          expr {max(0.0, $ideal - [dict get $slews $slew])}
+        }]
+      }
+      lassign [liberty_setup_tables $text $::env(SF_VIEW_INPUT_SLEWS) $extras] text tables
+      if {$tables == 0} {
+        error "sf_write_timing_model: no setup arc of $view_name became a table"
+      }
+      puts "Wrote $tables setup tables over input transitions of 0 $::env(SF_VIEW_INPUT_SLEWS) ps"
+    }
     set file [open $view_name w]
     puts -nonewline $file $text
     close $file
-    puts "Raised $raised setup and hold arcs of [dict size $raises] inputs by the partition's own variation"
     # The early arrivals below are taken without derates, as the top derates the delay arcs itself
     unset_timing_derate
     sta::delays_invalid
