@@ -36,7 +36,7 @@ depths:
 	python3 scripts/bench_depth.py --depths 4 8 12 --jobs 3
 
 # Full build of every level to GDS from a clean checkout, ECOs included, then sign-off and the
-# project's own checks. Partitions first, since the top reads their views and layouts.
+# project's own checks, and the hand-off views. Partitions first, since the top reads their views and layouts.
 PARTITIONS := sf_bank sf_frontend
 .PHONY: final-partitions final-top signoff-levels own-checks
 # Revision B's bank (four threads) is built beside the top, since it needs only revision A's final bank.
@@ -46,6 +46,7 @@ signoff:
 	$(MAKE) -j 2 final-top final-sf_bank_b
 	$(MAKE) final-sf_slice_b
 	$(MAKE) -k signoff-levels own-checks signoff-sf_bank_b
+	$(MAKE) handoff
 final-partitions:
 	$(MAKE) -j 2 $(PARTITIONS:%=final-%)
 final-top:

@@ -139,8 +139,8 @@ power-sources-$(TOP_LEVEL):
 # banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
 # 1 mm on hold cells' nets. With a hold margin of 15 ps the first round's incremental route also
 # stalled (run 028); at 10 ps it routes.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6 eco6:eco7
-FINAL_VARIANT_$(TOP_LEVEL) = eco7
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6 eco6:eco7 eco7:eco8
+FINAL_VARIANT_$(TOP_LEVEL) = eco8
 # The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
 # 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
 # close-bracket") that the same repair without it does not give (run 030), so it is left out.
@@ -201,6 +201,14 @@ TOP_ECO_SETTINGS_eco7 = SF_ECO_CLOCK_SCRIPT=top_clock_corner_trim.tcl \
   SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 \
   SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290 SF_ECO_LOAD_SPAN=40 SF_ECO_PIN_PLACES=1 SF_ECO_PIN_SLEW=180
 TOP_ECO_FULL_ROUTE_eco7 = 0
+# An eighth round resizes the input ports' slow small buffers on paths within 30 ps of setup
+# (flow/scripts/top_port_drivers.tcl): the seventh round's flat timing missed setup by 14.1 ps from
+# scan_in[3], whose BUFx2 drove 23 fF at 117 ps, while the clock report passed at every corner (FF
+# 45.10 ps), so the round has no clock step.
+TOP_ECO_SETTINGS_eco8 = SF_ECO_PRE_SCRIPT=top_port_drivers.tcl SF_PORT_DRIVER_SLEW=80 SF_PORT_DRIVER_SLACK=30 SF_ECO_DONT_USE=1 \
+  SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 \
+  SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290 SF_ECO_LOAD_SPAN=40 SF_ECO_PIN_PLACES=1 SF_ECO_PIN_SLEW=180
+TOP_ECO_FULL_ROUTE_eco8 = 0
 TOP_ECO_FULL_ROUTE_eco3 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
