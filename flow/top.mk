@@ -139,8 +139,8 @@ power-sources-$(TOP_LEVEL):
 # banks 2 and 3, and the incremental route bounded to ten overflow iterations left detours of over
 # 1 mm on hold cells' nets. With a hold margin of 15 ps the first round's incremental route also
 # stalled (run 028); at 10 ps it routes.
-ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6 eco6:eco7 eco7:eco8
-FINAL_VARIANT_$(TOP_LEVEL) = eco8
+ECO_ROUNDS_$(TOP_LEVEL) = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6 eco6:eco7 eco7:eco8 eco8:eco9
+FINAL_VARIANT_$(TOP_LEVEL) = eco9
 # The finer partition trim (SF_PARTITION_FINE_CELLS, SF_PARTITION_FLAVOUR_TRIM) brought each pin within
 # 1 ps of its target, but the round's hold repair then stopped on a Tcl error ("missing
 # close-bracket") that the same repair without it does not give (run 030), so it is left out.
@@ -209,6 +209,15 @@ TOP_ECO_SETTINGS_eco8 = SF_ECO_PRE_SCRIPT=top_port_drivers.tcl SF_PORT_DRIVER_SL
   SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 \
   SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290 SF_ECO_LOAD_SPAN=40 SF_ECO_PIN_PLACES=1 SF_ECO_PIN_SLEW=180
 TOP_ECO_FULL_ROUTE_eco8 = 0
+# A ninth round repairs against port budgets 10 ps tighter for setup and 13 ps for hold
+# (SF_ECO_PORT_MARGINS): on the eighth round the top's sign-off met scan_in[3] to bank 1 by 0.4 ps
+# where flat timing missed by 5.7 ps, and every port path held at least 10.9 ps in the top's timing
+# where flat timing missed by 0.73 ps at pt_in[278], since flat timing takes the port budgets from
+# another reference register. With a hold margin of 3 ps the round changed nothing there.
+TOP_ECO_SETTINGS_eco9 = SF_ECO_PORT_MARGINS="10 13" SF_ECO_DONT_USE=1 \
+  SF_ECO_ESTIMATE_NEW=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_HOLD_MARGIN=8 SF_ECO_SETUP_MARGIN=10 \
+  SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_LOAD_SLEW=290 SF_ECO_LOAD_SPAN=40 SF_ECO_PIN_PLACES=1 SF_ECO_PIN_SLEW=180
+TOP_ECO_FULL_ROUTE_eco9 = 0
 TOP_ECO_FULL_ROUTE_eco3 = 0
 TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)

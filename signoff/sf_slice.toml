@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow_top/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
-odb = "build/flow_top/sf_slice/results/asap7/sf_slice/eco8/6_final.odb"
-gds = "build/flow_top/sf_slice/results/asap7/sf_slice/eco8/6_final.gds"
+odb = "build/flow_top/sf_slice/results/asap7/sf_slice/eco9/6_final.odb"
+gds = "build/flow_top/sf_slice/results/asap7/sf_slice/eco9/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -22,7 +22,38 @@ foreach corner $::env(CORNERS) {
 
 # Constraints as the flow uses them: scan enable free, so that shift paths get hold repair
 set ::clock_tree_built 1
-read_sdc $::env(SF_SDC)
+set sdc_name $::env(SF_SDC)
+
+# Tighten the port budgets where the round asks for it (SF_ECO_PORT_MARGINS, setup and hold in ps).
+# A top times its ports from its own registers' mean, while flat timing of the slice takes the
+# register nearest the mean of all its registers, which launched scan_in[3] 4.4 ps later at SS and
+# pt_in[278] about 9 ps earlier at FF (run 032).
+if {[info exists ::env(SF_ECO_PORT_MARGINS)]} {
+  lassign $::env(SF_ECO_PORT_MARGINS) port_setup_margin port_hold_margin
+  set source [open $sdc_name]
+  set text [read $source]
+  close $source
+  set tightened {}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_(input|output)_delay\s} $line]} {
+      if {[regexp {^(.*\s-max\s+)([0-9.]+)(\s.*)$} $line match head value tail]} {
+        set line "$head[expr {$value + $port_setup_margin}]$tail"
+        incr count
+      } elseif {[regexp {^(.*\s-min\s+)(-?[0-9.]+)(\s.*)$} $line match head value tail]} {
+        set line "$head[expr {$value - $port_hold_margin}]$tail"
+        incr count
+      }
+    }
+    lappend tightened $line
+  }
+  set sdc_name $::env(RESULTS_DIR)/6_eco_ports.sdc
+  set target [open $sdc_name w]
+  puts $target [join $tightened "\n"]
+  close $target
+  puts "Port budgets tightened by $port_setup_margin ps (setup) and $port_hold_margin ps (hold) on $count lines"
+}
+read_sdc $sdc_name
 set_propagated_clock [all_clocks]
 
 set report_name $::env(REPORTS_DIR)/6_eco.txt
