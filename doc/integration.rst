@@ -273,11 +273,16 @@ The delay arcs carry no derate: apply your own on-chip variation to them, as
 the slice's top does to its partitions' models. Each input's setup and hold
 arcs are raised by the slack that its paths lose inside the level when the
 level's derates (5% on cells and nets, 10% on the macros) are applied, since
-timers derate no timing check. A Liberty arc has one table for both
+timers derate no timing check. Each input's setup constraint is a table
+over the transition at the pin (0, 50, 100 and 200 ps), raised at each entry
+by what that edge costs the level's own first cells, so your timer reads the
+setup that the edge you deliver gives. Keep every input's transition within
+200 ps, the table's last entry. Hold constraints keep the ideal edge, their
+pessimistic side. A Liberty arc has one table for both
 analyses; the fast model's arcs from ``clk`` to the outputs are scaled to each
 output's early arrival, so that hold is judged on it, and the slow and
 typical models keep the late arrival, for setup (``flow/scripts/timing_model.tcl``,
-run 031).
+runs 031 and 032).
 
 The SRAM macros have a typical view only, so every corner's model uses it.
 Arcs through the macros are therefore estimates.

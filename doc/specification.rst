@@ -932,6 +932,17 @@ cell's delay, so that the groups end within one cell of each other. The
 chains are then stitched again by clock leaf. The routed top's ECO repeats the
 leaf, tap and partition balance on its extracted parasitics before it repairs hold.
 
+The top's feeds carry more wire than the partitions' trees and scale less
+between the corners: on the sixth ECO round the front end's registers sat
+12.6 ps after the top's at SS and 19.9 ps before them at FF. A trim at one
+corner therefore cannot hold every register within 45.45 ps of the slice's
+mean at all three. The seventh round starts from the previous round's flat
+clock report and swaps the flavours of the feed buffers while the largest
+distance from the mean, at SS, TT and FF together, falls
+(``flow/scripts/top_clock_corner_trim.tcl``). On the routed ninth round every
+register lies within 40.48 ps (SS), 38.78 ps (TT) and 45.04 ps (FF) of the
+mean (run 032).
+
 The trunk goes round the front end because the router, given a straight line
 over it, took the net round the front end anyway, unbuffered on M2 and M3
 (220 um and 128 ps at FF in the first route of run 024). Buffered along that

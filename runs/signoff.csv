@@ -41,16 +41,16 @@ sf_slice,bench_latency_cycles,12
 sf_slice,bench_pt_latency_cycles,2
 sf_slice,bench_req_per_kcycle,1000
 sf_slice,bench_req_per_kcycle_random,999
-sf_slice,cell_area_um2,1978.93
+sf_slice,cell_area_um2,1987.39
 sf_slice,core_area_um2,85080.8
 sf_slice,die_area_um2,85743.3
 sf_slice,excepted_endpoints,164
 sf_slice,exceptions,24
-sf_slice,hold_slack_ns,0.009185
+sf_slice,hold_slack_ns,0.008106
 sf_slice,max_delays_ns,5.909
 sf_slice,period_ns,0.909
-sf_slice,power_mw,107.631
-sf_slice,setup_slack_ns,0.046814
+sf_slice,power_mw,107.639
+sf_slice,setup_slack_ns,0.017237
 sf_slice,synth_cells,7988
 sf_slice,timed_endpoints,14962
-sf_slice,wire_length_um,351205
+sf_slice,wire_length_um,351247

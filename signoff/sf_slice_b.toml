@@ -12,7 +12,7 @@ gds = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/6_final.gds"
 
 # Ports, pins and outline as in revision A's final top
 [frozen]
-start = "build/flow_top/sf_slice/results/asap7/sf_slice/eco6/6_final.odb"
+start = "build/flow_top/sf_slice/results/asap7/sf_slice/eco9/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
@@ -26,7 +26,7 @@ model = ["build/rev_b/tb/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "sf_bank"
 lef = "build/flow_top_b/views/sf_bank.lef"
-gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco4/6_final.gds"
+gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco5/6_final.gds"
 lib = { slow = "build/flow_top_b/views/sf_bank_slow.lib", typical = "build/flow_top_b/views/sf_bank_typ.lib", fast = "build/flow_top_b/views/sf_bank_fast.lib" }
 
 [[macro]]
