@@ -11,7 +11,7 @@ TOP_B_BUILD = $(SF_ROOT)/build/flow_top_b
 TOP_B_VIEWS = $(TOP_B_BUILD)/views
 TOP_B_RESULTS = $(TOP_B_BUILD)/$(TOP_B_LEVEL)/results/asap7/$(TOP_B_LEVEL)
 TOP_A_FINAL = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/$(FINAL_VARIANT_$(TOP_LEVEL))
-FINAL_VARIANT_sf_slice_b = base
+FINAL_VARIANT_sf_slice_b = eco
 
 top_b_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(TOP_B_LEVEL)/config.mk \
@@ -49,6 +49,21 @@ finish-sf_slice_b:
 
 final-sf_slice_b: views-sf_slice_b start-sf_slice_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) finish-sf_slice_b
+	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-sf_slice_b
+
+# One ECO round on B's views, with revision A's last round's settings. On revision A's ninth round, B's
+# bank views left setup -20.3 ps at SS on 3 endpoints (cfg_policy[1] into bank 1, run 032), since B's
+# bank has its own cells on those inputs.
+TOP_B_ECO_SETTINGS = $(TOP_ECO_SETTINGS_eco9)
+.PHONY: eco-sf_slice_b
+eco-sf_slice_b:
+	mkdir -p $(TOP_B_RESULTS)/eco
+	$(call top_b_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  SF_ECO_SOURCE=$(TOP_B_RESULTS)/base $(TOP_B_ECO_SETTINGS)
+	$(call top_b_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  SF_ECO_SOURCE=$(TOP_B_RESULTS)/base SF_ECO_FULL_ROUTE=0
+	$(call top_b_make) FLOW_VARIANT=eco do-6_report
+	$(call top_b_make) FLOW_VARIANT=eco do-gds
 
 timing-sf_slice_b:
 	$(call top_b_make) FLOW_VARIANT=$(FINAL_VARIANT_sf_slice_b) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \

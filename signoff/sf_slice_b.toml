@@ -7,8 +7,8 @@ patience = 3
 # Revision A's final top, finished again on revision B's bank views and layout (flow/top_b.mk)
 [files]
 synth = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/1_2_yosys.v"
-odb = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/6_final.odb"
-gds = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/base/6_final.gds"
+odb = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/eco/6_final.odb"
+gds = "build/flow_top_b/sf_slice_b/results/asap7/sf_slice_b/eco/6_final.gds"
 
 # Ports, pins and outline as in revision A's final top
 [frozen]
