@@ -20,9 +20,9 @@ HANDOFF_DB_sf_slice_b ?= $(SF_ROOT)/build/flow_top_b/sf_slice_b/results/asap7/sf
 # Run records of the databases
 HANDOFF_RUN_sf_bank ?= 031
 HANDOFF_RUN_sf_frontend ?= 030
-HANDOFF_RUN_sf_slice ?= 031
-HANDOFF_RUN_sf_bank_b ?= 031
-HANDOFF_RUN_sf_slice_b ?= 031
+HANDOFF_RUN_sf_slice ?= 032
+HANDOFF_RUN_sf_bank_b ?= 032
+HANDOFF_RUN_sf_slice_b ?= 032
 
 # Module, flow configuration and constraints of each level. Revision B keeps revision A's module names, and
 # its constraints are the patched copies that make rev-b writes.
