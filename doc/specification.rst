@@ -80,7 +80,11 @@ partitions. You can recount them from the synthesized netlists
 which lists the 5 macros of the bank and the 5 partition instances of the top
 as cells as well (19,953 and 7,993).
 
-Revision B reuses the ``sf_frontend`` views unchanged. The top contains the
+Revision B reuses the ``sf_frontend`` views unchanged. Its top keeps revision
+A's floorplan, placement and wiring, but not every cell: the ID register's
+code (``BLOCK_ID`` in ``sf_pkg``) changes from ``0x5F51_000A`` to
+``0x5F51_000B``, so the input of ``u_csr.read_data_q[0]`` needs a functional
+ECO in revision B's top. The top contains the
 register-port logic ``sf_csr`` (``u_csr``), the four lane retiming stages
 ``sf_lane_retime`` (``u_retime_bank0`` to ``u_retime_bank3``), the reset
 synchronizers and the two pass-through stages ``sf_pipe_stage`` (``u_pt_west``

@@ -99,4 +99,108 @@ nets again, with 0 violations.
 Results
 -------
 
-RESULTS_PLACEHOLDER
+.. list-table:: Top, revision A
+   :header-rows: 1
+
+   * - Round
+     - Sign-off
+     - Flat setup (SS)
+     - Flat hold (FF)
+     - Clock arrival (SS, TT, FF)
+   * - ``eco6`` (run 031)
+     - PASS, +46.8 / +9.2 ps
+     - -8.16 ps, 2 endpoints
+     - -0.48 ps, 1 endpoint
+     - 39.66, 40.04, **46.23** ps
+   * - ``eco7``
+     - not run in full (the routed top read -10.4 ps)
+     - -14.12 ps, 1 endpoint
+     - +1.32 ps
+     - 40.53, 38.68, 45.10 ps
+   * - ``eco8``
+     - 29 checks pass, ``record`` fails (run without ``--record``); +0.4 / +8.1 ps
+     - -5.70 ps, 1 endpoint
+     - -0.73 ps, 1 endpoint
+     - 40.47, 38.78, 45.04 ps
+   * - ``eco9``
+     - **SIGNOFF PASS**, 29 checks, +17.2 / +8.1 ps, recorded
+     - +6.81 ps
+     - +4.89 ps
+     - 40.48, 38.78, 45.04 ps
+
+On ``eco9`` the shift mode gives the same flat figures, ``make scan-shift`` passes every chain of
+every level, and ``make targets`` passes its 24 checks (bank plus top at most 2.111% on VSS).
+The clock report's margin at FF is 0.41 ps, so a later round that moves the top's registers or the
+feeds can lose it.
+
+Revision B's bank: fifth and sixth rounds
+-----------------------------------------
+
+The fourth round of run 031 had moved five clock leaves up the tree. That put far pins on two trunk
+nets (the register tree's trunk went from 70 to 101 um of wire, the write gate's from 127 to 183
+um), and every other leaf on them came 6 to 34 ps later at SS. ``head_q[1]`` launched 27 ps later
+(363 to 390 ps), which gave the -39.0 ps of setup and the 54.0 ps of port skew. The round's session
+saw none of it, since the moved pins had no extracted wire (it read +10.2 ps).
+
+The fifth round (``flow/scripts/bank_b_clock_restore.tcl``) puts the five leaves back under their
+old parents and swaps ten clock buffers on the late port registers' branches to SLVT; its setup
+repair only resizes and swaps flavours. Its hold repair put an 87 ps delay cell on ``rst_n`` while
+it saw ``reset_q``'s clock 30 ps late, and left ``hint_in_valid_q`` at -1.5 ps with 119 ps of setup
+to spare. The sixth round (``flow/scripts/bank_b_hold_cells.tcl``) steps hold cells on short setup
+paths down a size and puts a delay cell ahead of each hold miss with setup to spare.
+
+.. list-table:: Revision B's bank
+   :header-rows: 1
+
+   * - Round
+     - Setup (SS)
+     - Hold (FF)
+     - Port registers from their mean (SS, TT, FF)
+   * - ``eco4`` (run 031)
+     - -39.0 ps, 30 endpoints
+     - -12.4 ps, 3 endpoints
+     - 54.0, 51.6, 50.1 ps
+   * - ``eco5`` (timing session, no sign-off run)
+     - -5.8 ps at ``reset_q``
+     - -2.0 ps at ``hint_in_valid_q``
+     - 41.5, 42.3, 44.8 ps
+   * - ``eco6`` (sign-off)
+     - +12.7 ps
+     - +5.1 ps
+     - 42.4, 43.4, **45.96** ps (4 of 268)
+
+Every other check of ``eco6`` passes, electrical, DRC, LVS and ``[frozen]`` among them, and ``make
+frozen-sf_bank_b frozen-bad`` passes on it. The port registers miss at FF by 0.5 ps. A swap of two
+more delay buffers of the clock root (``delaybuf_13_clk``, ``delaybuf_14_clk``) to SLVT gives 35.6,
+39.7 and 44.4 ps in a timing session, but was not run as a round: the ECO routes again every net of
+a cell whose flavour changes, and a new bank would have needed revision B's top built again.
+
+Revision B's top
+----------------
+
+Revision B's top is revision A's ninth round finished again on B's bank views (``eco6``). Those
+views left setup -19.7 ps at SS on 3 endpoints (``cfg_policy[1]`` into bank 1), since B's bank has
+its own cells on those inputs. One ECO round with revision A's ninth-round settings
+(``eco-sf_slice_b``) changed 7 cells and routed 49 nets again, with 0 violations.
+
+Sign-off of the B top gives SIGNOFF FAIL: 27 checks pass (setup +10.5 ps, hold +8.2 ps, electrical,
+clocks, ``[frozen]``, DRC and LVS among them), and three fail::
+
+    FAIL  gatesim   fail final/test=csr: register 000 reads 5f51000a, expected 5f51000b
+    FAIL  rtl       fail registers: 1 of 2798 registers' next states differ from the RTL: u_csr.read_data_q[0]
+    FAIL  levels    fail sf_bank: ... says FAIL
+
+Revision B's patch changes ``BLOCK_ID`` in ``sf_pkg`` from ``0x5F51_000A`` to ``0x5F51_000B``, and
+B's top reuses revision A's top netlist, so it still reads revision A's code. The earlier runs of
+the B top checked slack and electrical only and did not see it. The fix is a functional ECO on the
+input of ``u_csr.read_data_q[0]`` (an OR with the ID word's decode while a read is pending, with
+the same change in the synthesized netlist), which was not made in this run. A sign-off run made
+with ``--record`` wrote B's top figures to ``runs/signoff.csv``; they were taken out again, since the
+level is not signed off.
+
+Not run in this run
+-------------------
+
+``make signoff`` from a clean checkout (the release run) was not made. ``make handoff`` wrote
+revision A's three levels again from run 032's databases (bank ``eco4``, front end ``eco``, top
+``eco9``); revision B's views were not written again and the manifest was not joined.

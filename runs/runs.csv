@@ -45,3 +45,9 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 031,sf_bank_b,eco2,-87.5,-174.6,6.6,0,0,,flavour swaps only (60 cells): 68 to 14 failing endpoints
 031,sf_bank_b,eco3,-88.4,,,0,0,,incremental round with new nets estimated, port buffers, dont-use: electrical met; held-request gate enable -88.4 ps (repair read +8.2 ps); port skew 56.3 ps
 031,sf_bank_b,eco4,-39.0,,-12.4,0,0,,held-request gate enable taken ahead of its buffer tree (met); five clock leaves moved up the tree (port skew 56.3 to 54.0 ps); repaired on extracted parasitics with new nets unrouted (read +10.2 ps); sign-off FAIL (slack clocks record)
+032,sf_slice,eco7,-10.4,-10.4,8.1,0,0,,views' setup arcs as tables over the input edge; loads split at their pins; clock trim over SS TT FF: clock report passes (FF 45.10 ps); flat setup -14.12 ps at SS
+032,sf_slice,eco8,0.4,0.0,8.1,0,0,,three slow scan input drivers resized: 29 sign-off checks pass (run without --record); flat setup -5.70 ps SS and hold -0.73 ps FF
+032,sf_slice,eco9,17.2,0.0,8.1,0,0,,port budgets 10 ps (setup) and 13 ps (hold) tighter in the round: SIGNOFF PASS recorded; flat +6.81/+4.89 ps; clock 40.48/38.78/45.04 ps; make targets PASS
+032,sf_bank_b,eco5,-5.8,,-2.0,0,0,,leaves moved up by eco4 put back and late port branches to SLVT: port registers 41.5/42.3/44.8 ps (timing session; no sign-off run)
+032,sf_bank_b,eco6,12.7,0.0,5.1,0,0,,hold cells on short setup paths stepped down and a delay cell ahead of each hold miss: SIGNOFF OPEN (clocks 45.96 ps at FF, record)
+032,sf_slice_b,eco,10.5,0.0,8.2,0,0,,revision A's eco9 with one ECO round on B's eco6 views (7 cells): timing met; gatesim and rtl fail (ID register reads revision A's code)
