@@ -292,7 +292,7 @@ Closed:
   function checks in CI, and its mutants over the required rate.
 - The project's own checks (`tests/own/`, `scripts/`), each shown to fail on
   a planted fault.
-- CI dry run on a clean clone at `bf8b76b`: 15 of 15 passed in 26m16s,
+- CI dry run on a clean clone at `59520d7`: 15 of 15 passed in 26m41s,
   under load from the flow runs.
 
 Open (each miss stands in `signoff/pending` with its figure):
