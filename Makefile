@@ -36,30 +36,85 @@ depths:
 	python3 scripts/bench_depth.py --depths 4 8 12 --jobs 3
 
 # Full build of every level to GDS from a clean checkout, ECOs included, then sign-off and the
-# project's own checks, and the hand-off views. Partitions first, since the top reads their views and layouts.
+# project's own checks, and the hand-off views (make signoff).
+#
+# The build is a graph of steps, run four at a time: each partition's flow and ECO rounds, then the top
+# and revision B's bank beside it (B needs only revision A's final bank), then revision B's top. Each
+# level's sign-off runs as soon as its level is built, on fewer threads, beside the next build step, and
+# the hand-off views of each level once it is built. Every long step runs through scripts/stage.py, which
+# skips a step that has run to completion on the same sources (a content key, not file dates), so that
+# a build stopped at the end of a session goes on from its last finished step in the next. A level that
+# is not signed off stops nothing; the last step lists every verdict and fails if any did not pass.
 PARTITIONS := sf_bank sf_frontend
-.PHONY: final-partitions final-top signoff-levels own-checks
-# Revision B's bank (four threads) is built beside the top, since it needs only revision A's final bank.
+STAGE = python3 $(SF_ROOT)/scripts/stage.py
+SIGNOFF_STAGES := signoff-sf_bank signoff-sf_frontend signoff-sf_slice signoff-sf_bank_b signoff-sf_slice_b \
+  frozen-sf_bank_b own-checks
+RELEASE_JOBS ?= 4
+.PHONY: final-partitions final-top signoff-levels signoff-top signoff-top-b own-checks own-checks-run signoff-verdicts \
+  signoff-build release-partition-sf_bank release-partition-sf_frontend release-top release-bank-b release-top-b \
+  release-signoff-sf_bank release-signoff-sf_frontend release-signoff-bank-b release-signoff-top release-signoff-top-b \
+  release-own-checks release-handoff-partitions release-handoff
+# The release's run record (RELEASE_RUN) names the hand-off views' source, and sign-off records its figures.
+RELEASE_RUN ?= 034
 signoff:
-	$(MAKE) final-partitions
 	$(MAKE) rev-b
-	$(MAKE) -j 2 final-top final-sf_bank_b
-	$(MAKE) final-sf_slice_b
-	$(MAKE) -k signoff-levels own-checks signoff-sf_bank_b
-	$(MAKE) handoff
+	$(MAKE) -j $(RELEASE_JOBS) signoff-build SIGNOFF_RECORD=--record \
+	  $(foreach level,sf_bank sf_frontend sf_slice sf_bank_b sf_slice_b,HANDOFF_RUN_$(level)=$(RELEASE_RUN))
+	$(MAKE) signoff-verdicts
+signoff-build: release-signoff-sf_bank release-signoff-sf_frontend release-signoff-bank-b release-signoff-top \
+  release-signoff-top-b release-own-checks release-handoff
+release-partition-sf_bank release-partition-sf_frontend: release-partition-%:
+	$(MAKE) --no-print-directory final-$*
+release-signoff-sf_bank release-signoff-sf_frontend: release-signoff-%: release-partition-%
+	-$(MAKE) --no-print-directory signoff-route-$* SIGNOFF_JOBS=4
+release-top: release-partition-sf_bank release-partition-sf_frontend
+	$(MAKE) --no-print-directory final-top
+release-bank-b: release-partition-sf_bank
+	$(MAKE) --no-print-directory final-sf_bank_b
+release-top-b: release-top release-bank-b
+	$(MAKE) --no-print-directory final-sf_slice_b
+release-signoff-bank-b: release-bank-b
+	-$(MAKE) --no-print-directory signoff-sf_bank_b
+release-signoff-top: release-top
+	-$(MAKE) --no-print-directory signoff-top
+release-signoff-top-b: release-top-b
+	-$(MAKE) --no-print-directory signoff-top-b
+# The own checks read the top's sign-off report (make targets)
+release-own-checks: release-signoff-top
+	-$(MAKE) --no-print-directory own-checks
+release-handoff-partitions: release-partition-sf_bank release-partition-sf_frontend
+	$(MAKE) --no-print-directory handoff-sf_bank handoff-sf_frontend
+release-handoff: release-handoff-partitions release-top-b
+	$(MAKE) --no-print-directory handoff
 final-partitions:
 	$(MAKE) -j 2 $(PARTITIONS:%=final-%)
 final-top:
-	$(MAKE) views VIEW_SOURCE=final
-	$(MAKE) tree-sf_slice
-	$(MAKE) route-sf_slice finish-sf_slice
+	$(STAGE) views -- $(MAKE) --no-print-directory views VIEW_SOURCE=final
+	$(STAGE) tree-sf_slice -- $(MAKE) --no-print-directory tree-sf_slice
+	$(STAGE) route-sf_slice -- $(MAKE) --no-print-directory route-sf_slice finish-sf_slice
 	$(MAKE) eco-sf_slice
 	$(MAKE) power-sources-sf_slice
+# Sign-off of each level; a level that is not signed off leaves no stamp
+signoff-top:
+	$(STAGE) signoff-sf_slice -- signoff run signoff/sf_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice
+signoff-top-b:
+	$(STAGE) signoff-sf_slice_b -- signoff run signoff/sf_slice_b.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice_b
 signoff-levels:
-	for level in $(LEVELS) sf_slice_b; do signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/route_$$level; done
+	-$(MAKE) --no-print-directory signoff-route-sf_bank signoff-route-sf_frontend
+	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory signoff-top-b
 own-checks:
+	$(STAGE) own-checks -- $(MAKE) --no-print-directory own-checks-run
+own-checks-run:
 	$(MAKE) -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad
+# Every sign-off step's verdict. Each step has run (or been skipped on its stamp) earlier in this build, and
+# a step that runs removes its old stamp first, so a stamp now means that the step passed on these sources.
+signoff-verdicts:
+	@status=0; for step in $(SIGNOFF_STAGES); do \
+	  if test -f build/stamps/$$step.stamp; then echo "signoff: $$step passed ($$(sed -n 2p build/stamps/$$step.stamp))"; \
+	  else echo "signoff: $$step did not pass"; status=1; fi; \
+	done; exit $$status
 
 clean:
 	rm -rf build/*

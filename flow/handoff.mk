@@ -64,8 +64,10 @@ handoff_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 # Write one level's views from its final database, one session for the layout, one for each corner's
 # model and one for each mode's constraints. Every run writes them afresh, from the database as it is then.
 define handoff_level
-.PHONY: handoff-$(1)
+.PHONY: handoff-$(1) handoff-run-$(1)
 handoff-$(1): $(addprefix handoff-,$(HANDOFF_PARTS_$(1)))
+	$$(STAGE) handoff-$(1) -- $$(MAKE) --no-print-directory -C $(SF_ROOT) handoff-run-$(1)
+handoff-run-$(1):
 	@test -f $$(HANDOFF_DB_$(1)) || { echo "$$@: no final database $$(HANDOFF_DB_$(1)); build it or set HANDOFF_DB_$(1)"; exit 1; }
 	@test -f $$(call handoff_gds,$(1)) || { echo "$$@: no GDS $$(call handoff_gds,$(1)) beside the final database"; exit 1; }
 	@for mode in $(HANDOFF_MODES); do test -f $$(HANDOFF_SDC_$(1))_$$$$mode.sdc || \

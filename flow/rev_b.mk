@@ -69,7 +69,7 @@ clean-sf_bank_b:
 # without the estimate its routed setup read -114.5 ps for +25.1 ps (run 029).
 # A second round swaps threshold-voltage flavours alone, which moves no cell and changes no wire, on the
 # first round's extracted parasitics (sign-off -87.5 ps on 68 endpoints after it, run 030).
-ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6
+ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5 eco5:eco6 eco6:eco7
 ECO_KIND_sf_bank_b_eco2 = vt
 # The swaps left -87.5 ps on the held-request gate's enable (run 031): s1_hold reaches the gate through
 # the buffer tree of its 90 register enables, and the gate's clock pin sits 190 ps before the
@@ -107,6 +107,13 @@ ECO_SETTINGS_sf_bank_b_eco5 = SF_ECO_CLOCK_SCRIPT=bank_b_clock_restore.tcl SF_EC
 ECO_SETTINGS_sf_bank_b_eco6 = SF_ECO_PRE_SCRIPT=bank_b_hold_cells.tcl SF_ECO_FULL_GLOBAL=0 SF_ECO_ESTIMATE_NEW=0 \
   SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS="-skip_buffer_removal -skip_buffering -skip_gate_cloning" \
   SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
+# The sixth round met setup (+12.7 ps) and hold (+5.1 ps) at sign-off, but left four port registers
+# (event_pulse[0], [1], [2], [5]) 45.96 ps from the mean at FF against 45.45 ps (run 032). A timing
+# session on the sixth round's parasitics with two LVT BUFx24 delay buffers of the register tree
+# (delaybuf_13_clk, delaybuf_14_clk) swapped to SLVT gave 44.4 ps at FF. A seventh round makes that swap
+# alone (flow/scripts/eco_vt.tcl, SF_ECO_VT_CELLS), which moves no cell and changes no wire.
+ECO_KIND_sf_bank_b_eco7 = vt
+ECO_SETTINGS_sf_bank_b_eco7 = SF_ECO_VT_CELLS="delaybuf_13_clk:SL delaybuf_14_clk:SL"
 
 # Repair hold to 5 ps above the constraints' 8 ps uncertainty. With A's 20 ps the first round
 # inserted 889 hold buffers, and 24 of them found no room beside the locked cells (DPL-0036).
@@ -115,7 +122,7 @@ ECO_SETTINGS_sf_bank_b_eco6 = SF_ECO_PRE_SCRIPT=bank_b_hold_cells.tcl SF_ECO_FUL
 # without it the first round read +25.1 ps and its routed database -114.5 ps (run 029).
 %-sf_bank_b: export SF_ECO_ESTIMATE_NEW = 1
 %-sf_bank_b: export SF_ECO_FULL_GLOBAL = 1
-FINAL_VARIANT_sf_bank_b = eco6
+FINAL_VARIANT_sf_bank_b = eco7
 # The ECO rules name their folders when they are defined, so B's folder is set around them.
 $(eval $(call route_level,$(REV_B_LEVEL)))
 FLOW_BUILD := $(REV_B_BUILD)
@@ -151,4 +158,5 @@ frozen-bad:
 # rules), then sign-off and the two compares
 base-sf_bank_b: inputs-sf_bank_b
 signoff-sf_bank_b:
-	$(MAKE) --no-print-directory -C $(SF_ROOT) -k signoff-route-sf_bank_b frozen-sf_bank_b frozen-bad
+	-$(MAKE) --no-print-directory -C $(SF_ROOT) signoff-route-sf_bank_b
+	-$(STAGE) frozen-sf_bank_b -- $(MAKE) --no-print-directory -C $(SF_ROOT) frozen-sf_bank_b frozen-bad

@@ -1,12 +1,14 @@
 # Partition routing, finishing and sign-off targets
 
 SIGNOFF_JOBS ?= 4
+# --record where the build records its figures in runs/signoff.csv (make signoff)
+SIGNOFF_RECORD ?=
 
 define route_level
 .PHONY: route-$(1) finish-$(1) final-$(1) base-$(1) timing-route-$(1) signoff-route-$(1)
 # The level built from synthesis to its routed GDS (base-), and then its ECO rounds (final-)
 base-$(1):
-	$$(call flow_make,$(1)) finish
+	$$(STAGE) base-$(1) -- env $$(call flow_make,$(1)) finish
 final-$(1): base-$(1)
 	$$(MAKE) --no-print-directory -C $(SF_ROOT) eco-$(1)
 # Route from the saved tree database. Global routing stops the run on overflow.
@@ -21,7 +23,7 @@ timing-route-$(1):
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing_shift SF_REPORT_MODE=shift
 signoff-route-$(1):
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/route_$(1)
+	$$(STAGE) signoff-$(1) -- signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) --out build/signoff/route_$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))
@@ -56,7 +58,7 @@ define eco_level
 .PHONY: eco-$(1) eco-kind-round-$(1) eco-round-$(1) eco-vt-round-$(1) eco-route-$(1) eco-dry-$(1) timing-eco-$(1)
 eco-$(1):
 	for round in $(ECO_ROUNDS_$(1)); do \
-	  $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-kind-round-$(1) \
+	  $$(STAGE) $(1)-$$$${round#*:} -- $$(MAKE) --no-print-directory -C $(SF_ROOT) eco-kind-round-$(1) \
 	    ECO_FROM=$$$${round%:*} ECO_VARIANT=$$$${round#*:} || exit 1; \
 	done
 eco-kind-round-$(1):

@@ -223,7 +223,8 @@ TOP_RESULTS = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)
 .PHONY: eco-$(TOP_LEVEL) eco-round-$(TOP_LEVEL) eco-route-$(TOP_LEVEL)
 eco-$(TOP_LEVEL):
 	for round in $(ECO_ROUNDS_$(TOP_LEVEL)); do \
-	  $(MAKE) --no-print-directory -C $(SF_ROOT) eco-round-$(TOP_LEVEL) ECO_FROM=$${round%:*} ECO_VARIANT=$${round#*:} || exit 1; \
+	  $(STAGE) $(TOP_LEVEL)-$${round#*:} -- $(MAKE) --no-print-directory -C $(SF_ROOT) eco-round-$(TOP_LEVEL) \
+	    ECO_FROM=$${round%:*} ECO_VARIANT=$${round#*:} || exit 1; \
 	done
 eco-round-$(TOP_LEVEL):
 	mkdir -p $(TOP_RESULTS)/$(ECO_VARIANT)

@@ -3,8 +3,9 @@
 # Revision B's top is revision A's final top database, finished again with revision B's bank views
 # and layout: the bank keeps its outline, pins and pin order, so the top's floorplan, placement and
 # wires stand as they are, and only the timing models and the bank's GDS change. Sign-off then
-# times and checks the top on B's views (signoff/sf_slice_b.toml), and an ECO round on the top is
-# added only where B's bank models leave a miss there.
+# times and checks the top on B's views (signoff/sf_slice_b.toml). One ECO round on the top repairs what
+# B's bank models leave there and makes revision B's ID code, the one change of function outside the
+# bank (flow/scripts/top_b_block_id.tcl, and scripts/patch_block_id.py in the synthesized netlist).
 
 TOP_B_LEVEL = sf_slice_b
 TOP_B_BUILD = $(SF_ROOT)/build/flow_top_b
@@ -35,26 +36,35 @@ views-sf_slice_b:
 	@cmp -s $(REV_B_BUILD)/views/sf_bank.lef $(TOP_VIEWS)/sf_bank.lef && echo "views-sf_slice_b: B's bank abstract is A's" || \
 	  { echo "views-sf_slice_b: B's bank abstract differs from A's:"; diff $(TOP_VIEWS)/sf_bank.lef $(REV_B_BUILD)/views/sf_bank.lef | head -20; }
 
-# Revision A's routed top, as the last step before its final report left it
+# Revision A's routed top, as the last step before its final report left it, and revision A's synthesized
+# netlist with revision B's ID code (scripts/patch_block_id.py; the ECO round below makes the same change
+# in the routed top): B's patch changes BLOCK_ID in sf_pkg, which the top's register port reads, and with
+# A's netlist unchanged the ID register read 0x5F51_000A on B (run 032)
 start-sf_slice_b:
 	@test -f $(TOP_A_FINAL)/6_1_fill.odb || { echo "$@: no revision A top $(TOP_A_FINAL)/6_1_fill.odb"; exit 1; }
 	mkdir -p $(TOP_B_RESULTS)/base
 	cp $(TOP_A_FINAL)/6_1_fill.odb $(TOP_A_FINAL)/6_1_fill.sdc $(TOP_B_RESULTS)/base/
-	cp $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/1_2_yosys.v $(TOP_B_RESULTS)/base/
+	python3 $(SF_ROOT)/scripts/patch_block_id.py --netlist $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/1_2_yosys.v \
+	  --rtl-a $(SF_ROOT)/rtl --rtl-b $(SF_REV_B_RTL) --out $(TOP_B_RESULTS)/base/1_2_yosys.v
 
 # Final report (extraction, timing on B's views) and GDS with B's bank layout
 finish-sf_slice_b:
 	$(call top_b_make) do-6_report
 	$(call top_b_make) do-gds
 
-final-sf_slice_b: views-sf_slice_b start-sf_slice_b
+final-sf_slice_b:
+	$(STAGE) sf_slice_b -- $(MAKE) --no-print-directory -C $(SF_ROOT) build-sf_slice_b
+.PHONY: build-sf_slice_b
+build-sf_slice_b: views-sf_slice_b start-sf_slice_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) finish-sf_slice_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-sf_slice_b
 
 # One ECO round on B's views, with revision A's last round's settings. On revision A's ninth round, B's
 # bank views left setup -20.3 ps at SS on 3 endpoints (cfg_policy[1] into bank 1, run 032), since B's
 # bank has its own cells on those inputs.
-TOP_B_ECO_SETTINGS = $(TOP_ECO_SETTINGS_eco9)
+# The same round makes revision B's ID code in the routed top (flow/scripts/top_b_block_id.tcl).
+TOP_B_ECO_SETTINGS = $(TOP_ECO_SETTINGS_eco9) SF_ECO_PRE_SCRIPT=top_b_block_id.tcl SF_ID_RTL_A=$(SF_ROOT)/rtl \
+  SF_ID_RTL_B=$(SF_REV_B_RTL)
 .PHONY: eco-sf_slice_b
 eco-sf_slice_b:
 	mkdir -p $(TOP_B_RESULTS)/eco

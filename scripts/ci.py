@@ -17,7 +17,7 @@ function_steps = [
       "--only", "lock,design,bench,coverage,mutants", "--out", f"build/signoff/ci_{level}"])
     for level in LEVELS
 ]
-function_steps.append(("bank parity unit test", ["make", "unit"]))
+function_steps.append(("unit tests (bank parity, stage stamps)", ["make", "unit"]))
 
 # Function checks of revision B on its patched copy, in a lane of their own
 revision_b_steps = [("revision B sources", ["make", "rev-b"])]

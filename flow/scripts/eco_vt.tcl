@@ -38,6 +38,32 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Named swaps first, where the round lists them (SF_ECO_VT_CELLS, "cell:flavour" with flavour SL, L or R),
+# clock buffers included: revision B's bank of run 032 left four port registers 0.5 ps outside the
+# port-skew bound at FF behind two clock delay buffers, which the slack-driven swaps below never touch.
+if {[info exists ::env(SF_ECO_VT_CELLS)]} {
+  foreach entry $::env(SF_ECO_VT_CELLS) {
+    if {![regexp {^([^:]+):(SL|L|R)$} $entry match name flavour]} {
+      error "SF_ECO_VT_CELLS entry '$entry' is not cell:flavour"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "SF_ECO_VT_CELLS names no cell $name"
+    }
+    set original [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $original match stem]} {
+      error "cell $name ($original) has no flavour to swap"
+    }
+    set lib_cell [lindex [get_lib_cells */$stem$flavour] 0]
+    if {$lib_cell eq ""} {
+      error "no library cell $stem$flavour for $name"
+    }
+    replace_cell [get_cells $name] $lib_cell
+    puts "named swap: $name from $original to $stem$flavour"
+  }
+  summary "after the named swaps"
+}
+
 # Swap one cell at a time to a faster flavour of the same cell, on the paths short of setup, and
 # keep a swap only where total negative slack improves and hold keeps its margin. The resizer's own
 # swap with -match_cell_footprint also traded hold cells (HB4xp67) for buffers of the same size,

@@ -3,3 +3,4 @@
 .PHONY: unit
 unit:
 	tests/unit/run.sh
+	python3 tests/unit/test_stage.py
