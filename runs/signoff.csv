@@ -17,6 +17,24 @@ sf_bank,setup_slack_ns,0.012499
 sf_bank,synth_cells,19948
 sf_bank,timed_endpoints,13897
 sf_bank,wire_length_um,193432
+sf_bank_b,bench_cycles,23371
+sf_bank_b,bench_hint_per_kcycle,501
+sf_bank_b,bench_latency_cycles,12
+sf_bank_b,bench_pt_latency_cycles,2
+sf_bank_b,bench_req_per_kcycle,1000
+sf_bank_b,bench_req_per_kcycle_random,999
+sf_bank_b,cell_area_um2,3694.63
+sf_bank_b,core_area_um2,11662.5
+sf_bank_b,die_area_um2,11900.4
+sf_bank_b,excepted_endpoints,0
+sf_bank_b,exceptions,2
+sf_bank_b,hold_slack_ns,0.005305
+sf_bank_b,period_ns,0.909
+sf_bank_b,power_mw,21.1
+sf_bank_b,setup_slack_ns,0.012689
+sf_bank_b,synth_cells,22727
+sf_bank_b,timed_endpoints,15723
+sf_bank_b,wire_length_um,227293
 sf_frontend,bench_cycles,23319
 sf_frontend,bench_hint_per_kcycle,501
 sf_frontend,bench_latency_cycles,12
