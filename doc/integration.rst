@@ -238,7 +238,8 @@ bank's views and passes only when that check fails.
      -
    * - ``LEVEL.spef``
      - parasitics extracted from the level's own wiring
-     - one for every corner
+     - one file for every corner: the kit's extraction rules hold one process
+       model (corner ``all`` in the manifest)
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode
      - functional, scan shift
@@ -351,6 +352,10 @@ Revision B changes nothing at the slice's pins. Its outline, pin locations,
 macro placement and power grid are those of revision A, so the LEF and the
 port constraints stay the same, and only the timing models, netlists,
 parasitics and layouts are new. The front end's views are reused unchanged.
+Revision B's top is revision A's routed top with one ECO round: its repair on
+B's bank views, and six cells ahead of the ID register's bit 0 that make
+revision B's ID code (``flow/scripts/top_b_block_id.tcl``; the same six cells
+are in the synthesized netlist that its sign-off compares with the RTL).
 
 Software sees the following differences, all in the register map of the
 interface description.

@@ -51,3 +51,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 032,sf_bank_b,eco5,-5.8,,-2.0,0,0,,leaves moved up by eco4 put back and late port branches to SLVT: port registers 41.5/42.3/44.8 ps (timing session; no sign-off run)
 032,sf_bank_b,eco6,12.7,0.0,5.1,0,0,,hold cells on short setup paths stepped down and a delay cell ahead of each hold miss: SIGNOFF OPEN (clocks 45.96 ps at FF, record)
 032,sf_slice_b,eco,10.5,0.0,8.2,0,0,,revision A's eco9 with one ECO round on B's eco6 views (7 cells): timing met; gatesim and rtl fail (ID register reads revision A's code)
+033,sf_bank_b,eco7,12.7,0.0,5.3,0,0,,two clock delay buffers swapped to SLVT (vt round): port registers 44.45 ps at FF; SIGNOFF PASS (29 checks) recorded
+033,sf_slice_b,eco,11.6,0.0,8.2,0,0,,revision A's eco9 with one ECO round on B's eco7 views and B's ID code by a 6-cell functional ECO: SIGNOFF PASS (30 checks) recorded
