@@ -83,8 +83,11 @@ as cells as well (19,953 and 7,993).
 Revision B reuses the ``sf_frontend`` views unchanged. Its top keeps revision
 A's floorplan, placement and wiring, but not every cell: the ID register's
 code (``BLOCK_ID`` in ``sf_pkg``) changes from ``0x5F51_000A`` to
-``0x5F51_000B``, so the input of ``u_csr.read_data_q[0]`` needs a functional
-ECO in revision B's top. The top contains the
+``0x5F51_000B``, so the input of ``u_csr.read_data_q[0]`` takes a functional
+ECO in revision B's top: six cells that OR the ID word's decode, while a read
+is pending, into that register's input (``flow/scripts/top_b_block_id.tcl``,
+and ``scripts/patch_block_id.py`` for the synthesized netlist that sign-off
+compares with the RTL). The top contains the
 register-port logic ``sf_csr`` (``u_csr``), the four lane retiming stages
 ``sf_lane_retime`` (``u_retime_bank0`` to ``u_retime_bank3``), the reset
 synchronizers and the two pass-through stages ``sf_pipe_stage`` (``u_pt_west``

@@ -1,4 +1,25 @@
-Revision B signed off, and make signoff as a graph of stamped steps
+Revision B signed off, and Own checks on revision B's top
+------------------------------
+
+Flat timing and the clock arrival report ran on revision B's top with B's bank netlist and
+parasitics in all four bank instances (``make -k flat-timing clock-report OWN_STA_DIR=build/own_sta_b``
+with ``FINAL_NETLIST_sf_slice``, ``FINAL_SPEF_sf_slice``, ``FINAL_NETLIST_sf_bank`` and
+``FINAL_SPEF_sf_bank`` set to B's final files; B's constraints are revision A's, which ``make rev-b``
+leaves unchanged)::
+
+    Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS  Crossing setup  Crossing hold
+    func   SS           6.81       0.00      22.69       0.00           10.75          32.58
+    func   FF         170.02       0.00       6.06       0.00          170.02           6.06
+    shift  SS         656.12       0.00      22.69       0.00         3096.58          32.58
+    shift  FF         793.83       0.00       6.06       0.00         3480.58           6.06
+    PASS flat timing of sf_slice: 4 sessions, 0 problems, 201 s
+
+    clk largest distance from the mean: 38.04 ps (SS), 38.33 ps (TT), 44.37 ps (FF), both modes
+    PASS flat clock arrival of sf_slice: 6 sessions, 0 problems, 107 s
+
+``make targets`` (the IR split and the other target checks) was not run on revision B.
+
+make signoff as a graph of stamped steps
 ===================================================================
 
 Run 033 continues on the databases of run 032 (same machine, same flow). Revision B's bank had missed

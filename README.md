@@ -107,6 +107,8 @@ reuses):
 | Utilization, B's bank placed | 54% | 56.7% of the room beside the macros (pending row `b_utilization`) | run 026 |
 | B's outline, pins, macros, grid | identical to revision A's | `[frozen]` passes at both B levels; `make frozen-sf_bank_b` finds no difference, and `make frozen-bad` finds both planted faults | run 033 (`eco7`) |
 | ID register | 0x5F51_000B | 0x5F51_000B (`+test=csr`, both netlists) | run 033 |
+| Flat timing across the hierarchy, B | setup and hold met | setup +6.81 ps at SS, hold +6.06 ps at FF, both modes | `make flat-timing` with B's netlists, run 033 |
+| Clock arrival at the slice's registers, B | within 45.45 ps of the mean | 38.04 ps at SS, 38.33 ps at TT, 44.37 ps at FF | `make clock-report` with B's netlists, run 033 |
 
 ## Flow against sign-off
 
@@ -324,8 +326,10 @@ Closed:
   modes) and joined the manifest: 50 views of 5 levels.
 - The project's own checks (`tests/own/`, `scripts/`), each shown to fail on
   a planted fault.
-- CI dry run on a clean clone at `59520d7`: 15 of 15 passed in 26m41s,
-  under load from the flow runs (run 032).
+- Flat timing (setup +6.81 ps at SS, hold +6.06 ps at FF) and the clock
+  arrival report (44.37 ps at FF) pass on revision B's top with B's banks.
+- CI dry run on a clean clone at `e5cab78`: 15 of 15 passed in 26m30s,
+  under load from the release run.
 
 Open:
 - Release 1.0. Its `make signoff` run from a clean checkout (run 034) was
@@ -365,8 +369,8 @@ Noticed and left alone:
 - The second and fourth top rounds of run 031 listed about 20,000 cells as
   changed and routed 14,300 nets again (both routed with 0 violations). Both
   ran the flavour trim of the feeds; the cause was not looked into.
-- Flat timing, the clock report and `make targets` were not run on revision
-  B's top; its own sign-off's clocks and ir checks pass.
+- `make targets` (IR split, utilization, channels, SLVT) was not run on
+  revision B; its own sign-off's ir check passes at both B levels.
 - The hand-off views of the partitions and the top carry the setup tables;
   chip integration must keep each input's edge within 200 ps
   (doc/integration.rst).
