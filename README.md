@@ -368,7 +368,11 @@ Noticed and left alone:
   still routes its nets again.
 - The second and fourth top rounds of run 031 listed about 20,000 cells as
   changed and routed 14,300 nets again (both routed with 0 violations). Both
-  ran the flavour trim of the feeds; the cause was not looked into.
+  ran the flavour trim of the feeds. A compare of the first and second
+  rounds' final databases (run 033, an odb script read both) finds only 165
+  cells moved, 173 resized, 919 added and 732 removed, so the round's count
+  is not the difference between its input and its output; where the other
+  cells changed inside the round was not found.
 - `make targets` (IR split, utilization, channels, SLVT) was not run on
   revision B; its own sign-off's ir check passes at both B levels.
 - The hand-off views of the partitions and the top carry the setup tables;
