@@ -17,7 +17,21 @@ leaves unchanged)::
     clk largest distance from the mean: 38.04 ps (SS), 38.33 ps (TT), 44.37 ps (FF), both modes
     PASS flat clock arrival of sf_slice: 6 sessions, 0 problems, 107 s
 
-``make targets`` (the IR split and the other target checks) was not run on revision B.
+Scan shift (``scripts/scan_shift.py``) on B's final netlists: the bank's two chains (3,547 flops)
+and the slice's twelve chains (23,138 flops, B's bank in all four instances) shift every bit through
+(``SCAN SHIFT PASS`` at both levels).
+
+``make targets`` with B's databases and sign-off reports (``TARGETS_BANK_*`` and ``TARGETS_TOP_*`` set
+to B's, ``TARGETS_OUT=build/own_targets_b``)::
+
+    utilization  sf_bank place         56.7% (3231 of 5694 um2)     48% to 52%    FAIL
+    ir           sf_bank + sf_slice VDD  0.878% + 1.268% = 2.146%   at most 3%    PASS
+    ir           sf_bank + sf_slice VSS  1.431% + 1.218% = 2.649%   at most 3%    PASS
+    check_targets: FAIL (1 of 24 checks failed: utilization sf_bank place)
+
+The utilization check holds revision A's window for the bank (48% to 52%); revision B's plan is 54%,
+and B's bank's 56.7% is the miss that the pending row ``b_utilization`` already carries. The other
+23 checks (channels, SLVT shares, the IR split) pass.
 
 make signoff as a graph of stamped steps
 ===================================================================

@@ -109,6 +109,8 @@ reuses):
 | ID register | 0x5F51_000B | 0x5F51_000B (`+test=csr`, both netlists) | run 033 |
 | Flat timing across the hierarchy, B | setup and hold met | setup +6.81 ps at SS, hold +6.06 ps at FF, both modes | `make flat-timing` with B's netlists, run 033 |
 | Clock arrival at the slice's registers, B | within 45.45 ps of the mean | 38.04 ps at SS, 38.33 ps at TT, 44.37 ps at FF | `make clock-report` with B's netlists, run 033 |
+| Scan shift, B | every chain shifts | B's bank (2 chains) and slice (12 chains) pass | `scripts/scan_shift.py` on B's final netlists, run 033 |
+| IR split, B | bank plus top within 3% per rail | at most 2.649% (VSS) | `make targets` with B's databases, run 033 (23 of 24 pass; see Noticed) |
 
 ## Flow against sign-off
 
@@ -326,8 +328,9 @@ Closed:
   modes) and joined the manifest: 50 views of 5 levels.
 - The project's own checks (`tests/own/`, `scripts/`), each shown to fail on
   a planted fault.
-- Flat timing (setup +6.81 ps at SS, hold +6.06 ps at FF) and the clock
-  arrival report (44.37 ps at FF) pass on revision B's top with B's banks.
+- Flat timing (setup +6.81 ps at SS, hold +6.06 ps at FF), the clock
+  arrival report (44.37 ps at FF) and scan shift through every chain pass
+  on revision B's top with B's banks, and scan shift on B's bank.
 - CI dry run on a clean clone at `e5cab78`: 15 of 15 passed in 26m30s,
   under load from the release run.
 
@@ -373,8 +376,10 @@ Noticed and left alone:
   cells moved, 173 resized, 919 added and 732 removed, so the round's count
   is not the difference between its input and its output; where the other
   cells changed inside the round was not found.
-- `make targets` (IR split, utilization, channels, SLVT) was not run on
-  revision B; its own sign-off's ir check passes at both B levels.
+- `make targets` on revision B's databases holds revision A's bank
+  utilization window (48% to 52%) rather than B's 54%; B's bank fails it at
+  56.7%, the miss on the `b_utilization` row. Its other 23 checks pass (bank
+  plus top at most 2.649% on VSS).
 - The hand-off views of the partitions and the top carry the setup tables;
   chip integration must keep each input's edge within 200 ps
   (doc/integration.rst).
