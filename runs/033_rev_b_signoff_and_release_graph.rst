@@ -106,6 +106,9 @@ makes the same change in revision A's synthesized netlist, which sign-off reads 
     after repair: setup WNS 11.6 ps TNS 0.0 ps (0 endpoints), hold WNS 8.2 ps (0 endpoints)
     changed cells: 16, nets to reroute: 120
 
+Given equal ID codes, or a B code that clears a bit (``0x5F51_0008``), ``scripts/patch_block_id.py``
+stops with exit status 1 and writes no netlist (tried by hand in this run).
+
 The setup miss before the repair is the one of run 032 (``cfg_policy[1]`` into bank 1 on B's bank
 views), now on ``eco7``'s views. Sign-off of B's top (``signoff run signoff/sf_slice_b.toml -j 6
 --record``), with the three pending rows of run 032 (gatesim, rtl, levels) taken out::
