@@ -335,18 +335,25 @@ Closed:
   under load from the release run.
 
 Open:
-- Release 1.0. Its `make signoff` run from a clean checkout (run 034) was
-  started at 21:15 UTC on 2026-12-24 from a clean clone of `400e955` with an
-  empty build folder, and runs longer than one working session (its
-  longest chain is estimated at about 12 hours). Each of its steps leaves a
-  stamp when it completes, and the same command in a later session goes on
-  from the last stamped step while the sources keep the same content (a
-  change to anything that the build reads starts it again). Its verdicts,
-  the tag and the layout picture from it are still to come. The verdicts
-  above are those of the working build, whose databases were built stage by
-  stage over runs 030 to 033; the release run's flow is the same, but the
-  top's earlier rounds will run on views written by run 032's view writer,
-  so its figures may differ.
+- Release 1.0. Its `make signoff` run from a clean checkout (run 034,
+  runs/034_release_run.rst) was started at 21:15 UTC on 2026-12-24 from a
+  clean clone of `400e955` with an empty build folder. Its longest chain
+  (revision A's bank, then revision B's bank through seven rounds, B's top,
+  their sign-off and hand-off) is about 15 hours on this machine, so it
+  needs two more sessions. Each step leaves a stamp when it completes, and
+  the same command in a later session goes on from the last stamped step
+  while the sources keep the same content (a change to anything that the
+  build reads starts it again). By the end of this session the front end
+  was built and signed off (**SIGNOFF PASS**, 27 checks, figures equal to
+  the working build's) and the bank had finished three of its four rounds.
+  Its verdicts, the tag and the layout picture from it are still to come.
+  The verdicts above are those of the working build, built stage by stage
+  over runs 030 to 033. The release's top takes a path that no earlier run
+  took (its first six rounds on the current views): a preview of it in the
+  working build's folder reached setup +15.9 ps and hold +9.3 ps in the
+  flow by its sixth round, after its second round's load splits had left
+  six endpoints at -414 ps for the third and fourth rounds to repair. No
+  sign-off has been run on the preview.
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
