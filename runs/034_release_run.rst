@@ -29,10 +29,37 @@ Step                        Minutes       Result
 ``sf_bank-eco``             75.5          first ECO round
 ``sf_bank-eco2``            42.0          second round
 ``sf_bank-eco3``            2.4           flavour round
+``sf_bank-eco4``            43.2          fourth round
+``signoff-sf_bank``         18.7          **SIGNOFF FAIL**: clocks (see below); 27 checks pass
+``handoff-sf_bank``         6.1           hand-off views of this bank
+``views``                   21.9          the top's partition views from this bank and front end
 ==========================  ============  ==========================================
 
-``sf_bank-eco4`` started at 00:57:01 UTC. The front end rebuilt from the empty folder gives the same
-sign-off figures as the working build's (``--record`` left ``runs/signoff.csv`` unchanged).
+At 02:10 UTC revision B's bank (``base-sf_bank_b``, from 01:40), the top's tree (from 02:02) and the
+front end's hand-off were running. The front end rebuilt from the empty folder gives the same sign-off
+figures as the working build's (``--record`` left ``runs/signoff.csv`` unchanged).
+
+The bank does not repeat the working build
+------------------------------------------
+
+The release's bank fails one sign-off item::
+
+    FAIL  clocks  port_skew/func/SS/clk: 0.047021 ns (at most 0.04545),
+                  event_pulse[2]$_SDFF_PP0_/CLK at 0.3478, mean 0.3008; 3 of 264 port registers over
+    SIGNOFF FAIL sf_bank (not signed off): 27 passed; failed: clocks
+
+with setup +20.3 ps, hold +19.7 ps and cell area 3,294.3 um2, against the working build's +12.5 ps,
++17.0 ps and 3,299.6 um2. The final netlists of each stage were compared by checksum: those of the
+placed, tree, routed and first-round databases are identical to the working build's, and the second
+round's is the first that differs. The working
+build's second round was run at 03:50 UTC on 2026-12-24, and commit ``257e7e0`` (04:22) then changed
+the ECO's reroute for every level (a neighbour's clock net keeps its wires); the working bank's later
+rounds were run on top of that older second round. So the current flow does not rebuild the signed-off
+bank, and the bank needs closing again on the current flow (a round that brings the three late port
+registers back, as revision B's seventh does), which changes the flow and so every step's key: the
+release run starts again after that. Revision B's bank, the top and everything after them build on
+this bank, so their figures in this run will not be the release's either.
+
 
 How long the rest takes
 -----------------------
@@ -66,9 +93,12 @@ eco5     +14.4 ps, -22.0 ps (1)                  +14.4 ps, +9.3 ps            13
 eco6     +15.9 ps, +9.3 ps                       +15.9 ps, +9.3 ps            0
 =======  ======================================  ===========================  ==============
 
-The second round's load splits left six endpoints at -363 ps (estimated) and -414 ps (routed), and the
+The preview read the working build's bank (``eco4``), which the current flow does not rebuild (see
+above), so it shows the top's rounds on the current views but not on the release's bank. The second
+round's load splits left six endpoints at -363 ps (estimated) and -414 ps (routed), and the
 third and fourth rounds repaired them, as they were written to; by the sixth round the flow reads
 setup +15.9 ps and hold +9.3 ps, against +38.9 and +9.2 ps in the working build's sixth round. The
-preview's seventh round (the corner trim from its own flat clock report) started at 01:31 UTC. No
-sign-off has been run on the preview; its figures are the flow's.
+preview's seventh round (the corner trim from its own flat clock report) read +15.9/+9.3 ps and
+changed 38 cells; its eighth read +11.4/+8.1 ps routed and +33.2 ps after its repair, and its ninth
+started at 02:00 UTC. No sign-off has been run on the preview; its figures are the flow's.
 

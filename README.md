@@ -343,10 +343,15 @@ Open:
   needs two more sessions. Each step leaves a stamp when it completes, and
   the same command in a later session goes on from the last stamped step
   while the sources keep the same content (a change to anything that the
-  build reads starts it again). By the end of this session the front end
-  was built and signed off (**SIGNOFF PASS**, 27 checks, figures equal to
-  the working build's) and the bank had finished three of its four rounds.
-  Its verdicts, the tag and the layout picture from it are still to come.
+  build reads starts it again). The front end rebuilt from nothing gives
+  **SIGNOFF PASS** (27 checks) with figures equal to the working build's.
+  The bank does not: its second ECO round differs from the working build's
+  (that round was made before a later change to the ECO's reroute), and the
+  release's bank gives **SIGNOFF FAIL** on port skew (47.02 ps at SS against
+  45.45, 3 of 264 port registers; setup +20.3 ps, hold +19.7 ps). So the
+  signed-off bank of run 031 is not what the current flow builds, the bank
+  needs another round on the current flow, and the release run must start
+  again after that change. The tag and the picture are still to come.
   The verdicts above are those of the working build, built stage by stage
   over runs 030 to 033. The release's top takes a path that no earlier run
   took (its first six rounds on the current views): a preview of it in the
