@@ -47,6 +47,14 @@ depths:
 # is not signed off stops nothing; the last step lists every verdict and fails if any did not pass.
 PARTITIONS := sf_bank sf_frontend
 STAGE = python3 $(SF_ROOT)/scripts/stage.py
+# The step that made a level's VARIANT: its flow to GDS (base-LEVEL, or the top's route-sf_slice), or
+# one of its ECO rounds (LEVEL-VARIANT). Revision B's top is one step (sf_slice_b). A step names the
+# steps it starts from with --after, so that its key follows theirs (scripts/stage.py).
+BASE_STEP_sf_slice = route-sf_slice
+FINAL_STEP_sf_slice_b = sf_slice_b
+variant_step = $(if $(filter base,$(2)),$(or $(BASE_STEP_$(1)),base-$(1)),$(1)-$(2))
+final_step = $(or $(FINAL_STEP_$(1)),$(call variant_step,$(1),$(FINAL_VARIANT_$(1))))
+after_final = $(foreach level,$(1),--after $(call final_step,$(level)))
 SIGNOFF_STAGES := signoff-sf_bank signoff-sf_frontend signoff-sf_slice signoff-sf_bank_b signoff-sf_slice_b \
   frozen-sf_bank_b own-checks
 RELEASE_JOBS ?= 4
@@ -89,22 +97,22 @@ release-handoff: release-handoff-partitions release-top-b
 final-partitions:
 	$(MAKE) -j 2 $(PARTITIONS:%=final-%)
 final-top:
-	$(STAGE) views -- $(MAKE) --no-print-directory views VIEW_SOURCE=final
-	$(STAGE) tree-sf_slice -- $(MAKE) --no-print-directory tree-sf_slice
-	$(STAGE) route-sf_slice -- $(MAKE) --no-print-directory route-sf_slice finish-sf_slice
+	$(STAGE) views $(call after_final,sf_bank sf_frontend) -- $(MAKE) --no-print-directory views VIEW_SOURCE=final
+	$(STAGE) tree-sf_slice --after views -- $(MAKE) --no-print-directory tree-sf_slice
+	$(STAGE) route-sf_slice --after tree-sf_slice -- $(MAKE) --no-print-directory route-sf_slice finish-sf_slice
 	$(MAKE) eco-sf_slice
 	$(MAKE) power-sources-sf_slice
 # Sign-off of each level; a level that is not signed off leaves no stamp
 signoff-top:
-	$(STAGE) signoff-sf_slice -- signoff run signoff/sf_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice
+	$(STAGE) signoff-sf_slice $(call after_final,sf_slice) --input signoff/sf_slice.toml -- signoff run signoff/sf_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice
 signoff-top-b:
-	$(STAGE) signoff-sf_slice_b -- signoff run signoff/sf_slice_b.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice_b
+	$(STAGE) signoff-sf_slice_b $(call after_final,sf_slice_b) --input signoff/sf_slice_b.toml -- signoff run signoff/sf_slice_b.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice_b
 signoff-levels:
 	-$(MAKE) --no-print-directory signoff-route-sf_bank signoff-route-sf_frontend
 	-$(MAKE) --no-print-directory signoff-top
 	-$(MAKE) --no-print-directory signoff-top-b
 own-checks:
-	$(STAGE) own-checks -- $(MAKE) --no-print-directory own-checks-run
+	$(STAGE) own-checks $(call after_final,sf_bank sf_frontend sf_slice) --after signoff-sf_slice -- $(MAKE) --no-print-directory own-checks-run
 own-checks-run:
 	$(MAKE) -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad
@@ -119,6 +127,9 @@ signoff-verdicts:
 clean:
 	rm -rf build/*
 
+# Each level's ECO rounds and final variant (scoped files: see scripts/stage.py)
+include flow/rounds/sf_bank.mk flow/rounds/sf_frontend.mk flow/rounds/sf_slice.mk flow/rounds/sf_bank_b.mk \
+  flow/rounds/sf_slice_b.mk
 include model/model.mk
 include eco/rev_b.mk
 include flow/flow.mk

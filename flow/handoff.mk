@@ -66,7 +66,7 @@ handoff_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 define handoff_level
 .PHONY: handoff-$(1) handoff-run-$(1)
 handoff-$(1): $(addprefix handoff-,$(HANDOFF_PARTS_$(1)))
-	$$(STAGE) handoff-$(1) -- $$(MAKE) --no-print-directory -C $(SF_ROOT) handoff-run-$(1)
+	$$(STAGE) handoff-$(1) $$(call after_final,$(1) $(HANDOFF_PARTS_$(1))) --note 'db=$$(HANDOFF_DB_$(1)) run=$$(HANDOFF_RUN_$(1))' -- $$(MAKE) --no-print-directory -C $(SF_ROOT) handoff-run-$(1)
 handoff-run-$(1):
 	@test -f $$(HANDOFF_DB_$(1)) || { echo "$$@: no final database $$(HANDOFF_DB_$(1)); build it or set HANDOFF_DB_$(1)"; exit 1; }
 	@test -f $$(call handoff_gds,$(1)) || { echo "$$@: no GDS $$(call handoff_gds,$(1)) beside the final database"; exit 1; }

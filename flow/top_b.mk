@@ -12,7 +12,6 @@ TOP_B_BUILD = $(SF_ROOT)/build/flow_top_b
 TOP_B_VIEWS = $(TOP_B_BUILD)/views
 TOP_B_RESULTS = $(TOP_B_BUILD)/$(TOP_B_LEVEL)/results/asap7/$(TOP_B_LEVEL)
 TOP_A_FINAL = $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/$(FINAL_VARIANT_$(TOP_LEVEL))
-FINAL_VARIANT_sf_slice_b = eco
 
 top_b_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SF_ROOT)/flow/$(TOP_B_LEVEL)/config.mk \
@@ -53,18 +52,13 @@ finish-sf_slice_b:
 	$(call top_b_make) do-gds
 
 final-sf_slice_b:
-	$(STAGE) sf_slice_b -- $(MAKE) --no-print-directory -C $(SF_ROOT) build-sf_slice_b
+	$(STAGE) sf_slice_b $(call after_final,sf_slice sf_bank_b sf_frontend) --note 'settings=$(strip $(TOP_B_ECO_SETTINGS))' -- $(MAKE) --no-print-directory -C $(SF_ROOT) build-sf_slice_b
 .PHONY: build-sf_slice_b
 build-sf_slice_b: views-sf_slice_b start-sf_slice_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) finish-sf_slice_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) eco-sf_slice_b
 
-# One ECO round on B's views, with revision A's last round's settings. On revision A's ninth round, B's
-# bank views left setup -20.3 ps at SS on 3 endpoints (cfg_policy[1] into bank 1, run 032), since B's
-# bank has its own cells on those inputs.
-# The same round makes revision B's ID code in the routed top (flow/scripts/top_b_block_id.tcl).
-TOP_B_ECO_SETTINGS = $(TOP_ECO_SETTINGS_eco9) SF_ECO_PRE_SCRIPT=top_b_block_id.tcl SF_ID_RTL_A=$(SF_ROOT)/rtl \
-  SF_ID_RTL_B=$(SF_REV_B_RTL)
+# One ECO round on B's views (settings in flow/rounds/sf_slice_b.mk)
 .PHONY: eco-sf_slice_b
 eco-sf_slice_b:
 	mkdir -p $(TOP_B_RESULTS)/eco

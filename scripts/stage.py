@@ -1,15 +1,28 @@
 #!/usr/bin/env python3
 """Run one stage of the full build, or skip it when it has run to completion on the same sources.
 
-    stage.py NAME -- COMMAND [ARG ...]
+    stage.py NAME [--after STEP]... [--input PATH]... [--note TEXT] -- COMMAND [ARG ...]
 
 A full build from a clean checkout (make signoff) takes longer than one working session on this
 machine, and a later session gets the build folder back with the checkout laid anew, so every file has
-a new date. The stage's key is therefore taken from content: a SHA-256 over the stage's name, its
-command and every tracked file of the checkout that the build reads (all but the README, doc/, runs/,
-.ci/, signoff/pending and the top's generated power-source list, which the build writes itself). A stage
-whose command exits 0 writes build/stamps/NAME.stamp with its key; the next call with the same key
-prints the stamp and skips the command. A stage that fails, or is stopped, writes no stamp and runs
+a new date. The stage's key is therefore taken from content: a SHA-256 over
+
+- the stage's name, its command and its note (TEXT: the settings that the command reads from make
+  variables, such as an ECO round's kind and settings),
+- every tracked file of the checkout that the build reads (all but the README, doc/, runs/, .ci/,
+  signoff/pending and the top's generated power-source list, which the build writes itself), except the
+  scoped files below,
+- the scoped files given with --input (a file, or a folder for every tracked file under it),
+- the key in the stamp of each step given with --after (or "none" where that step has no stamp).
+
+Scoped files are those that name one level's ECO rounds and final variant (flow/rounds/) and the
+sign-off configurations (signoff/*.toml but the locked limits): what a step reads from them reaches its
+key through its note, its --input files and the keys of the steps it follows. So a round added to one
+level leaves the keys of every step that does not follow it as they were, and each step is keyed by
+the steps it starts from, not by the date of their outputs.
+
+A stage whose command exits 0 writes build/stamps/NAME.stamp with its key; the next call with the same
+key prints the stamp and skips the command. A stage that fails, or is stopped, writes no stamp and runs
 again. Outside a git checkout, or with the key unreadable, the stage always runs.
 """
 
@@ -24,6 +37,14 @@ STAMPS = os.environ.get("SF_STAGE_DIR", os.path.join(ROOT, "build", "stamps"))
 # Files that no stage reads: the records and documents, and the power sources that the top's build writes
 EXCLUDED_PREFIXES = ("README", "doc/", "runs/", ".ci/")
 EXCLUDED_FILES = {"signoff/pending", "signoff/sf_slice_power.toml"}
+# Files that reach a key only through --input, a note or a followed step
+SCOPED_PREFIXES = ("flow/rounds/",)
+
+
+def scoped(name):
+    if name.startswith(SCOPED_PREFIXES):
+        return True
+    return name.startswith("signoff/") and name.endswith(".toml") and not name.endswith(".limits.toml")
 
 
 def source_files():
@@ -34,11 +55,35 @@ def source_files():
             if not name.startswith(EXCLUDED_PREFIXES) and name not in EXCLUDED_FILES and not name.startswith("build/")]
 
 
-def stage_key(name, command):
+def read_stamp_key(step):
+    stamp = os.path.join(STAMPS, f"{step}.stamp")
+    if not os.path.isfile(stamp):
+        return "none"
+    with open(stamp) as source:
+        first = source.readline().split()
+    if len(first) != 2 or first[0] != "key":
+        raise ValueError(f"stamp {stamp} has no key line")
+    return first[1]
+
+
+def stage_key(name, command, after=(), inputs=(), note=""):
     digest = hashlib.sha256()
     digest.update(f"stage {name}\n".encode())
     digest.update(("command " + "\0".join(command) + "\n").encode())
-    for path in source_files():
+    if note:
+        digest.update(f"note {note}\n".encode())
+    for step in after:
+        digest.update(f"after {step} {read_stamp_key(step)}\n".encode())
+    files = source_files()
+    chosen = [path for path in files if not scoped(path)]
+    for given in inputs:
+        given = given.rstrip("/")
+        matched = [path for path in files if path == given or path.startswith(given + "/")]
+        if not matched:
+            # An input that names no tracked file is an error in the caller, not an empty input
+            raise ValueError(f"--input {given} names no tracked file")
+        chosen.extend(path for path in matched if path not in chosen)
+    for path in chosen:
         full = os.path.join(ROOT, path)
         if not os.path.isfile(full):
             # A tracked file deleted in the working tree counts as a change of content
@@ -62,13 +107,40 @@ def make_dry_run():
     return any(word in ("-n", "--dry-run", "--just-print", "--recon") for word in words)
 
 
+USAGE = "usage: stage.py NAME [--after STEP]... [--input PATH]... [--note TEXT] -- COMMAND [ARG ...]"
+
+
+def parse(arguments):
+    if len(arguments) < 3 or "--" not in arguments[1:]:
+        sys.exit(USAGE)
+    name = arguments[0]
+    split = arguments.index("--", 1)
+    options, command = arguments[1:split], arguments[split + 1:]
+    if not command:
+        sys.exit(USAGE)
+    after, inputs, note = [], [], ""
+    while options:
+        option = options.pop(0)
+        if option not in ("--after", "--input", "--note") or not options:
+            sys.exit(USAGE)
+        value = options.pop(0)
+        if option == "--after":
+            after.append(value)
+        elif option == "--input":
+            inputs.append(value)
+        else:
+            note = value
+    return name, after, inputs, note, command
+
+
 def main():
-    if len(sys.argv) < 4 or sys.argv[2] != "--":
-        sys.exit("usage: stage.py NAME -- COMMAND [ARG ...]")
-    name, command = sys.argv[1], sys.argv[3:]
+    name, after, inputs, note, command = parse(sys.argv[1:])
     stamp = os.path.join(STAMPS, f"{name}.stamp")
     try:
-        key = stage_key(name, command)
+        key = stage_key(name, command, after, inputs, note)
+    except ValueError as error:
+        print(f"stage {name}: {error}", flush=True)
+        return 2
     except (OSError, subprocess.CalledProcessError) as error:
         print(f"stage {name}: no content key ({error}); running it", flush=True)
         key = None

@@ -3,8 +3,8 @@ design = "designs/sf_bank.json"
 
 [files]
 synth = "build/flow/sf_bank/results/asap7/sf_bank/base/1_2_yosys.v"
-odb = "build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.odb"
-gds = "build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.gds"
+odb = "build/flow/sf_bank/results/asap7/sf_bank/eco5/6_final.odb"
+gds = "build/flow/sf_bank/results/asap7/sf_bank/eco5/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

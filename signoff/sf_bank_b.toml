@@ -9,7 +9,7 @@ gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco7/6_final.gds"
 # Ports, pins and outline as in revision A's final bank. Its macros and grid are compared by
 # make frozen-sf_bank_b, since every standard cell is placed afresh.
 [frozen]
-start = "build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.odb"
+start = "build/flow/sf_bank/results/asap7/sf_bank/eco5/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]

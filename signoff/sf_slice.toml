@@ -20,7 +20,7 @@ model = ["tb/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "sf_bank"
 lef = "build/flow_top/views/sf_bank.lef"
-gds = "build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.gds"
+gds = "build/flow/sf_bank/results/asap7/sf_bank/eco5/6_final.gds"
 lib = { slow = "build/flow_top/views/sf_bank_slow.lib", typical = "build/flow_top/views/sf_bank_typ.lib", fast = "build/flow_top/views/sf_bank_fast.lib" }
 
 [[macro]]

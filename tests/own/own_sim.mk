@@ -5,7 +5,7 @@ OWN_SIM_BUILD := build/own_sim
 OWN_SIM_RESULTS := build/flow/%/results/asap7/%/base
 
 # Netlists for the scan shift; an .odb is written out as Verilog first
-SCAN_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.v
+SCAN_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_sf_bank)/6_final.v
 SCAN_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.v
 SCAN_NETLIST_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/$(FINAL_VARIANT_sf_slice)/6_final.v
 SCAN_JOBS ?= 2

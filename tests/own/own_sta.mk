@@ -11,8 +11,8 @@ FLAT_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 # Final netlist and parasitics of each level, the partitions' after their ECO
 FINAL_NETLIST_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/$(FINAL_VARIANT_sf_slice)/6_final.v
 FINAL_SPEF_sf_slice ?= build/flow_top/sf_slice/results/asap7/sf_slice/$(FINAL_VARIANT_sf_slice)/6_final.spef
-FINAL_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.v
-FINAL_SPEF_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.spef
+FINAL_NETLIST_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_sf_bank)/6_final.v
+FINAL_SPEF_sf_bank ?= build/flow/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_sf_bank)/6_final.spef
 FINAL_NETLIST_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.v
 FINAL_SPEF_sf_frontend ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.spef
 

@@ -7,7 +7,7 @@ TARGETS_FRONTEND_RESULTS ?= build/flow/sf_frontend/results/asap7/sf_frontend/bas
 # Databases
 TARGETS_BANK_PLACE_ODB ?= $(TARGETS_BANK_RESULTS)/3_place.odb
 TARGETS_BANK_CTS_ODB ?= $(TARGETS_BANK_RESULTS)/4_cts.odb
-TARGETS_BANK_FINAL_ODB ?= build/flow/sf_bank/results/asap7/sf_bank/eco4/6_final.odb
+TARGETS_BANK_FINAL_ODB ?= build/flow/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_sf_bank)/6_final.odb
 TARGETS_FRONTEND_PLACE_ODB ?= $(TARGETS_FRONTEND_RESULTS)/3_place.odb
 TARGETS_FRONTEND_CTS_ODB ?= $(TARGETS_FRONTEND_RESULTS)/4_cts.odb
 TARGETS_FRONTEND_FINAL_ODB ?= build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.odb

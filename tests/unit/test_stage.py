@@ -3,6 +3,9 @@
 
 A step that exits 0 leaves a stamp and is skipped on the next call with the same command; a changed
 command runs again; a failing step leaves no stamp, removes an old one and passes its exit status on.
+The keys, taken in a scratch git checkout: a common file's change reaches every key, a scoped file's
+(flow/rounds/, a sign-off configuration) only the keys that name it with --input, a note and the key of
+a followed step (--after) reach the key, and an --input that names no file is refused.
 Each case must come out as stated, or the test fails.
 """
 
@@ -12,6 +15,9 @@ import subprocess
 import sys
 import tempfile
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+import stage  # noqa: E402
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 STAGE = [sys.executable, str(ROOT / "scripts" / "stage.py")]
 
@@ -20,6 +26,62 @@ def run(stamps, name, command):
     env = dict(os.environ, SF_STAGE_DIR=str(stamps))
     result = subprocess.run(STAGE + [name, "--"] + command, capture_output=True, text=True, env=env)
     return result.returncode, result.stdout
+
+
+def key_cases(checkout):
+    """Keys in a scratch checkout: which changes reach which keys"""
+    failures = []
+    files = {"common.txt": "a", "flow/rounds/level.mk": "r", "signoff/level.toml": "t",
+             "signoff/level.limits.toml": "l"}
+    for name, text in files.items():
+        (checkout / name).parent.mkdir(parents=True, exist_ok=True)
+        (checkout / name).write_text(text)
+    subprocess.run(["git", "init", "-q", str(checkout)], check=True)
+    subprocess.run(["git", "-C", str(checkout), "add", "."], check=True)
+    stage.ROOT = str(checkout)
+    # Stamps outside the checkout, where they would count as new files of it
+    stage.STAMPS = str(checkout.parent / "key_stamps")
+    command = ["true"]
+
+    def key(**options):
+        return stage.stage_key("step", command, **options)
+
+    def changed(name, text, **options):
+        before = key(**options)
+        old = (checkout / name).read_text()
+        (checkout / name).write_text(text)
+        after = key(**options)
+        (checkout / name).write_text(old)
+        return before != after
+
+    if not changed("common.txt", "b"):
+        failures.append("a common file's change left the key as it was")
+    if changed("flow/rounds/level.mk", "r2"):
+        failures.append("a scoped rounds file's change reached a key that does not name it")
+    if not changed("flow/rounds/level.mk", "r2", inputs=["flow/rounds/level.mk"]):
+        failures.append("a rounds file named with --input did not reach the key")
+    if changed("signoff/level.toml", "t2"):
+        failures.append("a sign-off configuration's change reached a key that does not name it")
+    if not changed("signoff/level.limits.toml", "l2"):
+        failures.append("a locked limits file's change left the key as it was")
+    if key(note="kind=vt") == key(note="kind=route"):
+        failures.append("a changed note left the key as it was")
+    alone = key(after=["upstream"])
+    os.makedirs(stage.STAMPS, exist_ok=True)
+    with open(os.path.join(stage.STAMPS, "upstream.stamp"), "w") as target:
+        target.write("key 1111\n")
+    first = key(after=["upstream"])
+    with open(os.path.join(stage.STAMPS, "upstream.stamp"), "w") as target:
+        target.write("key 2222\n")
+    second = key(after=["upstream"])
+    if len({alone, first, second}) != 3:
+        failures.append("the key of a followed step (or its absence) did not reach the key")
+    try:
+        key(inputs=["flow/rounds/nothing.mk"])
+        failures.append("an --input that names no file was taken")
+    except ValueError:
+        pass
+    return failures
 
 
 def main():
@@ -50,11 +112,20 @@ def main():
         status_usage = subprocess.run(STAGE + ["bad", "true"], capture_output=True).returncode
         if status_usage == 0:
             failures.append("a call without -- did not fail")
+        failures += key_cases(pathlib.Path(folder) / "checkout")
+        status_option = subprocess.run(STAGE + ["bad", "--bogus", "x", "--", "true"], capture_output=True).returncode
+        if status_option == 0:
+            failures.append("an unknown option did not fail")
+        status, output = run(stamps, "chained", ["true"])
+        status_after = subprocess.run(STAGE + ["chained2", "--after", "chained", "--note", "a b", "--", "true"],
+                                      capture_output=True, text=True, env=dict(os.environ, SF_STAGE_DIR=str(stamps)))
+        if status_after.returncode != 0 or not (stamps / "chained2.stamp").is_file():
+            failures.append("a step with --after and --note did not run and leave its stamp")
     for failure in failures:
         print(f"test_stage: FAIL: {failure}")
     if failures:
         return 1
-    print("test_stage: PASS (6 cases)")
+    print("test_stage: PASS (17 checks)")
     return 0
 
 
