@@ -5,18 +5,18 @@ sf_bank,bench_latency_cycles,12
 sf_bank,bench_pt_latency_cycles,2
 sf_bank,bench_req_per_kcycle,1000
 sf_bank,bench_req_per_kcycle_random,999
-sf_bank,cell_area_um2,3299.6
+sf_bank,cell_area_um2,3294.25
 sf_bank,core_area_um2,11662.5
 sf_bank,die_area_um2,11900.4
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.016982
+sf_bank,hold_slack_ns,0.019653
 sf_bank,period_ns,0.909
-sf_bank,power_mw,20.8521
-sf_bank,setup_slack_ns,0.012499
+sf_bank,power_mw,20.8519
+sf_bank,setup_slack_ns,0.02162
 sf_bank,synth_cells,19948
 sf_bank,timed_endpoints,13897
-sf_bank,wire_length_um,193432
+sf_bank,wire_length_um,193188
 sf_bank_b,bench_cycles,23371
 sf_bank_b,bench_hint_per_kcycle,501
 sf_bank_b,bench_latency_cycles,12
