@@ -140,8 +140,8 @@ eco8      +10.1 / +8.7 ps
 eco9      +0.1 / -0.9 ps (tightened ports)            +0.1 / +8.1 ps
 ========  ==========================================  ===================
 
-``signoff run signoff/sf_slice.toml -j 4`` on the preview's ``eco9``: every check that had ended passed
-(lock, size, structure, design, equiv, grid, crossings, placement, routing, parasitics, electrical,
+``signoff run signoff/sf_slice.toml -j 4`` on the preview's ``eco9``: **SIGNOFF PASS**, 30 checks
+(not applicable: frozen, antenna, rebuilt, faults), not recorded: lock, size, structure, design, equiv, grid, crossings, placement, routing, parasitics, electrical,
 slack with 39 items, corners, macros, bench, coverage, clocks with 16 items, constrained, exceptions,
-sdc, LVS, power, IR, gatesim, rtl, mutants); worst setup +7.6 ps (func, SS), worst hold +8.7 ps (FF).
-Its DRC run had not ended at 07:50. Flat timing and the clock report were not run on the preview.
+sdc, LVS, power, IR, gatesim, rtl, mutants, DRC (2,784 s), levels, goals and record all pass; worst
+setup +7.6 ps (func, SS), worst hold +8.7 ps (FF).

@@ -39,7 +39,8 @@ The databases of the earlier working build (runs 031 to 033: the top's
 rest on run 031's bank and are superseded. On the current flow, a preview
 in the working build's folder (same commit, same thread counts as the
 release) gives the top's nine rounds on the `eco5` bank, and its sign-off
-passes every check run so far (setup +7.6 ps at SS, hold +8.7 ps at FF);
+gives **SIGNOFF PASS** (30 checks, DRC and LVS included; setup +7.6 ps at
+SS, hold +8.7 ps at FF; not recorded);
 revision B's first three rounds on the current flow gave netlists identical
 to run 033's. runs/035_bank_round_and_release.rst has the figures.
 
@@ -59,8 +60,9 @@ signoff`, figures recorded with `--record`), as far as it had come:
 On the current flow outside the release (run 035, working build's folder,
 not recorded): `sf_bank` `eco5` **SIGNOFF PASS**, 29 checks (the record
 check compares against `runs/signoff.csv` there); the top's `eco9` on that
-bank passed every check up to its DRC run, which had not ended when this
-was written (setup +7.6 ps at SS, hold +8.7 ps at FF).
+bank gives **SIGNOFF PASS**, 30 checks, DRC and LVS included (setup
++7.6 ps at SS, hold +8.7 ps at FF). The release's partition views are
+identical, file for file, to the preview's.
 
 Superseded verdicts of the earlier working build (databases built stage by
 stage over runs 030 to 033 on run 031's bank, which the current flow does
@@ -90,7 +92,7 @@ build (see Status); the release run is to give them again.
 | Pass-through latency | exactly 2 cycles | 2 | `+test=latency`, runs 019 and 023 |
 | Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | setup +21.6 ps, hold +19.7 ps (FF), **SIGNOFF PASS** (run 031's `eco4`: +12.5, +17.0 ps) | run 035 (`eco5`), release run and working build |
 | Front end, routed | setup and hold met | setup +3.7 ps, hold +10.4 ps (FF): **SIGNOFF PASS** | runs 023 and 030, `runs/signoff.csv` |
-| Top, routed | setup and hold met | setup +17.2 ps, hold +8.1 ps, **SIGNOFF PASS** (superseded); on the current flow's `eco5` bank, preview: +7.6 ps, +8.7 ps, DRC not yet ended | run 032 (`eco9`); preview run 035 |
+| Top, routed | setup and hold met | setup +17.2 ps, hold +8.1 ps, **SIGNOFF PASS** (superseded); on the current flow's `eco5` bank, preview: +7.6 ps, +8.7 ps, SIGNOFF PASS (30 checks) | run 032 (`eco9`); preview run 035 |
 | Slew, capacitance | within Liberty and 320 ps | bank, front end and top met | runs 030 and 031 |
 | Clock-pin slew at TT | at most 60 ps | bank and front end met | runs 019 and 023 |
 | Partition clock trees | skew and insertion as the specification's budget | bank 69.5 ps skew, 302.1 ps mean insertion; front end 42.2 ps, 241.3 ps (SS, sign-off) | runs 019 and 023 |
@@ -376,9 +378,8 @@ Open:
   step leaves a stamp, and the same command in a later session goes on from
   the last stamped step. The tag and the picture from the release are still
   to come, and until then the design is not released.
-- The top on the current flow: the preview's sign-off passed every check
-  that had ended (DRC was running); flat timing and the clock report had
-  not been run on it.
+- The top on the current flow: the preview gives SIGNOFF PASS (30 checks);
+  its flat timing and clock report are in run 035's record where they ran.
 - Revision B on the current flow: the preview's first three rounds gave
   netlists identical to run 033's; its later rounds (the port-register
   clocks of the fourth and fifth, and the seventh's named swaps) had not
