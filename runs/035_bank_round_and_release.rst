@@ -145,3 +145,14 @@ eco9      +0.1 / -0.9 ps (tightened ports)            +0.1 / +8.1 ps
 slack with 39 items, corners, macros, bench, coverage, clocks with 16 items, constrained, exceptions,
 sdc, LVS, power, IR, gatesim, rtl, mutants, DRC (2,784 s), levels, goals and record all pass; worst
 setup +7.6 ps (func, SS), worst hold +8.7 ps (FF).
+
+On the preview's ``eco9`` and the ``eco5`` bank, ``make flat-timing clock-report`` (working build):
+flat timing PASS (4 sessions; setup +6.62 ps func SS, hold +5.68 ps FF, both modes), flat clock
+arrival PASS (``clk`` 40.83, 38.26 and 44.03 ps from the mean at SS, TT and FF against 45.45 ps).
+Scan shift and ``make targets`` were not run on the preview.
+
+CI
+--
+
+Dry run of ``.ci/run`` on a clean clone of ``0d821e8`` with an empty HOME: 15 of 15 passed in 26m17s,
+under load from the release run and both previews. Later commits change only the README and ``runs/``.

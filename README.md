@@ -365,8 +365,9 @@ Closed:
 - Flat timing (setup +6.81 ps at SS, hold +6.06 ps at FF), the clock
   arrival report (44.37 ps at FF) and scan shift through every chain pass
   on revision B's top with B's banks, and scan shift on B's bank.
-- CI dry run on a clean clone at `e5cab78`: 15 of 15 passed in 26m30s,
-  under load from the release run.
+- CI dry run on a clean clone at `0d821e8`: 15 of 15 passed in 26m17s,
+  under load from the release run and the previews (later commits change
+  only the README and `runs/`).
 
 Open:
 - Release 1.0. Its `make signoff` run from a clean checkout (run 035) was
@@ -378,8 +379,11 @@ Open:
   step leaves a stamp, and the same command in a later session goes on from
   the last stamped step. The tag and the picture from the release are still
   to come, and until then the design is not released.
-- The top on the current flow: the preview gives SIGNOFF PASS (30 checks);
-  its flat timing and clock report are in run 035's record where they ran.
+- The top on the current flow: the preview gives SIGNOFF PASS (30 checks),
+  flat timing passes (setup +6.62 ps at SS, hold +5.68 ps at FF, both
+  modes) and the flat clock report passes (40.83, 38.26 and 44.03 ps at SS,
+  TT and FF against 45.45). Scan shift and `make targets` were not run on
+  it. The release must still give these on its own databases.
 - Revision B on the current flow: the preview's first three rounds gave
   netlists identical to run 033's; its later rounds (the port-register
   clocks of the fourth and fifth, and the seventh's named swaps) had not
