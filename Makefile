@@ -96,10 +96,12 @@ release-handoff: release-handoff-partitions release-top-b
 	$(MAKE) --no-print-directory handoff
 final-partitions:
 	$(MAKE) -j 2 $(PARTITIONS:%=final-%)
+# A step that names several goals runs them one after another (-j 1): under make signoff's -j 4 the
+# route and finish of the top ran side by side, and the finish found no routed database (run 035).
 final-top:
 	$(STAGE) views $(call after_final,sf_bank sf_frontend) -- $(MAKE) --no-print-directory views VIEW_SOURCE=final
 	$(STAGE) tree-sf_slice --after views -- $(MAKE) --no-print-directory tree-sf_slice
-	$(STAGE) route-sf_slice --after tree-sf_slice -- $(MAKE) --no-print-directory route-sf_slice finish-sf_slice
+	$(STAGE) route-sf_slice --after tree-sf_slice -- $(MAKE) -j 1 --no-print-directory route-sf_slice finish-sf_slice
 	$(MAKE) eco-sf_slice
 	$(MAKE) power-sources-sf_slice
 # Sign-off of each level; a level that is not signed off leaves no stamp
@@ -114,7 +116,7 @@ signoff-levels:
 own-checks:
 	$(STAGE) own-checks $(call after_final,sf_bank sf_frontend sf_slice) --after signoff-sf_slice -- $(MAKE) --no-print-directory own-checks-run
 own-checks-run:
-	$(MAKE) -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
+	$(MAKE) -j 1 -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad
 # Every sign-off step's verdict. Each step has run (or been skipped on its stamp) earlier in this build, and
 # a step that runs removes its old stamp first, so a stamp now means that the step passed on these sources.
