@@ -156,3 +156,18 @@ CI
 
 Dry run of ``.ci/run`` on a clean clone of ``0d821e8`` with an empty HOME: 15 of 15 passed in 26m17s,
 under load from the release run and both previews. Later commits change only the README and ``runs/``.
+
+The release's top stopped, and the release started again
+--------------------------------------------------------
+
+At 07:32 UTC the release's ``route-sf_slice`` step failed after 19.2 min: its command,
+``make route-sf_slice finish-sf_slice``, ran inside ``make signoff``'s ``-j 4`` jobserver, so the two goals
+ran side by side, and the finish's ``density_fill.tcl`` found no ``5_route.odb`` (ORD-0007). The
+previews had run ``make final-top`` without ``-j``, so they did not meet it. Such steps now pass
+``-j 1`` (the top's route and finish, the own checks, and B's two compares; commit ``3e00997``). The
+run was stopped, since the fix changes a file that every key covers, and started again at 08:20 UTC
+from a clean clone of ``3e00997`` with an empty build folder. The first attempt's log is kept beside
+the release folder on this machine. Of the second attempt, ``base-sf_bank`` and ``base-sf_frontend`` had
+started when this was written.
+
+Revision B's preview had reached its fifth round (from 08:06 UTC) by then; its fourth round (54.8 min) gave a netlist identical to run 033's too.
