@@ -395,9 +395,9 @@ Open:
   TT and FF against 45.45). Scan shift and `make targets` were not run on
   it. The release must still give these on its own databases.
 - Revision B on the current flow: the preview's base and first four rounds gave
-  netlists identical to run 033's; its later rounds (the port-register
-  clocks of the fourth and fifth, and the seventh's named swaps) had not
-  run.
+  netlists identical to run 033's (the fourth moves the port registers'
+  clocks); its fifth to seventh rounds (the fifth's clock restore, the
+  seventh's named swaps) had not ended.
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
