@@ -155,7 +155,8 @@ CI
 --
 
 Dry run of ``.ci/run`` on a clean clone of ``0d821e8`` with an empty HOME: 15 of 15 passed in 26m17s,
-under load from the release run and both previews. Later commits change only the README and ``runs/``.
+under load from the release run and both previews. A second dry run at ``ac37d0b`` (after the
+multi-goal fix) passed 15 of 15 in 32m15s.
 
 The release's top stopped, and the release started again
 --------------------------------------------------------

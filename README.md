@@ -374,7 +374,8 @@ Closed:
 - CI dry run on a clean clone at `0d821e8`: 15 of 15 passed in 26m17s,
   under load from the release run and the previews. Later commits change
   the README and `runs/`, and (`3e00997`) three recipe lines of the release
-  graph that CI does not run; that commit's CI has not been dry-run.
+  graph that CI does not run; a second dry run at `ac37d0b` passed 15 of 15
+  in 32m15s, under load from the release run and B's preview.
 
 Open:
 - Release 1.0. Its `make signoff` run from a clean checkout (run 035) was
