@@ -59,7 +59,7 @@ SIGNOFF_STAGES := signoff-sf_bank signoff-sf_frontend signoff-sf_slice signoff-s
   frozen-sf_bank_b own-checks
 RELEASE_JOBS ?= 4
 .PHONY: final-partitions final-top signoff-levels signoff-top signoff-top-b own-checks own-checks-run signoff-verdicts \
-  signoff-build release-partition-sf_bank release-partition-sf_frontend release-top release-bank-b release-top-b \
+  signoff-build release-base-sf_bank release-base-sf_frontend release-partition-sf_bank release-partition-sf_frontend release-top release-bank-b release-top-b \
   release-signoff-sf_bank release-signoff-sf_frontend release-signoff-bank-b release-signoff-top release-signoff-top-b \
   release-own-checks release-handoff-partitions release-handoff
 # The release's run record (RELEASE_RUN) names the hand-off views' source, and sign-off records its figures.
@@ -71,17 +71,22 @@ signoff:
 	$(MAKE) signoff-verdicts
 signoff-build: release-signoff-sf_bank release-signoff-sf_frontend release-signoff-bank-b release-signoff-top \
   release-signoff-top-b release-own-checks release-handoff
-release-partition-sf_bank release-partition-sf_frontend: release-partition-%:
+# A partition's routed base, then its ECO rounds. Revision B's bank starts from A's base, so that
+# its chain runs beside A's rounds; final- finds the base's stamp and does not build it again.
+release-base-sf_bank release-base-sf_frontend: release-base-%:
+	$(MAKE) --no-print-directory base-$*
+release-partition-sf_bank release-partition-sf_frontend: release-partition-%: release-base-%
 	$(MAKE) --no-print-directory final-$*
 release-signoff-sf_bank release-signoff-sf_frontend: release-signoff-%: release-partition-%
 	-$(MAKE) --no-print-directory signoff-route-$* SIGNOFF_JOBS=4
 release-top: release-partition-sf_bank release-partition-sf_frontend
 	$(MAKE) --no-print-directory final-top
-release-bank-b: release-partition-sf_bank
+release-bank-b: release-base-sf_bank
 	$(MAKE) --no-print-directory final-sf_bank_b
 release-top-b: release-top release-bank-b
 	$(MAKE) --no-print-directory final-sf_slice_b
-release-signoff-bank-b: release-bank-b
+# B's frozen compare reads A's final bank
+release-signoff-bank-b: release-bank-b release-partition-sf_bank
 	-$(MAKE) --no-print-directory signoff-sf_bank_b
 release-signoff-top: release-top
 	-$(MAKE) --no-print-directory signoff-top

@@ -4,8 +4,11 @@ REV_B_LEVEL = sf_bank_b
 REV_B_BUILD = $(SF_ROOT)/build/flow_b
 SF_REV_B_RTL ?= $(SF_ROOT)/build/rev_b/rtl
 
-# Revision A's final bank, which B takes its pins, macros and grid from
+# Revision A's routed bank before its ECO rounds, which B takes its pins and macros from. The rounds
+# move no pin and no macro, so B need not wait for them; the frozen compare below reads A's final bank
+# (REV_A_BANK_ODB) and fails if any round had moved one.
 FLOW_BUILD_A := $(FLOW_BUILD)
+REV_A_FLOORPLAN_ODB ?= $(FLOW_BUILD_A)/sf_bank/results/asap7/sf_bank/base/6_final.odb
 REV_A_BANK_ODB ?= $(FLOW_BUILD_A)/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_sf_bank)/6_final.odb
 
 # Build every B target in its own folder, on four threads
@@ -13,7 +16,7 @@ REV_A_BANK_ODB ?= $(FLOW_BUILD_A)/sf_bank/results/asap7/sf_bank/$(FINAL_VARIANT_
 %-sf_bank_b: TOP_BUILD = $(REV_B_BUILD)
 %-sf_bank_b: FLOW_CORES = 4
 FLOW_CORES_sf_bank_b = 4
-%-sf_bank_b: export SF_REV_A_ODB = $(REV_A_BANK_ODB)
+%-sf_bank_b: export SF_REV_A_ODB = $(REV_A_FLOORPLAN_ODB)
 %-sf_bank_b: export SF_REV_B_RTL := $(SF_REV_B_RTL)
 
 rev_b_results = $(REV_B_BUILD)/$(REV_B_LEVEL)/results/asap7/$(REV_B_LEVEL)
@@ -25,8 +28,8 @@ rev_b_results = $(REV_B_BUILD)/$(REV_B_LEVEL)/results/asap7/$(REV_B_LEVEL)
 # Check for the patched RTL and revision A's database
 inputs-sf_bank_b:
 	@test -f $(SF_REV_B_RTL)/sf_bank.sv || { echo "$@: no $(SF_REV_B_RTL)/sf_bank.sv (make rev-b)"; exit 1; }
-	@test -f $(REV_A_BANK_ODB) || { echo "$@: no revision A database $(REV_A_BANK_ODB)"; exit 1; }
-	@echo "$@: RTL from $(SF_REV_B_RTL), floorplan from $(REV_A_BANK_ODB)"
+	@test -f $(REV_A_FLOORPLAN_ODB) || { echo "$@: no revision A database $(REV_A_FLOORPLAN_ODB)"; exit 1; }
+	@echo "$@: RTL from $(SF_REV_B_RTL), floorplan from $(REV_A_FLOORPLAN_ODB)"
 
 # Synthesis, floorplan from revision A, placement and clock tree
 synth-sf_bank_b: inputs-sf_bank_b
@@ -106,8 +109,8 @@ frozen-bad:
 # are made (make rev-b): the flow to GDS and both ECO rounds (final-sf_bank_b, from the routing
 # rules), then sign-off and the two compares
 base-sf_bank_b: inputs-sf_bank_b
-# B's flow starts from revision A's final bank
-BASE_AFTER_sf_bank_b = $(call after_final,sf_bank)
+# B's flow starts from revision A's routed bank (its base step), beside A's ECO rounds
+BASE_AFTER_sf_bank_b = --after base-sf_bank
 signoff-sf_bank_b:
 	-$(MAKE) --no-print-directory -C $(SF_ROOT) signoff-route-sf_bank_b
 	-$(STAGE) frozen-sf_bank_b $(call after_final,sf_bank_b sf_bank) -- $(MAKE) -j 1 --no-print-directory -C $(SF_ROOT) frozen-sf_bank_b frozen-bad
