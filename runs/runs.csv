@@ -55,3 +55,5 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 033,sf_slice_b,eco,11.6,0.0,8.2,0,0,,revision A's eco9 with one ECO round on B's eco7 views and B's ID code by a 6-cell functional ECO: SIGNOFF PASS (30 checks) recorded
 035,sf_bank,eco5,21.6,0.0,19.7,0,0,3294.2,one clock load-split buffer to SLVT (vt round): port skew 47.02 to 42.15 ps at SS; SIGNOFF PASS in the release run (28 checks recorded) and the working build (29)
 035,sf_slice,eco9,7.6,0.0,8.7,0,0,,preview on the eco5 bank in the working build: SIGNOFF PASS (30 checks incl. DRC and LVS), not recorded
+036,sf_bank_b,eco7,12.7,0.0,5.3,0,0,,current flow (preview): rounds eco5 to eco7 give netlists identical to run 033's; SIGNOFF PASS (30 checks) not recorded
+036,sf_slice_b,eco,20.7,0.0,7.7,0,0,2002.1,current flow (preview): A's current eco9 top on B's eco7 views; SIGNOFF PASS (31 checks incl. DRC and LVS) not recorded

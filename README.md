@@ -20,57 +20,59 @@ top's `eco9`, the bank's `eco5`, the front end's `eco`), drawn in run 036;
 the release run's databases are to give the same cells (its partition
 netlists and views so far are identical to the preview's).
 
-**Status (run 035, commit `3e00997`).** Release 1.0 is not made: its
-`make signoff` run from a clean checkout is running and spans sessions.
-The clean build of run 034 showed that the bank signed off in run 031 is
-not what the current flow builds (its second ECO round predates a change to
-the ECO's reroute), and that bank gave SIGNOFF FAIL on port skew (47.02 ps
-at SS against 45.45). A fifth bank round now swaps the one clock buffer
-behind the three late registers to SLVT, and the bank gives **SIGNOFF PASS**
-(port skew 42.15 ps at SS), both in the working build and in the release
-run. Each level's ECO rounds now sit in a file of their own
-(`flow/rounds/`), and each build step is keyed by the steps it starts from
-(`scripts/stage.py`), so that a round added to one level reruns only what
-follows from it. The release run was then started again (run 035) from a
-clean clone of `0d821e8` with an empty build folder, and gave
-**SIGNOFF PASS** on the front end and the bank. Its top then stopped: under
-`make signoff`'s four parallel jobs the top's finish ran beside its route
-and found no routed database. A step that names several goals now runs them
-one after another (commit `3e00997`), and the release run was started once
-more at 08:20 UTC from a clean clone of `3e00997` with an empty build
-folder; it had just begun when this was written.
+**Status (run 036, commit `fa33982` for the release run).** Release 1.0 is
+not made: its `make signoff` run from a clean checkout is running and spans
+sessions. Revision B's bank now starts from revision A's routed base bank,
+beside A's ECO rounds, which move no pin or macro (B's frozen compare still
+reads A's final bank); the longest chain of the release falls from about 13
+to about 10 hours. The release run was started again at 09:25 UTC from a
+clean clone of `fa33982` with an empty build folder. The front end gave
+**SIGNOFF PASS** there (27 checks, recorded, with the recorded figures
+unchanged); the bank's base and first round gave netlists identical to the
+working build's, and B's bank had begun its rounds when this was written.
 
-The databases of the earlier working build (runs 031 to 033: the top's
-`eco9`, revision B's `eco7` bank and B's top), which all gave SIGNOFF PASS,
-rest on run 031's bank and are superseded. On the current flow, a preview
-in the working build's folder (same commit, same thread counts as the
-release) gives the top's nine rounds on the `eco5` bank, and its sign-off
-gives **SIGNOFF PASS** (30 checks, DRC and LVS included; setup +7.6 ps at
-SS, hold +8.7 ps at FF; not recorded);
-revision B's base and first four rounds on the current flow gave netlists identical
-to run 033's. runs/035_bank_round_and_release.rst has the figures.
+On the current flow, previews in the working build's folder (a clone of
+`0d821e8`, whose flow scripts, rounds and thread counts are the release's;
+the later commits change only how make orders the steps) give every level
+**SIGNOFF PASS**, none recorded: the bank's `eco5` (29 checks), the top's `eco9` on it (30 checks,
+DRC and LVS included; setup +7.6 ps at SS, hold +8.7 ps at FF), revision B's
+bank `eco7` (30 checks; its seven rounds give netlists identical to run
+033's) and revision B's top on it (31 checks; setup +20.7 ps, hold +7.7 ps).
+Every own check has run on those previews: all pass on revision A; on
+revision B flat timing, the clock report (45.37 ps at FF against 45.45) and
+scan shift pass, and `make targets` misses only B's placed utilization
+(pending row `b_utilization`). runs/036_rev_b_preview_and_release_graph.rst
+has the figures; runs/035_bank_round_and_release.rst has the bank's fifth
+round and the top's preview.
+
+The databases of the earlier working build (runs 031 to 033), which all
+gave SIGNOFF PASS, rest on run 031's bank and are superseded.
 
 ## Sign-off verdicts
 
-Release run 035, first attempt (clean clone of `0d821e8`, empty build
-folder, `make signoff`, figures recorded with `--record`), before its top
-stopped on the parallel-jobs fault (see Status); the second attempt, on
-`3e00997`, must give these again:
+Release run 035, third attempt (clean clone of `fa33982`, empty build
+folder, `make signoff`, figures recorded with `--record`), while it runs:
 
 | Level | Verdict | Database |
 |---|---|---|
-| `sf_frontend` | **SIGNOFF PASS**, 27 checks; setup +3.7 ps, hold +10.4 ps | `eco`, netlist identical to run 030's |
-| `sf_bank` | **SIGNOFF PASS**, 28 checks; setup +21.6 ps, hold +19.7 ps, port skew 42.15 ps (SS) | `eco5` |
-| `sf_slice` | not run: the release's top stopped at its finish (route and finish ran side by side) | |
-| `sf_bank_b` | not run (the run was stopped for the restart during B's flow to GDS) | |
+| `sf_frontend` | **SIGNOFF PASS**, 27 checks; setup +3.7 ps, hold +10.4 ps | `eco`, netlist identical to the working build's |
+| `sf_bank` | running (its first attempt, on `0d821e8`: **SIGNOFF PASS**, 28 checks, recorded) | `eco5` |
+| `sf_slice` | not yet run | |
+| `sf_bank_b` | running (B's rounds) | |
 | `sf_slice_b` | not yet run | |
 
-On the current flow outside the release (run 035, working build's folder,
-not recorded): `sf_bank` `eco5` **SIGNOFF PASS**, 29 checks (the record
-check compares against `runs/signoff.csv` there); the top's `eco9` on that
-bank gives **SIGNOFF PASS**, 30 checks, DRC and LVS included (setup
-+7.6 ps at SS, hold +8.7 ps at FF). The release's partition views are
-identical, file for file, to the preview's.
+On the current flow outside the release (the previews of runs 035 and 036,
+not recorded):
+
+| Level | Verdict | Run |
+|---|---|---|
+| `sf_bank` `eco5` | **SIGNOFF PASS**, 29 checks; setup +21.6 ps, hold +19.7 ps, port skew 42.15 ps (SS) | 035 |
+| `sf_slice` `eco9` | **SIGNOFF PASS**, 30 checks, DRC and LVS included; setup +7.6 ps (SS), hold +8.7 ps (FF) | 035 |
+| `sf_bank_b` `eco7` | **SIGNOFF PASS**, 30 checks; setup +12.7 ps, hold +5.3 ps, port registers 44.45 ps from their mean (FF) | 036 |
+| `sf_slice_b` `eco` | **SIGNOFF PASS**, 31 checks, DRC and LVS included; setup +20.7 ps (SS), hold +7.7 ps (FF) | 036 |
+
+The release's partition views (first attempt) are identical, file for file,
+to the preview's.
 
 Superseded verdicts of the earlier working build (databases built stage by
 stage over runs 030 to 033 on run 031's bank, which the current flow does
@@ -86,9 +88,11 @@ not rebuild):
 ## Targets and results
 
 Figures come from the runs named. Figures that depend on the SRAM macros
-rest on their typical-only Liberty and are estimates. Figures of runs 031
-to 033 for the top and for revision B come from the superseded working
-build (see Status); the release run is to give them again.
+rest on their typical-only Liberty and are estimates. Figures marked preview
+come from the current flow's previews (runs 035 and 036, not recorded),
+and the release run is to give them again; rows that still name runs 031 to
+033 for the top or revision B come from the superseded working build (see
+Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -113,16 +117,16 @@ build (see Status); the release run is to give them again.
 | Outline | about 2:1, long axis east-west | 400.464 x 214.110 um (1.87:1), fixed at RTL freeze | doc/specification.rst |
 | Plain channels between partitions | at most 12 um | 8.208 um between banks, 8.100 um above the front end | `make targets` |
 | Layers | partitions M1 to M6, top to M7 | routed so | runs 019, 023 and 025 |
-| Static IR drop | within 3% per rail (1.5% per level) | bank 0.89%; front end 0.53%; top 1.27% (VDD) and 1.22% (VSS); with the top, at most 2.11% (bank and top, VSS) | `make targets` on run 032's top (`eco9`), 24 checks pass |
+| Static IR drop | within 3% per rail (1.5% per level) | bank 0.895% (VSS); front end 0.53%; top 1.31% (VDD) and 1.22% (VSS); with the top, at most 2.11% (bank and top, VSS) | `make targets` on the current flow's top (`eco9`, preview), 24 checks pass, run 036 |
 | DRC, LVS | clean beyond a stock block's markers | bank, front end and top pass | runs 023, 030, 031 and 032 |
 | Coverage (lines, branches) | at least 90% | 100% and 100% at every level (exclusions with reasons) | sign-off runs 019 to 023 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | bank 27 and 20 (run 019); front end 28 and 20, top 30 and 18 (`--only mutants` runs at commit `6b82850`); revision B bank 26 and 20, slice 29 and 18 (before that commit) | see Mutant survivors |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | passes; fails on a planted lost reset and with the clock gates' forced enables removed | `make fourstate fourstate-bad fourstate-gates`, commit `1a47bb6` |
 | Reset flops behind clock gates | every gate forced open by its reset | bank 686, front end 0, top 480, all forced open; fails on a planted gate | `make gated-resets gated-resets-bad`, commit `1a47bb6` |
 | Register census | no lane register merged across lanes | passes at every level; fails on a planted merge | `make census census-bad`, commit `1a47bb6` |
-| Scan shift through every chain | every chain shifts | every chain of every level passed on run 032's netlists (bank `eco4`, front end `eco`, top `eco9`) | `make scan-shift` |
-| Flat timing across the hierarchy | setup and hold met | setup +6.81 ps at SS, hold +4.89 ps at FF, both modes (run 031: -8.2 and -0.48 ps) | `make flat-timing`, run 032 (`eco9`) |
-| Clock arrival at the slice's registers | within 45.45 ps of the mean | 40.48 ps at SS, 38.78 ps at TT, 45.04 ps at FF (run 031: 39.66, 40.04, 46.23 ps) | `make clock-report`, run 032 (`eco9`) |
+| Scan shift through every chain | every chain shifts | every chain of every level passes on the current flow's netlists (bank `eco5`, front end `eco`, top `eco9`) | `make scan-shift`, run 036 (preview) |
+| Flat timing across the hierarchy | setup and hold met | setup +6.62 ps at SS, hold +5.68 ps at FF, both modes (run 031: -8.2 and -0.48 ps) | `make flat-timing`, run 035 (current flow's `eco9`, preview) |
+| Clock arrival at the slice's registers | within 45.45 ps of the mean | 40.83 ps at SS, 38.26 ps at TT, 44.03 ps at FF (run 031: 39.66, 40.04, 46.23 ps) | `make clock-report`, run 035 (current flow's `eco9`, preview) |
 
 Revision B, against the same targets where B changes them or builds anew
 (every other figure of the front end is revision A's, whose database B
@@ -132,18 +136,18 @@ reuses):
 |---|---|---|---|
 | Sustained requests and hints, B | as revision A | 1,000 requests and 501 hints per 1,000 cycles, 999 on random addresses (`sf_bank_b` and `sf_slice_b` sign-off benches) | run 033 |
 | Latency, idle slice, B | at most 14 cycles; pass-through exactly 2 | 12 and 2 | run 033 |
-| B's bank, routed | setup and hold met | setup +12.7 ps, hold +5.3 ps (FF), **SIGNOFF PASS** | run 033 (`eco7`) |
-| B's top, routed on B's bank views | setup and hold met | setup +11.6 ps, hold +8.2 ps, **SIGNOFF PASS** | run 033 (`eco`) |
-| Port registers from their mean, B | within 45.45 ps | bank 44.45 ps (FF), top 28.8 ps | run 033 |
-| Static IR drop, B | 1.5% per level | bank 1.43%, top 1.27% (macros at their Liberty's 3.106 mW, so upper bounds) | run 033 |
+| B's bank, routed | setup and hold met | setup +12.7 ps, hold +5.3 ps (FF), **SIGNOFF PASS** (current flow, netlist identical to run 033's) | run 036 (`eco7`, preview) |
+| B's top, routed on B's bank views | setup and hold met | setup +20.7 ps, hold +7.7 ps, **SIGNOFF PASS**, 31 checks (run 033, superseded: +11.6, +8.2 ps) | run 036 (`eco`, preview) |
+| Port registers from their mean, B | within 45.45 ps | bank 44.45 ps (FF), top 19.0 ps | run 036 (preview) |
+| Static IR drop, B | 1.5% per level | bank 1.43%, top 1.31% (macros at their Liberty's 3.106 mW, so upper bounds) | run 036 (preview) |
 | B's bank cells | (estimate: revision A's plus the parking buffers) | 22,727 synthesized | run 033 |
 | Utilization, B's bank placed | 54% | 56.7% of the room beside the macros (pending row `b_utilization`) | run 026 |
 | B's outline, pins, macros, grid | identical to revision A's | `[frozen]` passes at both B levels; `make frozen-sf_bank_b` finds no difference, and `make frozen-bad` finds both planted faults | run 033 (`eco7`) |
 | ID register | 0x5F51_000B | 0x5F51_000B (`+test=csr`, both netlists) | run 033 |
-| Flat timing across the hierarchy, B | setup and hold met | setup +6.81 ps at SS, hold +6.06 ps at FF, both modes | `make flat-timing` with B's netlists, run 033 |
-| Clock arrival at the slice's registers, B | within 45.45 ps of the mean | 38.04 ps at SS, 38.33 ps at TT, 44.37 ps at FF | `make clock-report` with B's netlists, run 033 |
-| Scan shift, B | every chain shifts | B's bank (2 chains) and slice (12 chains) pass | `scripts/scan_shift.py` on B's final netlists, run 033 |
-| IR split, B | bank plus top within 3% per rail | at most 2.649% (VSS) | `make targets` with B's databases, run 033 (23 of 24 pass; see Noticed) |
+| Flat timing across the hierarchy, B | setup and hold met | setup +6.81 ps at SS, hold +4.49 ps at FF, both modes | `make flat-timing` with B's netlists, run 036 (preview) |
+| Clock arrival at the slice's registers, B | within 45.45 ps of the mean | 36.63 ps at SS, 38.91 ps at TT, 45.37 ps at FF | `make clock-report` with B's netlists, run 036 (preview) |
+| Scan shift, B | every chain shifts | B's bank (2 chains), front end and slice (12 chains) pass | `make scan-shift` with B's final netlists, run 036 (preview) |
+| IR split, B | bank plus top within 3% per rail | at most 2.649% (VSS) | `make targets` with B's databases, run 036 (23 of 24 pass; see Noticed) |
 
 ## Flow against sign-off
 
@@ -314,8 +318,8 @@ stays open, and the hint queue's `head_q[1]` and `held_valid_q`
 
 ## What is closed and what is open
 
-Figures are from run 033 unless named; run 035's are in the Status and
-Sign-off verdicts sections and runs/035_bank_round_and_release.rst.
+Figures are from run 033 unless named; runs 035's and 036's are in the
+Status and Sign-off verdicts sections and in their records in `runs/`.
 
 Closed:
 - RTL of every unit at full size, one module per file (`rtl/`), frozen, with
@@ -357,11 +361,22 @@ Closed:
   through every chain of every level.
 - Revision B's RTL and testbench as patches in `eco/` (`make rev-b`), its
   function checks in CI, and its mutants over the required rate.
-- Revision B's bank (superseded working build): **SIGNOFF PASS** on its seventh round (`eco7`, 29
-  checks; setup +12.7 ps, hold +5.3 ps; port registers 44.45 ps from their
-  mean at FF), recorded. Its outline, pins, macros and grid compare
-  identical to revision A's final bank.
-- Revision B's top (superseded working build): **SIGNOFF PASS** (30 checks; setup +11.6 ps, hold
+- Revision B's bank: **SIGNOFF PASS** on its seventh round (`eco7`, 29
+  checks in run 033, recorded; setup +12.7 ps, hold +5.3 ps; port registers
+  44.45 ps from their mean at FF). On the current flow (run 036 preview) its
+  seven rounds give netlists identical to run 033's, and its sign-off
+  passes again (30 checks), `[frozen]` against A's `eco5` included. Its
+  outline, pins, macros and grid compare identical to revision A's final
+  bank.
+- Revision B's top on the current flow (run 036 preview: A's current `eco9`
+  top on B's `eco7` views, one round): **SIGNOFF PASS**, 31 checks, DRC and
+  LVS included (setup +20.7 ps, hold +7.7 ps); flat timing, the flat clock
+  report (45.37 ps at FF) and scan shift pass with B's netlists.
+- Every own check on the current flow's revision A (run 035 and 036
+  previews): census, four-state reset, gated resets, scan shift, flat
+  timing, clock report and `make targets` (24 checks) pass, and each fails
+  on its planted faults.
+- Revision B's top (superseded working build, run 033): **SIGNOFF PASS** (30 checks; setup +11.6 ps, hold
   +8.2 ps), recorded, with revision B's ID code made by a functional ECO
   (`flow/scripts/top_b_block_id.tcl` in the routed top,
   `scripts/patch_block_id.py` in its synthesized netlist).
@@ -380,40 +395,40 @@ Closed:
   in 32m15s, under load from the release run and B's preview.
 
 Open:
-- Release 1.0. Its `make signoff` run from a clean checkout (run 035) was
-  started at 02:45 UTC on 2026-12-25 from a clean clone of `0d821e8` with an
-  empty build folder. The front end and the bank gave **SIGNOFF PASS** there,
-  with netlists identical to the working build's, and the top's views and
-  tree were built; the top then stopped, since its route and finish ran side
-  by side under `-j 4`. After that fix the run was started again at 08:20
-  UTC from a clean clone of `3e00997` with an empty build folder. Every
-  level, its sign-off, the own checks and the hand-off remain for it
-  (longest chain about 15 hours: revision A's bank, then B's bank through
-  seven rounds); each step leaves a stamp, and the same command in a later
-  session goes on from the last stamped step. The tag and the picture from the release are still
-  to come, and until then the design is not released.
-- The top on the current flow: the preview gives SIGNOFF PASS (30 checks),
-  flat timing passes (setup +6.62 ps at SS, hold +5.68 ps at FF, both
-  modes) and the flat clock report passes (40.83, 38.26 and 44.03 ps at SS,
-  TT and FF against 45.45). Scan shift and `make targets` were not run on
-  it. The release must still give these on its own databases.
-- Revision B on the current flow: the preview's base and first four rounds gave
-  netlists identical to run 033's (the fourth moves the port registers'
-  clocks); its fifth to seventh rounds (the fifth's clock restore, the
-  seventh's named swaps) had not ended.
+- Release 1.0. Its `make signoff` run from a clean checkout (record run
+  035) was started for the third time at 09:25 UTC on 2026-12-25 from a
+  clean clone of `fa33982` with an empty build folder (the first attempt's
+  top stopped on route and finish run side by side, fixed in `3e00997`; the
+  second was stopped by the session's end before any stamp). The front end
+  gave **SIGNOFF PASS** (27 checks, recorded). Revision A's bank rounds, the
+  top, revision B's bank rounds and top, their sign-offs, the own checks and
+  the hand-off remain (longest chain about 10 hours from the start: A's
+  base, then B's base and seven rounds, then B's top and its sign-off);
+  each step leaves a stamp, and the same command in a later session goes on
+  from the last stamped step. The verdicts, the picture from the release's
+  databases and the tag `v1.0` are still to come; until then the design is
+  not released. The release must give the previews' verdicts and own-check
+  figures again on its own databases.
+- `make signoff`'s own-checks step runs on revision A only. Revision B's
+  flat timing, clock report, scan shift and targets are not in the release
+  graph; they were run by hand on the previews (runs 033 and 036). Adding
+  them changes the Makefile, which every step's key reads, and would start
+  the release run again.
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
-  `signoff/pending` as a `tool:` row, tried again with signoff 1.6d in run
-  033 with the same refusal.
+  `signoff/pending` as a `tool:` row, tried again with signoff 1.6d in runs
+  033 and 036 (the bank's `eco5`) with the same refusal.
 - Revision B's bank is placed at 56.7% of the room beside the macros against
   the plan's 54% (pending row `b_utilization`): the patch adds 17% of
   synthesized cell area where the plan expected 8%, inside revision A's
   frozen outline.
 
 Noticed and left alone:
-- The clock report at FF has 0.41 ps of margin. The corner trim predicted
-  43.79 ps, and the routed seventh round's top registers came 1 ps later.
+- The flat clock report at FF has little margin: 1.42 ps on revision A's
+  current top (44.03 ps) and 0.08 ps on revision B's (45.37 ps), against
+  45.45 ps. B's top is A's top finished on B's bank views, whose registers
+  arrive later than A's bank's; no round trims the feeds for B.
 - Flat timing takes its port reference from the register nearest the mean of
   all the slice's registers, and the top's sign-off from the register nearest
   its own registers' mean. The ninth round covers the offset with fixed
@@ -423,13 +438,16 @@ Noticed and left alone:
   the old reference register; a net whose pins a script moves keeps its old
   extracted wire until it is routed; a flavour-only change in that script
   still routes its nets again.
-- The second and fourth top rounds of run 031 listed about 20,000 cells as
-  changed and routed 14,300 nets again (both routed with 0 violations). Both
-  ran the flavour trim of the feeds. A compare of the first and second
-  rounds' final databases (run 033, an odb script read both) finds only 165
-  cells moved, 173 resized, 919 added and 732 removed, so the round's count
-  is not the difference between its input and its output; where the other
-  cells changed inside the round was not found.
+- The top's second and fourth rounds list about 20,000 cells as changed
+  and route about 14,500 nets again (both route with 0 violations). Cause,
+  found in run 036: their clock script (`flow/scripts/top_clock_feed_trim.tcl`)
+  sets a variable `before`, which overwrites `flow/scripts/eco.tcl`'s dict of
+  every cell's master and place, so every cell counts as new, none is
+  locked around detailed placement, and every net is routed again (the
+  preview's second round: 153 cells added, 6 resized and 134 moved, against
+  20,426 reported). Not fixed during the release: both files are in every
+  step's key, and the fix changes what those rounds route, so the top would
+  need its rounds and sign-off again.
 - `make targets` on revision B's databases holds revision A's bank
   utilization window (48% to 52%) rather than B's 54%; B's bank fails it at
   56.7%, the miss on the `b_utilization` row. Its other 23 checks pass (bank
