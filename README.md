@@ -427,8 +427,10 @@ Open:
 Noticed and left alone:
 - The flat clock report at FF has little margin: 1.42 ps on revision A's
   current top (44.03 ps) and 0.08 ps on revision B's (45.37 ps), against
-  45.45 ps. B's top is A's top finished on B's bank views, whose registers
-  arrive later than A's bank's; no round trims the feeds for B.
+  45.45 ps. B's top is A's top finished on B's bank views, and no round
+  trims its feeds for B: B's bank registers arrive 170.3 to 241.8 ps after
+  its clock pin at FF (views' record), A's 174.7 to 246.7 ps. Which
+  registers set B's 45.37 ps was not read.
 - Flat timing takes its port reference from the register nearest the mean of
   all the slice's registers, and the top's sign-off from the register nearest
   its own registers' mean. The ninth round covers the offset with fixed
