@@ -388,11 +388,8 @@ Closed:
 - Flat timing (setup +6.81 ps at SS, hold +6.06 ps at FF), the clock
   arrival report (44.37 ps at FF) and scan shift through every chain pass
   on revision B's top with B's banks, and scan shift on B's bank.
-- CI dry run on a clean clone at `0d821e8`: 15 of 15 passed in 26m17s,
-  under load from the release run and the previews. Later commits change
-  the README and `runs/`, and (`3e00997`) three recipe lines of the release
-  graph that CI does not run; a second dry run at `ac37d0b` passed 15 of 15
-  in 32m15s, under load from the release run and B's preview.
+- CI dry run (`.ci/run` with an empty HOME) on a clean clone at `3214bf2`
+  (run 036): 15 of 15 passed in 25m33s, under load from the release run.
 
 Open:
 - Release 1.0. Its `make signoff` run from a clean checkout (record run
