@@ -44,8 +44,15 @@ Step                               Time                  Result
                                                          recorded rows came out unchanged
 ``base-sf_bank``                   83.9 min              netlist identical to the working build's
 ``sf_bank-eco``                    79.9 min              netlist identical to the working build's
-``sf_bank-eco2`` onwards           running              
-``base-sf_bank_b``                 from 10:49 UTC        running
+``sf_bank-eco2`` to ``eco5``       about 85 min          ``eco5`` netlist identical to the working build's
+``signoff-sf_bank``                13.8 min              **SIGNOFF PASS**, 28 checks, recorded; the
+                                                         recorded rows came out unchanged
+``handoff-sf_bank``, ``-frontend`` 3.9 and 18.0 min      partition hand-off views written
+``views``                          15.4 min              all 20 files identical to the preview's
+``tree-sf_slice``                  9.1 min
+``route-sf_slice``                 from 13:58 UTC        running
+``base-sf_bank_b``                 115.6 min             started at 10:49 UTC
+``sf_bank_b-eco`` onwards          from 12:44 UTC        running
 =================================  ====================  ==============================================
 
 Revision B on the current flow (preview)

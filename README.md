@@ -26,10 +26,11 @@ sessions. Revision B's bank now starts from revision A's routed base bank,
 beside A's ECO rounds, which move no pin or macro (B's frozen compare still
 reads A's final bank); the longest chain of the release falls from about 13
 to about 10 hours. The release run was started again at 09:25 UTC from a
-clean clone of `fa33982` with an empty build folder. The front end gave
-**SIGNOFF PASS** there (27 checks, recorded, with the recorded figures
-unchanged); the bank's base and first round gave netlists identical to the
-working build's, and B's bank had begun its rounds when this was written.
+clean clone of `fa33982` with an empty build folder. The front end and the
+bank gave **SIGNOFF PASS** there (27 and 28 checks, recorded, with the
+recorded figures unchanged; netlists identical to the working build's), the
+top's views came out identical to the preview's, file for file, and the
+top's route and B's bank rounds were running when this was written.
 
 On the current flow, previews in the working build's folder (a clone of
 `0d821e8`, whose flow scripts, rounds and thread counts are the release's;
@@ -56,7 +57,7 @@ folder, `make signoff`, figures recorded with `--record`), while it runs:
 | Level | Verdict | Database |
 |---|---|---|
 | `sf_frontend` | **SIGNOFF PASS**, 27 checks; setup +3.7 ps, hold +10.4 ps | `eco`, netlist identical to the working build's |
-| `sf_bank` | running (its first attempt, on `0d821e8`: **SIGNOFF PASS**, 28 checks, recorded) | `eco5` |
+| `sf_bank` | **SIGNOFF PASS**, 28 checks; setup +21.6 ps, hold +19.7 ps, port skew 42.15 ps (SS); recorded rows unchanged | `eco5`, netlist identical to the working build's |
 | `sf_slice` | not yet run | |
 | `sf_bank_b` | running (B's rounds) | |
 | `sf_slice_b` | not yet run | |
@@ -397,7 +398,7 @@ Open:
   clean clone of `fa33982` with an empty build folder (the first attempt's
   top stopped on route and finish run side by side, fixed in `3e00997`; the
   second was stopped by the session's end before any stamp). The front end
-  gave **SIGNOFF PASS** (27 checks, recorded). Revision A's bank rounds, the
+  and the bank gave **SIGNOFF PASS** (27 and 28 checks, recorded). The
   top, revision B's bank rounds and top, their sign-offs, the own checks and
   the hand-off remain (longest chain about 10 hours from the start: A's
   base, then B's base and seven rounds, then B's top and its sign-off);
