@@ -47,7 +47,7 @@ Step                               Time                  Result
 ``sf_bank-eco2`` to ``eco5``       about 85 min          ``eco5`` netlist identical to the working build's
 ``signoff-sf_bank``                13.8 min              **SIGNOFF PASS**, 28 checks, recorded; the
                                                          recorded rows came out unchanged
-``handoff-sf_bank``, ``-frontend`` 3.9 and 18.0 min      partition hand-off views written
+``handoff-*`` (both partitions)    3.9 and 18.0 min      partition hand-off views written
 ``views``                          15.4 min              all 20 files identical to the preview's
 ``tree-sf_slice``                  9.1 min
 ``route-sf_slice``                 from 13:58 UTC        running
