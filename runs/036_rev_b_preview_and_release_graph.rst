@@ -50,9 +50,13 @@ Step                               Time                  Result
 ``handoff-*`` (both partitions)    3.9 and 18.0 min      partition hand-off views written
 ``views``                          15.4 min              all 20 files identical to the preview's
 ``tree-sf_slice``                  9.1 min
-``route-sf_slice``                 from 13:58 UTC        running
+``route-sf_slice``                 16.5 min
+``sf_slice-eco`` to ``eco9``       about 94 min          ``eco`` and ``eco9`` netlists identical to the
+                                                         preview's
+``signoff-sf_slice``               from 15:48 UTC        running
 ``base-sf_bank_b``                 115.6 min             started at 10:49 UTC
-``sf_bank_b-eco`` onwards          from 12:44 UTC        running
+``sf_bank_b-eco`` to ``eco3``      85.4, 3.3, 52.6 min   ``eco2`` netlist identical to the preview's
+``sf_bank_b-eco4`` onwards         from 15:06 UTC        running
 =================================  ====================  ==============================================
 
 Revision B on the current flow (preview)

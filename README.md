@@ -29,8 +29,9 @@ to about 10 hours. The release run was started again at 09:25 UTC from a
 clean clone of `fa33982` with an empty build folder. The front end and the
 bank gave **SIGNOFF PASS** there (27 and 28 checks, recorded, with the
 recorded figures unchanged; netlists identical to the working build's), the
-top's views came out identical to the preview's, file for file, and the
-top's route and B's bank rounds were running when this was written.
+top's views came out identical to the preview's, file for file, its nine
+rounds gave an `eco9` netlist identical to the preview's, and the top's
+sign-off and B's bank rounds were running when this was written.
 
 On the current flow, previews in the working build's folder (a clone of
 `0d821e8`, whose flow scripts, rounds and thread counts are the release's;
@@ -58,7 +59,7 @@ folder, `make signoff`, figures recorded with `--record`), while it runs:
 |---|---|---|
 | `sf_frontend` | **SIGNOFF PASS**, 27 checks; setup +3.7 ps, hold +10.4 ps | `eco`, netlist identical to the working build's |
 | `sf_bank` | **SIGNOFF PASS**, 28 checks; setup +21.6 ps, hold +19.7 ps, port skew 42.15 ps (SS); recorded rows unchanged | `eco5`, netlist identical to the working build's |
-| `sf_slice` | not yet run | |
+| `sf_slice` | running (from 15:48 UTC) | `eco9`, netlist identical to the preview's |
 | `sf_bank_b` | running (B's rounds) | |
 | `sf_slice_b` | not yet run | |
 
