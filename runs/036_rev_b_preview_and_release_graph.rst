@@ -32,6 +32,8 @@ seven rounds, then B's top and its sign-off), down from about 13.
 The release run (record run 035)
 --------------------------------
 
+Its recorded rows for the top replace run 032's in ``runs/signoff.csv`` (copied from the release clone).
+
 Started again at 09:25 UTC from a clean clone of ``fa33982`` (``/var/cache/sf_release``) with an empty
 build folder, ``make signoff``. Read from its log and its databases while it ran:
 
@@ -53,7 +55,10 @@ Step                               Time                  Result
 ``route-sf_slice``                 16.5 min
 ``sf_slice-eco`` to ``eco9``       about 94 min          ``eco`` and ``eco9`` netlists identical to the
                                                          preview's
-``signoff-sf_slice``               from 15:48 UTC        running
+``signoff-sf_slice``               31.5 min              **SIGNOFF PASS**, 29 checks incl. DRC and LVS,
+                                                         recorded (setup +7.6 ps, hold +8.7 ps: the
+                                                         preview's figures)
+``own-checks``                     from 16:20 UTC        running
 ``base-sf_bank_b``                 115.6 min             started at 10:49 UTC
 ``sf_bank_b-eco`` to ``eco3``      85.4, 3.3, 52.6 min   ``eco2`` netlist identical to the preview's
 ``sf_bank_b-eco4`` onwards         from 15:06 UTC        running

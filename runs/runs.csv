@@ -57,3 +57,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 035,sf_slice,eco9,7.6,0.0,8.7,0,0,,preview on the eco5 bank in the working build: SIGNOFF PASS (30 checks incl. DRC and LVS), not recorded
 036,sf_bank_b,eco7,12.7,0.0,5.3,0,0,,current flow (preview): rounds eco5 to eco7 give netlists identical to run 033's; SIGNOFF PASS (30 checks) not recorded
 036,sf_slice_b,eco,20.7,0.0,7.7,0,0,2002.1,current flow (preview): A's current eco9 top on B's eco7 views; SIGNOFF PASS (31 checks incl. DRC and LVS) not recorded
+036,sf_slice,eco9,7.6,0.0,8.7,0,0,1998.8,release run (record 035; clean clone of fa33982): netlist identical to the preview's; SIGNOFF PASS (29 checks incl. DRC and LVS) recorded

@@ -59,19 +59,19 @@ sf_slice,bench_latency_cycles,12
 sf_slice,bench_pt_latency_cycles,2
 sf_slice,bench_req_per_kcycle,1000
 sf_slice,bench_req_per_kcycle_random,999
-sf_slice,cell_area_um2,1987.39
+sf_slice,cell_area_um2,1998.76
 sf_slice,core_area_um2,85080.8
 sf_slice,die_area_um2,85743.3
 sf_slice,excepted_endpoints,164
 sf_slice,exceptions,24
-sf_slice,hold_slack_ns,0.008106
+sf_slice,hold_slack_ns,0.008721
 sf_slice,max_delays_ns,5.909
 sf_slice,period_ns,0.909
-sf_slice,power_mw,107.639
-sf_slice,setup_slack_ns,0.017237
+sf_slice,power_mw,107.579
+sf_slice,setup_slack_ns,0.007607
 sf_slice,synth_cells,7988
 sf_slice,timed_endpoints,14962
-sf_slice,wire_length_um,351247
+sf_slice,wire_length_um,346430
 sf_slice_b,bench_cycles,23371
 sf_slice_b,bench_hint_per_kcycle,501
 sf_slice_b,bench_latency_cycles,12

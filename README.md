@@ -26,12 +26,13 @@ sessions. Revision B's bank now starts from revision A's routed base bank,
 beside A's ECO rounds, which move no pin or macro (B's frozen compare still
 reads A's final bank); the longest chain of the release falls from about 13
 to about 10 hours. The release run was started again at 09:25 UTC from a
-clean clone of `fa33982` with an empty build folder. The front end and the
-bank gave **SIGNOFF PASS** there (27 and 28 checks, recorded, with the
-recorded figures unchanged; netlists identical to the working build's), the
-top's views came out identical to the preview's, file for file, its nine
-rounds gave an `eco9` netlist identical to the preview's, and the top's
-sign-off and B's bank rounds were running when this was written.
+clean clone of `fa33982` with an empty build folder. Revision A is
+signed off there at every level, figures recorded: the front end and the
+bank (**SIGNOFF PASS**, 27 and 28 checks, recorded figures unchanged,
+netlists identical to the working build's) and the top (**SIGNOFF PASS**,
+29 checks, DRC and LVS included; setup +7.6 ps, hold +8.7 ps; its views and
+its `eco9` netlist identical to the preview's). The own checks on revision
+A and B's bank rounds were running when this was written.
 
 On the current flow, previews in the working build's folder (a clone of
 `0d821e8`, whose flow scripts, rounds and thread counts are the release's;
@@ -59,7 +60,7 @@ folder, `make signoff`, figures recorded with `--record`), while it runs:
 |---|---|---|
 | `sf_frontend` | **SIGNOFF PASS**, 27 checks; setup +3.7 ps, hold +10.4 ps | `eco`, netlist identical to the working build's |
 | `sf_bank` | **SIGNOFF PASS**, 28 checks; setup +21.6 ps, hold +19.7 ps, port skew 42.15 ps (SS); recorded rows unchanged | `eco5`, netlist identical to the working build's |
-| `sf_slice` | running (from 15:48 UTC) | `eco9`, netlist identical to the preview's |
+| `sf_slice` | **SIGNOFF PASS**, 29 checks, DRC and LVS included; setup +7.6 ps (SS), hold +8.7 ps (FF), port registers 19.0 ps; recorded | `eco9`, netlist identical to the preview's |
 | `sf_bank_b` | running (B's rounds) | |
 | `sf_slice_b` | not yet run | |
 
@@ -398,9 +399,9 @@ Open:
   035) was started for the third time at 09:25 UTC on 2026-12-25 from a
   clean clone of `fa33982` with an empty build folder (the first attempt's
   top stopped on route and finish run side by side, fixed in `3e00997`; the
-  second was stopped by the session's end before any stamp). The front end
-  and the bank gave **SIGNOFF PASS** (27 and 28 checks, recorded). The
-  top, revision B's bank rounds and top, their sign-offs, the own checks and
+  second was stopped by the session's end before any stamp). The front end,
+  the bank and the top gave **SIGNOFF PASS** (27, 28 and 29 checks,
+  recorded). Revision B's bank rounds and top, their sign-offs, the own checks and
   the hand-off remain (longest chain about 10 hours from the start: A's
   base, then B's base and seven rounds, then B's top and its sign-off);
   each step leaves a stamp, and the same command in a later session goes on
