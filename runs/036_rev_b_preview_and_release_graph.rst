@@ -58,7 +58,9 @@ Step                               Time                  Result
 ``signoff-sf_slice``               31.5 min              **SIGNOFF PASS**, 29 checks incl. DRC and LVS,
                                                          recorded (setup +7.6 ps, hold +8.7 ps: the
                                                          preview's figures)
-``own-checks``                     from 16:20 UTC        running
+``own-checks``                     13.7 min              passed (stamp): census, four-state, gated
+                                                         resets, scan shift, flat timing, clock report,
+                                                         targets (24), and every ``-bad`` target
 ``base-sf_bank_b``                 115.6 min             started at 10:49 UTC
 ``sf_bank_b-eco`` to ``eco3``      85.4, 3.3, 52.6 min   ``eco2`` netlist identical to the preview's
 ``sf_bank_b-eco4`` onwards         from 15:06 UTC        running
@@ -181,3 +183,19 @@ The layout picture
 ``make picture`` redrew ``doc/images/sf_slice_placed.png`` from the preview's final databases (the
 top's ``eco9``, the bank's ``eco5``, the front end's ``eco``); run 032's picture showed the superseded
 bank.
+
+Revision A's own checks in the release run
+------------------------------------------
+
+From the release log (``own-checks`` step, on the release's own databases)::
+
+    func   SS   setup WNS   6.62   hold WNS 13.03
+    func   FF   setup WNS 129.05   hold WNS  5.68
+    PASS flat timing of sf_slice: 4 sessions, 0 problems, 155 s
+    clk largest distance from the mean: 40.47 ps (SS), 37.97 ps (TT), 43.11 ps (FF)
+    PASS flat clock arrival of sf_slice: 6 sessions, 0 problems, 77 s
+    check_targets: PASS (24 checks)
+
+Flat timing gives the preview's figures (run 035: +6.62 and +5.68 ps). The clock report reads 0.4 to
+0.9 ps less than run 035 recorded for the preview (40.83, 38.26 and 44.03 ps) on an identical top
+netlist and identical partition views; the cause of that difference was not looked into.

@@ -31,8 +31,12 @@ signed off there at every level, figures recorded: the front end and the
 bank (**SIGNOFF PASS**, 27 and 28 checks, recorded figures unchanged,
 netlists identical to the working build's) and the top (**SIGNOFF PASS**,
 29 checks, DRC and LVS included; setup +7.6 ps, hold +8.7 ps; its views and
-its `eco9` netlist identical to the preview's). The own checks on revision
-A and B's bank rounds were running when this was written.
+its `eco9` netlist identical to the preview's). `make signoff`'s own-checks
+step then passed on revision A's release databases (census, four-state
+reset, gated resets, scan shift, flat timing with setup +6.62 ps and hold
++5.68 ps, the flat clock report at 40.47, 37.97 and 43.11 ps at SS, TT and
+FF, and `make targets`, 24 checks; each fails on its planted faults).
+Revision B's bank rounds were running when this was written.
 
 On the current flow, previews in the working build's folder (a clone of
 `0d821e8`, whose flow scripts, rounds and thread counts are the release's;
@@ -401,14 +405,15 @@ Open:
   top stopped on route and finish run side by side, fixed in `3e00997`; the
   second was stopped by the session's end before any stamp). The front end,
   the bank and the top gave **SIGNOFF PASS** (27, 28 and 29 checks,
-  recorded). Revision B's bank rounds and top, their sign-offs, the own checks and
-  the hand-off remain (longest chain about 10 hours from the start: A's
+  recorded), and the own checks on revision A passed. Revision B's bank
+  rounds and top, their sign-offs, the hand-off of the remaining levels and
+  the verdicts step remain (longest chain about 10 hours from the start: A's
   base, then B's base and seven rounds, then B's top and its sign-off);
   each step leaves a stamp, and the same command in a later session goes on
   from the last stamped step. The verdicts, the picture from the release's
   databases and the tag `v1.0` are still to come; until then the design is
-  not released. The release must give the previews' verdicts and own-check
-  figures again on its own databases.
+  not released. The release must give revision B's preview verdicts again
+  on its own databases.
 - `make signoff`'s own-checks step runs on revision A only. Revision B's
   flat timing, clock report, scan shift and targets are not in the release
   graph; they were run by hand on the previews (runs 033 and 036). Adding
