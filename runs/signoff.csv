@@ -78,16 +78,16 @@ sf_slice_b,bench_latency_cycles,12
 sf_slice_b,bench_pt_latency_cycles,2
 sf_slice_b,bench_req_per_kcycle,1000
 sf_slice_b,bench_req_per_kcycle_random,999
-sf_slice_b,cell_area_um2,1988.57
+sf_slice_b,cell_area_um2,2002.13
 sf_slice_b,core_area_um2,85080.8
 sf_slice_b,die_area_um2,85743.3
 sf_slice_b,excepted_endpoints,164
 sf_slice_b,exceptions,24
-sf_slice_b,hold_slack_ns,0.008165
+sf_slice_b,hold_slack_ns,0.007656
 sf_slice_b,max_delays_ns,5.909
 sf_slice_b,period_ns,0.909
-sf_slice_b,power_mw,108.602
-sf_slice_b,setup_slack_ns,0.011607
+sf_slice_b,power_mw,108.54
+sf_slice_b,setup_slack_ns,0.020691
 sf_slice_b,synth_cells,7994
 sf_slice_b,timed_endpoints,14978
-sf_slice_b,wire_length_um,351715
+sf_slice_b,wire_length_um,346731

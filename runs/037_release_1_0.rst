@@ -1,0 +1,136 @@
+Release 1.0: the release run completes
+======================================
+
+Run 037 (2026-12-25, from 17:36 UTC) follows run 036. The release run (``make signoff`` from a
+clean clone of ``fa33982`` with an empty build folder, started at 09:25 UTC; its record and the
+label of its hand-off views stay run 035) had been stopped at the end of run 036's session in
+revision B's bank's sixth round. It went on from its stamps in the same clone
+(``/var/cache/sf_release``) with the same command, and finished at 19:43 UTC.
+
+The release run's last steps
+----------------------------
+
+Read from its two logs of this session and from its databases:
+
+=================================  ==========  ====================================================
+Step                               Minutes     Result
+=================================  ==========  ====================================================
+``sf_bank_b-eco6``                 37.6        netlist identical to the preview's (run 036) and to
+                                               run 033's
+``sf_bank_b-eco7``                 1.7         netlist identical to the preview's
+``sf_slice_b``                     12.0        B's top (A's ``eco9`` finished on B's ``eco7``
+                                               views, one round with B's ID code); netlist
+                                               identical to the preview's
+``signoff-sf_bank_b``              17.4        **SIGNOFF PASS**, 29 checks, recorded (rows
+                                               unchanged)
+``frozen-sf_bank_b``               0.1         passed: macros and grid identical to A's ``eco5``;
+                                               ``frozen-bad`` finds both planted faults
+``handoff-*`` (B's bank, A's top,  5.7, 13.8,  views written; the manifest joins 50 views of 5
+B's top)                           12.3        levels
+``signoff-sf_slice_b``, first      36.3        SIGNOFF FAIL on ``levels`` alone (below)
+``signoff-sf_slice_b``, again      33.9        **SIGNOFF PASS**, 30 checks incl. DRC and LVS,
+                                               recorded
+``signoff-verdicts``               0           every one of the seven steps passed
+=================================  ==========  ====================================================
+
+B's top's first sign-off started at 18:28, while B's bank's sign-off (18:16 to 18:33) was still
+running, and its check ``levels`` failed::
+
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail sf_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+``levels`` needs each partition's own sign-off run to have said PASS on the same GDS. The release
+graph started a top's sign-off as soon as the top was built, not after its partitions' sign-offs; A's
+top had passed only because its partitions' sign-offs had ended two hours earlier. The step left no
+stamp, and ``make signoff`` was run again in the same clone at 19:08 UTC: every other step was skipped
+on its stamp, B's top's sign-off ran again (every other check as before) and passed, and the verdicts
+step listed::
+
+    signoff: signoff-sf_bank passed (commit fa33982)
+    signoff: signoff-sf_frontend passed (commit fa33982)
+    signoff: signoff-sf_slice passed (commit fa33982)
+    signoff: signoff-sf_bank_b passed (commit fa33982)
+    signoff: signoff-sf_slice_b passed (commit fa33982)
+    signoff: frozen-sf_bank_b passed (commit fa33982)
+    signoff: own-checks passed (commit fa33982)
+
+The graph is corrected after the release (each top's sign-off follows its partitions' sign-offs;
+see the last section).
+
+The release's verdicts
+----------------------
+
+All from the release's own ``report.json`` files (``build/signoff/route_LEVEL``), commit ``fa33982``:
+
+================  =====================  ===========  ==========  ===============  ==================
+Level             Verdict                Setup (SS)   Hold (FF)   Port registers   IR drop (worst
+                                                                  from mean        rail)
+                                                                  (worst corner)
+================  =====================  ===========  ==========  ===============  ==================
+``sf_frontend``   **SIGNOFF PASS** (27)  +3.7 ps      +10.4 ps    27.9 ps (FF)     0.53% (VDD)
+``sf_bank``       **SIGNOFF PASS** (28)  +21.6 ps     +19.7 ps    42.1 ps (SS)     0.90% (VSS)
+``sf_slice``      **SIGNOFF PASS** (29)  +7.6 ps      +8.7 ps     19.0 ps (SS)     1.31% (VDD)
+``sf_bank_b``     **SIGNOFF PASS** (29)  +12.7 ps     +5.3 ps     44.4 ps (FF)     1.43% (VSS)
+``sf_slice_b``    **SIGNOFF PASS** (30)  +20.7 ps     +7.7 ps     19.0 ps (SS)     1.31% (VDD)
+================  =====================  ===========  ==========  ===============  ==================
+
+The port register limit is 45.45 ps at every corner.
+The counts differ by level because ``--record`` writes a level's figures rather than comparing them
+(``record`` not applicable), ``levels`` applies only at the tops, and ``frozen`` only to revision B.
+Every level's netlist is identical to its preview's (runs 035 and 036). The top's and B's top's
+recorded rows replace the superseded working build's in ``runs/signoff.csv``; the partitions' rows
+came out unchanged.
+
+The project's own checks
+------------------------
+
+On revision A, ``make signoff``'s ``own-checks`` step had passed in run 036 (census, four-state reset,
+gated resets, scan shift, flat timing with setup +6.62 ps and hold +5.68 ps, the clock report at 40.47,
+37.97 and 43.11 ps, ``make targets`` with 24 checks, and each ``-bad`` target failing on its faults).
+
+Revision B's own checks are not steps of the release's graph. They ran after the release on the
+release's own B databases, with the checks as added after the release (commit after ``v1.0``, last
+section): a scratch clone whose build folder links the release's ``flow``, ``flow_b``, ``flow_top``,
+``flow_top_b`` and sign-off reports, ``make own-checks-b-run`` and ``make targets-b-run``::
+
+    census: PASS sf_bank          (B's bank against the RTLIL of B's own synthesis)
+    census: PASS sf_frontend
+    census: PASS sf_slice
+    GATED RESETS PASS (686, 0 and 480 reset flops behind gates, every gate forced open)
+    SCAN SHIFT PASS (B's bank, front end, B's slice)
+    func   SS   setup WNS   6.81   hold WNS 18.87
+    func   FF   setup WNS 174.50   hold WNS  4.49
+    PASS flat timing of sf_slice: 4 sessions, 0 problems, 182 s
+    clk largest distance from the mean: 36.63 ps (SS), 38.91 ps (TT), 45.37 ps (FF)
+    PASS flat clock arrival of sf_slice: 6 sessions, 0 problems, 99 s
+    fourstate: ID reads 0x5f51000b after 6 clk_csr cycles
+    FOURSTATE PASS
+    utilization  sf_bank place   56.7% (3231 of 5694 um2)   52% to 56%   FAIL
+    ir           sf_bank + sf_slice VSS   1.431% + 1.218% = 2.649%   at most 3%   PASS
+    check_targets: FAIL (1 of 24 checks failed: utilization sf_bank place)
+
+These are the preview's figures of run 036. The one miss is B's placed utilization, the pending row
+``b_utilization`` (run 026: the patch adds 17% of synthesized cell area where the plan expected 8%,
+inside A's frozen outline); the window is now B's own (54% with two points either way) rather than
+A's. The clock report at FF passes by 0.08 ps.
+
+Hand-off
+--------
+
+``build/handoff/manifest.csv`` of the release names 50 views of 5 levels (for each: GDS, LEF,
+Liberty at SS, TT and FF, two netlists, SPEF, and the SDC of both modes), each with its source
+database, commit ``fa33982``, a clean tree and run 035.
+
+Layout picture
+--------------
+
+``make picture`` in the release clone, from the release's final databases (top ``eco9``, bank
+``eco5``, front end ``eco``), wrote a PNG identical, byte for byte, to the one committed in run 036
+from the preview's databases.
+
+The macro power tool row
+------------------------
+
+Tried again with signoff 1.6d on the working build's bank ``eco5`` (``--only ir``, own ``--out``,
+``power.macro_mw`` of -0.606 and -2.106 mW): ``power.macro_mw: fakeram_256x128 must be a macro of the
+layout, with a power above zero``. The row stays.
