@@ -56,12 +56,12 @@ variant_step = $(if $(filter base,$(2)),$(or $(BASE_STEP_$(1)),base-$(1)),$(1)-$
 final_step = $(or $(FINAL_STEP_$(1)),$(call variant_step,$(1),$(FINAL_VARIANT_$(1))))
 after_final = $(foreach level,$(1),--after $(call final_step,$(level)))
 SIGNOFF_STAGES := signoff-sf_bank signoff-sf_frontend signoff-sf_slice signoff-sf_bank_b signoff-sf_slice_b \
-  frozen-sf_bank_b own-checks
+  frozen-sf_bank_b own-checks own-checks-b targets-b
 RELEASE_JOBS ?= 4
 .PHONY: final-partitions final-top signoff-levels signoff-top signoff-top-b own-checks own-checks-run signoff-verdicts \
   signoff-build release-base-sf_bank release-base-sf_frontend release-partition-sf_bank release-partition-sf_frontend release-top release-bank-b release-top-b \
   release-signoff-sf_bank release-signoff-sf_frontend release-signoff-bank-b release-signoff-top release-signoff-top-b \
-  release-own-checks release-handoff-partitions release-handoff
+  release-own-checks release-own-checks-b own-checks-b targets-b release-handoff-partitions release-handoff
 # The release's run record (RELEASE_RUN) names the hand-off views' source, and sign-off records its figures.
 RELEASE_RUN ?= 035
 signoff:
@@ -70,7 +70,7 @@ signoff:
 	  $(foreach level,sf_bank sf_frontend sf_slice sf_bank_b sf_slice_b,HANDOFF_RUN_$(level)=$(RELEASE_RUN))
 	$(MAKE) signoff-verdicts
 signoff-build: release-signoff-sf_bank release-signoff-sf_frontend release-signoff-bank-b release-signoff-top \
-  release-signoff-top-b release-own-checks release-handoff
+  release-signoff-top-b release-own-checks release-own-checks-b release-handoff
 # A partition's routed base, then its ECO rounds. Revision B's bank starts from A's base, so that
 # its chain runs beside A's rounds; final- finds the base's stamp and does not build it again.
 release-base-sf_bank release-base-sf_frontend: release-base-%:
@@ -95,6 +95,10 @@ release-signoff-top-b: release-top-b
 # The own checks read the top's sign-off report (make targets)
 release-own-checks: release-signoff-top
 	-$(MAKE) --no-print-directory own-checks
+# Revision B's own checks read both of B's sign-off reports (targets)
+release-own-checks-b: release-signoff-top-b release-signoff-bank-b release-signoff-sf_frontend
+	-$(MAKE) --no-print-directory own-checks-b
+	-$(MAKE) --no-print-directory targets-b
 release-handoff-partitions: release-partition-sf_bank release-partition-sf_frontend
 	$(MAKE) --no-print-directory handoff-sf_bank handoff-sf_frontend
 release-handoff: release-handoff-partitions release-top-b
@@ -120,6 +124,12 @@ signoff-levels:
 	-$(MAKE) --no-print-directory signoff-top-b
 own-checks:
 	$(STAGE) own-checks $(call after_final,sf_bank sf_frontend sf_slice) --after signoff-sf_slice -- $(MAKE) --no-print-directory own-checks-run
+# Revision B's own checks (tests/own/own_b.mk): the flat checks, scan shift, census, gated resets and
+# four-state reset in one step, and the targets in another, so that each verdict is listed
+own-checks-b:
+	$(STAGE) own-checks-b $(call after_final,sf_bank_b sf_frontend sf_slice_b) --after signoff-sf_slice_b -- $(MAKE) --no-print-directory own-checks-b-run
+targets-b:
+	$(STAGE) targets-b $(call after_final,sf_bank_b sf_frontend sf_slice_b) --after signoff-sf_frontend --after signoff-sf_bank_b --after signoff-sf_slice_b -- $(MAKE) --no-print-directory targets-b-run
 own-checks-run:
 	$(MAKE) -j 1 -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad
@@ -147,6 +157,7 @@ include tests/own/own_sta.mk
 include tests/own/own_targets.mk
 include tests/own/own_sim.mk
 include tests/own/own_census.mk
+include tests/own/own_b.mk
 
 # Layout picture of the routed top with the partitions' own cells drawn in
 PICTURE_ODB = build/flow_top/sf_slice/results/asap7/sf_slice/$(FINAL_VARIANT_sf_slice)/6_final.odb

@@ -15,6 +15,8 @@ SCRIPT = os.path.abspath(__file__)
 # Bounds. Revision A's bank is aimed at 54% x 20,000 / 21,600 = 50.0%, so that revision B's extra
 # cells bring it to its own 54% in the same outline, and both partitions get two points either way.
 UTILIZATION = {"sf_bank": (0.48, 0.52), "sf_frontend": (0.54, 0.58)}
+# Revision B's bank keeps A's outline and is aimed at the specification's 54%, with the same two points
+UTILIZATION_B_BANK = (0.52, 0.56)
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX = 0.35
 IR_TOTAL_PCT = 3.0
@@ -138,8 +140,8 @@ def area(box):
 
 # Utilization of each partition
 
-def check_utilization(results, facts, errors):
-    for level, (low, high) in UTILIZATION.items():
+def check_utilization(results, facts, errors, windows=UTILIZATION):
+    for level, (low, high) in windows.items():
         for key, key_level, stage in DATABASES:
             if key_level != level:
                 continue
@@ -399,6 +401,8 @@ def main():
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks to run")
     parser.add_argument("--out", default="build/own_targets", help="folder for the report")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--revision", choices=("a", "b"), default="a",
+                        help="revision of the bank databases given, which sets the bank's utilization window")
     args = parser.parse_args()
 
     if args.dump:
@@ -443,7 +447,10 @@ def main():
                 errors[key] = str(error)
 
     if "utilization" in only:
-        check_utilization(results, facts, errors)
+        windows = dict(UTILIZATION)
+        if args.revision == "b":
+            windows["sf_bank"] = UTILIZATION_B_BANK
+        check_utilization(results, facts, errors, windows)
     if "channels" in only:
         check_channels(results, facts, errors)
     if "slvt" in only:

@@ -4,6 +4,7 @@
 import argparse
 import glob
 import json
+import re
 import pathlib
 import shutil
 import subprocess
@@ -91,10 +92,16 @@ if "initial" in converted.read_text():
     stop("the converted netlist sets initial values")
 print(f"fourstate: converted in {time.time() - started:.0f} s")
 
-# Compile the bench
+# Compile the bench, which expects the ID code of the RTL under test (revision B's patch changes it)
+package = source_root / "rtl/sf_pkg.sv"
+found = re.findall(r"localparam\s+logic\s*\[31:0\]\s*BLOCK_ID\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", package.read_text())
+if len(found) != 1:
+    stop(f"no single BLOCK_ID in {package}")
+block_id = found[0].replace("_", "")
+print(f"fourstate: the RTL's ID code is 0x{block_id}")
 simulation = build / "sf_fourstate.vvp"
 sources = [ROOT / "tests/own/sf_fourstate_tb.sv", converted, ROOT / "tests/own/sf_fourstate_flop.v"] + cells
-command = ["iverilog", "-g2012", "-s", "sf_fourstate_tb", "-o", simulation] + sources
+command = ["iverilog", "-g2012", "-s", "sf_fourstate_tb", f"-Psf_fourstate_tb.BLOCK_ID=32'h{block_id}", "-o", simulation] + sources
 if run(command, build / "compile.log", 600) != 0:
     stop(f"the bench does not compile, see {build / 'compile.log'}")
 

@@ -406,6 +406,11 @@ def census(options):
     if lane_sets:
         failures.append(f"{len(lane_sets)} merged sets join lanes, first {' '.join(lane_sets[0])}")
     failures += uneven
+    # A flop that matches no register of the RTL read means that the census read other RTL than the
+    # netlist's (revision B's bank against revision A's RTL left 438 such flops and passed)
+    if unmatched:
+        failures.append(f"{len(unmatched)} netlist flops match no register of the RTL read, "
+                        f"first {sorted(unmatched, key=natural)[0]}")
     for failure in failures:
         print(f"census: FAIL {failure}")
     if not failures:

@@ -101,10 +101,12 @@ if {[info exists ::env(SF_ECO_ESTIMATE_NEW)] && $::env(SF_ECO_ESTIMATE_NEW)} {
   say "new and changed nets: estimated from placement"
 }
 
-# Remember every cell's master and place, to find what the repairs touch
-set before [dict create]
+# Remember every cell's master and place, to find what the repairs touch. The clock and preparation
+# scripts below are sourced at this scope, so the name is the ECO's own: the top's feed trim once set a
+# variable `before` over it, and every cell of its rounds then counted as new (run 036).
+set sf_eco_cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set sf_eco_cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Open the incremental global route before any cell is added, so that every new net gets a guide.
@@ -440,7 +442,7 @@ summary "after repair"
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $sf_eco_cells_before $name] && [lindex [dict get $sf_eco_cells_before $name] 0] eq [[$inst getMaster] getName]
       && [lsearch -exact $changed_insts $name] < 0} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -459,9 +461,9 @@ check_placement -verbose
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set new [expr {![dict exists $before $name]}]
+  set new [expr {![dict exists $sf_eco_cells_before $name]}]
   if {!$new} {
-    lassign [dict get $before $name] master location
+    lassign [dict get $sf_eco_cells_before $name] master location
     set new [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
   }
   if {$new && ![[$inst getMaster] isFiller]} {

@@ -21,8 +21,8 @@ foreach entry [partition_insertions] {
   set target [expr {$mean + [dict get $offsets $name] - $insertion}]
   set clock_pin [[$block findInst $name] findITerm clk]
   set pin [sta::find_pin $name/clk]
-  set before [pin_arrival $pin]
+  set pin_before [pin_arrival $pin]
   set arrival [trim_feed_flavours $clock_pin $pin $target]
   puts [format "Partition %s: clock pin from %.1f to %.1f ps for a target of %.1f ps, registers at %.1f ps" \
-    $name $before $arrival $target [expr {$arrival + $insertion}]]
+    $name $pin_before $arrival $target [expr {$arrival + $insertion}]]
 }

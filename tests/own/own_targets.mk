@@ -35,7 +35,7 @@ TARGETS_ARGS = \
   --bank-limits $(TARGETS_BANK_LIMITS) \
   --frontend-limits $(TARGETS_FRONTEND_LIMITS) \
   --top-limits $(TARGETS_TOP_LIMITS)
-TARGETS_CHECK = python3 scripts/check_targets.py $(TARGETS_ARGS)
+TARGETS_CHECK = python3 scripts/check_targets.py $(TARGETS_ARGS) $(TARGETS_EXTRA)
 TARGETS_BAD = $(TARGETS_OUT)/bad
 
 .PHONY: targets targets-bad

@@ -13,7 +13,8 @@ module sf_fourstate_tb;
   localparam int CSR_ACK_CYCLES     = 8;
   localparam int NUM_CORE_SIGNALS   = 26;
   localparam logic [31:0] STATUS_READY = 32'h0000_00F1;
-  localparam logic [31:0] BLOCK_ID     = 32'h5F51_000A;
+  // The ID code of the RTL under test: scripts/fourstate.py sets it from that RTL's sf_pkg
+  parameter logic [31:0] BLOCK_ID       = 32'h5F51_000A;
 
   // Clocks at their functional periods, starting low
   logic clk = 1'b0;
