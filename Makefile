@@ -88,9 +88,11 @@ release-top-b: release-top release-bank-b
 # B's frozen compare reads A's final bank
 release-signoff-bank-b: release-bank-b release-partition-sf_bank
 	-$(MAKE) --no-print-directory signoff-sf_bank_b
-release-signoff-top: release-top
+# A top's check levels reads its partitions' sign-off runs, which must have ended: B's top, signed off
+# beside B's bank, failed it in the release run (run 037)
+release-signoff-top: release-top release-signoff-sf_bank release-signoff-sf_frontend
 	-$(MAKE) --no-print-directory signoff-top
-release-signoff-top-b: release-top-b
+release-signoff-top-b: release-top-b release-signoff-bank-b release-signoff-sf_frontend
 	-$(MAKE) --no-print-directory signoff-top-b
 # The own checks read the top's sign-off report (make targets)
 release-own-checks: release-signoff-top
@@ -115,9 +117,9 @@ final-top:
 	$(MAKE) power-sources-sf_slice
 # Sign-off of each level; a level that is not signed off leaves no stamp
 signoff-top:
-	$(STAGE) signoff-sf_slice $(call after_final,sf_slice) --input signoff/sf_slice.toml -- signoff run signoff/sf_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice
+	$(STAGE) signoff-sf_slice $(call after_final,sf_slice) --after signoff-sf_bank --after signoff-sf_frontend --input signoff/sf_slice.toml -- signoff run signoff/sf_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice
 signoff-top-b:
-	$(STAGE) signoff-sf_slice_b $(call after_final,sf_slice_b) --input signoff/sf_slice_b.toml -- signoff run signoff/sf_slice_b.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice_b
+	$(STAGE) signoff-sf_slice_b $(call after_final,sf_slice_b) --after signoff-sf_bank_b --after signoff-sf_frontend --input signoff/sf_slice_b.toml -- signoff run signoff/sf_slice_b.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice_b
 signoff-levels:
 	-$(MAKE) --no-print-directory signoff-route-sf_bank signoff-route-sf_frontend
 	-$(MAKE) --no-print-directory signoff-top
