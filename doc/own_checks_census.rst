@@ -50,7 +50,11 @@ registers differ only by an index, such as ``g_bank[0].u_result.snp_in`` and
 listed with ``--lane NAME:COUNT``. The front end lists the packed lane
 outputs of the ingress this way. A listed register also fails when its lanes
 keep different numbers of flops, which does not depend on the replay. Merged
-sets of other kinds are reported and do not fail. A missing netlist, a
+sets of other kinds are reported and do not fail. A netlist flop that matches
+no register of the RTL read fails too: the census then read other RTL than
+the netlist's (revision B's bank against revision A's RTL left 438 such flops
+and passed before this rule, run 037; revision B's census reads the RTLIL of
+B's own synthesis, ``CENSUS_SOURCE_sf_bank`` in ``tests/own/own_b.mk``). A missing netlist, a
 netlist without the level's module or without flops, a Yosys error or an
 unknown lane register is a failure too.
 

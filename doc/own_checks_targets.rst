@@ -65,7 +65,9 @@ Cell area is taken to scale with the cell count, so revision A is aimed at
 54% x 20,000 / 21,600 = 50.0%, which is the specification's "about 50%".
 The bound is that figure plus or minus two points, 48% to 52%. At 52%,
 revision B would scale to about 56%. The front end's target is 56%, and it
-gets the same band of 54% to 58%.
+gets the same band of 54% to 58%. Given revision B's databases
+(``--revision b``, ``make targets-b-run`` in ``tests/own/own_b.mk``), the
+bank is held to its own 54% with the same two points, 52% to 56%.
 
 Plain channels
 --------------

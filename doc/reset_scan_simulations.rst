@@ -72,9 +72,11 @@ Each control signal is checked at the end of its reset's minimum length,
 while the reset is still asserted, and then at every falling edge of
 ``clk`` until the end of the run. The run also checks that the first mesh
 credit leaves 256 to 300 cycles after ``rst_n`` rises, that 12 request and 6
-hint credits follow, that ``STATUS`` reads 0x0000_00F1 and ``ID`` reads
-0x5F51_000A, that both counters read 0, and that ``csr_rdata`` is known while
-``csr_ack`` is high.
+hint credits follow, that ``STATUS`` reads 0x0000_00F1 and ``ID`` reads the
+code of the RTL under test (``scripts/fourstate.py`` reads ``BLOCK_ID`` from
+that RTL's ``sf_pkg.sv`` and gives it to the bench: 0x5F51_000A in revision
+A, 0x5F51_000B with revision B's patch, ``make fourstate-b``), that both
+counters read 0, and that ``csr_rdata`` is known while ``csr_ack`` is high.
 
 .. list-table::
    :header-rows: 1

@@ -134,3 +134,91 @@ The macro power tool row
 Tried again with signoff 1.6d on the working build's bank ``eco5`` (``--only ir``, own ``--out``,
 ``power.macro_mw`` of -0.606 and -2.106 mW): ``power.macro_mw: fakeram_256x128 must be a macro of the
 layout, with a power above zero``. The row stays.
+
+After the release
+-----------------
+
+Four changes follow the tag on ``main``. They change files that every step's key reads, so they are
+not part of release 1.0, and ``make signoff`` has not been run on them from a clean checkout. Their
+previews ran in a scratch clone (``/var/cache/sf_v11``) whose build folder began as a copy of the
+release's partitions, views and routed top (``base`` and ``eco``), at the release's thread counts.
+
+**The ECO's list of cells.** ``flow/scripts/eco.tcl`` keeps every cell's master and place in a dict,
+and sources the level's clock and preparation scripts at the same scope. The top's feed trim
+(``flow/scripts/top_clock_feed_trim.tcl``, the clock script of the top's second and fourth rounds)
+set a variable of the same name, ``before``, so that every cell counted as new, none was locked
+around detailed placement, and every net on them was routed again (run 036). The dict is now
+``sf_eco_cells_before`` and the trim's variable ``pin_before``. No other sourced script sets a
+variable that ``eco.tcl`` reads later, but for ``block``, which each sets to the same block. No
+partition round sources the trim, so the partitions' rounds are unchanged; the top's rounds from the
+second on, and B's top, change.
+
+The top's rounds ``eco2`` to ``eco9`` ran again on the release's ``eco``
+(``make eco-round-sf_slice`` for each), then sign-off, the own checks, B's top and its sign-off:
+
+========  ===========================  ===========================  =========================
+Round     Changed cells / nets to      Release (before)             Round's repair (after,
+          reroute (after)                                           flow)
+========  ===========================  ===========================  =========================
+``eco2``  159 / 977                    20,426 / 14,506              setup -342.1 ps on the 6
+                                                                    nets that ``eco3``
+                                                                    repairs, hold +5.0 ps
+``eco3``  32 / 325                     25 / 247                     +22.2 ps, +5.1 ps
+``eco4``  12 / 45                      20,450 / 14,530              +12.4 ps, +9.3 ps
+``eco5``  1 / 4                        2 / 16                       -3.9 ps (one endpoint),
+                                                                    +9.2 ps
+``eco6``  0 / 0                        1 / 4                        +12.4 ps, +9.2 ps
+``eco7``  49 / 233                     50 / 242                     +12.4 ps, +9.2 ps
+``eco8``  4 / 36                       4 / 33                       +7.8 ps, +9.2 ps
+``eco9``  19 / 46                      8 / 41                       -2.2 ps against ports 10
+                                                                    ps tighter, +8.0 ps
+========  ===========================  ===========================  =========================
+
+The second and fourth rounds took 6.8 and 6.9 minutes (release: 12.3 and 12.1). Results (not
+recorded):
+
+=========================================  ======================  ======================
+Figure                                     Release 1.0             After the change
+=========================================  ======================  ======================
+``sf_slice`` sign-off                      **SIGNOFF PASS** (29)   **SIGNOFF PASS** (30,
+                                                                   ``record`` compared)
+Setup (SS), hold (FF)                      +7.6 ps, +8.7 ps        +7.8 ps, +9.1 ps
+Flat timing, setup SS / hold FF            +6.62 ps, +5.68 ps      +6.81 ps, +2.14 ps
+Clock report SS / TT / FF                  40.47, 37.97, 43.11 ps  43.21, 37.51, 43.00 ps
+A's own checks (``own-checks-run``)        pass                    pass (24 targets)
+``sf_slice_b`` sign-off                    **SIGNOFF PASS** (30)   **SIGNOFF PASS** (31,
+                                                                   ``record`` compared)
+B's top setup (SS), hold (FF)              +20.7 ps, +7.7 ps       +16.0 ps, +8.6 ps
+B flat timing, setup SS / hold FF          +6.81 ps, +4.49 ps      +6.81 ps, +6.46 ps
+B clock report SS / TT / FF                36.63, 38.91, 45.37 ps  39.24, 37.46, 44.00 ps
+B's own checks (``own-checks-b-run``)      pass                    pass
+B's targets (``targets-b-run``)            23 of 24                23 of 24 (B's
+                                                                   utilization)
+=========================================  ======================  ======================
+
+The flat hold margin of A's top falls from +5.68 to +2.14 ps at FF and B's clock report at FF gains
+1.4 ps; both still pass.
+
+**Revision B's own checks in make signoff.** ``tests/own/own_b.mk`` runs revision A's own checks on
+B's databases: census (B's bank against the RTLIL of B's own synthesis), gated resets on B's
+synthesized netlists, scan shift, flat timing and the clock report with B's bank and top, the
+four-state reset with B's RTL patch, and ``make targets`` with B's files and B's window
+(``scripts/check_targets.py --revision b``: 52% to 56%). ``make signoff`` gains two steps,
+``own-checks-b`` and ``targets-b``, after B's sign-offs, and the verdicts step lists both. Since B's
+bank is placed at 56.7%, ``targets-b`` fails, and with it the verdicts step, until the
+``b_utilization`` miss is closed. Three checks changed on the way:
+
+- ``scripts/register_census.py`` passed B's bank against revision A's RTL with 438 netlist flops
+  matching no register. A flop that matches no register now fails the census; on that input it
+  gives ``census: FAIL 438 netlist flops match no register of the RTL read, first
+  applied_pending_q[0]``, and with B's RTLIL ``sf_bank: 139 registers, 3553 bits expected, 3544
+  flops found ... 0 flops matching no register``, PASS. A's three levels still pass.
+- The four-state bench expected A's ID code and failed on B's RTL (``FAIL ID read 0x5f51000b,
+  expected 0x5f51000a``). ``scripts/fourstate.py`` now reads ``BLOCK_ID`` from the ``sf_pkg.sv``
+  of the RTL it simulates and sets the bench's parameter: A reads 0x5f51000a and B 0x5f51000b, both
+  PASS; ``fourstate-bad`` and ``fourstate-gates`` still fail as they must (A's own checks above).
+- ``make targets`` holds B's bank to its own window with ``--revision b``; A's window is unchanged.
+
+**Each top's sign-off follows its partitions' sign-offs** (``release-signoff-top`` and
+``release-signoff-top-b`` wait for them, and the steps follow their stamps), the cause of B's top's
+first failure above.

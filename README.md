@@ -39,6 +39,23 @@ pass, and `make targets` misses only B's placed utilization (56.7% against
 54%, pending row `b_utilization`). That target of the specification is not
 met.
 
+**After the release** (`main` after `v1.0`; run 037's last section). Four
+changes that every step's key reads, so they are not part of release 1.0,
+and `make signoff` has not been run on them from a clean checkout:
+`flow/scripts/eco.tcl`'s list of cells is renamed, so that the top's feed
+trim no longer overwrites it (its second and fourth rounds change 159 and
+12 cells where they counted 20,426 and 20,450 as changed); revision B's own
+checks are `make signoff` steps (`own-checks-b`, `targets-b`); the census
+fails on flops that match no register of its RTL, and the four-state bench
+reads the ID code of the RTL under test; and each top's sign-off waits for
+its partitions'. Previews on the release's partitions: the top's rounds
+again give **SIGNOFF PASS** at the top (30 checks; setup +7.8 ps, hold
++9.1 ps) and at B's top (31; +16.0 ps, +8.6 ps), A's own checks pass (flat
++6.81 ps, +2.14 ps; clock report 43.00 ps at FF), and B's own checks pass
+(flat +6.81 ps, +6.46 ps; clock report 44.00 ps at FF) but for B's
+utilization. Since that miss stands, `make signoff` on `main` ends with its
+`targets-b` step failed.
+
 ## Sign-off verdicts
 
 Release 1.0: `make signoff` from a clean clone of `fa33982`, record run 035,
@@ -356,16 +373,22 @@ Open:
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
   `signoff/pending` as a `tool:` row, tried again with signoff 1.6d in runs
   033, 036 and 037 with the same refusal.
-- Revision B's own checks (flat timing, clock report, scan shift, census,
-  gated resets, four-state, targets) are not steps of release 1.0's
-  `make signoff`; they ran by hand on its databases (run 037).
-- In the release graph a top's sign-off did not wait for its partitions'
+- Revision B's own checks are not steps of release 1.0's `make signoff`;
+  they ran by hand on its databases (run 037). They are steps on `main`
+  after the release, where `make signoff` has not been run from a clean
+  checkout.
+- In release 1.0's graph a top's sign-off did not wait for its partitions'
   sign-offs, whose runs its `levels` check reads; B's top's first sign-off
-  failed on it and passed when run again (run 037).
+  failed on it and passed when run again (run 037). Fixed on `main` after
+  the release.
+- The changes on `main` after `v1.0` (run 037) are previewed at the tops
+  only; a release of them needs `make signoff` from a clean checkout
+  (about 10 hours, two sessions).
 
 Noticed and left alone:
-- The flat clock report at FF has little margin: 1.9 ps on revision A's
-  top (43.11 ps) and 0.08 ps on revision B's (45.37 ps), against 45.45 ps.
+- The flat clock report at FF has little margin in release 1.0: 1.9 ps on
+  revision A's top (43.11 ps) and 0.08 ps on revision B's (45.37 ps),
+  against 45.45 ps (1.45 ps on B after the change on `main`).
   B's top is A's top finished on B's bank views, and no round trims its
   feeds for B. Which registers set B's 45.37 ps was not read.
 - The clock report on the release's top reads 0.4 to 0.9 ps less than run
@@ -379,12 +402,11 @@ Noticed and left alone:
   the old reference register; a net whose pins a script moves keeps its old
   extracted wire until it is routed; a flavour-only change in that script
   still routes its nets again.
-- The top's second and fourth rounds list about 20,000 cells as changed
-  and route about 14,500 nets again (both route with 0 violations). Cause
-  (run 036): their clock script (`flow/scripts/top_clock_feed_trim.tcl`)
-  sets a variable `before`, which overwrites `flow/scripts/eco.tcl`'s dict of
-  every cell's master and place, so every cell counts as new, none is
-  locked around detailed placement, and every net is routed again.
+- In release 1.0 the top's second and fourth rounds list about 20,000
+  cells as changed and route about 14,500 nets again (both route with 0
+  violations): their clock script set a variable that overwrote
+  `flow/scripts/eco.tcl`'s dict of every cell's master and place (run 036).
+  Fixed on `main` after the release (run 037).
 - The hand-off views of the partitions and the top carry the setup tables;
   chip integration must keep each input's edge within 200 ps
   (doc/integration.rst).
@@ -417,7 +439,8 @@ database), `make views`, `make tree-sf_slice`, `make eco-sf_slice`,
 `make signoff` builds every level from a clean checkout to GDS, ECOs
 included, runs `signoff run` on each level of both revisions (with
 `--record`), the `[frozen]` compare of revision B's bank and the project's
-own checks on revision A, writes the hand-off views, and ends with `make
+own checks on revision A (and, on `main` after `v1.0`, on revision B:
+`own-checks-b` and `targets-b`, `tests/own/own_b.mk`), writes the hand-off views, and ends with `make
 signoff-verdicts`, which lists each sign-off step and fails unless every one
 passed. It runs outside CI as a graph, four steps at a time
 (`RELEASE_JOBS`): both partitions, then the top beside revision B's bank,
