@@ -54,7 +54,13 @@ again give **SIGNOFF PASS** at the top (30 checks; setup +7.8 ps, hold
 +6.81 ps, +2.14 ps; clock report 43.00 ps at FF), and B's own checks pass
 (flat +6.81 ps, +6.46 ps; clock report 44.00 ps at FF) but for B's
 utilization. Since that miss stands, `make signoff` on `main` ends with its
-`targets-b` step failed.
+`targets-b` step failed. A `make signoff` of `main` (record run 038, the
+label of its hand-off views) was started from a clean clone at the end of
+run 037; it spans sessions.
+
+CI dry runs (`.ci/run` with an empty HOME, clean clones): at `094a445`
+(tagged `v1.0`) 15 of 15 passed in 21m42s, and at `0ef3ed1` 15 of 15 in
+20m08s (run 037).
 
 ## Sign-off verdicts
 
