@@ -648,15 +648,20 @@ yet.
 Size
 ~~~~
 
-The revision B bank synthesizes to 22,732 cells and 2,863 um2 of cell area,
-against 19,953 cells and 2,439 um2 in revision A with the same settings. The
-buffer's 376 entry flops and 19 comparators of 42 bits (eight for the
-parking match, ten for the pending-fill check and one against S2) make most
-of the difference. This is 14% more cells than revision A, where the plan
-expected 8% (21,600). If placement adds to the cell area as it did in
-revision A (15%), the placed cells take about 3,280 um2, which is 58% of the
-5,694 um2 left beside the macros, above the 54% target. The revision B bank
-is implemented again inside revision A's bank outline (see `Floorplan`_).
+The revision B bank of release 1.0 synthesized to 22,732 cells and placed at
+22,359 cells and 3,230.7 um2, which is 56.7% of the 5,694 um2 left beside the
+macros, above the 54% target. Its parking buffer's entry registers, like
+those of the request queue, the hint queue and the held slot, sat behind a
+clock gate and also kept their write enable. The gate opens in reset as well,
+so synthesis kept a multiplexer on each of those bits (about 0.21 um2 a bit).
+After release 1.0 revision B's patch loads these registers on every edge of
+their gated clock instead (the only difference is that they also load in
+reset, while no slot is valid). Placed, the bank then takes 19,968 cells and
+2,990.3 um2 (52.5%), with setup met by 17.2 ps at placement (run 037). The
+buffer's 412 flops and its 19 comparators of 42 bits (eight for the parking
+match, ten for the pending-fill check and one against S2) make most of the
+remaining difference from revision A. The revision B bank is implemented
+again inside revision A's bank outline (see `Floorplan`_).
 
 Ordering rules
 --------------

@@ -21,7 +21,19 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
      .hint_issued  (hint_issued)
    );
  
-@@ -394,6 +400,37 @@
+@@ -385,15 +391,45 @@
+     .gated_clk   (held_clk)
+   );
+ 
++  // Load on every edge of the gated clock. The slot is empty when the gate opens in reset.
+   always_ff @(posedge held_clk) begin
+-    if (s1_hold) begin
+-      held_op_q    <= s1_op_q;
+-      held_entry_q <= table_match;
+-    end
++    held_op_q    <= s1_op_q;
++    held_entry_q <= table_match;
+   end
  
    assign held_ready = held_valid_q && !(|(held_entry_q & table_active));
  
@@ -59,7 +71,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
    // Issue one operation in each cycle before a read edge
  
    logic     issue_slot;
-@@ -453,7 +490,8 @@
+@@ -453,7 +489,8 @@
  
    always_comb begin
      if (issue_hint) begin
@@ -69,7 +81,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
      end else begin
        issue_op       = request_candidate;
        issue_op.entry = request_needs_entry ? table_free_entry : '0;
-@@ -525,6 +563,31 @@
+@@ -525,6 +562,31 @@
    // Compare with the operation ahead, which is in S2 and writes one edge after this read
    assign s0_same_set = s2_valid_q && (s0_op_q.set == s2_op_q.set);
  
@@ -101,7 +113,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
    // Access the macros
  
    logic                    write_valid_q;
-@@ -617,7 +680,8 @@
+@@ -617,7 +679,8 @@
    );
  
    always_ff @(posedge s1_clk) begin
@@ -111,7 +123,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
    end
  
    logic [ROW_BITS-1:0]             row_tag;
-@@ -668,6 +732,13 @@
+@@ -668,6 +731,13 @@
    logic [NUM_WAYS-1:0]             s2_requester_q;
    logic [NUM_WAYS-1:0]             s2_others_none_q;
    logic                            s2_tag_parity_q;
@@ -125,7 +137,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
  
    always_ff @(posedge clk) begin
      if (reset_q) begin
-@@ -698,6 +769,10 @@
+@@ -698,6 +768,10 @@
      s2_requester_q   <= row_requester;
      s2_others_none_q <= row_others_none;
      s2_tag_parity_q <= ^s1_op_q.tag;
@@ -136,7 +148,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
    end
  
    // Update one way in S2
-@@ -793,6 +868,16 @@
+@@ -793,6 +867,16 @@
    logic [LTAG_BITS-1:0]   snp_tag;
    logic [NUM_CORES-1:0]   snp_mask;
    logic                   hint_missed;
@@ -153,7 +165,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
  
    // Decide the update, the snoop and the response
    always_comb begin
-@@ -888,12 +973,47 @@
+@@ -888,12 +972,47 @@
            end
          end
        end else begin
@@ -203,7 +215,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
  
    // Return the credits this operation reserved and did not use. The release is registered to keep
    // victim choice off the credit counters.
-@@ -1047,23 +1167,45 @@
+@@ -1047,23 +1166,45 @@
    logic [3:0]             drop_sum;
    logic [BANK_EVENTS-1:0] event_q;
  
@@ -254,7 +266,7 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
        event_q[EVENT_REQUEST_HELD]   <= s1_hold;
      end
    end
-@@ -1097,6 +1239,7 @@
+@@ -1097,6 +1238,7 @@
        single_issue: assert (!(issue_hint && issue_request));
        issue_on_slot: assert (!(issue_hint || issue_request) || issue_slot);
        held_slot_free: assert (!(s1_hold && held_valid_q));
@@ -262,6 +274,23 @@ diff -ruN a/rtl/sf_bank.sv b/rtl/sf_bank.sv
        credits_bounded: assert (rsp_credits_q <= CREDIT_BITS'(RESULT_FIFO_DEPTH) &&
                                 snp_credits_q <= CREDIT_BITS'(RESULT_FIFO_DEPTH));
      end
+diff -ruN a/rtl/sf_bank_hint_queue.sv b/rtl/sf_bank_hint_queue.sv
+--- a/rtl/sf_bank_hint_queue.sv
++++ b/rtl/sf_bank_hint_queue.sv
+@@ -63,10 +63,10 @@
+       .gated_clk   (entry_clk)
+     );
+ 
++    // Load on every edge of the gated clock, without an enable mux. The gate also opens in reset,
++    // while no slot is valid.
+     always_ff @(posedge entry_clk) begin
+-      if (entry_write) begin
+-        data_q <= push_data;
+-      end
++      data_q <= push_data;
+     end
+ 
+     assign entry_data[e] = data_q;
 diff -ruN a/rtl/sf_bank_park_buffer.sv b/rtl/sf_bank_park_buffer.sv
 --- a/rtl/sf_bank_park_buffer.sv
 +++ b/rtl/sf_bank_park_buffer.sv
@@ -387,13 +416,13 @@ diff -ruN a/rtl/sf_bank_park_buffer.sv b/rtl/sf_bank_park_buffer.sv
 +      .gated_clk   (entry_clk)
 +    );
 +
++    // Load on every edge of the gated clock, without an enable mux. The gate also opens in reset,
++    // while no slot is valid.
 +    always_ff @(posedge entry_clk) begin
-+      if (entry_write) begin
-+        core_q  <= park_core;
-+        line_q  <= park_line;
-+        clean_q <= park_clean;
-+        lru_q   <= park_lru;
-+      end
++      core_q  <= park_core;
++      line_q  <= park_line;
++      clean_q <= park_clean;
++      lru_q   <= park_lru;
 +    end
 +
 +    // Compare with the request's core and line
@@ -472,7 +501,17 @@ diff -ruN a/rtl/sf_bank_request_queue.sv b/rtl/sf_bank_request_queue.sv
    // Store each entry behind its own clock gate
    for (genvar e = 0; e < BANK_QUEUE_DEPTH; e++) begin : g_entry
      logic                     entry_clk;
-@@ -70,6 +86,8 @@
+@@ -63,13 +79,15 @@
+       .gated_clk   (entry_clk)
+     );
+ 
++    // Load on every edge of the gated clock, without an enable mux. The gate also opens in reset,
++    // while no slot is valid.
+     always_ff @(posedge entry_clk) begin
+-      if (entry_write) begin
+-        data_q <= push_data;
+-      end
++      data_q <= push_data;
      end
  
      assign entry_data[e] = data_q;

@@ -222,3 +222,60 @@ bank is placed at 56.7%, ``targets-b`` fails, and with it the verdicts step, unt
 **Each top's sign-off follows its partitions' sign-offs** (``release-signoff-top`` and
 ``release-signoff-top-b`` wait for them, and the steps follow their stamps), the cause of B's top's
 first failure above.
+
+Revision B's area
+-----------------
+
+Release 1.0's B bank places at 56.7% against the specification's 54% (pending row ``b_utilization``).
+The stage databases of the release, summed by cell type without fill, taps and end caps, give:
+
+====================================================  ===========  ===========  ==========
+um2                                                   A            B            B - A
+====================================================  ===========  ===========  ==========
+Synthesized standard cells                            2,560.5      2,984.5      +424.0
+Scan flops swapped in at floorplan (+0.0729 a flop)   +225.7       +258.6
+Placement                                             +6.8         -12.4
+Placed                                                2,793.0      3,230.7      +437.7
+====================================================  ===========  ===========  ==========
+
+The synthesized areas quoted until now (2,439 and 2,863 um2) are each 120.8 um2 low: they take
+Yosys's total less the macros' LEF footprint, where Yosys had counted the macros' Liberty area. So
+placement adds nothing to B: ``repair_design`` inserted 3 buffers, ``repair_timing`` found no
+violation, and no flow setting inflates B. A synthesis that keeps the hierarchy (the flow's settings)
+puts B's extra area in the parking buffer (296.0 um2, of which 120.1 um2 in its 412 flops and 78.1 um2,
+measured by synthesizing without them, in the enable multiplexers of its 376 entry flops), in the bank
+body (+130.5 um2, of which 86.2 um2 is the pending-fill check's ten 42-bit compares) and in the request
+queue's slot outputs (+11.0 um2).
+
+Cause: each entry register behind its own clock gate also carries ``if (entry_write)``. The gate's
+enable is ``entry_write | reset``, so synthesis must keep the data enable as a multiplexer, about
+0.21 um2 a bit. Revision B's patch now loads these registers on every edge of their gated clock in the
+parking buffer, the request queue, the hint queue and the held slot (``eco/rev_b_rtl.patch``). The
+only difference in behaviour is that they also load while reset is asserted, when every slot is
+invalid, since the same reset clears ``valid_q``, ``count_q`` and ``held_valid_q``, and each slot is
+written before it is read. Gates, reset and scan are unchanged. Revision A's RTL is frozen and keeps
+its enables. Changing the parking buffer alone placed at 55.2% with setup -4.1 ps at ``held_entry_q``,
+whose D goes through the held slot's multiplexer, so all four were changed.
+
+B's bank through placement (``make rev-b place-sf_bank_b timing-sf_bank_b loop-timing-sf_bank_b``, in
+a scratch clone; the unchanged patch reproduced the release's placement exactly):
+
+==============================================  ====================  ====================
+Figure                                          Release 1.0           Changed patch
+==============================================  ====================  ====================
+Placed utilization (``check_targets.py``        56.7%, FAIL           **52.5%, PASS**
+``--revision b``, 52% to 56%)
+Cells, cell area                                22,359, 3,230.7 um2   19,968, 2,990.3 um2
+Setup WNS / TNS at SS, placement                +2.0 ps / 0           +17.2 ps / 0
+Hold before the clock tree                      -10.5 ps              -10.1 ps
+SLVT share                                      17.1%                 19.4%
+Tightest loop segment (S1 bypass)               2.0 ps                47.0 ps
+==============================================  ====================  ====================
+
+On the changed RTL and its netlists: B's testbench 14 of 14 runs (``parking``, ``parking_traffic`` and
+the workload at 1,000 requests and 501 hints per 1,000 cycles among them), mutants 26 of 30 and 20 of
+20 (``--only mutants``), ``equiv`` 6 of 6 on the synthesized and placed netlists (a copy of the
+configuration pointed at ``3_place.odb``), gated resets (686 flops), census, ``fourstate-b`` and the
+floorplan check (chains of 1,774 and 1,773 flops) pass. Not run: the clock tree, routing, B's ECO
+rounds, gate-level simulation, coverage, scan shift, flat timing and the clock report, and B's top.
+Those come with B's chain in ``make signoff`` (run 038). The ``b_utilization`` row stays until then.

@@ -53,10 +53,16 @@ again give **SIGNOFF PASS** at the top (30 checks; setup +7.8 ps, hold
 +9.1 ps) and at B's top (31; +16.0 ps, +8.6 ps), A's own checks pass (flat
 +6.81 ps, +2.14 ps; clock report 43.00 ps at FF), and B's own checks pass
 (flat +6.81 ps, +6.46 ps; clock report 44.00 ps at FF) but for B's
-utilization. Since that miss stands, `make signoff` on `main` ends with its
-`targets-b` step failed. A `make signoff` of `main` (record run 038, the
-label of its hand-off views) was started from a clean clone at the end of
-run 037; it spans sessions.
+utilization. 
+Revision B's area (run 037): B's clock-gated entry registers (parking
+buffer, request queue, hint queue, held slot) kept a write-enable
+multiplexer beside their gate, since the gate also opens in reset. The
+patch on `main` drops it, and B's bank then places at 52.5% (19,968 cells,
+setup +17.2 ps at placement) against 56.7% in release 1.0; B's testbench,
+mutants, equivalence and four-state reset pass on it. B's bank and top have
+not been routed or signed off with it, so the `b_utilization` row stays. A
+`make signoff` of `main` (record run 038, the label of its hand-off views)
+was started from a clean clone at the end of run 037; it spans sessions.
 
 CI dry runs (`.ci/run` with an empty HOME, clean clones): at `094a445`
 (tagged `v1.0`) 15 of 15 passed in 21m42s, and at `0ef3ed1` 15 of 15 in
@@ -142,8 +148,8 @@ reuses):
 | B's top, routed on B's bank views | setup and hold met | setup +20.7 ps, hold +7.7 ps (FF), **SIGNOFF PASS** | release (`eco`) |
 | Port registers from their mean, B | within 45.45 ps | bank 44.4 ps (FF), top 19.0 ps (SS) | release |
 | Static IR drop, B | 1.5% per level | bank 1.43% (VSS), top 1.31% (VDD) (macros at their Liberty's 3.106 mW, so upper bounds) | release |
-| B's bank cells | (estimate: revision A's plus the parking buffers) | 22,727 synthesized | run 033 |
-| Utilization, B's bank placed | 54% | **not met**: 56.7% of the room beside the macros (pending row `b_utilization`); `make targets` with B's window (52% to 56%) fails | run 026; release's B databases (run 037) |
+| B's bank cells | (estimate: revision A's plus the parking buffers) | 22,727 synthesized (release 1.0); 19,968 placed with the patch on `main` after `v1.0` | run 033; run 037 |
+| Utilization, B's bank placed | 54% | **not met** in release 1.0: 56.7% of the room beside the macros (pending row `b_utilization`); `make targets` with B's window (52% to 56%) fails. `main` after `v1.0`: 52.5% at placement, not yet routed | run 026; release's B databases and the changed patch's placement (run 037) |
 | B's outline, pins, macros, grid | identical to revision A's | `[frozen]` passes at both B levels; `make frozen-sf_bank_b` finds no difference, and `make frozen-bad` finds both planted faults | release (`frozen-sf_bank_b`) |
 | ID register | 0x5F51_000B | 0x5F51_000B (`+test=csr`, both netlists; the four-state reset reads it too) | release sign-off (`gatesim`, `rtl`); run 037 |
 | Flat timing across the hierarchy, B | setup and hold met | setup +6.81 ps at SS, hold +4.49 ps at FF, both modes | release's B databases (run 037) |
@@ -370,10 +376,10 @@ Closed:
   pin.
 
 Open:
-- Revision B's bank is placed at 56.7% of the room beside the macros against
-  the specification's 54% (pending row `b_utilization`): the patch adds 17%
-  of synthesized cell area where the plan expected 8%, inside revision A's
-  frozen outline. This target is not met; only a smaller patch can meet it.
+- Revision B's bank of release 1.0 is placed at 56.7% of the room beside
+  the macros against the specification's 54% (pending row `b_utilization`).
+  This target is not met in release 1.0. The patch on `main` places B's bank
+  at 52.5% (run 037), not yet routed or signed off.
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
