@@ -65,8 +65,9 @@ not been routed or signed off with it, so the `b_utilization` row stays. A
 was started from a clean clone at the end of run 037; it spans sessions.
 
 CI dry runs (`.ci/run` with an empty HOME, clean clones): at `094a445`
-(tagged `v1.0`) 15 of 15 passed in 21m42s, and at `0ef3ed1` 15 of 15 in
-20m08s (run 037).
+(tagged `v1.0`) 15 of 15 passed in 21m42s, at `0ef3ed1` 15 of 15 in
+20m08s, at `d123c70` 15 of 15 in 24m07s, and at `f973a88` (B's changed
+patch) 15 of 15 in 26m56s under load (run 037).
 
 ## Sign-off verdicts
 
