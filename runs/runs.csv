@@ -62,3 +62,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 037,sf_slice_b,eco,20.7,0.0,7.7,0,0,2002.1,release 1.0: netlist identical to the preview's; first sign-off FAIL on levels alone (ran beside B's bank sign-off); again: SIGNOFF PASS (30 checks incl. DRC and LVS) recorded
 037,sf_slice,eco9,7.8,0.0,9.1,0,0,2000.1,after v1.0 (preview): ECO cell list renamed; rounds eco2 and eco4 change 159 and 12 cells instead of about 20400; SIGNOFF PASS (30 checks) not recorded
 037,sf_slice_b,eco,16.0,0.0,8.6,0,0,2004.1,after v1.0 (preview): B's top on the renamed-list top; SIGNOFF PASS (31 checks incl. DRC and LVS) not recorded
+037,sf_bank_b,place,17.2,0.0,-10.1,,,2990.3,B's patch without the write-enable multiplexers of clock-gated entry registers: 19968 cells placed at 52.5% (was 56.7%); not yet routed
