@@ -279,3 +279,24 @@ configuration pointed at ``3_place.odb``), gated resets (686 flops), census, ``f
 floorplan check (chains of 1,774 and 1,773 flops) pass. Not run: the clock tree, routing, B's ECO
 rounds, gate-level simulation, coverage, scan shift, flat timing and the clock report, and B's top.
 Those come with B's chain in ``make signoff`` (run 038). The ``b_utilization`` row stays until then.
+
+The same scratch clone then took the changed bank on through the clock tree and routing (``make
+cts-sf_bank_b route-sf_bank_b finish-sf_bank_b timing-route-sf_bank_b``, B's base without its ECO
+rounds). Detailed routing ended with 0 violations. Flow timing on its extracted parasitics, against
+release 1.0's B base at the same steps:
+
+==========================================  ====================  ====================
+Figure (flow, mode func)                    Release 1.0 B base    Changed patch
+==========================================  ====================  ====================
+Tree, before its repair: setup / hold       -127.4 / -79.0 ps     +2.8 / -77.3 ps
+Tree, after its repair: setup (TNS) / hold  -16.7 (-72.7) /       -37.9 (-551.9) /
+                                            +13.9 ps              +12.8 ps
+Global route, clock slack                   -82.0 ps              -56.4 ps
+Routed: setup SS (endpoints) / hold FF      not read              -40.2 ps (28) /
+                                                                  -16.3 ps (6)
+==========================================  ====================  ====================
+
+B's seven ECO rounds (``flow/rounds/sf_bank_b.mk``) were written for release 1.0's B bank; the
+seventh swaps two named clock buffers, which need not exist in the new tree. Whether they close the
+changed bank is for run 038 to show; a round that fails stops B's chain there, and a change to that
+scoped file reruns only B's steps.
