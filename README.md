@@ -395,8 +395,12 @@ Open:
   failed on it and passed when run again (run 037). Fixed on `main` after
   the release.
 - The changes on `main` after `v1.0` (run 037) are previewed at the tops
-  only; a release of them needs `make signoff` from a clean checkout
-  (about 10 hours, two sessions).
+  and, for B's changed patch, through B's routed base only (setup -40.2 ps
+  on 28 endpoints, hold -16.3 ps at FF, before its rounds). B's seven ECO
+  rounds were written for release 1.0's B bank, and the seventh names two
+  clock buffers that the new tree need not have (the round then stops with
+  an error). Run 038 (`make signoff` of `f973a88`, started at 21:21 UTC on
+  2026-12-25 from a clean clone) is to show what closes; it spans sessions.
 
 Noticed and left alone:
 - The flat clock report at FF has little margin in release 1.0: 1.9 ps on
