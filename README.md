@@ -59,8 +59,8 @@ buffer, request queue, hint queue, held slot) kept a write-enable
 multiplexer beside their gate, since the gate also opens in reset. The
 patch on `main` drops it, and B's bank then places at 52.5% (19,968 cells,
 setup +17.2 ps at placement) against 56.7% in release 1.0; B's testbench,
-mutants, equivalence and four-state reset pass on it. B's bank and top have
-not been routed or signed off with it, so the `b_utilization` row stays. A
+mutants, equivalence and four-state reset pass on it. B's bank was routed
+with it only without its ECO rounds, and neither B level is signed off with it, so the `b_utilization` row stays. A
 `make signoff` of `main` (record run 038, the label of its hand-off views)
 was started from a clean clone at the end of run 037; it spans sessions.
 
