@@ -53,7 +53,8 @@ again give **SIGNOFF PASS** at the top (30 checks; setup +7.8 ps, hold
 +9.1 ps) and at B's top (31; +16.0 ps, +8.6 ps), A's own checks pass (flat
 +6.81 ps, +2.14 ps; clock report 43.00 ps at FF), and B's own checks pass
 (flat +6.81 ps, +6.46 ps; clock report 44.00 ps at FF) but for B's
-utilization. 
+utilization.
+
 Revision B's area (run 037): B's clock-gated entry registers (parking
 buffer, request queue, hint queue, held slot) kept a write-enable
 multiplexer beside their gate, since the gate also opens in reset. The
