@@ -300,3 +300,10 @@ B's seven ECO rounds (``flow/rounds/sf_bank_b.mk``) were written for release 1.0
 seventh swaps two named clock buffers, which need not exist in the new tree. Whether they close the
 changed bank is for run 038 to show; a round that fails stops B's chain there, and a change to that
 scoped file reruns only B's steps.
+
+The first three rounds, as written, then ran on that base in the scratch clone. The first round's
+repair read setup +12.7 ps and hold +5.0 ps on its estimates (198 cells changed, 4,175 nets routed
+again, 0 markers); the routed bank after the second, flavour-only round read setup -43.7 ps on 80
+endpoints and hold -30.8 ps on 85 at FF (``make timing-eco-sf_bank_b``). The third round's repair read
++10.4 ps and +5.2 ps and was routing when this was written. The changed bank will most likely need
+rounds of its own.
