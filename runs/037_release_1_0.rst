@@ -305,5 +305,7 @@ The first three rounds, as written, then ran on that base in the scratch clone. 
 repair read setup +12.7 ps and hold +5.0 ps on its estimates (198 cells changed, 4,175 nets routed
 again, 0 markers); the routed bank after the second, flavour-only round read setup -43.7 ps on 80
 endpoints and hold -30.8 ps on 85 at FF (``make timing-eco-sf_bank_b``). The third round's repair read
-+10.4 ps and +5.2 ps and was routing when this was written. The changed bank will most likely need
-rounds of its own.
++10.4 ps and +5.2 ps, and its routed bank reads setup +3.1 ps and hold +5.1 ps at FF in the flow
+(``make timing-eco-sf_bank_b``, 124 cells changed). Rounds four to seven were not run on it, and no
+sign-off ran on the changed bank. In run 038 the front end (27 checks) and the bank (``eco5``, netlist
+identical to release 1.0's, 28 checks) gave SIGNOFF PASS again on ``f973a88``.
