@@ -75,7 +75,7 @@ After ``rst_n`` rises, send nothing on the request or hint links until the
 slice has returned credits. It returns them only after its banks have cleared
 their sets (interface, section Reset behaviour). Return your initial snoop and
 response credits no earlier than the cycle of the slice's first request
-credit, because the slice counts those pulses from that cycle. Return at
+credit. Return at
 most 31 credits on each of the snoop and response links, because the slice's
 counters hold no more. Send a flit only with a credit in hand.
 

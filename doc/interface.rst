@@ -132,8 +132,9 @@ Mesh links
 
 A flit moves in a cycle in which its link's valid is high. Each link carries
 its flits in order. A credit is a one-cycle pulse that returns one buffer
-entry, and pulses in consecutive cycles each count. While the slice's valid
-on an output link is low, it drives the flit as zeros.
+entry, and pulses in consecutive cycles each count. Outside the minimum
+length of ``rst_n``, while the slice's valid on an output link is low, it
+drives the flit as zeros.
 
 The slice returns one request credit for each entry of its request ingress
 buffer (``REQ_INGRESS_DEPTH``) and one hint credit for each entry of its hint
@@ -334,7 +335,7 @@ Requests
      -
      -
 
-A hit of any request, an ``Evict`` included, sets that way's recency to 0. Victim choice is given in
+A hit of a ``RdShared``, ``RdUnique`` or ``Evict`` sets that way's recency to 0. Victim choice is given in
 the specification (section Victim choice). A held request is described in the
 specification (section Back-invalidation table).
 
@@ -408,10 +409,11 @@ the order the slice sent them, are in the integration notes.
      - They take effect in arrival order, and the second sees each change
        that the first made to a shared set.
    * - Snoops and responses of one bank, on both output links
-     - They leave in the order the bank produced them, which is the order in
-       which their requests took effect. A ``SnpShared`` or
-       ``SnpInvalidate`` and the response of the same request are produced
-       together and leave in either order. A ``BackInvalidate`` is produced
+     - They leave in the order the bank produced them, each in a later cycle
+       than the one before it. That is the order in which their requests took
+       effect. A ``SnpShared`` or ``SnpInvalidate`` and the response of the
+       same request are produced together and leave in either order, in the
+       same cycle or not. A ``BackInvalidate`` is produced
        one cycle after the response of the request whose fill evicted its
        line, and leaves after that response.
    * - Requests to different banks
@@ -473,7 +475,9 @@ An access is a four-phase handshake on ``clk_csr``:
 
 While the core domain is out of reset and the banks have finished their
 sweep, ``csr_ack`` rises within 8 ``clk_csr`` cycles of ``csr_req`` rising and
-falls within 8 cycles of ``csr_req`` falling. The pin timing is given in the
+falls within 8 cycles of ``csr_req`` falling. An access requested while
+``rst_n`` is low or the banks sweep is acknowledged within 8 ``clk_csr``
+cycles of the slice's first request credit. The pin timing is given in the
 integration notes.
 
 Register map
@@ -582,13 +586,15 @@ you see the following.
    * - ``rst_n``
      - ``mesh_req_credit``, ``mesh_hint_credit``, ``mesh_snp_valid`` and
        ``mesh_rsp_valid`` are low by the end of the minimum length. Flits and
-       credit pulses on the mesh inputs are ignored. ``csr_ack`` falls once
-       the core side's dropped acknowledge has passed its synchronizer.
+       credit pulses on the mesh inputs are ignored. The register port
+       keeps its state, and ``csr_ack`` falls only when ``csr_req`` falls.
      - The first request and hint credits leave between 256 and 300 ``clk``
        cycles after ``rst_n`` rises, one pulse a cycle until all are
-       returned. The slice counts snoop and response credit pulses from the
-       cycle of its first request credit. A pending register access is
-       acknowledged after the banks finish their sweep.
+       returned. Return no snoop or response credit before the slice's
+       first request credit. An access whose acknowledge is already
+       crossing when ``rst_n`` falls is acknowledged during the reset, and
+       any other pending register access after the banks finish their
+       sweep.
    * - ``rst_csr_n``
      - ``csr_ack`` is low by the end of the minimum length. ``csr_req`` is
        ignored.

@@ -164,7 +164,7 @@ Clocks and modes
      - every level
    * - register port
      - ``clk_csr``
-     - 200 MHz, asynchronous to ``clk``
+     - up to 200 MHz, asynchronous to ``clk``
      - 5,000 ps
      - top only
    * - scan shift
@@ -223,9 +223,8 @@ Both clocks must run during either reset.
        the register-port handshake
    * - ``rst_csr_n``
      - 4 cycles of ``clk_csr``
-     - the register-port input registers, the acknowledge synchronizer and
-       output registers, and the core side of the handshake through the
-       falling request
+     - the register-port input and output registers, and the core side of
+       the handshake through the falling request
 
 The reset reaches the deepest core-domain flop in four ``clk`` edges. The
 synchronizer output asserts at once, the reset register at the partition edge
@@ -233,13 +232,13 @@ takes it at the first edge, the forced clock-gate enable passes the gate latch
 for the second, the gated flop resets at the third, and a lane retiming stage
 on the way adds at most one more. The minimum is twice that count.
 
-In the register-port domain the input, synchronizer and output flops reset at
-the first ``clk_csr`` edge. The registered request then falls, the core side
-sees it through its synchronizer within three ``clk`` cycles and drops its
-acknowledge, which takes less than one ``clk_csr`` cycle. The acknowledge
-synchronizer stays in reset for two ``clk_csr`` edges after release and so
-samples the dropped acknowledge. Two edges suffice and the minimum is twice
-that.
+In the register-port domain the input and output flops reset at the first
+``clk_csr`` edge. The registered request then falls, and the core side drops
+its acknowledge within about three ``clk`` cycles. The acknowledge
+synchronizer has no reset, so that the port waits until the core side has
+closed a cut access, and it samples the dropped acknowledge within two more
+``clk_csr`` edges. The two-stage release of the reset keeps a new access from
+starting before then. Two edges suffice and the minimum is twice that.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,12 +257,13 @@ in any cycle of a register access.
        release), queues, buffers, the back-invalidation tables, the parking
        buffers, the configuration registers and the counters. The mesh links
        restart their credits. The pass-through keeps running.
-     - Keeps its state, except that ``csr_ack`` falls once the core side's
-       dropped acknowledge has crossed. An access in progress is not
-       acknowledged until the banks have finished their sweep. It is then
-       performed, a second time if it had been performed but not yet
-       acknowledged before the reset, so a write may take effect twice and a
-       read returns either the value from before the reset or the reset value.
+     - Keeps its state, and ``csr_ack`` falls only when ``csr_req`` falls.
+       An access whose acknowledge is already crossing when ``rst_n`` falls
+       is acknowledged during the reset. Any other access in progress is
+       acknowledged after the banks have finished their sweep and is
+       performed then, a second time if it had been performed before the
+       reset, so a write may take effect twice and a read returns either the
+       value from before the reset or the reset value.
    * - ``rst_csr_n``
      - Keeps running with its registers and filter contents unchanged. The
        access that was under way is abandoned, and a write lands either
