@@ -101,18 +101,26 @@ module sf_fe_ingress
   // Count the credits the partner holds, so that a flit sent without one is dropped
   logic [REQ_RETURN_BITS-1:0]  req_partner_credits;
   logic [HINT_RETURN_BITS-1:0] hint_partner_credits;
+  logic                        req_credit_held;
+  logic                        hint_credit_held;
 
   assign req_in_valid  = req_in_arrived & (req_partner_credits != '0);
   assign hint_in_valid = hint_in_arrived & (hint_partner_credits != '0);
 
+  // Count a returned credit one cycle after its pulse. The partner holds it from the cycle after the
+  // pulse, and the flit registered with the pulse was sent before it.
   always_ff @(posedge clk) begin
     if (reset) begin
+      req_credit_held      <= 1'b0;
+      hint_credit_held     <= 1'b0;
       req_partner_credits  <= '0;
       hint_partner_credits <= '0;
     end else begin
-      req_partner_credits  <= req_partner_credits + REQ_RETURN_BITS'(mesh_req_credit)
+      req_credit_held      <= mesh_req_credit;
+      hint_credit_held     <= mesh_hint_credit;
+      req_partner_credits  <= req_partner_credits + REQ_RETURN_BITS'(req_credit_held)
                               - REQ_RETURN_BITS'(req_in_valid);
-      hint_partner_credits <= hint_partner_credits + HINT_RETURN_BITS'(mesh_hint_credit)
+      hint_partner_credits <= hint_partner_credits + HINT_RETURN_BITS'(hint_credit_held)
                               - HINT_RETURN_BITS'(hint_in_valid);
     end
   end
