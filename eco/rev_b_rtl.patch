@@ -526,7 +526,7 @@ diff -ruN a/rtl/sf_pkg.sv b/rtl/sf_pkg.sv
 @@ -17,6 +17,7 @@
    localparam int BANK_QUEUE_DEPTH   = 8;
    localparam int HINT_QUEUE_DEPTH   = 4;
-   localparam int BACKINV_DEPTH      = 8;
+   localparam int BACKINV_DEPTH      = 12;
 +  localparam int PARK_DEPTH         = 8;
    localparam int REQ_INGRESS_DEPTH  = 12;
    localparam int HINT_INGRESS_DEPTH = 6;

@@ -16,7 +16,7 @@ package sf_pkg;
   // Queue and buffer depths
   localparam int BANK_QUEUE_DEPTH   = 8;
   localparam int HINT_QUEUE_DEPTH   = 4;
-  localparam int BACKINV_DEPTH      = 8;
+  localparam int BACKINV_DEPTH      = 12;
   localparam int REQ_INGRESS_DEPTH  = 12;
   localparam int HINT_INGRESS_DEPTH = 6;
   localparam int RESULT_FIFO_DEPTH  = 6;
