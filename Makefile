@@ -47,6 +47,9 @@ depths:
 # is not signed off stops nothing; the last step lists every verdict and fails if any did not pass.
 PARTITIONS := sf_bank sf_frontend
 STAGE = python3 $(SF_ROOT)/scripts/stage.py
+# The testbench, revision B's patch of it and the design descriptions, which only the sign-off and
+# own-check steps read
+BENCH_INPUTS = --input tb --input eco/rev_b_tb.patch --input designs
 # The step that made a level's VARIANT: its flow to GDS (base-LEVEL, or the top's route-sf_slice), or
 # one of its ECO rounds (LEVEL-VARIANT). Revision B's top is one step (sf_slice_b). A step names the
 # steps it starts from with --after, so that its key follows theirs (scripts/stage.py).
@@ -110,28 +113,28 @@ final-partitions:
 # A step that names several goals runs them one after another (-j 1): under make signoff's -j 4 the
 # route and finish of the top ran side by side, and the finish found no routed database (run 035).
 final-top:
-	$(STAGE) views $(call after_final,sf_bank sf_frontend) -- $(MAKE) --no-print-directory views VIEW_SOURCE=final
-	$(STAGE) tree-sf_slice --after views -- $(MAKE) --no-print-directory tree-sf_slice
+	$(STAGE) views $(call after_final,sf_bank sf_frontend) --input flow/sf_slice -- $(MAKE) --no-print-directory views VIEW_SOURCE=final
+	$(STAGE) tree-sf_slice --after views --input flow/sf_slice -- $(MAKE) --no-print-directory tree-sf_slice
 	$(STAGE) route-sf_slice --after tree-sf_slice -- $(MAKE) -j 1 --no-print-directory route-sf_slice finish-sf_slice
 	$(MAKE) eco-sf_slice
 	$(MAKE) power-sources-sf_slice
 # Sign-off of each level; a level that is not signed off leaves no stamp
 signoff-top:
-	$(STAGE) signoff-sf_slice $(call after_final,sf_slice) --after signoff-sf_bank --after signoff-sf_frontend --input signoff/sf_slice.toml -- signoff run signoff/sf_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice
+	$(STAGE) signoff-sf_slice $(call after_final,sf_slice) --after signoff-sf_bank --after signoff-sf_frontend --input signoff/sf_slice.toml $(BENCH_INPUTS) -- signoff run signoff/sf_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice
 signoff-top-b:
-	$(STAGE) signoff-sf_slice_b $(call after_final,sf_slice_b) --after signoff-sf_bank_b --after signoff-sf_frontend --input signoff/sf_slice_b.toml -- signoff run signoff/sf_slice_b.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice_b
+	$(STAGE) signoff-sf_slice_b $(call after_final,sf_slice_b) --after signoff-sf_bank_b --after signoff-sf_frontend --input signoff/sf_slice_b.toml $(BENCH_INPUTS) -- signoff run signoff/sf_slice_b.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/route_sf_slice_b
 signoff-levels:
 	-$(MAKE) --no-print-directory signoff-route-sf_bank signoff-route-sf_frontend
 	-$(MAKE) --no-print-directory signoff-top
 	-$(MAKE) --no-print-directory signoff-top-b
 own-checks:
-	$(STAGE) own-checks $(call after_final,sf_bank sf_frontend sf_slice) --after signoff-sf_slice -- $(MAKE) --no-print-directory own-checks-run
+	$(STAGE) own-checks $(call after_final,sf_bank sf_frontend sf_slice) --after signoff-sf_slice $(BENCH_INPUTS) -- $(MAKE) --no-print-directory own-checks-run
 # Revision B's own checks (tests/own/own_b.mk): the flat checks, scan shift, census, gated resets and
 # four-state reset in one step, and the targets in another, so that each verdict is listed
 own-checks-b:
-	$(STAGE) own-checks-b $(call after_final,sf_bank_b sf_frontend sf_slice_b) --after signoff-sf_slice_b -- $(MAKE) --no-print-directory own-checks-b-run
+	$(STAGE) own-checks-b $(call after_final,sf_bank_b sf_frontend sf_slice_b) --after signoff-sf_slice_b $(BENCH_INPUTS) -- $(MAKE) --no-print-directory own-checks-b-run
 targets-b:
-	$(STAGE) targets-b $(call after_final,sf_bank_b sf_frontend sf_slice_b) --after signoff-sf_frontend --after signoff-sf_bank_b --after signoff-sf_slice_b -- $(MAKE) --no-print-directory targets-b-run
+	$(STAGE) targets-b $(call after_final,sf_bank_b sf_frontend sf_slice_b) --after signoff-sf_frontend --after signoff-sf_bank_b --after signoff-sf_slice_b $(BENCH_INPUTS) -- $(MAKE) --no-print-directory targets-b-run
 own-checks-run:
 	$(MAKE) -j 1 -k census census-bad fourstate fourstate-bad fourstate-gates gated-resets gated-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
 	  clock-report-bad targets targets-bad

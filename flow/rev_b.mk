@@ -113,4 +113,4 @@ base-sf_bank_b: inputs-sf_bank_b
 BASE_AFTER_sf_bank_b = --after base-sf_bank
 signoff-sf_bank_b:
 	-$(MAKE) --no-print-directory -C $(SF_ROOT) signoff-route-sf_bank_b
-	-$(STAGE) frozen-sf_bank_b $(call after_final,sf_bank_b sf_bank) -- $(MAKE) -j 1 --no-print-directory -C $(SF_ROOT) frozen-sf_bank_b frozen-bad
+	-$(STAGE) frozen-sf_bank_b $(call after_final,sf_bank_b sf_bank) --input flow/sf_bank_b -- $(MAKE) -j 1 --no-print-directory -C $(SF_ROOT) frozen-sf_bank_b frozen-bad

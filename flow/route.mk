@@ -8,7 +8,7 @@ define route_level
 .PHONY: route-$(1) finish-$(1) final-$(1) base-$(1) timing-route-$(1) signoff-route-$(1)
 # The level built from synthesis to its routed GDS (base-), and then its ECO rounds (final-)
 base-$(1):
-	$$(STAGE) base-$(1) $$(BASE_AFTER_$(1)) -- env $$(call flow_make,$(1)) finish
+	$$(STAGE) base-$(1) $$(BASE_AFTER_$(1)) --input flow/$(1) -- env $$(call flow_make,$(1)) finish
 final-$(1): base-$(1)
 	$$(MAKE) --no-print-directory -C $(SF_ROOT) eco-$(1)
 # Route from the saved tree database. Global routing stops the run on overflow.
@@ -23,7 +23,7 @@ timing-route-$(1):
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(SF_ROOT)/flow/scripts/final_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing_shift SF_REPORT_MODE=shift
 signoff-route-$(1):
-	$$(STAGE) signoff-$(1) $$(call after_final,$(1)) --input signoff/$(1).toml -- signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) --out build/signoff/route_$(1)
+	$$(STAGE) signoff-$(1) $$(call after_final,$(1)) --input signoff/$(1).toml $$(BENCH_INPUTS) -- signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) --out build/signoff/route_$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call route_level,$(level))))

@@ -52,7 +52,7 @@ finish-sf_slice_b:
 	$(call top_b_make) do-gds
 
 final-sf_slice_b:
-	$(STAGE) sf_slice_b $(call after_final,sf_slice sf_bank_b sf_frontend) --note 'settings=$(strip $(TOP_B_ECO_SETTINGS))' -- $(MAKE) --no-print-directory -C $(SF_ROOT) build-sf_slice_b
+	$(STAGE) sf_slice_b $(call after_final,sf_slice sf_bank_b sf_frontend) --input flow/sf_slice_b --note 'settings=$(strip $(TOP_B_ECO_SETTINGS))' -- $(MAKE) --no-print-directory -C $(SF_ROOT) build-sf_slice_b
 .PHONY: build-sf_slice_b
 build-sf_slice_b: views-sf_slice_b start-sf_slice_b
 	$(MAKE) --no-print-directory -C $(SF_ROOT) finish-sf_slice_b

@@ -10,16 +10,18 @@ a new date. The stage's key is therefore taken from content: a SHA-256 over
 - the stage's name, its command and its note (TEXT: the settings that the command reads from make
   variables, such as an ECO round's kind and settings),
 - every tracked file of the checkout that the build reads (all but the README, doc/, runs/, .ci/,
-  signoff/pending and the top's generated power-source list, which the build writes itself), except the
-  scoped files below,
+  signoff/pending, the top's generated power-source list, which the build writes itself, and the CI,
+  depth-study and unit-test drivers, which no step runs), except the scoped files below,
 - the scoped files given with --input (a file, or a folder for every tracked file under it),
 - the key in the stamp of each step given with --after (or "none" where that step has no stamp).
 
-Scoped files are those that name one level's ECO rounds and final variant (flow/rounds/) and the
-sign-off configurations (signoff/*.toml but the locked limits): what a step reads from them reaches its
-key through its note, its --input files and the keys of the steps it follows. So a round added to one
-level leaves the keys of every step that does not follow it as they were, and each step is keyed by
-the steps it starts from, not by the date of their outputs.
+Scoped files are those that name one level's ECO rounds and final variant (flow/rounds/), each level's
+flow configuration and pin plan (flow/LEVEL/), the sign-off configurations (signoff/*.toml but the
+locked limits), and the testbench (tb/, revision B's patch of it, and the design descriptions in
+designs/ that list its runs), which only the sign-off and own-check steps read. What a step reads from
+them reaches its key through its note, its --input files and the keys of the steps it follows. So a round added to one level, or a change to its flow settings,
+leaves the keys of every step that does not follow it as they were, a new test reruns only the checks,
+and each step is keyed by the steps it starts from, not by the date of their outputs.
 
 A stage whose command exits 0 writes build/stamps/NAME.stamp with its key; the next call with the same
 key prints the stamp and skips the command. A stage that fails, or is stopped, writes no stamp and runs
@@ -35,10 +37,11 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 STAMPS = os.environ.get("SF_STAGE_DIR", os.path.join(ROOT, "build", "stamps"))
 # Files that no stage reads: the records and documents, and the power sources that the top's build writes
-EXCLUDED_PREFIXES = ("README", "doc/", "runs/", ".ci/")
-EXCLUDED_FILES = {"signoff/pending", "signoff/sf_slice_power.toml"}
+EXCLUDED_PREFIXES = ("README", "doc/", "runs/", ".ci/", "tests/unit/")
+EXCLUDED_FILES = {"signoff/pending", "signoff/sf_slice_power.toml", "scripts/ci.py", "scripts/bench_depth.py"}
 # Files that reach a key only through --input, a note or a followed step
-SCOPED_PREFIXES = ("flow/rounds/",)
+SCOPED_PREFIXES = ("flow/rounds/", "flow/sf_bank/", "flow/sf_bank_b/", "flow/sf_frontend/", "flow/sf_slice/",
+                   "flow/sf_slice_b/", "tb/", "eco/rev_b_tb.patch", "designs/")
 
 
 def scoped(name):

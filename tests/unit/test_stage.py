@@ -4,7 +4,8 @@
 A step that exits 0 leaves a stamp and is skipped on the next call with the same command; a changed
 command runs again; a failing step leaves no stamp, removes an old one and passes its exit status on.
 The keys, taken in a scratch git checkout: a common file's change reaches every key, a scoped file's
-(flow/rounds/, a sign-off configuration) only the keys that name it with --input, a note and the key of
+(flow/rounds/, a level's flow folder, a sign-off configuration, the testbench) only the keys that name it
+with --input, a note and the key of
 a followed step (--after) reach the key, and an --input that names no file is refused.
 Each case must come out as stated, or the test fails.
 """
@@ -32,7 +33,9 @@ def key_cases(checkout):
     """Keys in a scratch checkout: which changes reach which keys"""
     failures = []
     files = {"common.txt": "a", "flow/rounds/level.mk": "r", "signoff/level.toml": "t",
-             "signoff/level.limits.toml": "l"}
+             "signoff/level.limits.toml": "l", "flow/sf_bank/config.mk": "c", "tb/bench.sv": "b",
+             "eco/rev_b_tb.patch": "p", "eco/rev_b_rtl.patch": "q", "designs/level.json": "d",
+             "scripts/ci.py": "i"}
     for name, text in files.items():
         (checkout / name).parent.mkdir(parents=True, exist_ok=True)
         (checkout / name).write_text(text)
@@ -60,6 +63,18 @@ def key_cases(checkout):
         failures.append("a scoped rounds file's change reached a key that does not name it")
     if not changed("flow/rounds/level.mk", "r2", inputs=["flow/rounds/level.mk"]):
         failures.append("a rounds file named with --input did not reach the key")
+    if changed("flow/sf_bank/config.mk", "c2"):
+        failures.append("a level's flow setting reached a key that does not name its folder")
+    if not changed("flow/sf_bank/config.mk", "c2", inputs=["flow/sf_bank"]):
+        failures.append("a level's flow setting did not reach a key that names its folder with --input")
+    if changed("tb/bench.sv", "b2") or changed("eco/rev_b_tb.patch", "p2") or changed("designs/level.json", "d2"):
+        failures.append("a testbench change reached a key that does not name the testbench")
+    if not changed("tb/bench.sv", "b2", inputs=["tb"]):
+        failures.append("a testbench change did not reach a key that names tb with --input")
+    if changed("scripts/ci.py", "i2"):
+        failures.append("a change of the CI driver, which no step runs, reached a key")
+    if not changed("eco/rev_b_rtl.patch", "q2"):
+        failures.append("a change of revision B's RTL patch left the key as it was")
     if changed("signoff/level.toml", "t2"):
         failures.append("a sign-off configuration's change reached a key that does not name it")
     if not changed("signoff/level.limits.toml", "l2"):
@@ -125,7 +140,7 @@ def main():
         print(f"test_stage: FAIL: {failure}")
     if failures:
         return 1
-    print("test_stage: PASS (17 checks)")
+    print("test_stage: PASS (23 checks)")
     return 0
 
 
