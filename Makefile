@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 JOBS ?= 8
 LEVELS := sf_bank sf_frontend sf_slice
 
-.PHONY: ci bench mutants early model signoff clean
+.PHONY: ci bench mutants early model signoff clean check-sf_frontend-planted
 
 # Continuous integration (the README's test command)
 ci:
@@ -21,15 +21,52 @@ mutants-%:
 	signoff run signoff/$*.toml -j $(JOBS) --only mutants --out build/signoff/mutants_$*
 
 # Constraints and taps of every level before routing
-early: $(LEVELS:%=early-%)
+early: $(LEVELS:%=early-%) early-sf_bank_b
+	$(MAKE) early-sf_slice_b
 early-sf_bank early-sf_frontend: early-%: place-%
 	signoff run signoff/$*.toml -j $(JOBS) --early build/flow/$*/results/asap7/$*/base/3_place.odb \
 	  --out build/signoff/early_$*
+# Write the two partitions' views side by side, which takes the bank's few minutes off CI's longest lane
 early-sf_slice: place-sf_bank place-sf_frontend
-	$(MAKE) views
+	$(MAKE) -j 2 views
 	$(MAKE) synth-sf_slice
 	signoff run signoff/sf_slice.toml -j $(JOBS) --early build/flow_top/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v \
 	  --out build/signoff/early_sf_slice
+
+# Revision B's levels on their synthesized netlists, since CI places neither. B's bank is synthesized
+# without inputs-sf_bank_b, whose routed revision A bank only the floorplan reads.
+early-sf_bank_b:
+	@test -f $(SF_REV_B_RTL)/sf_bank.sv || { echo "$@: no $(SF_REV_B_RTL)/sf_bank.sv (make rev-b)"; exit 1; }
+	$(call flow_make,sf_bank_b) synth
+	signoff run signoff/sf_bank_b.toml -j $(JOBS) --early $(rev_b_results)/base/1_2_yosys.v \
+	  --out build/signoff/early_sf_bank_b
+
+# B's top netlist is revision A's with B's ID code, as in start-sf_slice_b. Until B's final views are
+# written to build/flow_top_b/views (never in CI), no path into or out of the partitions is judged.
+early-sf_slice_b:
+	@test -f $(SF_REV_B_RTL)/sf_pkg.sv || { echo "$@: no $(SF_REV_B_RTL)/sf_pkg.sv (make rev-b)"; exit 1; }
+	@test -f $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/1_2_yosys.v || \
+	  { echo "$@: no synthesized revision A top (make early-sf_slice)"; exit 1; }
+	mkdir -p $(TOP_B_RESULTS)/base
+	python3 scripts/patch_block_id.py --netlist $(TOP_BUILD)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/1_2_yosys.v \
+	  --rtl-a rtl --rtl-b $(SF_REV_B_RTL) --out $(TOP_B_RESULTS)/base/1_2_yosys.v
+	signoff run signoff/sf_slice_b.toml -j $(JOBS) --early $(TOP_B_RESULTS)/base/1_2_yosys.v \
+	  --out build/signoff/early_sf_slice_b
+
+# Floorplan check of the placed front end on planted faults. Each fault must be named in the check's
+# output, because a case that stops OpenROAD also exits with 1.
+FRONTEND_PLANTED_FAULTS = "port rst_n is on the south edge, expected north" \
+  "port bank_req_valid[1] is on the west edge, expected north" "scan flops on no chain"
+check-sf_frontend-planted:
+	@log=$(FLOW_BUILD)/sf_frontend/check_floorplan_planted.log; \
+	python3 scripts/check_floorplan.py --level sf_frontend \
+	  --odb $(FLOW_BUILD)/sf_frontend/results/asap7/sf_frontend/base/3_place.odb \
+	  --edit tests/cases/check_floorplan_bad_frontend.tcl > $$log 2>&1; status=$$?; cat $$log; \
+	test $$status -eq 1 || { echo "$@: exit code $$status, expected 1"; exit 1; }; \
+	for fault in $(FRONTEND_PLANTED_FAULTS); do \
+	  grep "^FAIL: " $$log | grep -qF "$$fault" || { echo "$@: not found: $$fault"; exit 1; }; \
+	done; \
+	echo "$@: every planted fault found"
 
 # Queue depth study of the sustained rate
 depths:

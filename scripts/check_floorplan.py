@@ -34,10 +34,10 @@ TARGETS = {
     "sf_frontend": {
         "utilization": (0.50, 0.62),
         "pin_sides": [
-            ("south", ["clk", "rst_n", "scan_en", "scan_in*", "scan_out*", "mesh_*"]),
+            ("south", ["clk", "scan_en", "scan_in*", "scan_out*", "mesh_*"]),
             ("west", ["bank_*\\[0\\]", "bank_req_data\\[*\\]", "bank_hint_data\\[*\\]",
                       "bank_rsp_data\\[*\\]", "bank_snp_data\\[*\\]"]),
-            ("north", ["banks_ready", "event_pulse*"]),
+            ("north", ["rst_n", "banks_ready", "event_pulse*"]),
         ],
         "lane_sides": ["west", "north", "north", "east"],
         "macros": [],
