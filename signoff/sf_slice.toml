@@ -106,9 +106,9 @@ reason = "asynchronous assertion of the register-port reset, released through it
 
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.event_pulse"]
+from = ["u_bank*.event_pulse[3]", "u_bank*.event_pulse[4]", "u_bank*.event_pulse[5]"]
 to = ["u_csr.event_q"]
-reason = "only the parking counters' pulses (bits 3 to 5) cross, which revision A drives low, so their models have no timing arc"
+reason = "bits 3 to 5 are the parking counters' pulses, which revision A holds low, so the bank's timing models have no arc for them"
 
 [[inserted]]
 hold = { scan_en = 0 }
