@@ -48,7 +48,8 @@
       "+test=stress +seed=2",
       "+test=stress +seed=3",
       "+test=parking",
-      "+test=parking_traffic"
+      "+test=parking_traffic",
+      "+test=credits,backinv_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,7 +48,9 @@
       "+test=csr",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=stress +seed=3"
+      "+test=stress +seed=3",
+      "+test=credits",
+      "+test=backinv_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -137,7 +137,7 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 --- a/tb/sf_slice_tb.sv	2026-12-23 12:40:04.313513650 +0000
 +++ b/tb/sf_slice_tb.sv	2026-12-23 15:40:23.867711501 +0000
-@@ -44,20 +44,38 @@
+@@ -47,20 +47,38 @@
  // | both resets with test_mode high | resets | credits, register defaults |
  // | scan shift on an idle slice, then both resets | csr | register defaults, a request answered |
  // | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
@@ -179,7 +179,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Bench sizes
    localparam int SNP_BUFFER      = 16;
    localparam int RSP_BUFFER      = 16;
-@@ -213,6 +231,7 @@
+@@ -216,6 +234,7 @@
    string test_name;
    int    seed = 1;
    int    errors = 0;
@@ -187,7 +187,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
    longint cycle = 0;
    longint csr_cycle = 0;
-@@ -276,6 +295,9 @@
+@@ -279,6 +298,9 @@
    int           slow_ack_core = -1;
    int           slow_ack_delay = 0;
  
@@ -197,7 +197,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Counts and shadow registers
    int         req_window = 0;
    int         hint_window = 0;
-@@ -333,7 +355,7 @@
+@@ -354,7 +376,7 @@
    function automatic void fail(input string text);
      errors++;
      $display("BENCH FAIL cycle %0d: %s", cycle, text);
@@ -206,7 +206,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
        $display("BENCH FAIL too many errors");
        $finish;
      end
-@@ -520,6 +542,9 @@
+@@ -541,6 +563,9 @@
      if (message.exact && !defer) begin
        predict(key);
      end
@@ -216,7 +216,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      push_message(message);
      return key;
    endfunction
-@@ -533,12 +558,35 @@
+@@ -554,12 +579,35 @@
      bank = int'(bank_of(request.la));
      prediction.key = key[22:0];
      prediction.outcome = model_request(request.op, key[22:18], request.la, way_mask[bank], policy);
@@ -252,7 +252,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    // Queue a hint at its core
    function automatic void accept_hint(input message_t message);
      longint cl;
-@@ -568,9 +616,10 @@
+@@ -589,9 +637,10 @@
      if (message.exact) begin
        int bank;
        bank = int'(bank_of(la));
@@ -264,7 +264,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      end
      push_message(message);
    endfunction
-@@ -580,6 +629,7 @@
+@@ -601,6 +650,7 @@
        command_t command;
        command = commands.pop_front();
        if (command.predict_only) begin
@@ -272,7 +272,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
          predict(key_of(command.message.core, command.message.tag));
        end else if (command.message.is_hint) begin
          accept_hint(command.message);
-@@ -669,12 +719,42 @@
+@@ -690,12 +740,42 @@
      return found;
    endfunction
  
@@ -315,7 +315,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      ln = get_line(la);
      chosen = 1'b0;
      kind = HINT_LRU;
-@@ -783,6 +863,7 @@
+@@ -810,6 +890,7 @@
      outstanding.delete();
      pending_line.delete();
      fill_key.delete();
@@ -323,7 +323,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      early_snoop.delete();
      backinv_at_pins.delete();
      for (int b = 0; b < 4; b++) begin
-@@ -1777,6 +1858,7 @@
+@@ -1855,6 +1936,7 @@
        csr_last_done = done;
        if (done && command.write) begin
          if (command.address[11:2] == 10'd1) begin
@@ -331,7 +331,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
            policy = command.data[3:0];
          end
          for (int b = 0; b < 4; b++) begin
-@@ -1891,10 +1973,18 @@
+@@ -1969,10 +2051,18 @@
      evict_percent = 8;
      unique_percent = 15;
      clean_percent = 30;
@@ -350,7 +350,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      if (req_rate < 1000) begin
        fail($sformatf("sustained request rate %0d per 1000 cycles is below one per cycle", req_rate));
      end
-@@ -2777,7 +2867,7 @@
+@@ -2980,7 +3070,7 @@
  
      // Reset values and read-only registers
      $display("bench: register reset values");
@@ -359,7 +359,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      csr_expect(12'h004, 32'hB, 32'hF);
      csr_expect(12'h008, 32'hF1, 32'hF1);
      csr_expect(12'h00C, 32'd0, 32'hFFFF);
-@@ -2794,10 +2884,10 @@
+@@ -2997,10 +3087,10 @@
        csr_expect(unmapped_addresses[i], 32'd0);
      end
      csr_write_reg(12'h000, 32'd0);
@@ -372,7 +372,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      csr_expect(12'h006, 32'hB, 32'hF);
  
      // Writable registers
-@@ -3175,11 +3265,723 @@
+@@ -3620,11 +3710,723 @@
      for (int b = 0; b < 4; b++) begin
        csr_expect(12'(256 + 32 * b + 4 * EVENT_ERROR_RESPONSE), 32'(errors_seen[b]), 32'hFFFF);
        for (int k = 1; k < 6; k++) begin
@@ -1097,7 +1097,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    endtask
  
    initial begin
-@@ -3187,6 +3989,7 @@
+@@ -3632,6 +4434,7 @@
        test_name = "directed";
      end
      void'($value$plusargs("seed=%d", seed));
@@ -1105,7 +1105,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
      for (int c = 0; c < 32; c++) begin
        next_tag[c] = 18'(rand32());
-@@ -3215,6 +4018,8 @@
+@@ -3692,6 +4495,8 @@
        "resets":   test_resets();
        "csr":      test_csr();
        "stress":   test_stress();
@@ -1113,4 +1113,4 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +      "parking_traffic": test_parking_traffic();
        default:    fail({"unknown test ", test_name});
      endcase
- 
+   endtask

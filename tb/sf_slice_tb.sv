@@ -30,18 +30,20 @@
 // | resets alone, together, at minimum length, in each cycle of a transfer | resets | no credit or ack in reset |
 // | register map, write-clear counters | csr | register values |
 // | flit without a credit, request link, hint link, both in one cycle | csr | FE_OVERFLOW, no answer, core still snooped |
+// | flit without a credit in a cycle of a credit pulse, next flit with that credit, hint and request links | credits | exact model, FE_OVERFLOW, legal request answered |
 // | each bank's snoops and responses leave in the order produced (rule 5) | all | output-order checker |
 // | answer for a line left behind its BackInvalidate | all | output-order checker, acks still due |
 // | model: BackInvalidate behind the grant of its line, links stopped in turn | directed | output-order checker |
 // | model: second request right behind one held on a back-invalidation | directed | both answered, one hold |
 // | model: CleanEvict marked fill_pending, request waits in the front end | directed | dropped, RdUnique snoops the core |
 // | rule 4 at every request and hint queue slot pair | directed | exact model |
-// | eight back-invalidations in flight per bank, ninth fill waits | directed | answer times |
+// | BACKINV_DEPTH back-invalidations in flight per bank, one more fill waits | directed | answer times |
+// | every request evicts, BackInvAck round trip d (+backinv_delay, 29), one request a cycle | backinv_rate | every 1,000 cycles accept 1,000 |
 // | snoop link stopped with more snoops than the result buffer holds | directed | exact model, order checker |
 // | one hint kind enabled at a time | directed | exact model, hint_dropped |
 // | twelve CleanEvicts of one line in a burst, hint buffer full | directed | exact model |
 // | read between two CleanEvicts, the second marked fill_pending, every buffer slot | directed | exact model, send-time guard |
-// | third request in slot 6 behind heads in slots 5 and 7, CleanEvict one cycle later | directed | dropped, RdUnique snoops the core, send-time guard |
+// | third request in slot 4 behind heads in slots 5 and 7, CleanEvict one cycle later | directed | dropped, RdUnique snoops the core, send-time guard |
 // | both resets with test_mode high | resets | credits, register defaults |
 // | scan shift on an idle slice, then both resets | csr | register defaults, a request answered |
 // | way mask writes of zero and policy writes in mid-traffic | csr, stress | MASK_REFUSED, bank-order checker |
@@ -299,10 +301,28 @@ module sf_slice_tb;
   message_t   overflow_hints [$];
   bit         overflow_together = 1'b0;
 
-  // Hints of one core as they leave the partner: the count sent including each, and the credits returned
+  // A credit pulse that the slice drives in cycle n is taken at the edge that ends cycle n, so the partner
+  // holds it from cycle n+1: each pulse seen in a cycle is added to the credits in hand in the next one
+  bit         req_credit_taken = 1'b0;
+  bit         hint_credit_taken = 1'b0;
+
+  // Credit edge (test credits): a flit sent without a credit in a cycle in which the slice drives a credit
+  // pulse, then the next flit of edge_core in the following cycle with the credit of that pulse. The queued
+  // messages of edge_core wait for that cycle.
+  message_t   edge_hints [$];
+  message_t   edge_requests [$];
+  int         edge_core = -1;
+  bit         edge_hint_follow = 1'b0;
+  bit         edge_req_follow = 1'b0;
+  longint     edge_cycle = -1;
+  longint     edge_follow_cycle = -1;
+
+  // Hints of one core as they leave the partner: the count sent including each, and the cycle it left; and
+  // while a core is watched, the cycle of each hint credit pulse by its number (the first six are initial)
   int         watch_core = -1;
   int         watch_sent [$];
-  int         watch_returned [$];
+  longint     watch_cycle [$];
+  longint     watch_pulse [int];
   logic [11:0] unmapped_addresses [6] = '{12'h020, 12'h040, 12'h0FC, 12'h11C, 12'h184, 12'hFFC};
 
   // Pass-through history
@@ -760,6 +780,12 @@ module sf_slice_tb;
     req_sent = 0;
     hint_returned = 0;
     hint_sent = 0;
+    req_credit_taken = 1'b0;
+    hint_credit_taken = 1'b0;
+    edge_hints.delete();
+    edge_requests.delete();
+    edge_hint_follow = 1'b0;
+    edge_req_follow = 1'b0;
     first_credit_cycle = -1;
     snp_given = 0;
     snp_received = 0;
@@ -1253,6 +1279,15 @@ module sf_slice_tb;
       end
       return;
     end
+
+    // Credits in hand from this cycle: the pulses of the cycle before
+    req_returned += int'(req_credit_taken);
+    hint_returned += int'(hint_credit_taken);
+    req_credit_taken = mesh_req_credit;
+    hint_credit_taken = mesh_hint_credit;
+    if (watch_core >= 0 && mesh_hint_credit) begin
+      watch_pulse[hint_returned + 1] = cycle;
+    end
     if (mesh_req_credit || mesh_hint_credit) begin
       if (first_credit_cycle < 0) begin
         first_credit_cycle = cycle;
@@ -1261,18 +1296,12 @@ module sf_slice_tb;
                          cycle - release_cycle));
         end
       end
-      if (mesh_req_credit) begin
-        req_returned++;
-      end
-      if (mesh_hint_credit) begin
-        hint_returned++;
-      end
-      if (req_returned - req_sent > REQ_INGRESS_DEPTH) begin
-        fail("request credits exceed the slice's buffer");
-      end
-      if (hint_returned - hint_sent > HINT_INGRESS_DEPTH) begin
-        fail("hint credits exceed the slice's buffer");
-      end
+    end
+    if (req_returned - req_sent > REQ_INGRESS_DEPTH) begin
+      fail("request credits exceed the slice's buffer");
+    end
+    if (hint_returned - hint_sent > HINT_INGRESS_DEPTH) begin
+      fail("hint credits exceed the slice's buffer");
     end
     if (mesh_snp_valid) begin
       if (!partner_active) begin
@@ -1334,6 +1363,48 @@ module sf_slice_tb;
     end
   endfunction
 
+  // Credit edge: the edge core, when its next message goes on the link
+  function automatic int edge_head(input bit want_hint);
+    if (edge_core >= 0 && core_queue[edge_core].size() > 0 && core_queue[edge_core][0].is_hint == want_hint) begin
+      return edge_core;
+    end
+    return -1;
+  endfunction
+
+  // Credit edge: in a cycle in which the slice drives a credit pulse on the link while the partner holds
+  // none of its credits, drive the waiting flit without a credit; the edge core's next message follows in
+  // the next cycle, with the credit of that pulse. Returns 1 when the link carries the flit without credit.
+  function automatic bit send_edge_flit(input bit is_hint);
+    message_t message;
+    if (is_hint ? edge_hint_follow : edge_req_follow) begin
+      edge_hint_follow = edge_hint_follow && !is_hint;
+      edge_req_follow = edge_req_follow && is_hint;
+      edge_follow_cycle = cycle;
+      return 1'b0;
+    end
+    if (is_hint) begin
+      if (edge_hints.size() == 0 || !hint_credit_taken || hint_returned - hint_sent != 0) begin
+        return 1'b0;
+      end
+      message = edge_hints.pop_front();
+      mesh_hint_valid = 1'b1;
+      mesh_hint_flit = hint_flit(message.kind, message.core, message.la, message.lru);
+      edge_hint_follow = 1'b1;
+    end else begin
+      if (edge_requests.size() == 0 || !req_credit_taken || req_returned - req_sent != 0) begin
+        return 1'b0;
+      end
+      message = edge_requests.pop_front();
+      mesh_req_valid = 1'b1;
+      mesh_req_flit = req_flit(message.kind, message.core, message.tag, message.la);
+      edge_req_follow = 1'b1;
+    end
+    edge_cycle = cycle;
+    $display("bench: %0s kind %0d core %0d sent without a credit at cycle %0d, in which the slice returns a credit",
+             is_hint ? "hint" : "request", message.kind, message.core, cycle);
+    return 1'b1;
+  endfunction
+
   // Pick the core whose next message goes on a link
   function automatic int pick_core(input bit want_hint);
     int best;
@@ -1343,7 +1414,7 @@ module sf_slice_tb;
     for (int i = 0; i < 32; i++) begin
       int c;
       c = schedule_oldest ? i : (start + i) % 32;
-      if (core_queue[c].size() > 0 && core_queue[c][0].is_hint == want_hint) begin
+      if (core_queue[c].size() > 0 && core_queue[c][0].is_hint == want_hint && c != edge_core) begin
         if (!schedule_oldest) begin
           return c;
         end
@@ -1393,8 +1464,11 @@ module sf_slice_tb;
     // Hint link first: a hint and a request of one core in the same cycle keep that order
     // BackInvAck answers are not ordered behind their core's requests, so they take a queue of their own
     // Each pop writes its own variable, because Verilator turns an if/else of two pops into one select
-    from_ack = ack_queue.size() > 0;
-    c = from_ack ? 0 : pick_core(1'b1);
+    from_ack = ack_queue.size() > 0 && !edge_hint_follow;
+    c = from_ack ? 0 : (edge_hint_follow ? edge_head(1'b1) : pick_core(1'b1));
+    if (send_edge_flit(1'b1)) begin
+      c = -1;
+    end
     if (c >= 0 && hint_returned - hint_sent == 0) begin
       hint_credit_ran_out = 1'b1;
     end
@@ -1413,7 +1487,7 @@ module sf_slice_tb;
       hint_sent++;
       if (int'(message.core) == watch_core && !from_ack) begin
         watch_sent.push_back(hint_sent);
-        watch_returned.push_back(hint_returned);
+        watch_cycle.push_back(cycle);
       end
       if (window_open) begin
         hint_window++;
@@ -1428,7 +1502,10 @@ module sf_slice_tb;
       end
     end
 
-    c = pick_core(1'b0);
+    c = edge_req_follow ? edge_head(1'b0) : pick_core(1'b0);
+    if (send_edge_flit(1'b0)) begin
+      c = -1;
+    end
     if (c >= 0 && !chance(req_idle_percent) && req_returned - req_sent > 0) begin
       message = core_queue[c].pop_front();
       queued_requests--;
@@ -2400,33 +2477,36 @@ module sf_slice_tb;
     wait_quiet(10);
   endtask
 
-  // Eight back-invalidations in flight fill the bank's table, and a ninth fill waits for an ack
+  // BACKINV_DEPTH back-invalidations in flight fill the bank's table, and one more fill waits for an ack.
+  // Lines 2 and 3 of sets 64 on, since the snoop backlog case uses line 1 of sets 73 on.
   task automatic directed_table_depth(input int b);
     int keys [$];
     int late_key;
     csr_write_reg(12'(16 + 4 * b), 32'h01);
-    for (int i = 0; i < 9; i++) begin
-      void'(send_request(5'd0, OP_RD_SHARED, line_of(b, 64 + i, 0)));
+    for (int i = 0; i <= BACKINV_DEPTH; i++) begin
+      void'(send_request(5'd0, OP_RD_SHARED, line_of(b, 64 + i, 2)));
     end
     wait_quiet(10);
     slow_ack_core = 0;
     slow_ack_delay = 200;
-    for (int i = 0; i < 8; i++) begin
-      keys.push_back(send_request(5'(1 + i), OP_RD_SHARED, line_of(b, 64 + i, 1)));
+    for (int i = 0; i < BACKINV_DEPTH; i++) begin
+      keys.push_back(send_request(5'(1 + i), OP_RD_SHARED, line_of(b, 64 + i, 3)));
     end
-    late_key = send_request(5'd9, OP_RD_SHARED, line_of(b, 72, 1));
+    late_key = send_request(5'(1 + BACKINV_DEPTH), OP_RD_SHARED, line_of(b, 64 + BACKINV_DEPTH, 3));
     wait_quiet(10);
     slow_ack_core = -1;
     foreach (keys[i]) begin
       if (!response_at.exists(keys[i])) begin
-        fail($sformatf("bank %0d: fill %0d of eight with a victim was not answered", b, i));
+        fail($sformatf("bank %0d: fill %0d of %0d with a victim was not answered", b, i, BACKINV_DEPTH));
       end else if (response_at[keys[i]] - sent_cycle[keys[i]] > 40) begin
-        fail($sformatf("bank %0d: fill %0d of eight with a victim waited for a back-invalidation entry", b, i));
+        fail($sformatf("bank %0d: fill %0d of %0d with a victim waited for a back-invalidation entry", b, i,
+                       BACKINV_DEPTH));
       end
     end
     if (response_at.exists(late_key)) begin
       if (response_at[late_key] - sent_cycle[late_key] < 150) begin
-        fail($sformatf("bank %0d: a ninth fill with a victim issued while eight awaited their acks", b));
+        fail($sformatf("bank %0d: one more fill with a victim issued while %0d awaited their acks", b,
+                       BACKINV_DEPTH));
       end
     end
     csr_write_reg(12'(16 + 4 * b), 32'hFF);
@@ -2496,9 +2576,9 @@ module sf_slice_tb;
   endtask
 
   // A read again between two CleanEvicts of one core. The first holds the request in the front end, and
-  // the second arrives while it waits and is marked fill_pending. Three hints between them keep the second
+  // the second arrives while it waits and is marked fill_pending. Two hints between them keep the second
   // in the front end until the bank has issued the first, so only the front end's hold keeps the read
-  // behind it. Requests stalled in another bank put the read in request buffer slot "slot", and the
+  // behind it (three, with a partner that used each credit in the cycle of its pulse, left no margin). Requests stalled in another bank put the read in request buffer slot "slot", and the
   // number of hints ahead moves the second CleanEvict through the hint buffer slots.
   task automatic directed_fill_pending_between(input int b, input int slot);
     logic [38:0] lines [6];
@@ -2527,16 +2607,17 @@ module sf_slice_tb;
     end
 
     for (int k = 0; k < 6; k++) begin
-      // Fill the hint buffer, then CleanEvict, read, three hints, CleanEvict
+      // Fill the hint buffer, then CleanEvict, read, two hints, CleanEvict
       watch_core = 0;
       watch_sent.delete();
-      watch_returned.delete();
+      watch_cycle.delete();
+      watch_pulse.delete();
       for (int f = 0; f < 12 + k; f++) begin
         send_hint(5'd31, HINT_LRU, line_of(b, 150 + f % 12, 0), 4'd3);
       end
       send_hint(5'd0, HINT_CLEAN_EVICT, lines[k]);
       keys[k] = send_request(5'd0, OP_RD_SHARED, lines[k], 1'b1);
-      for (int f = 0; f < 3; f++) begin
+      for (int f = 0; f < 2; f++) begin
         send_hint(5'd31, HINT_LRU, line_of(b, 162 + f, 0), 4'd3);
       end
       send_hint(5'd0, HINT_CLEAN_EVICT, lines[k]);
@@ -2548,10 +2629,14 @@ module sf_slice_tb;
       wait_cycles(30);
       watch_core = -1;
 
-      // The second CleanEvict must leave the partner before the first has left the front end
+      // The second CleanEvict must reach the front end's link register no later than the cycle in which
+      // the front end sends the first to the bank, since the read can follow in the next cycle. The first's
+      // credit pulse (number sent + HINT_INGRESS_DEPTH) leaves three cycles after that cycle: the lane
+      // register, the return count and the credit register.
       if (watch_sent.size() != 2) begin
         fail($sformatf("bank %0d: %0d CleanEvicts seen leaving the partner", b, watch_sent.size()));
-      end else if (watch_returned[1] + 1 >= watch_sent[0] + HINT_INGRESS_DEPTH) begin
+      end else if (!watch_pulse.exists(watch_sent[0] + HINT_INGRESS_DEPTH)
+                   || watch_pulse[watch_sent[0] + HINT_INGRESS_DEPTH] < watch_cycle[1] + 4) begin
         fail($sformatf("bank %0d: the second CleanEvict was sent after the read could leave the front end", b));
       end
     end
@@ -2640,11 +2725,14 @@ module sf_slice_tb;
   // A third request must wait while the two oldest eligible requests leave. The response link is stopped
   // while banks "first" and "first"+1 fill up and the front end holds eight reads of the first bank and
   // four of the second. Once the link runs again, both banks return a credit every two cycles, so the two
-  // heads leave together, and the reads sent after the first credit refill the request buffer. The tenth,
-  // a read of bank "first"+2, lands in slot 6 behind heads in slots 5 and 7, and its core's CleanEvict of
+  // heads leave together, and the reads sent after the first credit refill the request buffer. The ninth,
+  // a read of bank "first"+2, lands in slot 4 behind heads in slots 5 and 7, and its core's CleanEvict of
   // the line arrives in the next cycle, while hints of bank "first"+3 wait in the hint buffer. The read
   // still waits, so the hint is marked fill_pending, reaches the bank first and is dropped. Sent with the
-  // two heads, the read would be answered first and the CleanEvict would clear the core's bit.
+  // two heads, the read would be answered first and the CleanEvict would clear the core's bit. (With a
+  // partner that used each credit in the cycle of its pulse, the tenth after nine refill reads landed in
+  // slot 6; taken a cycle later, as the link requires, the tenth lands in the cycle in which the front end
+  // sends a pair, is one of the next two, and leaves as its CleanEvict arrives.)
   int third_uses [4];
 
   function automatic int third_read(input int b);
@@ -2708,7 +2796,7 @@ module sf_slice_tb;
     end
 
     // Queue the refill, the read and its CleanEvict, then start the response link
-    order = "001110001";
+    order = "00110101";
     foreach (order[i]) begin
       keys.push_back(third_read(banks[order[i] == "0" ? 0 : 1]));
     end
@@ -2824,6 +2912,11 @@ module sf_slice_tb;
       value = chance(15) ? 8'h00 : 8'(rand32());
       if (value == 0) begin
         zero_mask_writes++;
+      end
+
+      // The bank takes the mask before the register port acknowledges the write
+      if (value != 0 && value != 8'hFF) begin
+        mask_changed[b] = 1'b1;
       end
       csr_write_reg(12'(16 + 4 * b), {24'd0, value});
       if (with_policy && chance(30)) begin
@@ -3232,6 +3325,248 @@ module sf_slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Credit edge (interface, Mesh links). A credit pulse that the slice drives in cycle n is taken by the
+  // partner at the edge that ends cycle n, so the partner holds it from cycle n+1. A flit sent in cycle n
+  // while the partner holds none is dropped, returns no credit and is counted in FE_OVERFLOW, and the next
+  // flit, sent in cycle n+1 with the credit of that pulse, is taken.
+
+  // Wait until the flit without a credit and the edge core's next flit have left the partner, and check
+  // that they left in consecutive cycles
+  task automatic wait_edge_sent(input string link, input bit is_hint);
+    longint start;
+    longint follow;
+    start = cycle;
+    while (edge_hints.size() > 0 || edge_requests.size() > 0 || edge_hint_follow || edge_req_follow) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s link: the partner never held no credit in a cycle of a credit pulse", link));
+        edge_hints.delete();
+        edge_requests.delete();
+        edge_hint_follow = 1'b0;
+        edge_req_follow = 1'b0;
+        edge_core = -1;
+        return;
+      end
+    end
+    wait_cycles(1);
+    follow = is_hint ? last_hint_cycle[edge_core] : last_req_cycle[edge_core];
+    if (edge_follow_cycle != edge_cycle + 1 || follow != edge_cycle + 1) begin
+      fail($sformatf("%s link: core %0d's flit left at cycle %0d, not in the cycle after the flit without a credit (%0d)",
+                     link, edge_core, follow, edge_cycle));
+    end else begin
+      $display("bench: %s link: core %0d's flit sent at cycle %0d with the credit returned in cycle %0d", link,
+               edge_core, follow, edge_cycle);
+    end
+    edge_core = -1;
+  endtask
+
+  task automatic test_credits();
+    int b;
+    int key;
+    int bank;
+    longint start;
+    logic [38:0] x;
+    logic [38:0] y;
+    logic [38:0] z;
+    exact_mode = 1'b1;
+    b = 2;
+    x = line_of(0, 20, 0);
+    y = line_of(1, 21, 0);
+    z = line_of(3, 22, 0);
+
+    // Core 5 holds X and core 6 holds Y, both outside bank b
+    void'(send_request(5'd5, OP_RD_UNIQUE, x));
+    void'(send_request(5'd6, OP_RD_UNIQUE, y));
+    wait_quiet(10);
+
+    // Hint link: LruHints to bank b run the hint credits out, and the slice then returns one about every
+    // two cycles. In a cycle of a hint credit pulse, with no hint credit in hand, CleanEvict (core 5, X)
+    // goes without a credit; in the next cycle CleanEvict (core 6, Y) goes with the credit of that pulse.
+    $display("bench: hint link, CleanEvict without a credit in a cycle of a credit pulse, then one with it");
+    edge_core = 6;
+    send_hint(5'd6, HINT_CLEAN_EVICT, y);
+    flood_hints(b);
+    edge_hints.push_back(overflow_flit(1'b1, 5'd5, HINT_CLEAN_EVICT, x));
+    wait_edge_sent("hint", 1'b1);
+    wait_quiet(20);
+    csr_expect(12'h180, 32'd1, 32'hFFFF);
+
+    // The dropped CleanEvict left core 5 tracked, and the taken one removed core 6: core 7's read of X
+    // snoops core 5 (GrantShared), and core 8's read of Y misses (GrantExclusive, no snoop)
+    void'(send_request(5'd7, OP_RD_SHARED, x));
+    void'(send_request(5'd8, OP_RD_SHARED, y));
+    wait_quiet(10);
+
+    // Request link: reads of bank b run the request credits out in the same way. In a cycle of a request
+    // credit pulse, with no request credit in hand, RdUnique (core 9, X) goes without a credit; in the next
+    // cycle RdShared (core 10, Z) goes with the credit of that pulse and must be answered.
+    $display("bench: request link, RdUnique without a credit in a cycle of a credit pulse, then RdShared with it");
+    edge_core = 10;
+    key = send_request(5'd10, OP_RD_SHARED, z);
+    for (int i = 0; i < 60; i++) begin
+      void'(send_request(5'(12 + i % 16), OP_RD_SHARED, line_of(b, 40 + i, 1)));
+    end
+    edge_requests.push_back(overflow_flit(1'b0, 5'd9, OP_RD_UNIQUE, x));
+    wait_edge_sent("request", 1'b0);
+    start = cycle;
+    while (outstanding.exists(key) && cycle - start < 300) begin
+      wait_cycles(1);
+    end
+    if (outstanding.exists(key)) begin
+      fail($sformatf("request link: RdShared of core 10 line %h, sent with a returned credit, never answered", z));
+      outstanding.delete(key);
+      pending_line.delete(core_line_key(5'd10, z));
+      bank = int'(bank_of(z));
+      foreach (predictions[bank][i]) begin
+        if (int'(predictions[bank][i].key) == key) begin
+          predictions[bank].delete(i);
+          break;
+        end
+      end
+    end else begin
+      $display("bench: request link: RdShared of core 10 answered");
+    end
+    wait_quiet(20);
+    csr_expect(12'h180, 32'd2, 32'hFFFF);
+
+    // Core 5 and core 7 still hold X: a RdUnique of core 11 invalidates both
+    void'(send_request(5'd11, OP_RD_UNIQUE, x));
+    wait_quiet(20);
+    check_counters(1'b1);
+    for (int i = 0; i < 4; i++) begin
+      if (predictions[i].size() != 0) begin
+        fail($sformatf("bank %0d has %0d predictions left", i, predictions[i].size()));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Back-invalidation table rate (specification, Rate and buffer sizes). Every way of every set holds a
+  // valid line, then one RdShared a cycle to a new line, each group of four covering the four banks, so that
+  // each request evicts a valid victim held by one core. The partner gives 31 snoop and response credits,
+  // each returned one cycle after its flit, and sends each BackInvAck d cycles (+backinv_delay, default 29)
+  // after its BackInvalidate leaves the slice, and no other hint. The table must keep one request a cycle:
+  // every 1,000 cycles of the measurement accept 1,000 requests.
+  //
+  // Length (+rate_cycles, default 3,000). The fill of all 8,192 lines comes first. When the table cannot
+  // keep the rate, the requests that it holds back first fill the slack between the partner and the
+  // table: 12 ingress entries and 4 x 8 bank queue entries, 44 requests. Only then does the partner stall,
+  // and a 1,000-cycle window falls short once the measurement has run for 44 / x + 1,000 cycles, where x
+  // is the shortfall of the rate. 3,000 cycles therefore catch any shortfall above 2.2%: 8 entries fall 26%
+  // short at d = 29, and one entry too few for the round trip (1 in 12) already costs 8%.
+  int         rate_delay = 29;
+  int         rate_cycles = 3000;
+  bit         rate_watch = 1'b0;
+  bit         rate_accepted [$];
+  longint     rate_backinv_at [longint];
+  int         rate_trip_min = 0;
+  int         rate_trip_max = 0;
+  int         rate_acks = 0;
+
+  // Flits at the pins, in the cycle they move
+  always @(posedge clk) begin
+    #0.3;
+    if (rate_watch) begin
+      rate_accepted.push_back(mesh_req_valid);
+      if (mesh_snp_valid && mesh_snp_flit[95:94] == SNP_BACKINV) begin
+        rate_backinv_at[line_key(mesh_snp_flit[93:55])] = cycle;
+      end
+      if (mesh_hint_valid && mesh_hint_flit[55:54] == HINT_BACKINV_ACK) begin
+        if (rate_backinv_at.exists(line_key(mesh_hint_flit[48:10]))) begin
+          int trip;
+          trip = int'(cycle - rate_backinv_at[line_key(mesh_hint_flit[48:10])]);
+          rate_trip_min = (rate_acks == 0 || trip < rate_trip_min) ? trip : rate_trip_min;
+          rate_trip_max = (rate_acks == 0 || trip > rate_trip_max) ? trip : rate_trip_max;
+          rate_acks++;
+          rate_backinv_at.delete(line_key(mesh_hint_flit[48:10]));
+        end
+      end
+    end
+  end
+
+  // Keep eight requests waiting at the partner: request i goes to bank i mod 4, set (i / 4) mod 256, line
+  // index first + i / 1,024 of that set, from a random core
+  task automatic rate_requests(input int first, input int count, input logic [1:0] op, inout int i);
+    while (i < count && queued_requests + commands.size() < 8) begin
+      void'(send_request(5'(rand32()), op, line_of(i % 4, (i / 4) % 256, first + i / 1024)));
+      i++;
+    end
+  endtask
+
+  task automatic test_backinv_rate();
+    int i;
+    int first;
+    int fewest;
+    int in_window;
+    int total;
+    void'($value$plusargs("backinv_delay=%d", rate_delay));
+    void'($value$plusargs("rate_cycles=%d", rate_cycles));
+    snp_buffer = 31;
+    rsp_buffer = 31;
+    credit_delay_max = 1;
+    do_reset(0);
+    wait_ready();
+    exact_mode = 1'b1;
+
+    // Fill every way of every set, RdUnique from random cores
+    i = 0;
+    while (i < 1024 * NUM_WAYS) begin
+      rate_requests(0, 1024 * NUM_WAYS, OP_RD_UNIQUE, i);
+      wait_cycles(1);
+    end
+    wait_quiet(20);
+    $display("bench: %0d lines filled at cycle %0d", 1024 * NUM_WAYS, cycle);
+
+    // One RdShared a cycle, each evicting a valid victim
+    ack_delay_min = rate_delay;
+    ack_delay_max = rate_delay;
+    rate_accepted.delete();
+    rate_backinv_at.delete();
+    rate_acks = 0;
+    rate_watch = 1'b1;
+    i = 0;
+    first = -1;
+    while (first < 0 || rate_accepted.size() < first + rate_cycles) begin
+      rate_requests(NUM_WAYS, 1 << 30, OP_RD_SHARED, i);
+      wait_cycles(1);
+      if (first < 0 && rate_accepted.size() > 0 && rate_accepted[rate_accepted.size() - 1]) begin
+        first = rate_accepted.size() - 1;
+      end
+    end
+    wait_quiet(20);
+    rate_watch = 1'b0;
+
+    // Fewest requests accepted in any 1,000 cycles of the measurement
+    total = 0;
+    in_window = 0;
+    fewest = 1000;
+    for (int t = 0; t < rate_cycles; t++) begin
+      total += int'(rate_accepted[first + t]);
+      in_window += int'(rate_accepted[first + t]);
+      if (t >= 1000) begin
+        in_window -= int'(rate_accepted[first + t - 1000]);
+      end
+      if (t >= 999 && in_window < fewest) begin
+        fewest = in_window;
+      end
+    end
+    $display("bench: round trip %0d cycles: fewest requests accepted in any 1000 cycles %0d, %0d in %0d cycles",
+             rate_delay, fewest, total, rate_cycles);
+    $display("bench: %0d BackInvAcks, round trip at the pins %0d to %0d cycles", rate_acks, rate_trip_min,
+             rate_trip_max);
+    if (rate_acks == 0 || rate_trip_min != rate_delay || rate_trip_max != rate_delay) begin
+      fail($sformatf("BackInvAck round trip %0d to %0d cycles at the pins, not %0d", rate_trip_min, rate_trip_max,
+                     rate_delay));
+    end
+    if (fewest < 1000) begin
+      fail($sformatf("back-invalidation table: %0d requests in 1000 cycles with a round trip of %0d cycles",
+                     fewest, rate_delay));
+    end
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+  endtask
+
+  // ------------------------------------------------------------------
   // Stress: few sets, many victims and holds, stalls on every link
 
   task automatic credit_stalls();
@@ -3317,18 +3652,22 @@ module sf_slice_tb;
     wait_ready();
     $display("bench: slice ready at cycle %0d", cycle);
 
-    case (test_name)
-      "workload": test_workload();
-      "random":   test_random();
-      "latency":  test_latency();
-      "directed": test_directed();
-      "resets":   test_resets();
-      "csr":      test_csr();
-      "stress":   test_stress();
-      default:    fail({"unknown test ", test_name});
-    endcase
-
-    check_drained();
+    // +test= names one test, or several separated by commas, run one after another: revision B's bench
+    // runs credits and backinv_rate together, since a bench has at most twelve runs
+    test_list = test_name;
+    while (test_list.len() > 0) begin
+      int comma;
+      comma = test_list.len();
+      for (int k = test_list.len() - 1; k >= 0; k--) begin
+        if (test_list[k] == ",") begin
+          comma = k;
+        end
+      end
+      test_name = test_list.substr(0, comma - 1);
+      test_list = comma < test_list.len() ? test_list.substr(comma + 1, test_list.len() - 1) : "";
+      run_test();
+      check_drained();
+    end
     bench_done = 1'b1;
     if (errors == 0) begin
       $display("bench: %s finished at cycle %0d", test_name, cycle);
@@ -3338,6 +3677,24 @@ module sf_slice_tb;
     end
     $finish;
   end
+
+  // Run the test that test_name names
+  string test_list;
+
+  task automatic run_test();
+    case (test_name)
+      "credits":  test_credits();
+      "backinv_rate": test_backinv_rate();
+      "workload": test_workload();
+      "random":   test_random();
+      "latency":  test_latency();
+      "directed": test_directed();
+      "resets":   test_resets();
+      "csr":      test_csr();
+      "stress":   test_stress();
+      default:    fail({"unknown test ", test_name});
+    endcase
+  endtask
 
   // Watchdog on simulated time
   initial begin
