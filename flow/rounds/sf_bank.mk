@@ -12,16 +12,17 @@
 # a slew buffer drives 18 fF of routed wire at 330 ps, which costs the s1_bypass_q paths about 100 ps
 # (-7.1 ps at sign-off, run 030). It applies the flow's dont-use list, with margins that cover only
 # that net and the paths near zero, since the bank's hold stood at +17.0 ps.
-# A fifth round swaps one clock buffer to SLVT. Built from an empty folder on this flow (run 034), the
-# fourth round's bank gave SIGNOFF FAIL on port skew alone: event_pulse[0], [1] and [2] 47.02 ps after
-# the port registers' mean at SS (at most 45.45), behind eco_clock_split_15109 (BUFx12f, LVT, 35.4 ps
-# at SS), a clock load split that only these three registers hang on; setup +20.3 ps, hold +19.7 ps.
-# In a timing session on that sign-off's SS parasitics the swap took their clock 5.2 ps earlier (derated)
-# and left their hold at +122.0 ps (run 035). The round changes no cell's place and no wire.
+# A fifth round moves the event_pulse registers' clock leaf up the tree. On the bank with 12
+# back-invalidation entries the fourth round's sign-off failed on port skew alone: event_pulse[0], [1]
+# and [2] 69.8 ps after the port registers' mean at SS (at most 45.45), all three on one clock load
+# split (eco_clock_split_15457); setup +6.7 ps, hold +15.7 ps (run 039). bank_port_clocks.tcl drives
+# that split's buffer from one level higher (30.9 ps earlier), which reroutes its two nets: port
+# registers 31.8 ps from the mean at SS, setup +6.8 ps, hold +13.6 ps in sign-off's timing checks.
+# Release 1.0's fifth round instead swapped the split buffer of its own tree to SLVT (tag v1.0).
 ECO_ROUNDS_sf_bank = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5
 ECO_KIND_sf_bank_eco3 = vt
 ECO_SETTINGS_sf_bank_eco4 = SF_ECO_DONT_USE=1 SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5 \
   SF_ECO_HOLD_MARGIN=5
-ECO_KIND_sf_bank_eco5 = vt
-ECO_SETTINGS_sf_bank_eco5 = SF_ECO_VT_CELLS="eco_clock_split_15109:SL"
+ECO_SETTINGS_sf_bank_eco5 = SF_ECO_CLOCK_SCRIPT=bank_port_clocks.tcl SF_ECO_DONT_USE=1 SF_ECO_SLEW_MARGIN=0 \
+  SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5 SF_ECO_HOLD_MARGIN=5
 FINAL_VARIANT_sf_bank = eco5
