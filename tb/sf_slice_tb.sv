@@ -2477,24 +2477,64 @@ module sf_slice_tb;
     wait_quiet(10);
   endtask
 
-  // BACKINV_DEPTH back-invalidations in flight fill the bank's table, and one more fill waits for an ack.
+  // Set the slow core's ack delay for each fill's BackInvalidate as it arrives, a step longer for each
+  // fill, so that the table entries free one at a time and in order
+  task automatic stagger_slow_acks(input int keys [$], input int first_delay, input int step);
+    int seen;
+    longint start;
+    seen = 0;
+    start = cycle;
+    while (seen < keys.size()) begin
+      slow_ack_delay = first_delay + step * seen;
+      wait_cycles(1);
+      while (seen < keys.size() && backinv.exists(keys[seen])) begin
+        seen++;
+      end
+      if (cycle - start > SNOOP_WAIT) begin
+        fail($sformatf("BackInvalidate of fill %0d of %0d never came", seen, keys.size()));
+        return;
+      end
+    end
+  endtask
+
+  // BACKINV_DEPTH back-invalidations in flight fill the bank's table, one more fill waits for an ack, and
+  // an Evict of each victim line waits for that line's last ack.
   // Lines 2 and 3 of sets 64 on, since the snoop backlog case uses line 1 of sets 73 on.
   task automatic directed_table_depth(input int b);
     int keys [$];
     int late_key;
+    int first_delay;
+    longint start;
+    start = cycle;
     csr_write_reg(12'(16 + 4 * b), 32'h01);
+
+    // Fill the victims, odd entries with a second holder
     for (int i = 0; i <= BACKINV_DEPTH; i++) begin
       void'(send_request(5'd0, OP_RD_SHARED, line_of(b, 64 + i, 2)));
+      if (i % 2 == 1) begin
+        void'(send_request(5'd30, OP_RD_SHARED, line_of(b, 64 + i, 2)));
+      end
     end
     wait_quiet(10);
+
+    // Evict each victim line from another core behind the fills
+    first_delay = 120;
     slow_ack_core = 0;
-    slow_ack_delay = 200;
     for (int i = 0; i < BACKINV_DEPTH; i++) begin
       keys.push_back(send_request(5'(1 + i), OP_RD_SHARED, line_of(b, 64 + i, 3)));
     end
     late_key = send_request(5'(1 + BACKINV_DEPTH), OP_RD_SHARED, line_of(b, 64 + BACKINV_DEPTH, 3));
-    wait_quiet(10);
+    for (int i = 0; i < BACKINV_DEPTH; i++) begin
+      void'(send_request(5'(16 + i), OP_EVICT, line_of(b, 64 + i, 2)));
+    end
+
+    // The late fill takes the first entry freed, so only the Evict of that entry's line is not held
+    expected_count[b][EVENT_REQUEST_HELD] += BACKINV_DEPTH - 1;
+    stagger_slow_acks(keys, first_delay, 8);
     slow_ack_core = -1;
+    wait_quiet(10);
+
+    // Check the answer times
     foreach (keys[i]) begin
       if (!response_at.exists(keys[i])) begin
         fail($sformatf("bank %0d: fill %0d of %0d with a victim was not answered", b, i, BACKINV_DEPTH));
@@ -2504,10 +2544,12 @@ module sf_slice_tb;
       end
     end
     if (response_at.exists(late_key)) begin
-      if (response_at[late_key] - sent_cycle[late_key] < 150) begin
+      if (response_at[late_key] - sent_cycle[late_key] < first_delay - 30) begin
         fail($sformatf("bank %0d: one more fill with a victim issued while %0d awaited their acks", b,
                        BACKINV_DEPTH));
       end
+      $display("bench: bank %0d late fill answered after %0d cycles, case took %0d cycles", b,
+               response_at[late_key] - sent_cycle[late_key], cycle - start);
     end
     csr_write_reg(12'(16 + 4 * b), 32'hFF);
   endtask
