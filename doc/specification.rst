@@ -134,7 +134,7 @@ instantiated without parameter overrides.
      - 4
      - hint queue entries per bank
    * - ``BACKINV_DEPTH``
-     - 8
+     - 12
      - back-invalidation table entries per bank
    * - ``REQ_INGRESS_DEPTH``
      - 12
@@ -1049,9 +1049,13 @@ and with uniformly random addresses, at queue depths 4, 8 and 12.
 * Each bank operation holds a credit for each message it may send, so that a
   full link cannot stop a pipeline half way.
 * A bank receives on average one request in four cycles. If each request
-  evicts a valid victim, each table entry is busy for about 3 cycles plus the
-  round trip of the ``BackInvalidate`` and its acknowledgements, so 8 entries
-  keep the rate while that round trip stays within about 29 cycles.
+  evicts a valid victim, each table entry is busy for 14 cycles plus the
+  round trip of the ``BackInvalidate`` and its acknowledgements at the pins.
+  The 14 cycles run from issue to S3, and through the bank's output
+  register, the retiming stage, the result FIFO and the link register on the
+  way out, and the link register, dispatch, the retiming stage and the
+  bank's input register on the way in. So 12 entries keep the rate while
+  that round trip stays within 34 cycles.
 
 Timing
 ~~~~~~

@@ -63,3 +63,8 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 037,sf_slice,eco9,7.8,0.0,9.1,0,0,2000.1,after v1.0 (preview): ECO cell list renamed; rounds eco2 and eco4 change 159 and 12 cells instead of about 20400; SIGNOFF PASS (30 checks) not recorded
 037,sf_slice_b,eco,16.0,0.0,8.6,0,0,2004.1,after v1.0 (preview): B's top on the renamed-list top; SIGNOFF PASS (31 checks incl. DRC and LVS) not recorded
 037,sf_bank_b,place,17.2,0.0,-10.1,,,2990.3,B's patch without the write-enable multiplexers of clock-gated entry registers: 19968 cells placed at 52.5% (was 56.7%); not yet routed
+039,sf_bank,base,-22.4,-138.9,-27.7,0,,,12 back-invalidation entries: 21057 cells synthesized (19948 with 8); routed base (preview and run 039 identical); after the tree -28.5 ps
+039,sf_bank,eco4,6.7,0.0,15.7,0,,,preview: rounds eco to eco4 of release 1.0 (eco routed -138.3 ps); sign-off --only timing FAIL on port skew alone (event_pulse 69.8 ps at SS)
+039,sf_bank,eco5,6.8,0.0,13.6,0,,,preview: fifth round drives the event_pulse leaf's split buffer one level higher; sign-off --only timing PASS (port registers 31.8 ps at SS)
+039,sf_frontend,eco,0.5,0.0,12.5,0,,,credit repair: routed base -35.3 ps (31 endpoints); flavour round; sign-off FAIL on electrical (slew 359.3 ps at hint-entry clock gates' SE pins) and on the old testbench
+039,sf_bank_b,grt,-173.1,,,2334,,,12 back-invalidation entries: after the tree -173.1 ps; global route GRT-0116 with 2334 overflows beside the lane pins (preview)

@@ -19,60 +19,49 @@ final databases (the top's `eco9`, the bank's `eco5`, the front end's
 `eco`; run 037), it is identical, byte for byte, to this file, which run 036
 drew from the previews' identical databases.
 
-**Status: release 1.0 (tag `v1.0`).** `make signoff` from a clean clone of
-commit `fa33982` with an empty build folder (record run 035, started
-2026-12-25 09:25 UTC, carried across two sessions on its stamps, finished
-19:43 UTC) built every level of both revisions to GDS, ECO rounds included,
-signed each off with `--record`, ran the frozen compare, the project's own
-checks on revision A and `make handoff`, and its verdicts step listed every
-step as passed: **SIGNOFF PASS** on `sf_frontend`, `sf_bank`, `sf_slice`,
-`sf_bank_b` and `sf_slice_b`. The tag sits on the commit that adds this
-README and the run's record to `fa33982`; the commits between change only
-files that no build step reads (README, `doc/`, `runs/`, `signoff/pending`).
-runs/037_release_1_0.rst is the record of its end; runs 034 to 036 have
-its earlier steps.
+**Status: `main` holds two repairs of the RTL made after release 1.0, and
+no level is signed off on them.** The front end counted a returned mesh
+credit in the cycle of its pulse, so a flit sent without credit in that
+cycle was taken and the partner's next, legal flit was dropped; it now
+counts the credit from the next cycle. The bank's back-invalidation table
+had 8 entries, which kept one request a cycle only while the round trip of
+a `BackInvalidate` stayed within about 18 cycles; it now has 12. Both
+revisions carry both repairs, and the testbench's `+test=credits` and
+`+test=backinv_rate` fail on the old RTL and pass on the new (run 039).
 
-Revision B's own checks are not steps of the release's graph; run on the
-release's B databases (run 037), flat timing, the clock report (45.37 ps at
-FF against 45.45), scan shift, census, gated resets and the four-state reset
-pass, and `make targets` misses only B's placed utilization (56.7% against
-54%, pending row `b_utilization`). That target of the specification is not
-met.
+The new layout of every level is run 039: `make signoff` of `8ed4ff3` from
+a clean clone with an empty build folder, started 2026-12-26 19:50 UTC. It
+spans sessions. A preview of the repaired RTL ran ahead of it, on
+identical base netlists (run 039). Revision A's bank routes, and its new
+fifth round (the event pulse registers' clock leaf moved up the tree) passes
+every timing check of sign-off: setup +6.8 ps, hold +13.6 ps, port registers
+31.8 ps from their mean at SS. The front end routes (+0.5 ps and +12.5 ps in
+the flow after its flavour round), but its sign-off in run 039 fails on
+slew at the hint entries' clock-gate `SE` pins (359.3 ps against 320 ps).
+Revision B's bank fails its global route with 2,334 overflows in the corner
+beside its lane pins. The rows `relayout`, `sf_frontend:electrical` and
+`b_routing` in `signoff/pending` say so.
 
-**After the release** (`main` after `v1.0`; run 037's last section). Four
-changes that every step's key reads, so they are not part of release 1.0,
-and `make signoff` has not been run on them from a clean checkout:
-`flow/scripts/eco.tcl`'s list of cells is renamed, so that the top's feed
-trim no longer overwrites it (its second and fourth rounds change 159 and
-12 cells where they counted 20,426 and 20,450 as changed); revision B's own
-checks are `make signoff` steps (`own-checks-b`, `targets-b`); the census
-fails on flops that match no register of its RTL, and the four-state bench
-reads the ID code of the RTL under test; and each top's sign-off waits for
-its partitions'. Previews on the release's partitions: the top's rounds
-again give **SIGNOFF PASS** at the top (30 checks; setup +7.8 ps, hold
-+9.1 ps) and at B's top (31; +16.0 ps, +8.6 ps), A's own checks pass (flat
-+6.81 ps, +2.14 ps; clock report 43.00 ps at FF), and B's own checks pass
-(flat +6.81 ps, +6.46 ps; clock report 44.00 ps at FF) but for B's
-utilization.
+Release 1.0 (tag `v1.0`) stays the last signed-off layout, of the RTL
+before these repairs. `make signoff` from a clean clone of `fa33982`
+(record run 035, finished in run 037) gave **SIGNOFF PASS** on
+`sf_frontend`, `sf_bank`, `sf_slice`, `sf_bank_b` and `sf_slice_b`, the
+frozen compare and A's own checks passed, and B's own checks, run by hand,
+passed but for B's placed utilization (56.7% against 54%). The sections
+below give its figures, each with its run.
 
-Revision B's area (run 037): B's clock-gated entry registers (parking
-buffer, request queue, hint queue, held slot) kept a write-enable
-multiplexer beside their gate, since the gate also opens in reset. The
-patch on `main` drops it, and B's bank then places at 52.5% (19,968 cells,
-setup +17.2 ps at placement) against 56.7% in release 1.0; B's testbench,
-mutants, equivalence and four-state reset pass on it. B's bank was routed
-with it only without its ECO rounds, and neither B level is signed off with it, so the `b_utilization` row stays. A
-`make signoff` of `main` (record run 038, the label of its hand-off views)
-was started from a clean clone at the end of run 037; it spans sessions.
-
-CI dry runs (`.ci/run` with an empty HOME, clean clones): at `094a445`
-(tagged `v1.0`) 15 of 15 passed in 21m42s, at `0ef3ed1` 15 of 15 in
-20m08s, at `d123c70` 15 of 15 in 24m07s, and at `f973a88` (B's changed
-patch) 15 of 15 in 26m56s under load (run 037).
+CI dry run (`.ci/run` with an empty HOME, clean clone of `fb24143`, beside
+run 039 and other runs): 17 of 19 steps passed in 39m30s; the mutant steps
+of `sf_bank` and `sf_bank_b` caught 24 of 30, three survivors sitting in the
+table's highest entries. Commit `8749716` strengthens the table-depth case;
+on it the five function steps (`--only lock,design,bench,coverage,mutants`)
+pass at every level (run 039). The flow lane reads no testbench file and
+passed at `fb24143`.
 
 ## Sign-off verdicts
 
-Release 1.0: `make signoff` from a clean clone of `fa33982`, record run 035,
+Release 1.0, on the RTL before run 039's repairs: `make signoff` from a
+clean clone of `fa33982`, record run 035,
 figures recorded with `--record` in `runs/signoff.csv` (run 037 has the
 table and the logs' lines):
 
@@ -100,16 +89,17 @@ that the current flow no longer builds; their records stay in `runs/`.
 ## Targets and results
 
 Figures come from the runs named; "release" is release 1.0's `make
-signoff` (record run 035, commit `fa33982`, run 037 for its end). Figures
-that depend on the SRAM macros rest on their typical-only Liberty and are
-estimates.
+signoff` (record run 035, commit `fa33982`, run 037 for its end), on the
+RTL before run 039's repairs. Figures that depend on the SRAM macros rest
+on their typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained requests, addresses spread over the banks | at least 1,000 per 1,000 cycles | 1,000 | `+test=workload` in sign-off's bench, runs 019 and 023; release (`bench_req_per_kcycle`, every level) |
 | Sustained hints | at least 500 per 1,000 cycles | 501 | `+test=workload`, runs 019 and 023; release |
 | Requests, uniformly random addresses | (measured) | 999 | `+test=random`, runs 019 and 023; release |
-| Rate at queue depths 4, 8 and 12 | holds at every depth | 1,000, 1,000, 1,000 requests; 501 hints | `make depths`, `611c3da` |
+| Rate at queue depths 4, 8 and 12 | holds at every depth | 1,000 requests and 501 hints at each depth in both revisions; 996, 998 and 999 on random addresses | `make depths` at `fb24143`, run 039 |
+| Miss-heavy rate, every request evicting a valid victim, `BackInvAck` round trip of 29 cycles | 1,000 per 1,000 cycles | 1,000 in the fewest 1,000 cycles in both revisions (747 with 8 entries); the table holds the rate up to a round trip of 34 cycles |  `+test=backinv_rate`, run 039 |
 | Latency, idle slice, request pin to first snoop or response | at most 14 cycles | 12 | `+test=latency`, runs 019 and 023; release |
 | Pass-through latency | exactly 2 cycles | 2 | `+test=latency`, runs 019 and 023; release |
 | Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | setup +21.6 ps, hold +19.7 ps (FF), **SIGNOFF PASS** | release (`eco5`) |
@@ -118,7 +108,7 @@ estimates.
 | Slew, capacitance | within Liberty and 320 ps | met at every level (sign-off `electrical`) | release |
 | Clock-pin slew at TT | at most 60 ps | bank and front end met | runs 019 and 023 |
 | Partition clock trees | skew and insertion as the specification's budget | bank 69.5 ps skew, 302.1 ps mean insertion; front end 42.2 ps, 241.3 ps (SS, sign-off) | runs 019 and 023 |
-| Bank cells (`BANK_QUEUE_DEPTH` = 8) | about 20,000 | 19,948 synthesized | run 019 |
+| Bank cells (`BANK_QUEUE_DEPTH` = 8) | about 20,000 | 21,057 synthesized with 12 back-invalidation entries (19,948 with 8, run 019) | run 039 (preview) |
 | Front-end cells | about 18,000 | 19,527 synthesized, 22,248 final | run 023 |
 | Top's own cells | about 10,000 | 7,988 synthesized, 10,419 placed | run 008, `2bb8542` |
 | SLVT share | at most 35% | bank 13.7%, front end 11.9%, top 8.4% of logic cells | `make targets` on the final databases (runs 019, 023, 028) |
@@ -186,6 +176,26 @@ cells that it then left unchanged; its routed database read -88.4 ps on
 them, as before the round.
 
 ## Mutant survivors
+
+On `main` after run 039 (commit `8749716`, `signoff run CONFIG --only
+lock,design,bench,coverage,mutants`, every level passes its bars):
+
+| Configuration | All | Control | Survivors without a killing test |
+|---|---|---|---|
+| `signoff/sf_bank.toml` | 26 of 30 | 20 of 20 | none (the four left are the ones argued equivalent below) |
+| `signoff/sf_bank_b.toml` | 27 of 30 | 20 of 20 | none |
+| `signoff/sf_frontend.toml` | 27 of 30 | 19 of 20 | `rtl/sf_fe_ingress.sv:399`, bit 2 of the hint slot index inverted in `hint_follows[h]` (`req_followed`); `rtl/sf_fe_ingress.sv:288`, the value loaded into `req_hold` inverted |
+| `signoff/sf_slice.toml` | 29 of 30 | 18 of 20 | `rtl/sf_fe_ingress.sv:62`, the `at_least_two` term below |
+| `signoff/sf_slice_b.toml` | 28 of 30 | 18 of 20 | the `at_least_two` term; in bank 2, the `reset` term of hint queue entry 3's clock-gate enable stuck at 0 (`sf_bank_hint_queue.sv:61` of B's patched RTL) |
+
+The repaired RTL draws a new sample of mutants. The two front-end survivors
+and B's hint-queue gate are new to the sample and have no test yet. The `at_least_two` term was
+killed by the "third request behind the two oldest" case described below;
+with the partner now using each credit a cycle after its pulse, the case's
+reads land in other slots, and it no longer builds the cycle that shows the
+mutant. These four are open.
+
+The text below is release 1.0's.
 
 The top's `--only mutants` run first left four survivors. The front end's
 stale `fill_pending` follow bit (`rtl/sf_fe_ingress.sv:285`, hint slot 1
@@ -334,7 +344,8 @@ unless another run is named.
 Closed:
 - RTL of every unit at full size, one module per file (`rtl/`), frozen, with
   the front end's lane registers changed after the freeze for run 020's
-  output paths (see the specification's RTL freeze section).
+  output paths (see the specification's RTL freeze section), and the front
+  end's credit count and the bank's table size repaired in run 039.
 - The self-checking top-level testbench (`tb/`), written from the
   specification, with its reference model, and a bank-level test of the tag
   parity rules (`tests/unit/`).
@@ -344,7 +355,8 @@ Closed:
   at every level with the project's own floorplan, macro, pin, power-grid,
   scan, clock, routing and ECO scripts (`flow/`), each level's ECO rounds in
   `flow/rounds/` with the reason for each.
-- Release 1.0: `make signoff` from a clean checkout of `fa33982` built both
+- Release 1.0, on the RTL before run 039's repairs: `make signoff` from a
+  clean checkout of `fa33982` built both
   revisions to GDS at every level, ECO rounds included, and gave **SIGNOFF
   PASS** on `sf_frontend` (27 checks), `sf_bank` (28), `sf_slice` (29, DRC
   and LVS included), `sf_bank_b` (29, `[frozen]` against A's bank included)
@@ -366,11 +378,13 @@ Closed:
   (`[frozen]` and `make frozen-sf_bank_b`, which fails on a moved macro and a
   changed strap).
 - `make signoff`'s steps are keyed by content and by the steps they start
-  from (`scripts/stage.py`, `flow/rounds/`; `tests/unit/test_stage.py`, 17
-  checks, fails on two planted faults), so that the release run went on
-  across sessions from its stamps.
+  from (`scripts/stage.py`; `tests/unit/test_stage.py`, 23 checks, seen
+  failing on planted faults), so that a run goes on across sessions from its
+  stamps. A level's rounds and flow folder (`flow/rounds/`, `flow/LEVEL/`)
+  reach only that level's steps, and the testbench only the checks.
 - Revision B's RTL and testbench as patches in `eco/` (`make rev-b`), its
-  function checks in CI, and its mutants over the required rate.
+  function checks, coverage and early sign-off in CI, and its mutants over
+  the required rate.
 - The partitions' views for the top (`flow/scripts/write_views.tcl`,
   `flow/scripts/timing_model.tcl`): written one corner a session, without
   the clock port's driving cell, with each corner's clock edge and the fast
@@ -378,32 +392,35 @@ Closed:
   pin.
 
 Open:
+- No level is signed off on the RTL of `main`: run 039's `make signoff` of
+  `8ed4ff3` is running and spans sessions (pending row `relayout`).
+- Revision B's bank with 12 back-invalidation entries does not route: its
+  global route stops with 2,334 overflows beside its lane pins (run 039
+  preview; pending row `b_routing`). Its release 1.0 ECO rounds were written
+  for the older bank.
+- The front end with the credit repair fails sign-off's `electrical` check
+  in run 039: 44 pins over the 320 ps slew limit at SS, worst 359.3 ps at
+  the hint-entry clock gates' `SE` pins on `scan_en` (pending row
+  `sf_frontend:electrical`). Its one ECO round swaps flavours only.
 - Revision B's bank of release 1.0 is placed at 56.7% of the room beside
   the macros against the specification's 54% (pending row `b_utilization`).
-  This target is not met in release 1.0. The patch on `main` places B's bank
-  at 52.5% (run 037), not yet routed or signed off.
+  The patch on `main` placed it at 52.5% with 8 table entries (run 037).
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
   `signoff/pending` as a `tool:` row, tried again with signoff 1.6d in runs
-  033, 036 and 037 with the same refusal.
-- Revision B's own checks are not steps of release 1.0's `make signoff`;
-  they ran by hand on its databases (run 037). They are steps on `main`
-  after the release, where `make signoff` has not been run from a clean
-  checkout.
-- In release 1.0's graph a top's sign-off did not wait for its partitions'
-  sign-offs, whose runs its `levels` check reads; B's top's first sign-off
-  failed on it and passed when run again (run 037). Fixed on `main` after
-  the release.
-- The changes on `main` after `v1.0` (run 037) are previewed at the tops
-  and, for B's changed patch, through B's routed base only (setup -40.2 ps
-  on 28 endpoints, hold -16.3 ps at FF, before its rounds). B's seven ECO
-  rounds were written for release 1.0's B bank, and the seventh names two
-  clock buffers that the new tree need not have (the round then stops with
-  an error). Run 038 (`make signoff` of `f973a88`, started at 21:21 UTC on
-  2026-12-25 from a clean clone) is to show what closes; it spans sessions.
+  033, 036, 037 and 039 with the same refusal.
+- Four mutants without a killing test on `main` (see Mutant survivors):
+  two new front-end survivors, B's hint-queue gate enable, and the
+  `at_least_two` term at both tops.
+- The scripts and settings of release 1.0's rounds that the new layout no
+  longer runs stay in the tree: the bank's fifth round of release 1.0
+  (`eco_clock_split_15109` to SLVT) runs at `v1.0`.
 
 Noticed and left alone:
+- `flow/flow.mk`'s `check-%-bad` takes any non-zero exit of the floorplan
+  check, a crash included, as the expected failure; CI's bank step uses it.
+  The front end's CI step requires each planted fault by name instead.
 - The flat clock report at FF has little margin in release 1.0: 1.9 ps on
   revision A's top (43.11 ps) and 0.08 ps on revision B's (45.37 ps),
   against 45.45 ps (1.45 ps on B after the change on `main`).
@@ -442,12 +459,15 @@ the Debian package rumur. Everything is built from this checkout into
 
     make ci
 
-`.ci/run` calls it. It runs, side by side, the function checks of every
-level (`signoff run ... --only lock,design,bench,coverage,mutants`) with the bank's
-parity test; revision B's function checks and mutants on the patched copy
-(`make rev-b`, then `sf_bank_b` and `sf_slice_b`); and the bank's flow
-through placement with its placement gate and floorplan check (each also
-shown to fail on planted faults), followed by early sign-off of every level.
+`.ci/run` calls it. It runs 19 steps in three lanes side by side: the
+function checks of revision A's levels (`signoff run ... --only
+lock,design,bench,coverage,mutants`) with the unit tests, then early
+sign-off of B's synthesized bank; revision B's function checks with
+coverage and mutants on the patched copy (`make rev-b`, then `sf_bank_b`
+and `sf_slice_b`), then early sign-off of B's top netlist; and the flow of
+the bank and the front end through placement, with the bank's placement
+gate and each partition's floorplan check (each also shown to fail on
+planted faults), and early sign-off of revision A's three levels.
 
 Other targets: `make bench`, `make depths`, `make model`, `make unit`,
 `make final-sf_bank`, `make final-sf_frontend` (one partition to its signed
