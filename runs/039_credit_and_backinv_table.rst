@@ -162,7 +162,8 @@ Restored checks
   ``sf_slice_b``      28 of 30  18 of 20  ``at_least_two``; B's hint queue entry 3 gate reset term
   ==================  ========  ========  ===========================================================
 
-  Bench and coverage pass at every level.
+  Bench and coverage pass at every level. ``.ci/run`` on a clean clone of ``6adb39c`` with an empty
+  HOME: 19 of 19 passed in 24m26s.
 - The floorplan check's table now has the front end's ``rst_n`` on the north edge, as its pin plan
   places it; ``check_floorplan: sf_frontend PASS`` on the placed front end, and the old table fails it
   with ``FAIL: port rst_n is on the north edge, expected south``. CI runs it after placing the front

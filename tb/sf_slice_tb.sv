@@ -37,7 +37,7 @@
 // | model: second request right behind one held on a back-invalidation | directed | both answered, one hold |
 // | model: CleanEvict marked fill_pending, request waits in the front end | directed | dropped, RdUnique snoops the core |
 // | rule 4 at every request and hint queue slot pair | directed | exact model |
-// | BACKINV_DEPTH back-invalidations in flight per bank, one more fill waits | directed | answer times |
+// | BACKINV_DEPTH back-invalidations in flight per bank, freed one at a time, one more fill waits, an Evict of each victim held to its last ack | directed | answer times, request_held, hint_dropped |
 // | every request evicts, BackInvAck round trip d (+backinv_delay, 29), one request a cycle | backinv_rate | every 1,000 cycles accept 1,000 |
 // | snoop link stopped with more snoops than the result buffer holds | directed | exact model, order checker |
 // | one hint kind enabled at a time | directed | exact model, hint_dropped |

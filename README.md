@@ -55,8 +55,8 @@ run 039 and other runs): 17 of 19 steps passed in 39m30s; the mutant steps
 of `sf_bank` and `sf_bank_b` caught 24 of 30, three survivors sitting in the
 table's highest entries. Commit `8749716` strengthens the table-depth case;
 on it the five function steps (`--only lock,design,bench,coverage,mutants`)
-pass at every level (run 039). The flow lane reads no testbench file and
-passed at `fb24143`.
+pass at every level (run 039). The whole dry run again at `6adb39c`: 19 of
+19 passed in 24m26s.
 
 ## Sign-off verdicts
 
