@@ -128,8 +128,10 @@ cycle)::
              (at most 0.32), u_ingress.g_hint_entry[5].u_gate.u_icg/SE 0.3592 ns (at most 0.32)
 
 Release 1.0's front end passed the same check. The two added flops moved the placement, and the
-``scan_en`` tree to the hint entries' clock gates now has slow edges. The front end's one round swaps
-flavours and repairs no slew, so this is open (pending row ``sf_frontend:electrical``).
+``scan_en`` tree to the hint entries' clock gates now has slow edges: in the preview's identical
+database those ``SE`` pins sit on one branch (``net3449``) of 87 loads, driven by a single BUFx10
+(``place3450``) about 12 um from the gates. The front end's one round swaps flavours and repairs no
+slew, so this is open (pending row ``sf_frontend:electrical``).
 
 Revision B's bank does not route. Its global route overflows in the corner beside the lane pins
 (x 70 to 92 um, y 0 to 20 um, 2,303 of the 2,334 overflows), where its request queue entries,
