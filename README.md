@@ -112,8 +112,8 @@ on their typical-only Liberty and are estimates.
 | Front-end cells | about 18,000 | 19,527 synthesized, 22,248 final | run 023 |
 | Top's own cells | about 10,000 | 7,988 synthesized, 10,419 placed | run 008, `2bb8542` |
 | SLVT share | at most 35% | bank 13.7%, front end 11.9%, top 8.4% of logic cells | `make targets` on the final databases (runs 019, 023, 028) |
-| Utilization, bank (revision A) placed | about 50% (54% in revision B) | 49.1% placed | run 002 |
-| Utilization, front end placed | 56% | 57.0% placed, 64.7% final (70.3% in run 020) | runs 004 and 023 |
+| Utilization, bank (revision A) placed | about 50% (54% in revision B) | 52.2% placed with 12 table entries (49.1% with 8, run 002) | CI placement at `6adb39c` (`make check-sf_bank`), run 039 |
+| Utilization, front end placed | 56% | 58.3% placed with the credit repair (CI at `6adb39c`); 57.0% placed, 64.7% final in release 1.0 | run 039; runs 004 and 023 |
 | Outline | about 2:1, long axis east-west | 400.464 x 214.110 um (1.87:1), fixed at RTL freeze | doc/specification.rst |
 | Plain channels between partitions | at most 12 um | 8.208 um between banks, 8.100 um above the front end | `make targets` |
 | Layers | partitions M1 to M6, top to M7 | routed so | runs 019, 023 and 025 |
