@@ -133,7 +133,8 @@ database those ``SE`` pins sit on one branch (``net3449``) of 87 loads, driven b
 (``place3450``) about 12 um from the gates. The front end's one round swaps flavours and repairs no
 slew, so this is open (pending row ``sf_frontend:electrical``).
 
-Revision B's bank does not route. Its global route overflows in the corner beside the lane pins
+Revision B's bank does not route, in the preview and in run 039 alike (run 039's ``base-sf_bank_b``
+stopped after 108.7 min with the same 2,334 overflows). Its global route overflows in the corner beside the lane pins
 (x 70 to 92 um, y 0 to 20 um, 2,303 of the 2,334 overflows), where its request queue entries,
 parking buffer and lane registers meet; at placement 2.7% of the tiles already overflowed. Revision
 A's bank, with the same table, routes there without overflow. This is open: B's flow settings
