@@ -393,10 +393,12 @@ Closed:
 
 Open:
 - No level is signed off on the RTL of `main`: run 039's `make signoff` of
-  `8ed4ff3` is running and spans sessions (pending row `relayout`).
+  `8ed4ff3` (its clone brought to later commits that change no step of the
+  build) spans sessions and goes on from its stamps (pending row
+  `relayout`). At the time of writing, A's bank was in its second round.
 - Revision B's bank with 12 back-invalidation entries does not route: its
-  global route stops with 2,334 overflows beside its lane pins (run 039
-  preview; pending row `b_routing`). Its release 1.0 ECO rounds were written
+  global route stops with 2,334 overflows beside its lane pins (run 039 and
+  its preview; pending row `b_routing`). Its release 1.0 ECO rounds were written
   for the older bank.
 - The front end with the credit repair fails sign-off's `electrical` check
   in run 039: 44 pins over the 320 ps slew limit at SS, worst 359.3 ps at
