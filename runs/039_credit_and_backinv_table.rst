@@ -192,5 +192,13 @@ Not done in this run
 - No level is signed off on the repaired RTL: run 039 was in its first steps when this record was
   written.
 - Revision B's bank routing (above).
+- Seen while the tests were written, not changed: a ``CleanEvict`` in the front end's link register in
+  the cycle in which its core's older request to the line is picked for dispatch is computed as marked
+  ``fill_pending`` but loses the mark (``+test=directed``, around cycle 13,448); and a request credit
+  pulse leaves two cycles after the lane register takes the flit, where the interface says one cycle
+  after dispatch. Both are listed in the README.
+- The front end's two new mutant survivors were caught by the directed ``fill_pending`` cases before
+  their timing moved; the ``at_least_two`` term's case could not be rebuilt in about 7,000 variants of
+  its refill order.
 - ``flow/flow.mk``'s ``check-%-bad`` takes any non-zero exit of the floorplan check, a crash
   included, as the expected failure; the bank's CI step uses it. Listed, not changed.

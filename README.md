@@ -188,12 +188,14 @@ lock,design,bench,coverage,mutants`, every level passes its bars):
 | `signoff/sf_slice.toml` | 29 of 30 | 18 of 20 | `rtl/sf_fe_ingress.sv:62`, the `at_least_two` term below |
 | `signoff/sf_slice_b.toml` | 28 of 30 | 18 of 20 | the `at_least_two` term; in bank 2, the `reset` term of hint queue entry 3's clock-gate enable stuck at 0 (`sf_bank_hint_queue.sv:61` of B's patched RTL) |
 
-The repaired RTL draws a new sample of mutants. The two front-end survivors
-and B's hint-queue gate are new to the sample and have no test yet. The `at_least_two` term was
+The two front-end survivors were caught by the directed `fill_pending`
+cases before their timing moved with the partner's credit rule. B's
+hint-queue gate is new to the sample. The `at_least_two` term was
 killed by the "third request behind the two oldest" case described below;
 with the partner now using each credit a cycle after its pulse, the case's
 reads land in other slots, and it no longer builds the cycle that shows the
-mutant. These four are open.
+mutant; about 7,000 variants of the case's refill order were tried without
+one that kills it. These four are open.
 
 The text below is release 1.0's.
 
@@ -420,6 +422,16 @@ Open:
   (`eco_clock_split_15109` to SLVT) runs at `v1.0`.
 
 Noticed and left alone:
+- A `CleanEvict` that sits in the front end's link register in the cycle in
+  which its core's older request to the line is picked for dispatch is
+  computed as marked `fill_pending` but loses the mark, so the request
+  leaves and the hint follows unmarked (seen in `+test=directed` around
+  cycle 13,448). The interface's ordering table says that the request waits
+  for the hint. Revision A's bank reads no mark; what the lost mark does
+  to revision B's parking was not examined. Not changed in run 039.
+- A request credit pulse leaves two cycles after the lane register takes
+  the flit, where the interface says one cycle after the flit is
+  dispatched. Not changed.
 - `flow/flow.mk`'s `check-%-bad` takes any non-zero exit of the floorplan
   check, a crash included, as the expected failure; CI's bank step uses it.
   The front end's CI step requires each planted fault by name instead.
