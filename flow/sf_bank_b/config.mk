@@ -30,3 +30,13 @@ export PDN_TCL = $(SF_SCRIPTS)/pdn.tcl
 # Keep revision A's setting. It lies below the uniform density (0.68 with A's cells), which the
 # placer then takes, so B's larger cell area spreads over the same free area.
 export PLACE_DENSITY = 0.62
+
+# Clock tree: stitch the scan chains again after the tree, leaf by leaf, as the front end does.
+# Stitched by place before the tree, the chains of B's bank with 12 back-invalidation entries crossed
+# clock leaves at 2,368 of 3,745 links, hold repair after the tree put 2,301 delay cells in the
+# placed rows, most of them (1,637) on scan inputs, and legalizing them moved cells by 21,104 um in
+# all (up to 37.5 um): the signal wires grew by a fifth and global routing stopped with 2,334
+# overflows beside the lane pins (run 039). Restitched, the same placed bank needs 1,004 delay cells,
+# moves cells by 4,565 um, reads setup +3.5 ps and hold +5.8 ps after the tree, and routes globally
+# without overflow (run 040).
+export SF_SCAN_RESTITCH_CTS = 1
