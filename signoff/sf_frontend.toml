@@ -3,8 +3,8 @@ design = "designs/sf_frontend.json"
 
 [files]
 synth = "build/flow/sf_frontend/results/asap7/sf_frontend/base/1_2_yosys.v"
-odb = "build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.odb"
-gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.gds"
+odb = "build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.odb"
+gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.gds"
 
 # Port budgets derived in doc/budgets.rst
 [[timing.port]]

@@ -32,7 +32,7 @@ lib = { slow = "build/flow_top_b/views/sf_bank_slow.lib", typical = "build/flow_
 [[macro]]
 name = "sf_frontend"
 lef = "build/flow_top_b/views/sf_frontend.lef"
-gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco/6_final.gds"
+gds = "build/flow/sf_frontend/results/asap7/sf_frontend/eco2/6_final.gds"
 lib = { slow = "build/flow_top_b/views/sf_frontend_slow.lib", typical = "build/flow_top_b/views/sf_frontend_typ.lib", fast = "build/flow_top_b/views/sf_frontend_fast.lib" }
 
 # Scan ports, which the specification's limits leave to the project: the mesh budget in the

@@ -5,7 +5,7 @@
 #
 # The front end's second round is not taken: its incremental route of 15,719 nets had not converged
 # when the first round's sign-off was run (run 020).
-ECO_ROUNDS_sf_frontend = base:eco
+ECO_ROUNDS_sf_frontend = base:eco eco:eco2
 # The front end's extraction equals sign-off's, and its routed hold was +7.3 ps. With the bank's
 # margins (hold 20 ps, slew 25%) its ECO added 661 hold buffers and rerouted 21,318 nets, so it
 # repairs with small margins that cover only the rerouted wires.
@@ -13,4 +13,22 @@ ECO_SETTINGS_sf_frontend = SF_ECO_HOLD_MARGIN=3 SF_ECO_SLEW_MARGIN=10 SF_ECO_SET
 # Its incremental routes of 1,295 nets then stopped on pins without access (DRT-1231) in three
 # rounds, so its ECO swaps threshold-voltage flavours alone, which changes no wire.
 ECO_KIND_sf_frontend = vt
-FINAL_VARIANT_sf_frontend = eco
+# A second round mends the two items that the front end with the credit repair failed in sign-off's
+# electrical check (run 039): a scan-enable branch of 87 clock-gate SE pins on one BUFx10 (place3450),
+# 359.3 ps at SS against 320, and the two scan_out ports, left on their chains' last flops by the
+# restitch after the tree. It buffers those ports again (eco_port_buffers.tcl) and repairs slew and
+# capacitance with no margin and no setup or hold repair, so that it changes only those nets: in its
+# preview (run 040) it added one buffer on the branch and two port buffers, rerouted 38 nets and
+# routed with no violation.
+ECO_KIND_sf_frontend_eco2 = route
+ECO_SETTINGS_sf_frontend_eco2 = SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_DONT_USE=1 SF_ECO_SLEW_MARGIN=0 \
+  SF_ECO_CAP_MARGIN=0 SF_ECO_REPAIRS=none
+FINAL_VARIANT_sf_frontend = eco2
+
+# The own checks' makefiles (tests/own/) name the front end's first round, and a change there would
+# restart every step of the build, so its final variant's files are named for them here, ahead of
+# their defaults (this file is included first)
+FINAL_NETLIST_sf_frontend = build/flow/sf_frontend/results/asap7/sf_frontend/$(FINAL_VARIANT_sf_frontend)/6_final.v
+FINAL_SPEF_sf_frontend = build/flow/sf_frontend/results/asap7/sf_frontend/$(FINAL_VARIANT_sf_frontend)/6_final.spef
+SCAN_NETLIST_sf_frontend = build/flow/sf_frontend/results/asap7/sf_frontend/$(FINAL_VARIANT_sf_frontend)/6_final.v
+TARGETS_FRONTEND_FINAL_ODB = build/flow/sf_frontend/results/asap7/sf_frontend/$(FINAL_VARIANT_sf_frontend)/6_final.odb
