@@ -13,16 +13,18 @@ ECO_SETTINGS_sf_frontend = SF_ECO_HOLD_MARGIN=3 SF_ECO_SLEW_MARGIN=10 SF_ECO_SET
 # Its incremental routes of 1,295 nets then stopped on pins without access (DRT-1231) in three
 # rounds, so its ECO swaps threshold-voltage flavours alone, which changes no wire.
 ECO_KIND_sf_frontend = vt
-# A second round mends the two items that the front end with the credit repair failed in sign-off's
-# electrical check (run 039): a scan-enable branch of 87 clock-gate SE pins on one BUFx10 (place3450),
-# 359.3 ps at SS against 320, and the two scan_out ports, left on their chains' last flops by the
-# restitch after the tree. It buffers those ports again (eco_port_buffers.tcl) and repairs slew and
-# capacitance with no margin and no setup or hold repair, so that it changes only those nets: in its
-# preview (run 040) it added one buffer on the branch and two port buffers, rerouted 38 nets and
-# routed with no violation.
+# A second round mends what the front end with the credit repair failed in sign-off's electrical check
+# (run 039): slew over 320 ps at SS on three nets whose far loads the resizer does not see, since it
+# judges a net's slew at its driver (a scan-enable branch of 87 clock-gate SE pins on one BUFx10,
+# 359.3 ps; net2929, 37 loads on a BUFx6f, 329.2 ps; _04392_), and the two scan_out ports, left on
+# their chains' last flops by the restitch after the tree. It buffers those ports again
+# (eco_port_buffers.tcl) and puts a buffer before the loads over 300 ps (SF_ECO_LOAD_SLEW). Its first
+# preview, without the load buffers and without setup repair, left net2929 at 329.1 ps and an input
+# port path at -0.2 ps in sign-off, where the round's source read +0.9 ps (run 040), so it repairs
+# setup to 5 ps.
 ECO_KIND_sf_frontend_eco2 = route
-ECO_SETTINGS_sf_frontend_eco2 = SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_DONT_USE=1 SF_ECO_SLEW_MARGIN=0 \
-  SF_ECO_CAP_MARGIN=0 SF_ECO_REPAIRS=none
+ECO_SETTINGS_sf_frontend_eco2 = SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_DONT_USE=1 SF_ECO_LOAD_SLEW=300 \
+  SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5
 FINAL_VARIANT_sf_frontend = eco2
 
 # The own checks' makefiles (tests/own/) name the front end's first round, and a change there would
