@@ -86,7 +86,48 @@ front end:
 
 The second form is the round (commit ``c5b8a04``). In run 039's clone it ran in 40.8 min and routed
 with 0 violations. Its sign-off passed every item of ``electrical`` and failed only on the pending row
-that no longer matched anything (``sf_frontend:electrical``), which was then removed.
+that no longer matched anything (``sf_frontend:electrical``), which was then removed (``fd5c456``).
+
+Sign-off
+--------
+
+Each with ``signoff run signoff/LEVEL.toml -j 4 --record`` (the command that ``make signoff`` gives),
+in run 039's clone:
+
+===============  =================  =========  =========  ======================  ===========  ========
+Level            Verdict            Setup SS   Hold FF    Port registers          IR drop      Database
+===============  =================  =========  =========  ======================  ===========  ========
+``sf_frontend``  SIGNOFF PASS (26)  +0.43 ps   +6.71 ps   29.4 ps (FF)            0.49% (VSS)  ``eco2``
+``sf_bank``      SIGNOFF PASS (27)  +6.80 ps   +13.56 ps  31.8 ps (SS)            0.84% (VDD)  ``eco5``
+===============  =================  =========  =========  ======================  ===========  ========
+
+The front end's worst setup path is an input port from the banks (``bank_rsp_data[26]``); its worst
+hold is another (``bank_snp_data[37]``). Mutants: the bank 26 of 30 and 20 of 20 (its four survivors
+are the macro-enable, S2-gate and hit-presence terms that the README argues equivalent), the front end
+27 of 30 and 19 of 20 (the read pointer and the mark argued equivalent in the README, and the two open
+survivors ``sf_fe_ingress.sv:399`` and ``:288``). The bank's netlist is the preview's of run 039,
+whose timing checks had passed.
+
+Both runs wrote their figures to the clone's ``runs/signoff.csv``. The clone's file was reset to
+``main``'s before a later pull, after the bank's rows had been copied but not the front end's; the
+front end's 18 rows in ``main`` were written from that run's ``report.json`` (the same values,
+formatted as ``--record`` writes them).
+
+Revision B's round
+------------------
+
+The first form of B's round, on an incremental route, stopped on pins without access (DRT-1231) three
+times (``u_request_queue.g_entry[5].data_q[58]/SE``, ``hint_in_data_q[22]/SE``,
+``u_park_buffer.g_entry[2].line_q[8]/D``), and the fourth detailed route stayed at 5,176 violations,
+mostly shorts and end-of-line spacing on M2 to M5, through 64 iterations. It was stopped. The round now
+routes every net again from a fresh global route, as release 1.0's first B round did (commit
+``19e09f3``); it started at 03:59 UTC and had not finished when this record was written.
+
+The top
+-------
+
+``make final-top`` in the clone wrote the partitions' views (12.5 min) and started the top's tree. The
+top's nine rounds were written for release 1.0's partitions.
 
 Tool rows
 ---------

@@ -68,3 +68,8 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 039,sf_bank,eco5,6.8,0.0,13.6,0,,,preview: fifth round drives the event_pulse leaf's split buffer one level higher; sign-off --only timing PASS (port registers 31.8 ps at SS)
 039,sf_frontend,eco,0.5,0.0,12.5,0,,,credit repair: routed base -35.3 ps (31 endpoints); flavour round; sign-off FAIL on electrical (slew 359.3 ps at hint-entry clock gates' SE pins) and on the old testbench
 039,sf_bank_b,grt,-173.1,,,2334,,,12 back-invalidation entries: after the tree -173.1 ps; global route GRT-0116 with 2334 overflows beside the lane pins (preview)
+040,sf_bank_b,cts,3.5,,5.8,0,,,preview: chains restitched by clock leaf after the tree; 1004 delay cells (2301 before); global route of the tree database without overflow
+040,sf_bank_b,base,-18.2,-129.3,3.8,0,0,,run 039's clone at b9f5e8e: routed base; flow timing func
+040,sf_frontend,eco2,0.4,0.0,6.7,,0,,second round: load buffers over 300 ps and scan_out port buffers; SIGNOFF PASS (26 checks)
+040,sf_bank,eco5,6.8,0.0,13.6,,0,,netlists identical to run 039's preview; SIGNOFF PASS (27 checks)
+040,sf_bank_b,eco,,,,,5176,,incremental-route round: DRT-1231 three times then 5176 violations for 64 iterations; stopped

@@ -1,22 +1,22 @@
 name,figure,value
-sf_bank,bench_cycles,23319
+sf_bank,bench_cycles,23320
 sf_bank,bench_hint_per_kcycle,501
 sf_bank,bench_latency_cycles,12
 sf_bank,bench_pt_latency_cycles,2
 sf_bank,bench_req_per_kcycle,1000
-sf_bank,bench_req_per_kcycle_random,999
-sf_bank,cell_area_um2,3294.25
+sf_bank,bench_req_per_kcycle_random,998
+sf_bank,cell_area_um2,3518.15
 sf_bank,core_area_um2,11662.5
 sf_bank,die_area_um2,11900.4
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.019653
+sf_bank,hold_slack_ns,0.013555
 sf_bank,period_ns,0.909
-sf_bank,power_mw,20.8519
-sf_bank,setup_slack_ns,0.02162
-sf_bank,synth_cells,19948
-sf_bank,timed_endpoints,13897
-sf_bank,wire_length_um,193188
+sf_bank,power_mw,21.0824
+sf_bank,setup_slack_ns,0.006798
+sf_bank,synth_cells,21052
+sf_bank,timed_endpoints,14705
+sf_bank,wire_length_um,210488
 sf_bank_b,bench_cycles,23371
 sf_bank_b,bench_hint_per_kcycle,501
 sf_bank_b,bench_latency_cycles,12
@@ -35,24 +35,24 @@ sf_bank_b,setup_slack_ns,0.012689
 sf_bank_b,synth_cells,22727
 sf_bank_b,timed_endpoints,15723
 sf_bank_b,wire_length_um,227293
-sf_frontend,bench_cycles,23319
+sf_frontend,bench_cycles,23320
 sf_frontend,bench_hint_per_kcycle,501
 sf_frontend,bench_latency_cycles,12
 sf_frontend,bench_pt_latency_cycles,2
 sf_frontend,bench_req_per_kcycle,1000
-sf_frontend,bench_req_per_kcycle_random,999
-sf_frontend,cell_area_um2,4183.42
+sf_frontend,bench_req_per_kcycle_random,998
+sf_frontend,cell_area_um2,4220.2
 sf_frontend,core_area_um2,6501.22
 sf_frontend,die_area_um2,6740.33
 sf_frontend,excepted_endpoints,0
 sf_frontend,exceptions,2
-sf_frontend,hold_slack_ns,0.010362
+sf_frontend,hold_slack_ns,0.006711
 sf_frontend,period_ns,0.909
-sf_frontend,power_mw,9.60803
-sf_frontend,setup_slack_ns,0.003736
-sf_frontend,synth_cells,19527
-sf_frontend,timed_endpoints,26066
-sf_frontend,wire_length_um,198878
+sf_frontend,power_mw,9.70701
+sf_frontend,setup_slack_ns,0.000432
+sf_frontend,synth_cells,19881
+sf_frontend,timed_endpoints,26074
+sf_frontend,wire_length_um,202048
 sf_slice,bench_cycles,23319
 sf_slice,bench_hint_per_kcycle,501
 sf_slice,bench_latency_cycles,12

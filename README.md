@@ -19,28 +19,40 @@ final databases (the top's `eco9`, the bank's `eco5`, the front end's
 `eco`; run 037), it is identical, byte for byte, to this file, which run 036
 drew from the previews' identical databases.
 
-**Status: `main` holds two repairs of the RTL made after release 1.0, and
-no level is signed off on them.** The front end counted a returned mesh
-credit in the cycle of its pulse, so a flit sent without credit in that
-cycle was taken and the partner's next, legal flit was dropped; it now
-counts the credit from the next cycle. The bank's back-invalidation table
-had 8 entries, which kept one request a cycle only while the round trip of
-a `BackInvalidate` stayed within about 18 cycles; it now has 12. Both
-revisions carry both repairs, and the testbench's `+test=credits` and
-`+test=backinv_rate` fail on the old RTL and pass on the new (run 039).
+**Status: `main` holds two repairs of the RTL made after release 1.0. On
+them, the front end and revision A's bank are signed off; the top,
+revision B's bank and revision B's top are not yet.** The front end counted
+a returned mesh credit in the cycle of its pulse, so a flit sent without
+credit in that cycle was taken and the partner's next, legal flit was
+dropped; it now counts the credit from the next cycle. The bank's
+back-invalidation table had 8 entries, which kept one request a cycle only
+while the round trip of a `BackInvalidate` stayed within about 18 cycles;
+it now has 12. Both revisions carry both repairs, and the testbench's
+`+test=credits` and `+test=backinv_rate` fail on the old RTL and pass on
+the new (run 039).
 
-The new layout of every level is run 039: `make signoff` of `8ed4ff3` from
-a clean clone with an empty build folder, started 2026-12-26 19:50 UTC. It
-spans sessions. A preview of the repaired RTL ran ahead of it, on
-identical base netlists (run 039). Revision A's bank routes, and its new
-fifth round (the event pulse registers' clock leaf moved up the tree) passes
-every timing check of sign-off: setup +6.8 ps, hold +13.6 ps, port registers
-31.8 ps from their mean at SS. The front end routes (+0.5 ps and +12.5 ps in
-the flow after its flavour round), but its sign-off in run 039 fails on
-slew at the hint entries' clock-gate `SE` pins (359.3 ps against 320 ps).
-Revision B's bank fails its global route with 2,334 overflows in the corner
-beside its lane pins. The rows `relayout`, `sf_frontend:electrical` and
-`b_routing` in `signoff/pending` say so.
+The new layout is `make signoff` of `8ed4ff3` from a clean clone with an
+empty build folder (run 039, started 2026-12-26 19:50 UTC), carried on in
+run 040 with the later commits of `main`, each of which changes only the
+steps that read what it changes. It spans sessions and goes on from its
+stamps. In run 040:
+- `sf_frontend` (second round `eco2`): **SIGNOFF PASS**, 26 checks,
+  recorded. Its new round buffers the three nets whose far loads were over
+  320 ps (the resizer judges slew at a net's driver) and the two `scan_out`
+  ports, and repairs setup to 5 ps.
+- `sf_bank` (fifth round `eco5`, netlists of every round identical to run
+  039's preview): **SIGNOFF PASS**, 27 checks, recorded.
+- Revision B's bank now routes: its scan chains are stitched again by clock
+  leaf after the tree, as the front end's are, and hold repair puts 1,004
+  delay cells into its dense south strip instead of 2,301; its base routes
+  with no overflow and no violation (setup -18.2 ps, hold +3.8 ps in the
+  flow). Its one ECO round, now a full reroute, was running at the end of
+  run 040.
+- The top (`sf_slice`) was in its clock tree at the end of run 040; its
+  nine rounds were written for release 1.0's partitions.
+
+Pending rows `relayout`, `b_routing` and `b_utilization` say what is not
+signed off. Each figure below names its run.
 
 Release 1.0 (tag `v1.0`) stays the last signed-off layout, of the RTL
 before these repairs. `make signoff` from a clean clone of `fa33982`
@@ -50,15 +62,24 @@ frozen compare and A's own checks passed, and B's own checks, run by hand,
 passed but for B's placed utilization (56.7% against 54%). The sections
 below give its figures, each with its run.
 
-CI dry run (`.ci/run` with an empty HOME, clean clone of `fb24143`, beside
-run 039 and other runs): 17 of 19 steps passed in 39m30s; the mutant steps
-of `sf_bank` and `sf_bank_b` caught 24 of 30, three survivors sitting in the
-table's highest entries. Commit `8749716` strengthens the table-depth case;
-on it the five function steps (`--only lock,design,bench,coverage,mutants`)
-pass at every level (run 039). The whole dry run again at `6adb39c`: 19 of
-19 passed in 24m26s.
+CI dry run (`.ci/run` with an empty HOME, clean clone of `43cde19`,
+beside run 040's layout steps): 19 of 19 steps passed in 25m44s. The
+commits after it change revision B's round, `signoff/pending`, the README
+and `runs/`, none of which CI runs.
 
 ## Sign-off verdicts
+
+On `main` (run 039's `make signoff` carried on in run 040; figures recorded
+with `--record` in `runs/signoff.csv`; `runs/040_front_end_and_b_routing.rst`):
+
+| Level | Verdict | Setup (SS) | Hold (FF) | Port registers from their mean (worst corner, limit 45.45 ps) | IR drop, worst rail (limit 1.5%) | Database |
+|---|---|---|---|---|---|---|
+| `sf_frontend` | **SIGNOFF PASS**, 26 checks | +0.4 ps | +6.7 ps | 29.4 ps (FF) | 0.49% (VSS) | `eco2` |
+| `sf_bank` | **SIGNOFF PASS**, 27 checks | +6.8 ps | +13.6 ps | 31.8 ps (SS) | 0.84% (VDD) | `eco5` |
+| `sf_slice` | not yet built | | | | | |
+| `sf_bank_b` | not yet signed off (base routed, its round running) | | | | | |
+| `sf_slice_b` | not yet built | | | | | |
+
 
 Release 1.0, on the RTL before run 039's repairs: `make signoff` from a
 clean clone of `fa33982`, record run 035,
@@ -102,10 +123,10 @@ on their typical-only Liberty and are estimates.
 | Miss-heavy rate, every request evicting a valid victim, `BackInvAck` round trip of 29 cycles | 1,000 per 1,000 cycles | 1,000 in the fewest 1,000 cycles in both revisions (747 with 8 entries); the table holds the rate up to a round trip of 34 cycles |  `+test=backinv_rate`, run 039 |
 | Latency, idle slice, request pin to first snoop or response | at most 14 cycles | 12 | `+test=latency`, runs 019 and 023; release |
 | Pass-through latency | exactly 2 cycles | 2 | `+test=latency`, runs 019 and 023; release |
-| Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | setup +21.6 ps, hold +19.7 ps (FF), **SIGNOFF PASS** | release (`eco5`) |
-| Front end, routed | setup and hold met | setup +3.7 ps, hold +10.4 ps (FF): **SIGNOFF PASS** | release (`eco`) |
-| Top, routed | setup and hold met | setup +7.6 ps, hold +8.7 ps (FF), **SIGNOFF PASS** | release (`eco9`) |
-| Slew, capacitance | within Liberty and 320 ps | met at every level (sign-off `electrical`) | release |
+| Bank, routed, SS with 5% OCV and 27 ps uncertainty | setup and hold met | `main`: setup +6.8 ps, hold +13.6 ps (FF), **SIGNOFF PASS**; release: +21.6 ps, +19.7 ps | run 040 (`eco5`); release (`eco5`) |
+| Front end, routed | setup and hold met | `main`: setup +0.4 ps, hold +6.7 ps (FF), **SIGNOFF PASS**; release: +3.7 ps, +10.4 ps | run 040 (`eco2`); release (`eco`) |
+| Top, routed | setup and hold met | `main`: not yet built; release: setup +7.6 ps, hold +8.7 ps (FF), **SIGNOFF PASS** | release (`eco9`) |
+| Slew, capacitance | within Liberty and 320 ps | `main`: met on the front end and the bank; release: met at every level (sign-off `electrical`) | run 040; release |
 | Clock-pin slew at TT | at most 60 ps | bank and front end met | runs 019 and 023 |
 | Partition clock trees | skew and insertion as the specification's budget | bank 69.5 ps skew, 302.1 ps mean insertion; front end 42.2 ps, 241.3 ps (SS, sign-off) | runs 019 and 023 |
 | Bank cells (`BANK_QUEUE_DEPTH` = 8) | about 20,000 | 21,057 synthesized with 12 back-invalidation entries (19,948 with 8, run 019) | run 039 (preview) |
@@ -117,7 +138,7 @@ on their typical-only Liberty and are estimates.
 | Outline | about 2:1, long axis east-west | 400.464 x 214.110 um (1.87:1), fixed at RTL freeze | doc/specification.rst |
 | Plain channels between partitions | at most 12 um | 8.208 um between banks, 8.100 um above the front end | `make targets` |
 | Layers | partitions M1 to M6, top to M7 | routed so | runs 019, 023 and 025 |
-| Static IR drop | within 3% per rail (1.5% per level) | bank 0.90% (VSS); front end 0.53% (VDD); top 1.31% (VDD) and 1.22% (VSS); with the top, at most 2.11% (bank and top, VSS); upper bounds (macros at 3.106 mW) | release: sign-off `ir` and `make targets` (24 checks pass) |
+| Static IR drop | within 3% per rail (1.5% per level) | `main` (run 040): bank 0.84% (VDD), front end 0.49% (VSS). Release: bank 0.90% (VSS); front end 0.53% (VDD); top 1.31% (VDD) and 1.22% (VSS); with the top, at most 2.11% (bank and top, VSS); upper bounds (macros at 3.106 mW) | release: sign-off `ir` and `make targets` (24 checks pass) |
 | DRC, LVS | clean beyond a stock block's markers | every level passes (the tops' DRC and LVS in sign-off) | release |
 | Coverage (lines, branches) | at least 90% | 100% and 100% at every level (exclusions with reasons) | sign-off runs 019 to 023 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | release: bank 26 and 20, front end 28 and 20, top 30 and 18; revision B's bank 26 and 20, B's slice 30 and 18 | release sign-off; see Mutant survivors |
@@ -141,7 +162,7 @@ reuses):
 | Port registers from their mean, B | within 45.45 ps | bank 44.4 ps (FF), top 19.0 ps (SS) | release |
 | Static IR drop, B | 1.5% per level | bank 1.43% (VSS), top 1.31% (VDD) (macros at their Liberty's 3.106 mW, so upper bounds) | release |
 | B's bank cells | (estimate: revision A's plus the parking buffers) | 22,727 synthesized (release 1.0); 19,968 placed with the patch on `main` after `v1.0` | run 033; run 037 |
-| Utilization, B's bank placed | 54% | **not met** in release 1.0: 56.7% of the room beside the macros (pending row `b_utilization`); `make targets` with B's window (52% to 56%) fails. `main` after `v1.0`: 52.5% at placement, not yet routed | run 026; release's B databases and the changed patch's placement (run 037) |
+| Utilization, B's bank placed | 54% | **not met** in release 1.0: 56.7% of the room beside the macros (pending row `b_utilization`); `make targets` with B's window (52% to 56%) fails. `main` with 12 table entries: 55.6% (3,164 of 5,694 um2), inside the window; not yet signed off | run 026; `check_targets.py --only utilization --revision b` on run 040's B base |
 | B's outline, pins, macros, grid | identical to revision A's | `[frozen]` passes at both B levels; `make frozen-sf_bank_b` finds no difference, and `make frozen-bad` finds both planted faults | release (`frozen-sf_bank_b`) |
 | ID register | 0x5F51_000B | 0x5F51_000B (`+test=csr`, both netlists; the four-state reset reads it too) | release sign-off (`gatesim`, `rtl`); run 037 |
 | Flat timing across the hierarchy, B | setup and hold met | setup +6.81 ps at SS, hold +4.49 ps at FF, both modes | release's B databases (run 037) |
@@ -366,6 +387,9 @@ Closed:
   `runs/signoff.csv`; the frozen compare of B's macros and grid passed; the
   own-checks step passed on revision A; `make handoff` wrote 50 views of 5
   levels with their manifest.
+- On the RTL of `main` (run 040): `sf_frontend` (`eco2`, 26 checks) and
+  `sf_bank` (`eco5`, 27 checks) give **SIGNOFF PASS**, recorded in
+  `runs/signoff.csv`.
 - On revision A's release databases: flat timing across the hierarchy
   (setup +6.62 ps at SS, hold +5.68 ps at FF, both modes), the clock arrival
   report (40.47, 37.97 and 43.11 ps at SS, TT and FF against 45.45 ps), scan
@@ -394,34 +418,42 @@ Closed:
   pin.
 
 Open:
-- No level is signed off on the RTL of `main`: run 039's `make signoff` of
-  `8ed4ff3` (its clone brought to later commits that change no step of the
-  build) spans sessions and goes on from its stamps (pending row
-  `relayout`). At the time of writing, A's bank was in its second round.
-- Revision B's bank with 12 back-invalidation entries does not route: its
-  global route stops with 2,334 overflows beside its lane pins (run 039 and
-  its preview; pending row `b_routing`). Its release 1.0 ECO rounds were written
-  for the older bank.
-- The front end with the credit repair fails sign-off's `electrical` check
-  in run 039: 44 pins over the 320 ps slew limit at SS, worst 359.3 ps at
-  the hint-entry clock gates' `SE` pins on `scan_en` (pending row
-  `sf_frontend:electrical`). Its one ECO round swaps flavours only.
+- The top and both levels of revision B are not signed off on the RTL of
+  `main` (pending row `relayout`): run 039's `make signoff`, carried on in
+  run 040, spans sessions and goes on from its stamps. At the end of run 040
+  the top was in its clock tree and B's bank in its ECO round. The top's nine
+  rounds and B's top's round were written for release 1.0's partitions and
+  may need new rounds.
+- Revision B's bank: its base routes (run 040), but its ECO round on an
+  incremental route ended at 5,176 violations in its dense south strip, so
+  the round now routes every net again; not finished (pending row
+  `b_routing`).
 - Revision B's bank of release 1.0 is placed at 56.7% of the room beside
   the macros against the specification's 54% (pending row `b_utilization`).
-  The patch on `main` placed it at 52.5% with 8 table entries (run 037).
+  The patch on `main` places it at 55.6% with 12 table entries (run 040),
+  inside the window that `make targets` applies to B (52% to 56%).
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
   `signoff/pending` as a `tool:` row, tried again with signoff 1.6d in runs
-  033, 036, 037 and 039 with the same refusal.
+  033, 036, 037, 039 and 040 with the same refusal.
 - Four mutants without a killing test on `main` (see Mutant survivors):
   two new front-end survivors, B's hint-queue gate enable, and the
   `at_least_two` term at both tops.
 - The scripts and settings of release 1.0's rounds that the new layout no
-  longer runs stay in the tree: the bank's fifth round of release 1.0
-  (`eco_clock_split_15109` to SLVT) runs at `v1.0`.
+  longer runs stay in the tree and run at `v1.0`: the bank's fifth round of
+  release 1.0 (`eco_clock_split_15109` to SLVT), and revision B's seven
+  rounds (`flow/scripts/bank_b_clock_restore.tcl`, `bank_b_hold_cells.tcl`,
+  the named flavour swaps), replaced on `main` by one round.
 
 Noticed and left alone:
+- The front end on `main` passes sign-off with setup +0.4 ps at SS, on its
+  input ports from the banks (`bank_rsp_data[26]`), which leaves the top's
+  views little margin there (run 040).
+- The own checks' makefiles (`tests/own/`) name the front end's first round
+  (`eco`); `flow/rounds/sf_frontend.mk` sets their four paths to its final
+  variant instead, since a change in `tests/own/` would restart every step
+  of the running build.
 - A `CleanEvict` that sits in the front end's link register in the cycle in
   which its core's older request to the line is picked for dispatch is
   computed as marked `fill_pending` but loses the mark, so the request
