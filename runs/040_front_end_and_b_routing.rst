@@ -121,13 +121,30 @@ times (``u_request_queue.g_entry[5].data_q[58]/SE``, ``hint_in_data_q[22]/SE``,
 ``u_park_buffer.g_entry[2].line_q[8]/D``), and the fourth detailed route stayed at 5,176 violations,
 mostly shorts and end-of-line spacing on M2 to M5, through 64 iterations. It was stopped. The round now
 routes every net again from a fresh global route, as release 1.0's first B round did (commit
-``19e09f3``); it started at 03:59 UTC and had not finished when this record was written.
+``19e09f3``). It ran in 83.6 min and routed with 0 violations. Its repair had estimated setup +7.5 ps
+and hold +5.1 ps; the routed bank reads (``make timing-eco-sf_bank_b``):
+
+======  ==========================================  =============================
+Mode    Setup (SS)                                  Hold (FF)
+======  ==========================================  =============================
+func    -18.9 ps, 34 endpoints (the S0 gate's       -15.7 ps, 2 endpoints
+        enable, ``s0_op_q[12]``, ``[54]`` to
+        ``[59]``)
+shift   met                                         +16.5 ps
+======  ==========================================  =============================
+
+So the paths from ``held_valid_q`` through the S0 gate's enable that the base missed are missed again
+after the whole bank is routed anew: B's bank needs a second round, on the first round's own
+extracted parasitics. Its sign-off was started at 05:25 UTC on this database.
 
 The top
 -------
 
-``make final-top`` in the clone wrote the partitions' views (12.5 min) and started the top's tree. The
-top's nine rounds were written for release 1.0's partitions.
+``make final-top`` in the clone wrote the partitions' views (12.5 min), built the top's tree and routed
+it (16.6 min), and went on through its rounds: its routed base read setup -12.7 ps and hold -54.9 ps
+(899 endpoints) in the first round's timing, and that round's routed database -11.3 ps and +1.2 ps.
+The seventh round started at 05:24 UTC. The top's nine rounds were written for release 1.0's
+partitions.
 
 Tool rows
 ---------

@@ -73,3 +73,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 040,sf_frontend,eco2,0.4,0.0,6.7,,0,,second round: load buffers over 300 ps and scan_out port buffers; SIGNOFF PASS (26 checks)
 040,sf_bank,eco5,6.8,0.0,13.6,,0,,netlists identical to run 039's preview; SIGNOFF PASS (27 checks)
 040,sf_bank_b,eco,,,,,5176,,incremental-route round: DRT-1231 three times then 5176 violations for 64 iterations; stopped
+040,sf_bank_b,eco,-18.9,,-15.7,,0,,full-reroute round: 0 violations; flow timing func; needs a second round

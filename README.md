@@ -46,10 +46,13 @@ stamps. In run 040:
   leaf after the tree, as the front end's are, and hold repair puts 1,004
   delay cells into its dense south strip instead of 2,301; its base routes
   with no overflow and no violation (setup -18.2 ps, hold +3.8 ps in the
-  flow). Its one ECO round, now a full reroute, was running at the end of
-  run 040.
-- The top (`sf_slice`) was in its clock tree at the end of run 040; its
-  nine rounds were written for release 1.0's partitions.
+  flow). Its one ECO round, rerouting every net, routed with 0 violations
+  but reads setup -18.9 ps (34 endpoints, the S0 gate's enable and
+  `s0_op_q`) and hold -15.7 ps at FF (2 endpoints) in the flow, where its
+  repair had estimated +7.5 ps and +5.1 ps: it needs another round.
+- The top (`sf_slice`) was routed on the new partitions' views and was in
+  its seventh round at the end of run 040; its nine rounds were written for
+  release 1.0's partitions.
 
 Pending rows `relayout`, `b_routing` and `b_utilization` say what is not
 signed off. Each figure below names its run.
@@ -76,8 +79,8 @@ with `--record` in `runs/signoff.csv`; `runs/040_front_end_and_b_routing.rst`):
 |---|---|---|---|---|---|---|
 | `sf_frontend` | **SIGNOFF PASS**, 26 checks | +0.4 ps | +6.7 ps | 29.4 ps (FF) | 0.49% (VSS) | `eco2` |
 | `sf_bank` | **SIGNOFF PASS**, 27 checks | +6.8 ps | +13.6 ps | 31.8 ps (SS) | 0.84% (VDD) | `eco5` |
-| `sf_slice` | not yet built | | | | | |
-| `sf_bank_b` | not yet signed off (base routed, its round running) | | | | | |
+| `sf_slice` | not yet signed off: routed, in its rounds | | | | | |
+| `sf_bank_b` | not yet signed off: its round routes clean, flow setup -18.9 ps, hold -15.7 ps (FF) | | | | | `eco` |
 | `sf_slice_b` | not yet built | | | | | |
 
 
@@ -421,13 +424,15 @@ Open:
 - The top and both levels of revision B are not signed off on the RTL of
   `main` (pending row `relayout`): run 039's `make signoff`, carried on in
   run 040, spans sessions and goes on from its stamps. At the end of run 040
-  the top was in its clock tree and B's bank in its ECO round. The top's nine
+  the top was in its seventh round and B's bank's sign-off was running on
+  its first round. The top's nine
   rounds and B's top's round were written for release 1.0's partitions and
   may need new rounds.
-- Revision B's bank: its base routes (run 040), but its ECO round on an
-  incremental route ended at 5,176 violations in its dense south strip, so
-  the round now routes every net again; not finished (pending row
-  `b_routing`).
+- Revision B's bank: its base routes (run 040). Its ECO round on an
+  incremental route ended at 5,176 violations in its dense south strip; the
+  round now routes every net again and routes clean, but its flow timing
+  reads setup -18.9 ps and hold -15.7 ps at FF, so B's bank needs a second
+  round (pending row `b_routing`).
 - Revision B's bank of release 1.0 is placed at 56.7% of the room beside
   the macros against the specification's 54% (pending row `b_utilization`).
   The patch on `main` places it at 55.6% with 12 table entries (run 040),
