@@ -135,7 +135,10 @@ shift   met                                         +16.5 ps
 
 So the paths from ``held_valid_q`` through the S0 gate's enable that the base missed are missed again
 after the whole bank is routed anew: B's bank needs a second round, on the first round's own
-extracted parasitics. Its sign-off was started at 05:25 UTC on this database.
+extracted parasitics. Its sign-off on this database (started 05:25 UTC) fails, as seen in its log at
+05:37 UTC, on ``slack`` (setup -18.9 ps on 34 endpoints, ``write_way_q[2]`` to the S0 gate's enable;
+hold -15.7 ps at FF on 2 write-data pins of ``u_tag_high``) and ``electrical`` (71 pins over 320 ps at
+SS, worst 357.8 ps at ``_31953_/B1``); the rest of its checks had not reported then.
 
 The top
 -------

@@ -49,7 +49,9 @@ stamps. In run 040:
   flow). Its one ECO round, rerouting every net, routed with 0 violations
   but reads setup -18.9 ps (34 endpoints, the S0 gate's enable and
   `s0_op_q`) and hold -15.7 ps at FF (2 endpoints) in the flow, where its
-  repair had estimated +7.5 ps and +5.1 ps: it needs another round.
+  repair had estimated +7.5 ps and +5.1 ps. Its sign-off fails on those
+  paths and on slew (71 pins over 320 ps at SS, worst 357.8 ps): it needs
+  another round.
 - The top (`sf_slice`) was routed on the new partitions' views and was in
   its seventh round at the end of run 040; its nine rounds were written for
   release 1.0's partitions.
