@@ -18,7 +18,22 @@
 # Release 1.0's seven B rounds (tag v1.0) were written for the bank with 8 entries and chains stitched
 # by place, whose base read setup -40.2 ps and hold -16.3 ps; their scripts bank_b_clock_restore.tcl and
 # bank_b_hold_cells.tcl stay in flow/scripts/ and run at that tag.
-ECO_ROUNDS_sf_bank_b = base:eco
+ECO_ROUNDS_sf_bank_b = base:eco eco:eco2
 ECO_SETTINGS_sf_bank_b_eco = SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal \
   SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
-FINAL_VARIANT_sf_bank_b = eco
+# The first round's routed bank reads setup -18.9 ps on 34 endpoints (the S0 gate's enable and
+# s0_op_q), hold -15.7 ps at FF on two write-data pins of u_tag_high, and 71 pins over the 320 ps slew
+# limit at SS on seven nets (its sign-off, run 040): rerouted whole, its nets came out other than its
+# repair had estimated them (+7.5 ps and +5.1 ps). The second round repairs on the first one's own
+# parasitics and keeps their wires. Ahead of the repairs, flow/rounds/sf_bank_b_swaps.tcl swaps slow
+# nets' drivers and cells on the paths short of setup to faster flavours of the same footprint, whose
+# wires stay as routed: on run 041's trial that took setup to +1.9 ps with 30 swaps. The repairs then
+# buffer the loads still over 300 ps, repair setup and hold, and route only what they change, on an
+# incremental global route (SF_ECO_FULL_GLOBAL=0 over flow/rev_b.mk's setting). The script reaches the
+# round's key through its digest in the settings.
+SF_BANK_B_SWAPS = flow/rounds/sf_bank_b_swaps.tcl
+ECO_SETTINGS_sf_bank_b_eco2 = SF_ECO_FULL_GLOBAL=0 SF_ECO_DONT_USE=1 SF_ECO_PRE_SCRIPT=../rounds/sf_bank_b_swaps.tcl \
+  SF_ECO_PRE_SCRIPT_DIGEST=$(firstword $(shell sha256sum $(SF_ROOT)/$(SF_BANK_B_SWAPS) 2>/dev/null)) \
+  SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5 \
+  SF_ECO_LOAD_SLEW=300
+FINAL_VARIANT_sf_bank_b = eco2
