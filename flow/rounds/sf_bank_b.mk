@@ -18,7 +18,7 @@
 # Release 1.0's seven B rounds (tag v1.0) were written for the bank with 8 entries and chains stitched
 # by place, whose base read setup -40.2 ps and hold -16.3 ps; their scripts bank_b_clock_restore.tcl and
 # bank_b_hold_cells.tcl stay in flow/scripts/ and run at that tag.
-ECO_ROUNDS_sf_bank_b = base:eco eco:eco2
+ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3
 ECO_SETTINGS_sf_bank_b_eco = SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal \
   SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
 # The first round's routed bank reads setup -18.9 ps on 34 endpoints (the S0 gate's enable and
@@ -36,4 +36,10 @@ ECO_SETTINGS_sf_bank_b_eco2 = SF_ECO_FULL_GLOBAL=0 SF_ECO_DONT_USE=1 SF_ECO_PRE_
   SF_ECO_PRE_SCRIPT_DIGEST=$(firstword $(shell sha256sum $(SF_ROOT)/$(SF_BANK_B_SWAPS) 2>/dev/null)) \
   SF_ECO_SETUP_ARGS=-skip_buffer_removal SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5 \
   SF_ECO_LOAD_SLEW=300
-FINAL_VARIANT_sf_bank_b = eco2
+# The second round routed with 0 markers and, at its sign-off (run 041), met hold (+6.1 ps at FF) and
+# slew, but missed setup by 5.0 ps at one endpoint (u_hint_queue.head_q[0] to s0_op_q[12]), through the
+# load buffer that it had put on the queue head's net: the repair had estimated +7.6 ps from placement.
+# A third round swaps flavours only (flow/scripts/eco_vt.tcl), so no cell moves and no wire changes.
+ECO_KIND_sf_bank_b_eco3 = vt
+ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_SETUP_MARGIN=10
+FINAL_VARIANT_sf_bank_b = eco3
