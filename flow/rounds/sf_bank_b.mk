@@ -40,6 +40,9 @@ ECO_SETTINGS_sf_bank_b_eco2 = SF_ECO_FULL_GLOBAL=0 SF_ECO_DONT_USE=1 SF_ECO_PRE_
 # slew, but missed setup by 5.0 ps at one endpoint (u_hint_queue.head_q[0] to s0_op_q[12]), through the
 # load buffer that it had put on the queue head's net: the repair had estimated +7.6 ps from placement.
 # A third round swaps flavours only (flow/scripts/eco_vt.tcl), so no cell moves and no wire changes.
+# Its hold guard is absolute: it keeps a swap only while the flow's worst hold slack stays at the
+# margin. The flow reads hold +4.1 ps on the second round (both corners loaded; sign-off +6.1 ps at
+# FF), so with flow/rev_b.mk's 5 ps it kept none of 24 swaps (run 041); the guard is set at 4 ps.
 ECO_KIND_sf_bank_b_eco3 = vt
-ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_SETUP_MARGIN=10
+ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_SETUP_MARGIN=10 SF_ECO_HOLD_MARGIN=4
 FINAL_VARIANT_sf_bank_b = eco3
