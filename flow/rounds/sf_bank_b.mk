@@ -18,7 +18,7 @@
 # Release 1.0's seven B rounds (tag v1.0) were written for the bank with 8 entries and chains stitched
 # by place, whose base read setup -40.2 ps and hold -16.3 ps; their scripts bank_b_clock_restore.tcl and
 # bank_b_hold_cells.tcl stay in flow/scripts/ and run at that tag.
-ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3
+ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3 eco3:eco4
 ECO_SETTINGS_sf_bank_b_eco = SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal \
   SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
 # The first round's routed bank reads setup -18.9 ps on 34 endpoints (the S0 gate's enable and
@@ -45,4 +45,11 @@ ECO_SETTINGS_sf_bank_b_eco2 = SF_ECO_FULL_GLOBAL=0 SF_ECO_DONT_USE=1 SF_ECO_PRE_
 # FF), so with flow/rev_b.mk's 5 ps it kept none of 24 swaps (run 041); the guard is set at 4 ps.
 ECO_KIND_sf_bank_b_eco3 = vt
 ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_SETUP_MARGIN=10 SF_ECO_HOLD_MARGIN=4
-FINAL_VARIANT_sf_bank_b = eco3
+# The second round's sign-off also failed the port registers' clock arrivals: 6 of 270 lie over
+# 45.45 ps from their mean, event_pulse[2] 67.9 ps after it at SS (run 041). A fourth round moves
+# each such register onto a near leaf of its own gated clock (flow/scripts/bank_port_clocks.tcl, as
+# revision A's fifth round does) and routes the leaves again incrementally, with the repairs held to
+# what the moves break (hold guard at the flow's 4 ps, as in the third round).
+ECO_SETTINGS_sf_bank_b_eco4 = SF_ECO_FULL_GLOBAL=0 SF_ECO_CLOCK_SCRIPT=bank_port_clocks.tcl SF_ECO_DONT_USE=1 \
+  SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5 SF_ECO_HOLD_MARGIN=4
+FINAL_VARIANT_sf_bank_b = eco4
