@@ -3,8 +3,8 @@ design = "designs/sf_bank_b.json"
 
 [files]
 synth = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/base/1_2_yosys.v"
-odb = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco4/6_final.odb"
-gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco4/6_final.gds"
+odb = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco5/6_final.odb"
+gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco5/6_final.gds"
 
 # Ports, pins and outline as in revision A's final bank. Its macros and grid are compared by
 # make frozen-sf_bank_b, since every standard cell is placed afresh.

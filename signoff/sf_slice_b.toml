@@ -26,7 +26,7 @@ model = ["build/rev_b/tb/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "sf_bank"
 lef = "build/flow_top_b/views/sf_bank.lef"
-gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco4/6_final.gds"
+gds = "build/flow_b/sf_bank_b/results/asap7/sf_bank_b/eco5/6_final.gds"
 lib = { slow = "build/flow_top_b/views/sf_bank_slow.lib", typical = "build/flow_top_b/views/sf_bank_typ.lib", fast = "build/flow_top_b/views/sf_bank_fast.lib" }
 
 [[macro]]

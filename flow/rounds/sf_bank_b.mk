@@ -18,7 +18,7 @@
 # Release 1.0's seven B rounds (tag v1.0) were written for the bank with 8 entries and chains stitched
 # by place, whose base read setup -40.2 ps and hold -16.3 ps; their scripts bank_b_clock_restore.tcl and
 # bank_b_hold_cells.tcl stay in flow/scripts/ and run at that tag.
-ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3 eco3:eco4
+ECO_ROUNDS_sf_bank_b = base:eco eco:eco2 eco2:eco3 eco3:eco4 eco4:eco5
 ECO_SETTINGS_sf_bank_b_eco = SF_ECO_DONT_USE=1 SF_ECO_SETUP_ARGS=-skip_buffer_removal \
   SF_ECO_PRE_SCRIPT=eco_port_buffers.tcl SF_ECO_SLEW_MARGIN=5 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=10
 # The first round's routed bank reads setup -18.9 ps on 34 endpoints (the S0 gate's enable and
@@ -52,4 +52,11 @@ ECO_SETTINGS_sf_bank_b_eco3 = SF_ECO_SETUP_MARGIN=10 SF_ECO_HOLD_MARGIN=4
 # what the moves break (hold guard at the flow's 4 ps, as in the third round).
 ECO_SETTINGS_sf_bank_b_eco4 = SF_ECO_FULL_GLOBAL=0 SF_ECO_CLOCK_SCRIPT=bank_port_clocks.tcl SF_ECO_DONT_USE=1 \
   SF_ECO_SLEW_MARGIN=0 SF_ECO_CAP_MARGIN=0 SF_ECO_SETUP_MARGIN=5 SF_ECO_HOLD_MARGIN=4
-FINAL_VARIANT_sf_bank_b = eco4
+# The fourth round's move put two more registers on the write gate's first buffer, which launched
+# write_way_q[2] 12 ps later, and its sign-off missed setup by 0.3 ps at the S0 gate's enable (run 041).
+# Every cell on that path is already SLVT, so a fifth round, flavours only, swaps the clock leaf that
+# launches it (18 internal registers, no port register) to SLVT: the flow then reads setup +6.6 ps
+# and the same worst hold (+1.4 ps with both corners loaded, one endpoint under 4 ps as before).
+ECO_KIND_sf_bank_b_eco5 = vt
+ECO_SETTINGS_sf_bank_b_eco5 = SF_ECO_VT_CELLS=clkbuf_leaf_35_u_write_gate.gated_clk:SL SF_ECO_SETUP_MARGIN=5
+FINAL_VARIANT_sf_bank_b = eco5
