@@ -74,3 +74,8 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 040,sf_bank,eco5,6.8,0.0,13.6,,0,,netlists identical to run 039's preview; SIGNOFF PASS (27 checks)
 040,sf_bank_b,eco,,,,,5176,,incremental-route round: DRT-1231 three times then 5176 violations for 64 iterations; stopped
 040,sf_bank_b,eco,-18.9,,-15.7,,0,,full-reroute round: 0 violations; flow timing func; needs a second round
+041,sf_slice,eco9,12.1,0.0,8.7,0,0,1953.6,main: rounds eco7 to eco9 on the repaired partitions' views; SIGNOFF PASS (28 checks incl. DRC and LVS) recorded; own checks: flat clock arrival 49.41 ps at SS over 45.45 and make targets 22 of 24 (bank and front end placed utilization)
+041,sf_bank_b,eco2,-5.0,-5.0,6.1,,0,,main: second round (flavour swaps on eco's parasitics then repairs; incremental route 0 markers); sign-off fails slack (s0_op_q[12]) and clocks (6 port registers over 45.45 ps)
+041,sf_bank_b,eco4,-0.3,-0.3,3.5,,0,,main: third round (4 flavour swaps) and fourth (late port registers moved to leaves near the mean); sign-off fails slack alone (S0 gate enable)
+041,sf_bank_b,eco5,6.6,0.0,3.5,,0,3492.0,main: fifth round (leaf 35 of the write gate to SLVT); SIGNOFF PASS (28 checks incl. frozen) recorded
+041,sf_slice_b,eco,10.7,0.0,6.1,0,0,1971.4,main: A's eco9 top with one round on B's eco5 views; SIGNOFF PASS (29 checks incl. DRC and LVS) recorded; own checks: flat clock arrival 51.69 ps at SS over 45.45

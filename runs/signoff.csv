@@ -22,19 +22,19 @@ sf_bank_b,bench_hint_per_kcycle,501
 sf_bank_b,bench_latency_cycles,12
 sf_bank_b,bench_pt_latency_cycles,2
 sf_bank_b,bench_req_per_kcycle,1000
-sf_bank_b,bench_req_per_kcycle_random,999
-sf_bank_b,cell_area_um2,3694.63
+sf_bank_b,bench_req_per_kcycle_random,998
+sf_bank_b,cell_area_um2,3492.03
 sf_bank_b,core_area_um2,11662.5
 sf_bank_b,die_area_um2,11900.4
 sf_bank_b,excepted_endpoints,0
 sf_bank_b,exceptions,2
-sf_bank_b,hold_slack_ns,0.005305
+sf_bank_b,hold_slack_ns,0.003486
 sf_bank_b,period_ns,0.909
-sf_bank_b,power_mw,21.1
-sf_bank_b,setup_slack_ns,0.012689
-sf_bank_b,synth_cells,22727
-sf_bank_b,timed_endpoints,15723
-sf_bank_b,wire_length_um,227293
+sf_bank_b,power_mw,21.1629
+sf_bank_b,setup_slack_ns,0.006586
+sf_bank_b,synth_cells,21179
+sf_bank_b,timed_endpoints,16531
+sf_bank_b,wire_length_um,214136
 sf_frontend,bench_cycles,23320
 sf_frontend,bench_hint_per_kcycle,501
 sf_frontend,bench_latency_cycles,12
@@ -53,41 +53,41 @@ sf_frontend,setup_slack_ns,0.000432
 sf_frontend,synth_cells,19881
 sf_frontend,timed_endpoints,26074
 sf_frontend,wire_length_um,202048
-sf_slice,bench_cycles,23319
+sf_slice,bench_cycles,23320
 sf_slice,bench_hint_per_kcycle,501
 sf_slice,bench_latency_cycles,12
 sf_slice,bench_pt_latency_cycles,2
 sf_slice,bench_req_per_kcycle,1000
-sf_slice,bench_req_per_kcycle_random,999
-sf_slice,cell_area_um2,1998.76
+sf_slice,bench_req_per_kcycle_random,998
+sf_slice,cell_area_um2,1953.56
 sf_slice,core_area_um2,85080.8
 sf_slice,die_area_um2,85743.3
 sf_slice,excepted_endpoints,164
 sf_slice,exceptions,24
-sf_slice,hold_slack_ns,0.008721
+sf_slice,hold_slack_ns,0.008683
 sf_slice,max_delays_ns,5.909
 sf_slice,period_ns,0.909
-sf_slice,power_mw,107.579
-sf_slice,setup_slack_ns,0.007607
+sf_slice,power_mw,108.598
+sf_slice,setup_slack_ns,0.012093
 sf_slice,synth_cells,7988
 sf_slice,timed_endpoints,14962
-sf_slice,wire_length_um,346430
+sf_slice,wire_length_um,348475
 sf_slice_b,bench_cycles,23371
 sf_slice_b,bench_hint_per_kcycle,501
 sf_slice_b,bench_latency_cycles,12
 sf_slice_b,bench_pt_latency_cycles,2
 sf_slice_b,bench_req_per_kcycle,1000
-sf_slice_b,bench_req_per_kcycle_random,999
-sf_slice_b,cell_area_um2,2002.13
+sf_slice_b,bench_req_per_kcycle_random,998
+sf_slice_b,cell_area_um2,1971.42
 sf_slice_b,core_area_um2,85080.8
 sf_slice_b,die_area_um2,85743.3
 sf_slice_b,excepted_endpoints,164
 sf_slice_b,exceptions,24
-sf_slice_b,hold_slack_ns,0.007656
+sf_slice_b,hold_slack_ns,0.006145
 sf_slice_b,max_delays_ns,5.909
 sf_slice_b,period_ns,0.909
-sf_slice_b,power_mw,108.54
-sf_slice_b,setup_slack_ns,0.020691
+sf_slice_b,power_mw,108.897
+sf_slice_b,setup_slack_ns,0.010687
 sf_slice_b,synth_cells,7994
 sf_slice_b,timed_endpoints,14978
-sf_slice_b,wire_length_um,346731
+sf_slice_b,wire_length_um,349005
