@@ -133,7 +133,9 @@ revision A's and revision B's own checks ran side by side under ``-j 4``, and bo
 scan-shift check of ``sf_bank`` and ``sf_frontend`` in the same work folder
 (``build/own_sim/scan_LEVEL``), so two of those checks stopped with a Verilator error. Run alone,
 each passed (revision A's own checks earlier in this run, revision B's afterwards). The hand-off
-views were written from each level's final database with the run record 039.
+views were written from each level's final database with the run record 039: 50 views of 5 levels
+and their manifest. ``make signoff-verdicts``: every sign-off step and ``frozen-sf_bank_b`` passed;
+``own-checks``, ``own-checks-b`` and ``targets-b`` did not, for the misses above.
 
 ``macro_power`` was tried again (signoff 1.6d, the bank's fifth round, ``--only ir``, -0.606 and
 -2.106 mW): the same refusal.

@@ -20,10 +20,11 @@ front end's `eco2`; run 041).
 
 **Status: `main` holds two repairs of the RTL made after release 1.0. On
 them, every level of both revisions gives SIGNOFF PASS (runs 040 and 041).
-Three of the project's own targets are not met on them: the flat clock
-arrival at revision A's registers and the placed utilization of A's bank
-and front end (pending rows `a_clock_arrival` and `a_utilization`); the
-README's sections below say what passes and what does not.** The front end
+Two of the project's own targets are not met on them: the flat clock
+arrival at the slice's registers, in both revisions, and the placed
+utilization of A's bank and of the front end (pending rows
+`a_clock_arrival`, `b_clock_arrival` and `a_utilization`); the README's
+sections below say what passes and what does not.** The front end
 counted a returned mesh credit in the cycle of its pulse, so a flit sent
 without credit in that cycle was taken and the partner's next, legal flit
 was dropped; it now counts the credit from the next cycle. The bank's
@@ -57,14 +58,22 @@ its stamps. Its sign-off figures are recorded with `--record` in
 - Revision A's own checks on those databases: census, four-state reset,
   gated resets, scan shift and flat timing (setup +1.71 ps, hold +2.06 ps)
   pass; the flat clock arrival report puts a register 49.41 ps (SS) and
-  48.17 ps (FF) from the mean against 45.45 ps, and `make targets` fails 2
-  of 24 (A's bank placed at 52.2%, the front end at 58.3%) (run 041).
+  48.17 ps (FF) from the mean against 45.45 ps (pending row
+  `a_clock_arrival`), and `make targets` fails 2 of 24 (A's bank placed at
+  52.2%, the front end at 58.3%; pending row `a_utilization`) (run 041).
 - Revision B's own checks on its databases: census, four-state reset,
   gated resets, scan shift and flat timing (setup +5.97 ps, hold +5.34 ps)
   pass; the flat clock arrival report puts a register 51.69 ps from the
   mean at SS (pending row `b_clock_arrival`); `make targets-b` passes B's
   placed utilization (55.6%, window 52% to 56%) and fails 1 of 24, the
   shared front end's utilization (run 041).
+- `make signoff`'s last steps (run 041): every sign-off step and B's frozen
+  compare passed, the three own-check steps did not (for the misses above),
+  and the hand-off step wrote 50 views of 5 levels with their manifest
+  (`build/handoff/manifest.csv`, run record 039). Under its `-j 4` both
+  revisions' own checks ran side by side and two scan-shift checks collided
+  in one work folder; each own-check step passed its scan shift when run
+  alone (see Noticed).
 
 Each figure below names its run.
 
@@ -455,10 +464,13 @@ Open:
 - Revision A's placed utilization on `main` (pending row
   `a_utilization`): the bank at 52.2% (48% to 52%) and the front end at
   58.3% (54% to 58%), with the repairs' cells; `make targets` fails 2 of 24.
-- Revision B's bank of release 1.0 is placed at 56.7% of the room beside
-  the macros against the specification's 54% (pending row `b_utilization`).
-  The patch on `main` places it at 55.6% with 12 table entries (run 040),
-  inside the window that `make targets` applies to B (52% to 56%).
+- Revision B's flat clock arrival on `main` (pending row
+  `b_clock_arrival`): 51.69 ps at SS against 45.45 ps (run 041). B's bank
+  registers alone spread over 85.2 ps at SS, and the slice's registers over
+  92.0 ps, more than the 90.9 ps that any placement of the mean allows, so
+  no trim of the top's feeds can meet it: B's bank tree has to narrow.
+  Revision A's utilization miss at the front end also fails `make
+  targets-b` (23 of 24).
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
