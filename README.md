@@ -85,10 +85,9 @@ PASS** on `sf_frontend`, `sf_bank`, `sf_slice`, `sf_bank_b` and
 checks, run by hand, passed but for B's placed utilization (56.7% against
 54%). The sections below give its figures, each with its run.
 
-CI dry run (`.ci/run` with an empty HOME, clean clone of `8e8b770`, beside
-run 041's layout steps): 19 of 19 steps passed in 31m18s. The commits after
-it change revision B's rounds, the sign-off configurations' B paths,
-`signoff/pending`, the README and `runs/`.
+CI dry run (`.ci/run` with an empty HOME, clean clone of `deea7a4`, beside
+run 041's hand-off step): 19 of 19 steps passed in 20m21s. The commits after
+it change the README and `runs/` only.
 
 ## Sign-off verdicts
 
@@ -187,7 +186,7 @@ reuses):
 | Static IR drop, B | 1.5% per level | `main`: bank 0.96% (VDD), top 1.28% (VDD); release: bank 1.43% (VSS), top 1.31% (VDD) (macros at their Liberty's 3.106 mW, so upper bounds) | run 041; release |
 | B's bank cells | (estimate: revision A's plus the parking buffers) | `main`: 21,179 synthesized, 22,702 final; release 1.0: 22,727 synthesized | run 041 (sign-off, `make targets-b`); run 033 |
 | Utilization, B's bank placed | 54% | `main` with 12 table entries: 55.6% (3,164 of 5,694 um2), inside `make targets-b`' window of 52% to 56%, which passes it; release 1.0: 56.7%, outside it | run 041 (`make targets-b`); run 026 |
-| B's outline, pins, macros, grid | identical to revision A's | `[frozen]` passes at both B levels; `make frozen-sf_bank_b` finds no difference, and `make frozen-bad` finds both planted faults | release (`frozen-sf_bank_b`) |
+| B's outline, pins, macros, grid | identical to revision A's | `[frozen]` passes at both B levels; `make frozen-sf_bank_b` finds no difference, and `make frozen-bad` finds both planted faults | release (`frozen-sf_bank_b`); run 041 (`[frozen]` in both B sign-offs, `frozen-sf_bank_b` step passed) |
 | ID register | 0x5F51_000B | 0x5F51_000B (`+test=csr`, both netlists; the four-state reset reads it too) | release sign-off (`gatesim`, `rtl`); run 037 |
 | Flat timing across the hierarchy, B | setup and hold met | `main`: setup +5.97 ps at SS, hold +5.34 ps at FF, both modes; release: +6.81 ps, +4.49 ps | run 041 (`own-checks-b`); release's B databases (run 037) |
 | Clock arrival at the slice's registers, B | within 45.45 ps of the mean | `main`: **not met**, 51.69 ps at SS, 44.00 ps at TT, 40.22 ps at FF (pending row `b_clock_arrival`); release: 36.63, 38.91 and 45.37 ps | run 041 (`own-checks-b`); release's B databases (run 037) |
