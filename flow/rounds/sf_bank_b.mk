@@ -7,10 +7,11 @@
 # B's bank with 12 back-invalidation entries and its scan chains restitched after the tree
 # (flow/sf_bank_b/config.mk) routes with setup -18.2 ps on 10 endpoints (held_valid_q to s0_op_q and
 # the S0 gate's enable), hold +3.8 ps at FF, and scan_out[0] and [1] on their chains' last flops
-# (flow timing of run 040's base). One round repairs with its new nets estimated and buffers kept,
-# gives the scan_out ports their buffers (eco_port_buffers.tcl), and applies the flow's dont-use list,
-# with the margins of release 1.0's third B round. It routes every net again from a fresh global route
-# (SF_ECO_FULL_GLOBAL, set for every B round in flow/rev_b.mk), as release 1.0's first B round did: on
+# (flow timing of run 040's base). The first round repairs with its new nets estimated and buffers
+# kept, gives the scan_out ports their buffers (eco_port_buffers.tcl), and applies the flow's dont-use
+# list, with the margins of release 1.0's third B round. It routes every net again from a fresh global
+# route (SF_ECO_FULL_GLOBAL, set for B in flow/rev_b.mk, which the later rounds turn off), as release
+# 1.0's first B round did: on
 # an incremental route its 31 changed cells and 980 rerouted nets stopped three times on pins without
 # access (DRT-1231) in B's dense south strip, and the fourth detailed route stayed at 5,176
 # violations (shorts and spacing on M2 to M5) through 64 iterations (run 040).
