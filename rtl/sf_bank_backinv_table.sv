@@ -51,6 +51,7 @@ module sf_bank_backinv_table
   // Store the entries
   for (genvar e = 0; e < BACKINV_DEPTH; e++) begin : g_entry
     logic                 entry_clk;
+    logic                 line_clk;
     logic                 entry_fill;
     logic                 entry_ack;
     logic                 last_ack;
@@ -89,11 +90,23 @@ module sf_bank_backinv_table
 
     always_ff @(posedge entry_clk) begin
       if (entry_fill) begin
-        line_q  <= fill_line;
         count_q <= fill_count;
       end else if (entry_ack) begin
         count_q <= count_q - 1'b1;
       end
+    end
+
+    // The line has a gate of its own, which opens on a fill, and loads on every edge of it without an
+    // enable multiplexer. The gate also opens in reset, while the entry is not active.
+    sf_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (entry_fill | reset),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_q <= fill_line;
     end
 
     assign line[e] = line_q;

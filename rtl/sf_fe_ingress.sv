@@ -483,14 +483,28 @@ module sf_fe_ingress
     end
   end
 
-  // Load each hint lane only when it is dispatched. Loaded every cycle, the four lanes hold equal
-  // values, and synthesis merges them into one register that drives all four lane edges.
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_req_data[b*REQ_LANE_BITS +: REQ_LANE_BITS] <= req_lane_data_next[b];
-      if (hint_lane_valid_next[b]) begin
-        bank_hint_data[b*HINT_LANE_BITS +: HINT_LANE_BITS] <= hint_lane_data_next;
-      end
+    end
+  end
+
+  // Load each hint lane only when it is dispatched, through a clock gate of its own, on every edge of
+  // it and without an enable multiplexer. Loaded every cycle from one clock, the four lanes hold equal
+  // values, and synthesis merges them into one register that drives all four lane edges. The gate also
+  // opens in reset.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_hint_lane
+    logic lane_clk;
+
+    sf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hint_lane_valid_next[b] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      bank_hint_data[b*HINT_LANE_BITS +: HINT_LANE_BITS] <= hint_lane_data_next;
     end
   end
 

@@ -38,7 +38,7 @@
 // | model: CleanEvict marked fill_pending, request waits in the front end | directed | dropped, RdUnique snoops the core |
 // | rule 4 at every request and hint queue slot pair | directed | exact model |
 // | BACKINV_DEPTH back-invalidations in flight per bank, freed one at a time, one more fill waits, an Evict of each victim held to its last ack | directed | answer times, request_held, hint_dropped |
-// | every request evicts, BackInvAck round trip d (+backinv_delay, 29), one request a cycle | backinv_rate | every 1,000 cycles accept 1,000 |
+// | every request evicts, BackInvAck round trip d (+backinv_delay, 34), one request a cycle | backinv_rate | every 1,000 cycles accept 1,000 |
 // | snoop link stopped with more snoops than the result buffer holds | directed | exact model, order checker |
 // | one hint kind enabled at a time | directed | exact model, hint_dropped |
 // | twelve CleanEvicts of one line in a burst, hint buffer full | directed | exact model |
@@ -3486,17 +3486,17 @@ module sf_slice_tb;
   // Back-invalidation table rate (specification, Rate and buffer sizes). Every way of every set holds a
   // valid line, then one RdShared a cycle to a new line, each group of four covering the four banks, so that
   // each request evicts a valid victim held by one core. The partner gives 31 snoop and response credits,
-  // each returned one cycle after its flit, and sends each BackInvAck d cycles (+backinv_delay, default 29)
-  // after its BackInvalidate leaves the slice, and no other hint. The table must keep one request a cycle:
-  // every 1,000 cycles of the measurement accept 1,000 requests.
+  // each returned one cycle after its flit, and sends each BackInvAck d cycles (+backinv_delay, default 34,
+  // the specification's bound) after its BackInvalidate leaves the slice, and no other hint. The table must
+  // keep one request a cycle: every 1,000 cycles of the measurement accept 1,000 requests.
   //
   // Length (+rate_cycles, default 3,000). The fill of all 8,192 lines comes first. When the table cannot
   // keep the rate, the requests that it holds back first fill the slack between the partner and the
   // table: 12 ingress entries and 4 x 8 bank queue entries, 44 requests. Only then does the partner stall,
   // and a 1,000-cycle window falls short once the measurement has run for 44 / x + 1,000 cycles, where x
-  // is the shortfall of the rate. 3,000 cycles therefore catch any shortfall above 2.2%: 8 entries fall 26%
-  // short at d = 29, and one entry too few for the round trip (1 in 12) already costs 8%.
-  int         rate_delay = 29;
+  // is the shortfall of the rate. 3,000 cycles therefore catch any shortfall above 2.2%: 8 entries fall 33%
+  // short at d = 34, and one entry too few for the round trip (11 of 12) already costs 8%.
+  int         rate_delay = 34;
   int         rate_cycles = 3000;
   bit         rate_watch = 1'b0;
   bit         rate_accepted [$];

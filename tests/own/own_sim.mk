@@ -13,7 +13,7 @@ SCAN_JOBS ?= 2
 .PHONY: fourstate fourstate-bad fourstate-gates scan-shift $(OWN_SIM_LEVELS:%=scan-shift-%) scan-shift-bad gated-resets gated-resets-bad
 
 fourstate:
-	python3 scripts/fourstate.py
+	python3 scripts/fourstate.py --build $(OWN_SIM_BUILD)/fourstate
 
 # Expect exit 1, a failed check, and not 2, a run that never reached its checks
 fourstate-bad:
@@ -29,13 +29,14 @@ fourstate-gates:
 
 scan-shift: $(OWN_SIM_LEVELS:%=scan-shift-%)
 
+# Each revision's checks work in their own folder (OWN_SIM_BUILD), so that make signoff can run both side by side
 scan-shift-sf_bank scan-shift-sf_frontend: scan-shift-%:
-	python3 scripts/scan_shift.py --level $* --netlist $(SCAN_NETLIST_$*) --jobs $(SCAN_JOBS)
+	python3 scripts/scan_shift.py --level $* --netlist $(SCAN_NETLIST_$*) --build $(OWN_SIM_BUILD)/scan_$* --jobs $(SCAN_JOBS)
 
 scan-shift-sf_slice:
 	python3 scripts/scan_shift.py --level sf_slice --netlist $(SCAN_NETLIST_sf_slice) \
 	  --partition sf_bank=$(SCAN_NETLIST_sf_bank) --partition sf_frontend=$(SCAN_NETLIST_sf_frontend) \
-	  --chain-clock 11=clk_csr --jobs $(SCAN_JOBS)
+	  --chain-clock 11=clk_csr --build $(OWN_SIM_BUILD)/scan_sf_slice --jobs $(SCAN_JOBS)
 
 # Plant each fault in a copy of the bank netlist and expect exit 1 from the check
 scan-shift-bad:
