@@ -103,7 +103,7 @@ RELEASE_JOBS ?= 4
   release-signoff-sf_bank release-signoff-sf_frontend release-signoff-bank-b release-signoff-top release-signoff-top-b \
   release-own-checks release-own-checks-b own-checks-b targets-b release-handoff-partitions release-handoff
 # The release's run record (RELEASE_RUN) names the hand-off views' source, and sign-off records its figures.
-RELEASE_RUN ?= 039
+RELEASE_RUN ?= 042
 signoff:
 	$(MAKE) rev-b
 	$(MAKE) -j $(RELEASE_JOBS) signoff-build SIGNOFF_RECORD=--record \
