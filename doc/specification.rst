@@ -663,6 +663,17 @@ match, ten for the pending-fill check and one against S2) make most of the
 remaining difference from revision A. The revision B bank is implemented
 again inside revision A's bank outline (see `Floorplan`_).
 
+The back-invalidation table of 12 entries (run 039) had the same cause in both
+revisions: each entry's 37 line bits sat behind the entry's gate, which also
+opens on every ``BackInvAck`` to the entry, and kept the fill as an enable.
+Each entry's line now has a gate of its own, which opens on a fill and in
+reset, and loads on every edge of it. In the front end the four hint lanes,
+which load only on dispatch so that synthesis does not merge them, likewise
+each have a gate of their own instead of an enable on their 196 bits. Placed,
+revision A's bank takes 2,895 um2 (50.9%), revision B's 3,104 um2 (54.5%) and
+the front end 3,751 of its 6,501 um2 (57.7%) (run 042). Revision A's request
+queue, hint queue and held slot keep their enables, as in release 1.0.
+
 Ordering rules
 --------------
 
@@ -878,6 +889,19 @@ register arrival, so that the macro's read data leaves early and its inputs
 need fewer hold buffers. The partition's constraints are read again once its
 tree is built, so that its port budgets count from the mean register arrival.
 Clock wires are estimated on M5 and routed on M4 to M6.
+
+In the bank, the S2 gate and the write gate each clock registers over the
+whole bank (792 and 720 registers from a gate at the south edge), and the
+routed nets of their trees that cross the macro column came out far longer
+than the builder's estimate, so that the bank's registers spread over 69 to
+79 ps (run 042). Before the tree, each gate whose registers span more than
+60 um is cloned, one copy for about 130 registers at their centre
+(``flow/sf_bank/clock_gate_clones.tcl``); the builder places a buffer at
+least every 25 um of the tree's wires; and after the global route each clock
+gate's group of registers, and each leaf of registers outside the gates, is
+delayed onto the latest group on global-route parasitics
+(``flow/sf_bank/clock_balance_grt.tcl``), before setup and hold are repaired
+again. Both revisions' banks are built so.
 
 .. list-table:: Partition clock trees at SS
    :header-rows: 1

@@ -26,3 +26,17 @@ export MACRO_PLACE_HALO = 2 2
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock tree. The S2 and write clock gates each clock registers over the whole bank, and the routed
+# nets of their trees that cross the macro column came out far longer than the builder's estimate:
+# the bank's registers spread over 69 ps at SS and 74 ps at FF on the routed bank of run 041. Each
+# gate whose registers span more than 60 um is cloned before the tree, one copy for about 130
+# registers (clock_gate_clones.tcl); the builder buffers the tree's wires every 25 um; and after the
+# global route each gate's registers, and each leaf of registers outside the gates, are delayed onto
+# the latest group on global-route parasitics (clock_balance_grt.tcl). On run 039's placed bank,
+# global-route parasitics read the registers' spread at SS as 90.8 ps as built before, 82.3 ps with
+# the copies and the buffered wires, and 51.8 ps after the balance (run 042, before the balance's
+# flavour trim and leaf placement were added).
+export SF_CLOCK_TRUNK_SCRIPT = ../sf_bank/clock_gate_clones.tcl
+export CTS_BUF_DISTANCE = 25
+export POST_GLOBAL_ROUTE_TCL = $(SF_ROOT)/flow/sf_bank/clock_balance_grt.tcl

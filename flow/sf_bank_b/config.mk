@@ -40,3 +40,10 @@ export PLACE_DENSITY = 0.62
 # moves cells by 4,565 um, reads setup +3.5 ps and hold +5.8 ps after the tree, and routes globally
 # without overflow (run 040).
 export SF_SCAN_RESTITCH_CTS = 1
+
+# Clock tree as revision A's bank builds it: the wide clock gates cloned before the tree, the tree's
+# wires buffered every 25 um, and the gates' groups balanced on the global route (flow/sf_bank/).
+# Revision B's bank registers spread over 85.2 ps at SS on the routed bank of run 041.
+export SF_CLOCK_TRUNK_SCRIPT = ../sf_bank/clock_gate_clones.tcl
+export CTS_BUF_DISTANCE = 25
+export POST_GLOBAL_ROUTE_TCL = $(SF_ROOT)/flow/sf_bank/clock_balance_grt.tcl

@@ -53,6 +53,12 @@ export SF_MACRO_CLOCK_SCRIPT = top_clock_balance.tcl
 # share a leaf and stay close
 export SF_SCAN_RESTITCH_CTS = 1
 export SF_SCAN_RESTITCH_CHAINS = 10 11
+# The front end's own tree is about 63 ps shorter than a bank's at SS, and its pin gets the
+# difference from a chain of delay cells beside it. In LVT a BUFx4 stage scales 1.72 times from FF to
+# SS, against 1.6 for the banks' trees, whose delay is partly wire: with LVT cells the front end sat
+# 18.4 ps after the top's registers at SS and 17.1 ps before them at FF (run 041), which no trim of one
+# corner mends. The SLVT BUFx4 scales 1.56 times (20.5 ps a stage at SS, 13.2 at FF, run 042).
+export SF_PARTITION_DELAY_CELL = BUFx4_ASAP7_75t_SL
 
 # Finishing: the partitions' layouts go into the top's GDS
 export ADDITIONAL_GDS = $(SF_PARTITION_GDS)
