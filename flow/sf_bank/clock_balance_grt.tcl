@@ -15,7 +15,7 @@
 # ahead of every group that is early on the target, one cell a group a round, ahead of the gate's
 # clock pin or the leaf buffer's input, each round routed incrementally. The target is the latest mean
 # of a group of at least SF_BALANCE_MIN_GROUP registers; smaller groups are raised but set no target.
-# The cells' flavours are then trimmed. Run before
+# Run before
 # the flow's own global route instead, the balance was undone by it: a full route of the balanced
 # tree moved the groups by up to 20 ps (spread 47.2 ps balanced, 65.1 ps routed again, run 042).
 
@@ -225,7 +225,6 @@ puts [format "Clock balance: %d groups, registers %.1f to %.1f ps at the slow co
 # groups overtook each other.
 set added 0
 set step $balance_steps
-set cells_of [dict create]
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set inserted {}
   global_route -start_incremental
@@ -251,7 +250,6 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$cell eq ""} continue
     incr added
     set buffer [balance_delay $name $entry $cell $added]
-    dict lappend cells_of $name $buffer
     lappend inserted [list $name $mean $cell $buffer]
   }
   detailed_placement
@@ -283,31 +281,8 @@ global_connect
 # (inconsistent parasitics state) however the cells were put in (in the database or by insert_buffer,
 # with or without an incremental route around them, run 042). The routed bank's first ECO round
 # repairs them on extracted parasitics.
-
-# Last, trim each delayed group by the flavour of its cells (SL, L, R share a footprint): a swap that
-# brings the group nearer the target is kept. A swap changes no wire.
-set swaps 0
-dict for {name buffers} $cells_of {
-  foreach buffer $buffers {
-    set original [[$buffer getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $original match stem flavour]} continue
-    set best [list [expr {abs([dict get [balance_means [dict create $name [dict get $groups $name]]] $name] - $target)}] $original]
-    foreach other {SL L R} {
-      if {$other eq $flavour} continue
-      $buffer swapMaster [[ord::get_db] findMaster $stem$other]
-      set error [expr {abs([dict get [balance_means [dict create $name [dict get $groups $name]]] $name] - $target)}]
-      if {$error < [lindex $best 0] - 0.2} {
-        set best [list $error $stem$other]
-      }
-    }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    if {[lindex $best 1] ne $original} {
-      incr swaps
-    }
-  }
-}
-set means [balance_means $groups]
-puts "Clock balance: $swaps delay cells swapped to another flavour"
-lassign [balance_spread $groups] end_low end_high
-puts [format "Clock balance: after the swaps, registers %.1f to %.1f ps (spread %.1f ps)" $end_low $end_high \
-  [expr {$end_high - $end_low}]]
+#
+# Nor are the cells' flavours trimmed: measured after swapMaster, the groups' arrivals fell by up to
+# 36 ps, and the spread read 54.5 ps after the trim against 35.5 ps before it, which a swap of a few
+# picoseconds cannot give, so the parasitics of the swapped cells' nets were no longer being read
+# (run 042).
