@@ -133,12 +133,23 @@ under one level-1 branch of the register tree that the global route takes much l
 estimate. ``clock_balance_grt.tcl`` therefore runs after the flow's global route
 (``POST_GLOBAL_ROUTE_TCL``): it puts delay cells ahead of each early gate, and ahead of each leaf of
 registers outside the gates, in rounds routed incrementally, onto the first round's latest group,
-then trims the cells' flavours. Run before the flow's global route, the balance was undone by it
+Run before the flow's global route, the balance was undone by it
 (47.2 ps balanced, 65.1 ps after the flow's full route); with the target taken again each round, the
 groups overtook each other and the target rose from 353 to 464 ps in eight rounds; a first step of
 10 ps assumed for a cell that gives 24 ps pushed groups past the target. ``repair_timing`` after the
 balance stopped on EST-0104 (inconsistent parasitics state) in every form tried, so setup and hold
 are left to the routed bank's first ECO round.
+
+On ``main``'s own revision A bank (this run's RTL, placed in the working build), the tree step with the
+copies and buffered wires and the flow's global route with the balance give, at SS on global-route
+parasitics: 83.2 ps of spread as built, 35.5 ps balanced (362.9 to 398.4 ps; 160 delay cells, four
+rounds), the same 35.5 ps read again in a fresh session from the database's guides. The balance
+delays most groups, so the bank's registers now arrive about 30 ps later on average; with no repair
+after it, global-route parasitics read setup -84.1 ps (63 endpoints, the worst through a data net of
+286 ps on a cloned buffer from the flow's repair) and hold -6.6 ps (17 endpoints, scan inputs), left
+to the routed bank's first ECO round. A flavour trim of the balance's cells, measured after
+``swapMaster``, read the groups up to 36 ps earlier and the spread as 54.5 ps, which swaps of a few
+picoseconds cannot give, so its readings were not trusted and it was taken out.
 
 The top's delay cells ahead of the front end's pin are now SLVT (``flow/sf_slice/config.mk``). In a
 chain of ten of each, loaded by the next, a BUFx4 stage takes 24.1 ps at SS and 14.0 ps at FF in LVT
@@ -151,5 +162,8 @@ The new layout
 folder (``/var/cache/sf_rel042``) and stopped a minute later, when the banks' trees were found to need
 a new flow; the front end's chain, which that flow does not reach, was then run in the same clone
 (``make -k release-signoff-sf_frontend SIGNOFF_RECORD=--record``, from 12:21 UTC). The whole run was
-started again in that clone at the commit that carries this record, and goes on from the front end's
-stamps. It spans sessions.
+started again in that clone, and goes on from the front end's stamps: the banks' chains from 14:28 UTC
+at ``ac3bc02`` (``make -k release-signoff-sf_bank release-signoff-bank-b SIGNOFF_RECORD=--record``,
+the command that ``make signoff`` gives them), stopped at the bank's global route to take the
+balance's flavour trim out, and from 14:46 UTC at ``839fdb2``. The whole of ``make -k signoff`` then
+carries on from the stamps. It spans sessions.

@@ -33,10 +33,9 @@ export PLACE_DENSITY = 0.62
 # gate whose registers span more than 60 um is cloned before the tree, one copy for about 130
 # registers (clock_gate_clones.tcl); the builder buffers the tree's wires every 25 um; and after the
 # global route each gate's registers, and each leaf of registers outside the gates, are delayed onto
-# the latest group on global-route parasitics (clock_balance_grt.tcl). On run 039's placed bank,
-# global-route parasitics read the registers' spread at SS as 90.8 ps as built before, 82.3 ps with
-# the copies and the buffered wires, and 51.8 ps after the balance (run 042, before the balance's
-# flavour trim and leaf placement were added).
+# the latest group on global-route parasitics (clock_balance_grt.tcl). On this RTL's placed bank,
+# global-route parasitics read the registers' spread at SS as 83.2 ps with the copies and the
+# buffered wires, and 35.5 ps after the balance (run 042).
 export SF_CLOCK_TRUNK_SCRIPT = ../sf_bank/clock_gate_clones.tcl
 export CTS_BUF_DISTANCE = 25
 export POST_GLOBAL_ROUTE_TCL = $(SF_ROOT)/flow/sf_bank/clock_balance_grt.tcl

@@ -33,10 +33,11 @@ and its own layout has not yet been through `make signoff`:
   estimate, so each bank's registers spread over 69 to 85 ps. Both revisions'
   banks now clone those gates before the tree, buffer the tree's wires every
   25 um, and balance each gate's registers on the global route
-  (`flow/sf_bank/`); on a bank placed by run 039, global-route parasitics
-  read its registers' spread at SS as 51.8 ps, against 90.8 ps as built
-  before (run 042, before detailed routing and before the balance's last
-  changes). The top's delay cells
+  (`flow/sf_bank/`). On `main`'s revision A bank, global-route parasitics
+  read its registers' spread at SS as 35.5 ps balanced, against 83.2 ps as
+  built (run 042, before detailed routing, in the working build); the
+  balance leaves setup (-84.1 ps) and hold (-6.6 ps) on global-route
+  parasitics to the routed bank's first ECO round. The top's delay cells
   ahead of the front end's clock pin are now SLVT, whose delay scales
   between the corners as the banks' trees do.
 - `make signoff`'s two own-check steps now run their scan-shift and
