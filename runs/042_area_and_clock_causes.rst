@@ -155,6 +155,20 @@ The top's delay cells ahead of the front end's pin are now SLVT (``flow/sf_slice
 chain of ten of each, loaded by the next, a BUFx4 stage takes 24.1 ps at SS and 14.0 ps at FF in LVT
 (1.72 times), 20.5 and 13.2 ps in SLVT (1.56 times), against 1.6 times for a bank's own tree.
 
+The front end's second round
+----------------------------
+
+In the new layout's front end (base and first round stamped from 12:21 UTC), the second round
+(``eco2``: port buffers, load buffers over 300 ps, repairs) changed 23 cells and routed 541 nets
+again, and its detailed route kept 1,004 markers for 60 iterations (34 minutes), then began the
+marker passes of ``flow/scripts/eco_route.tcl``. Nearly all markers were spacing between clock nets
+and the supply rails on M1 and M2 (271 with VDD, 262 with VSS, the rest among the rerouted nets), on
+the 54 clock nets whose double-spacing rule the incremental global route had dropped to reduce
+congestion (GRT-0273); the base route of the same front end had ended with none, and its global route
+had dropped no rule. The round's preparation now also takes the clock nets' rule off
+(``flow/rounds/sf_frontend_eco2_pre.tcl``, 146 nets), and the round was started again at 15:18 UTC
+at ``7a7a68a``.
+
 The new layout
 --------------
 
@@ -165,5 +179,6 @@ a new flow; the front end's chain, which that flow does not reach, was then run 
 started again in that clone, and goes on from the front end's stamps: the banks' chains from 14:28 UTC
 at ``ac3bc02`` (``make -k release-signoff-sf_bank release-signoff-bank-b SIGNOFF_RECORD=--record``,
 the command that ``make signoff`` gives them), stopped at the bank's global route to take the
-balance's flavour trim out, and from 14:46 UTC at ``839fdb2``. The whole of ``make -k signoff`` then
+balance's flavour trim out, again from 14:46 UTC at ``839fdb2``, and, after a comment in the bank's
+configuration changed its key, from 15:05 UTC at ``899f32f``. The whole of ``make -k signoff`` then
 carries on from the stamps. It spans sessions.

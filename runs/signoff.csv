@@ -41,18 +41,18 @@ sf_frontend,bench_latency_cycles,12
 sf_frontend,bench_pt_latency_cycles,2
 sf_frontend,bench_req_per_kcycle,1000
 sf_frontend,bench_req_per_kcycle_random,998
-sf_frontend,cell_area_um2,4220.2
+sf_frontend,cell_area_um2,4189.52
 sf_frontend,core_area_um2,6501.22
 sf_frontend,die_area_um2,6740.33
 sf_frontend,excepted_endpoints,0
 sf_frontend,exceptions,2
-sf_frontend,hold_slack_ns,0.006711
+sf_frontend,hold_slack_ns,0.002692
 sf_frontend,period_ns,0.909
-sf_frontend,power_mw,9.70701
-sf_frontend,setup_slack_ns,0.000432
-sf_frontend,synth_cells,19881
-sf_frontend,timed_endpoints,26074
-sf_frontend,wire_length_um,202048
+sf_frontend,power_mw,9.34537
+sf_frontend,setup_slack_ns,0.00197
+sf_frontend,synth_cells,19536
+sf_frontend,timed_endpoints,26082
+sf_frontend,wire_length_um,202577
 sf_slice,bench_cycles,23320
 sf_slice,bench_hint_per_kcycle,501
 sf_slice,bench_latency_cycles,12

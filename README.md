@@ -48,7 +48,11 @@ and its own layout has not yet been through `make signoff`:
 The pending rows `a_utilization`, `a_clock_arrival` and `b_clock_arrival`
 stay until `make signoff` of `main` passes its own checks. That run was
 started from a clean clone with an empty build folder in run 042 and spans
-sessions. Until it ends, the last layout signed off at every level is that
+sessions. So far the front end gives **SIGNOFF PASS** (26 checks, second
+round `eco2`), its registers spread over 33.0 ps at SS and 34.7 ps at FF
+on its own (43 to 46 ps before), and the placed utilization of revision A's
+bank and of the front end reads 50.9% and 57.7% on the run's own databases;
+the banks' chains were routing at the end of run 042. Until it ends, the last layout signed off at every level is that
 of runs 039 to 041, on the RTL of `d79755f` (the repairs of run 039 without
 run 042's gates); it passes sign-off at every level and misses three own
 targets:
@@ -84,11 +88,21 @@ PASS** on `sf_frontend`, `sf_bank`, `sf_slice`, `sf_bank_b` and
 checks, run by hand, passed but for B's placed utilization (56.7% against
 54%). The sections below give its figures, each with its run.
 
-CI dry run (`.ci/run` with an empty HOME, clean clone of `deea7a4`, beside
-run 041's hand-off step): 19 of 19 steps passed in 20m21s. The commits after
-it change the README and `runs/` only.
+CI dry run (`.ci/run` with an empty HOME, clean clone of `839fdb2`, beside
+run 042's release chains on the same machine): 19 of 19 steps passed in
+31m06s. The commits after it change a comment in the bank's flow
+configuration, the front end's second round (which no CI step runs), the
+README and `runs/`.
 
 ## Sign-off verdicts
+
+On `main` (run 042's `make signoff` from a clean clone, in progress; figures
+recorded with `--record` in `runs/signoff.csv`; `runs/042_area_and_clock_causes.rst`):
+
+| Level | Verdict | Setup (SS) | Hold (FF) | Port registers from their mean (worst corner, limit 45.45 ps) | IR drop, worst rail (limit 1.5%) | Database |
+|---|---|---|---|---|---|---|
+| `sf_frontend` | **SIGNOFF PASS**, 26 checks | +2.0 ps | +2.7 ps | 18.5 ps (FF) | 0.36% (VDD) | `eco2` |
+| `sf_bank`, `sf_slice`, `sf_bank_b`, `sf_slice_b` | not yet run | | | | | |
 
 On `d79755f` (run 039's `make signoff` carried on in runs 040 and 041; figures
 recorded with `--record` in `runs/signoff.csv`;
