@@ -79,3 +79,8 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 041,sf_bank_b,eco4,-0.3,-0.3,3.5,,0,,main: third round (4 flavour swaps) and fourth (late port registers moved to leaves near the mean); sign-off fails slack alone (S0 gate enable)
 041,sf_bank_b,eco5,6.6,0.0,3.5,,0,3492.0,main: fifth round (leaf 35 of the write gate to SLVT); SIGNOFF PASS (28 checks incl. frozen) recorded
 041,sf_slice_b,eco,10.7,0.0,6.1,0,0,1971.4,main: A's eco9 top with one round on B's eco5 views; SIGNOFF PASS (29 checks incl. DRC and LVS) recorded; own checks: flat clock arrival 51.69 ps at SS over 45.45
+042,sf_bank,place,,,,,,2895,main bab8a1e: table lines on gates of their own; placed 50.9% of 5694 um2 (was 52.2%)
+042,sf_frontend,place,,,,,,3751,main bab8a1e: hint lanes on gates of their own; placed 57.7% of 6501 um2 (was 58.3%)
+042,sf_bank_b,place,,,,,,3104,main bab8a1e: placed 54.5% of 5694 um2 (was 55.6%)
+042,sf_bank,grt,-84.1,,-6.6,,,,main 899f32f: gate copies + buffered wires + balance; register spread at SS 35.5 ps on global-route parasitics (83.2 ps as built)
+042,sf_frontend,eco2,2.0,0.0,2.7,,0,4189.5,main 7a7a68a: second round with clock-net rule taken off (0 markers); SIGNOFF PASS (26 checks) recorded; registers spread 33.0 ps SS 34.7 ps FF
