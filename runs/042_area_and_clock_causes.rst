@@ -67,7 +67,10 @@ Own checks side by side
 ``tests/own/own_sim.mk`` passed no work folder to ``scripts/scan_shift.py`` or to the four-state
 check, so both revisions' checks used ``build/own_sim/scan_LEVEL``. Each now takes
 ``OWN_SIM_BUILD`` (``build/own_sim`` for revision A, ``build/own_sim_b`` for revision B, which
-``tests/own/own_b.mk`` already set).
+``tests/own/own_b.mk`` already set). Run side by side on run 041's databases, revision A's scan shift
+of the bank and the front end (``build/own_sim``) and revision B's (``build/own_sim_b``) each passed
+(``SCAN SHIFT PASS``, 77 to 84 s each); in run 041's ``make signoff`` the same pair had shared one folder
+and two of them stopped with a Verilator error.
 
 Clock arrival: causes
 ---------------------

@@ -475,7 +475,8 @@ Closed:
 - `make signoff` runs each revision's scan-shift and four-state checks in a
   work folder of its own (`OWN_SIM_BUILD`: `build/own_sim` for revision A,
   `build/own_sim_b` for revision B), so the two own-check steps can run side
-  by side (run 042; not yet run under `make signoff`).
+  by side: run so on run 041's databases, both revisions' bank and front-end
+  scan shifts passed (run 042); not yet run under `make signoff`.
 
 Open:
 - `main` is not signed off: its layout (`make signoff` from a clean clone,
