@@ -154,6 +154,16 @@ to the routed bank's first ECO round. A flavour trim of the balance's cells, mea
 ``swapMaster``, read the groups up to 36 ps earlier and the spread as 54.5 ps, which swaps of a few
 picoseconds cannot give, so its readings were not trusted and it was taken out.
 
+On ``main``'s revision B bank, placed in the working build on run 039's revision A floorplan database,
+the same steps read 130.7 ps of spread before the balance (271.1 to 401.8 ps; two back-invalidation
+line gates and the hint-lane register's gate lie above the target of 370.8 ps) and 77.5 ps after it
+(359.7 to 437.1 ps; 205 cells in six rounds). Some cells gave far more than their step: a third BUFx2
+ahead of the hint-lane register's gate moved it from 345.7 to 398.6 ps, and the group ended at 435.7
+ps; in B's dense south strip a cell put in late is legalized and routed farther from its pin. The
+balance keeps every cell it puts in, and the group's target is never lowered. Both are open for
+revision B; the scripts stay as they are in this run, since a change in ``flow/sf_bank/`` restarts
+revision A's routed chain as well.
+
 The top's delay cells ahead of the front end's pin are now SLVT (``flow/sf_slice/config.mk``). In a
 chain of ten of each, loaded by the next, a BUFx4 stage takes 24.1 ps at SS and 14.0 ps at FF in LVT
 (1.72 times), 20.5 and 13.2 ps in SLVT (1.56 times), against 1.6 times for a bank's own tree.

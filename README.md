@@ -499,8 +499,13 @@ Open:
   banks' clock-gate copies, buffered tree wires and balance on the global
   route; SLVT delay cells at the top), and judged on global-route
   parasitics only so far; the routed banks and the top's rounds have not
-  yet been built. The top's rounds (`flow/rounds/sf_slice.mk`) were tuned on
-  the old partitions and may need new settings for the new ones.
+  yet been built. On revision B's bank the balance leaves 77.5 ps (from
+  130.7 ps) on global-route parasitics: groups that start above the target
+  stay there, and cells put in late in B's dense south strip gave up to
+  53 ps where 24 ps was expected (run 042). The top's rounds
+  (`flow/rounds/sf_slice.mk`) and B's bank rounds (`flow/rounds/sf_bank_b.mk`,
+  whose fifth round names a clock leaf of the old tree) were tuned on the
+  old partitions and may need new settings for the new ones.
 - Sign-off refuses a negative `power.macro_mw`, so the macros draw their
   Liberty's 3.106 mW each rather than the specification's 2.5 and 1.0 mW. The
   IR figures are therefore upper bounds (doc/budgets.rst). This stands in
