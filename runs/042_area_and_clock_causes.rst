@@ -182,6 +182,22 @@ had dropped no rule. The round's preparation now also takes the clock nets' rule
 (``flow/rounds/sf_frontend_eco2_pre.tcl``, 146 nets), and the round was started again at 15:18 UTC
 at ``7a7a68a``.
 
+Revision A's routed bank
+------------------------
+
+The new layout's revision A bank finished its base at 16:43 UTC (``base-sf_bank`` stamped). Read alone
+in OpenSTA on its final netlist and extraction (the same script as above), its registers spread over
+39.6 ps at SS (330.9 to 370.5 ps, mean 354.1 ps) and 38.9 ps at FF (202.2 to 241.0 ps), against
+80.1 ps at SS on run 039's routed base and 79.3 ps on its fifth round. The latest register is a free
+one at 370.5 ps; the gated registers end at 365.2 ps.
+
+With the constraints as the flow reads them once the tree is built, the routed base reads setup
+-142.8 ps at SS (65 endpoints) and hold -4.6 ps at FF (20 endpoints), against -22.4 ps and +4.8 ps on
+run 039's routed base. The worst paths end at the held slot's registers (``held_op_q``), launched from
+the S3 write registers, whose gate the balance delayed by three cells, through a NAND2x2 of 276 ps
+that drives the held slot's loads. The bank's ECO rounds (``flow/rounds/sf_bank.mk``) come next and
+had not run at the end of this session.
+
 The new layout
 --------------
 

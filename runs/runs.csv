@@ -84,3 +84,4 @@ run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit_note
 042,sf_bank_b,place,,,,,,3104,main bab8a1e: placed 54.5% of 5694 um2 (was 55.6%)
 042,sf_bank,grt,-84.1,,-6.6,,,,main 899f32f: gate copies + buffered wires + balance; register spread at SS 35.5 ps on global-route parasitics (83.2 ps as built)
 042,sf_frontend,eco2,2.0,0.0,2.7,,0,4189.5,main 7a7a68a: second round with clock-net rule taken off (0 markers); SIGNOFF PASS (26 checks) recorded; registers spread 33.0 ps SS 34.7 ps FF
+042,sf_bank,route,-142.8,,-4.6,,0,,main 899f32f: routed base with the new tree flow; registers spread 39.6 ps SS 38.9 ps FF (run 039 base 80.1 ps SS); setup through a 276 ps NAND2x2 to held_op_q; ECO rounds not yet run

@@ -51,8 +51,12 @@ started from a clean clone with an empty build folder in run 042 and spans
 sessions. So far the front end gives **SIGNOFF PASS** (26 checks, second
 round `eco2`), its registers spread over 33.0 ps at SS and 34.7 ps at FF
 on its own (43 to 46 ps before), and the placed utilization of revision A's
-bank and of the front end reads 50.9% and 57.7% on the run's own databases;
-the banks' chains were routing at the end of run 042. Until it ends, the last layout signed off at every level is that
+bank and of the front end reads 50.9% and 57.7% on the run's own databases.
+Revision A's routed base bank spreads its registers over 39.6 ps at SS and
+38.9 ps at FF (80.1 ps at SS on run 039's base), but reads setup -142.8 ps
+at SS and hold -4.6 ps at FF before its ECO rounds (-22.4 ps and +4.8 ps on
+run 039's base); its rounds and revision B's chain were running at the end
+of run 042. Until it ends, the last layout signed off at every level is that
 of runs 039 to 041, on the RTL of `d79755f` (the repairs of run 039 without
 run 042's gates); it passes sign-off at every level and misses three own
 targets:
