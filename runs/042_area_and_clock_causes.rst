@@ -195,8 +195,11 @@ With the constraints as the flow reads them once the tree is built, the routed b
 -142.8 ps at SS (65 endpoints) and hold -4.6 ps at FF (20 endpoints), against -22.4 ps and +4.8 ps on
 run 039's routed base. The worst paths end at the held slot's registers (``held_op_q``), launched from
 the S3 write registers, whose gate the balance delayed by three cells, through a NAND2x2 of 276 ps
-that drives the held slot's loads. The bank's ECO rounds (``flow/rounds/sf_bank.mk``) come next and
-had not run at the end of this session.
+that drives the held slot's loads. The bank's first ECO round (``eco``) read the same -142.8 ps and
+-4.6 ps on the routed parasitics, and its repair left setup +12.0 ps and hold +17.2 ps on estimated new
+wires, changing 1,167 cells and routing 13,807 nets again; it was routing at the end of this session.
+Revision B's base took the same balance as in the working build (77.5 ps on global-route parasitics)
+and was in detailed routing.
 
 The new layout
 --------------
